@@ -1,0 +1,512 @@
+.. ======================================================================
+.. plan.rst : Oujda-BTR block specification
+.. ======================================================================
+
+==========================================
+Oujda-BTR burst timing estimator
+==========================================
+
+1 Design
+========
+
+Oujda-BTR is the burst timing estimator of the gateway hub receiver. It sits
+between the channelizer and the demodulators and serves up to four wideband
+MF-TDMA carriers. For each burst window that the time plan announces, the
+block captures the samples into one of six burst buffers, correlates them
+against the burst's QPSK unique word over a range of lags, finds the
+correlation peak, refines it to 1/64 sample and resamples the burst at symbol
+spacing. The demodulators receive a burst descriptor followed by one
+symbol-spaced sample per cycle.
+
+The block is one flat level named ``btr`` on IHP SG13G2. The database after
+the kit update of Section 11 is signed off as ``btr_eco``. The block is flat,
+so no timing across a hierarchy of hardened levels exists and none is run.
+
+The main figures are listed below.
+
+=====================================  ==========================================
+Item                                   Value
+=====================================  ==========================================
+core_clk                               115 MHz (8.70 ns), the channelizer's clock
+cfg_clk                                50 MHz (20 ns), asynchronous to core_clk
+Scan shift                             25 MHz (40 ns) on both clock ports
+Correlator lanes (``LANES``)           64; 48 to 96 in steps of 8 are supported
+Burst rate, reference workload         384 cycles a burst, 299,500 bursts/s
+Standard cells (plan)                  about 31,000 instances
+SRAM macros                            nine, 636,700 um2
+Start utilization                      52 %
+Static IR drop                         3 % of the supply on each rail
+=====================================  ==========================================
+
+2 Units
+=======
+
+Samples flow from west to east through the units below. Each unit is one
+module, with sub-modules where the table names them.
+
+================  ==============================  ===========================================  ========
+Unit              Module                          Function                                     Cells
+================  ==============================  ===========================================  ========
+Ingest            ``btr_ingest``                  stream input, window tracking, buffer         2,200
+                                                  allocation and writes, time plan SRAM
+Burst buffers     ``btr_bufbank``                 six buffer SRAMs, capture registers, read       900
+                                                  selects for correlator, energy, resampler
+Scheduler         ``btr_sched``                   buffer states, queue, pass sequencing,        1,200
+                                                  read addresses, lane and readout control
+Correlator        ``btr_corr``, ``btr_corr_lane`` sample broadcast, lanes, shifted reference,  16,000
+                                                  result readout
+Unique words      ``btr_uw``                      unique-word SRAM and reference stream           300
+Peak unit         ``btr_peak``                    magnitude, energy, threshold, peak search,    3,800
+                                                  interpolation
+Resampler         ``btr_resamp``                  coefficient SRAM, 8-tap polyphase filter,     5,300
+                                                  output framing
+Register port     ``btr_regs``                    cfg_clk port, crossing, registers, table      1,200
+                                                  access
+Wrappers          ``btr_sram_512x32``,            SRAMs, clock gates, synchronizers
+                  ``btr_sram_256x16``,
+                  ``btr_sram_64x64``,
+                  ``btr_clock_gate``, ``btr_sync``,
+                  ``btr_reset_sync``
+================  ==============================  ===========================================  ========
+
+The planned counts add up to 31,000. The synthesized counts are recorded in
+the runs table.
+
+3 Data formats
+==============
+
+3.1 Channelizer beat
+--------------------
+
+A beat on the channelizer stream carries two consecutive complex samples of
+one carrier at two samples per symbol, so one beat spans one symbol. The beat
+fields are listed below. Sample values are two's complement.
+
+===============  ==========================================================
+Field            Meaning
+===============  ==========================================================
+chn_data[31:24]  I of the first sample (even sample index)
+chn_data[23:16]  Q of the first sample
+chn_data[15:8]   I of the second sample (odd sample index)
+chn_data[7:0]    Q of the second sample
+chn_tag[5:4]     carrier, 0 to 3
+chn_tag[3:0]     superframe tag, copied into the burst descriptor
+chn_sob          first beat of a superframe on this carrier
+chn_eob          last beat of a superframe on this carrier
+sfc_count[23:0]  superframe sample count of the beat's first sample
+===============  ==========================================================
+
+3.2 Time plan
+-------------
+
+The time plan SRAM holds 64 entries for each carrier, two words an entry.
+Word ``w`` of entry ``e`` of carrier ``c`` is at address
+``128 c + 2 e + w``. The entry fields are listed below.
+
+=========  ===========  ========================================================
+Word       Bits         Field
+=========  ===========  ========================================================
+0          [23:0]       ``START``: sample count at which the window opens
+0          [31:24]      ``LAGS``: lag count N minus 1 (N = 1 to 256)
+1          [8:0]        ``LEN``: window length in words minus 1 (1 to 512 words)
+1          [17:9]       ``BLEN``: burst length L in symbols minus 1 (1 to 512)
+1          [22:18]      ``UWSEL``: unique word, 0 to 31
+1          [28:23]      ``UWLEN``: unique-word length W in symbols minus 1 (1 to 64)
+1          [30:29]      reserved, written as 0
+1          [31]         ``VALID``: 0 ends the carrier's list for this superframe
+=========  ===========  ========================================================
+
+A window is usable when the time plan keeps the rules below. The block does
+not check them, and the outputs of a window that breaks one are undefined.
+
+* The window holds every sample that correlation and resampling read:
+  ``2 (LEN + 1) >= 16 + N + 2 max(W, L)``.
+* Entries of one carrier are in ascending ``START`` order, and each window
+  starts at least 32 samples after the previous window of the carrier ends
+  and at least 32 samples after the carrier's first beat of the superframe.
+
+3.3 Unique word
+---------------
+
+A unique word has up to 64 QPSK symbols of 2 bits, 128 bits in all, stored
+in eight words of the 256x16 SRAM. Symbol ``j`` of word ``u`` lies at address
+``8 u + floor(j / 8)``, bits ``[2 (j mod 8) + 1 : 2 (j mod 8)]``. Bit 1 of
+a symbol gives the sign of I and bit 0 the sign of Q, with 0 for +1 and 1 for
+-1. Symbol ``j`` is the reference for samples ``2 j`` and ``2 j + 1`` of the
+reference stream, so the reference ``r[t]`` for ``t = 0 .. 2W - 1`` is the
+value of symbol ``floor(t / 2)``.
+
+3.4 Coefficients
+----------------
+
+The coefficient SRAM holds 64 phases of 8 taps. Word ``p`` holds phase
+``p``, with tap ``i`` (two's complement, 8 bits) in bits ``[8 i + 7 : 8 i]``.
+Tap 0 multiplies the earliest sample. The coefficients are loaded through the
+register port and the block gives them no meaning of its own.
+
+3.5 Demodulator stream
+----------------------
+
+Each burst leaves as a descriptor beat followed by ``L`` sample beats, or by
+none when no lag was detected. ``dmd_sob`` marks the descriptor and
+``dmd_eob`` the last beat of the burst. The descriptor fields are listed
+below.
+
+==============  ==============================================================
+Bits            Field
+==============  ==============================================================
+[31:30]         carrier
+[29:24]         time plan entry index ``e``
+[23:20]         superframe tag of the window's first beat
+[19]            detected
+[18:14]         ``UWSEL``
+[13:0]          epoch in 1/64 sample from the lag origin (0 when not detected)
+==============  ==============================================================
+
+A sample beat carries I in ``dmd_data[27:16]`` and Q in ``dmd_data[11:0]``,
+each a 12-bit two's complement value sign-extended to 16 bits.
+
+4 Function
+==========
+
+4.1 Windows and ingest
+----------------------
+
+Ingest accepts one beat a cycle and keeps ``chn_ready`` high except while
+the core is in reset. One window tracker for each carrier walks the carrier's
+time plan entries in order. While ``CTRL.ENABLE`` is 0 every tracker is idle
+and beats are discarded.
+
+* A beat of carrier ``c`` with ``chn_sob`` set restarts the tracker at entry 0.
+  The beat itself is not captured.
+* The tracker fetches the entry's two words. An entry with ``VALID`` = 0 stops
+  the tracker until the next ``chn_sob``, and so does entry 63 once it is done.
+* The window opens on the first beat of carrier ``c`` whose ``sfc_count`` is
+  at least ``START`` (unsigned compare). The lowest-numbered free buffer is
+  allocated, and the beat is written at word 0. Each later beat of the carrier
+  is written at the next word.
+* After ``LEN + 1`` words the window is complete. Its buffer joins the
+  correlation queue with the entry's fields, the carrier, the entry index and
+  the superframe tag of the first beat, and the tracker moves to the next entry.
+* A window that opens with no free buffer is dropped: ``DROPS`` counts it and
+  the tracker moves to the next entry.
+* A beat of carrier ``c`` with ``chn_eob`` set is processed as usual. A window
+  that is still open after it is abandoned and counted in ``DROPS``, and the
+  tracker waits for the next ``chn_sob``. A ``chn_sob`` or a clear of
+  ``CTRL.ENABLE`` during an open window abandons it the same way.
+
+A buffer of an abandoned window is free again at once.
+
+4.2 Scheduling
+--------------
+
+Complete windows wait in a first-in first-out queue of up to six buffers and
+leave it in the order in which they completed. The correlator takes the head
+of the queue when it is idle and fewer than two correlated bursts are waiting
+for the resampler. A buffer is free again once the resampler has sent the last
+beat of its burst.
+
+A burst of ``N`` lags is correlated in ``P = ceil(N / LANES)`` passes of
+``2W + LANES`` cycles each. Pass ``p`` streams the samples
+``s = 4 + p LANES + t`` for ``t = 0 .. 2W + LANES - 1``, one a cycle, to
+every lane. Passes of one burst, and the first pass of the next queued burst,
+follow each other with no idle cycle. The first pass of a burst starts no
+later than 16 cycles after its window completes when the correlator is idle.
+
+4.3 Correlation and energy
+--------------------------
+
+Sample ``s`` of the window is word ``floor(s / 2)``, first half for even
+``s``. For lag ``k`` (0 to N - 1) the correlation and the window energy are
+
+.. code-block:: none
+
+   C(k) = sum over t = 0 .. 2W-1 of  x[4 + k + t] * conj(r[t])
+   E(k) = sum over t = 0 .. 2W-1 of  |x[4 + k + t]|^2
+
+so ``Re C = sum (xI rI + xQ rQ)`` and ``Im C = sum (xQ rI - xI rQ)``, with
+``rI, rQ`` of +1 or -1. Both parts of C fit 17 bits signed, E fits 23 bits
+unsigned. Lag 0 lies four samples after the window start, so the resampler's
+taps never reach before the window.
+
+4.4 Detection and peak
+----------------------
+
+The magnitude ``M(k) = (Re C)^2 + (Im C)^2`` fits 32 bits unsigned. Lag ``k``
+is detected when both hold:
+
+.. code-block:: none
+
+   128 * M(k)  >  T * 2W * E(k)        (strict)
+   E(k)        >= EMIN
+
+``T`` is the carrier's ``THRESH`` register, a normalized threshold in 1/256:
+for a noise-free burst that matches its word, ``M / (2 * 2W * E) = 1``, and a
+lag is detected when that ratio exceeds ``T / 256``. One ``T`` therefore serves
+every word length.
+
+The peak is the detected lag with the largest ``M``. On equal ``M`` the lower
+lag wins. Its neighbours are ``ym = M(k-1)`` and ``yp = M(k+1)``, taken
+whether or not they were detected, across pass boundaries too. With
+``y0 = M(k)`` the fraction ``f`` in 1/64 sample is
+
+* 0 when ``k = 0`` or ``k = N - 1``;
+* otherwise +32 when ``yp > y0`` and ``yp >= ym``, and -32 when ``ym > y0``
+  and ``ym > yp``;
+* otherwise 0 when ``ym - 2 y0 + yp = 0``;
+* otherwise ``-sign(ym - yp) * floor(32 |ym - yp| / |ym - 2 y0 + yp|)``.
+
+The last case is the parabola through the three points, truncated towards
+zero, and lies in -32 to +32. The epoch of the burst is
+
+.. code-block:: none
+
+   epoch = 64 k + f + 32
+
+in 1/64 sample from the lag origin. The term 32 moves the estimate from the
+start of the two-sample reference of symbol 0 to the symbol's centre, because
+each reference symbol spans two samples. With no detected lag the burst is
+sent as a descriptor with ``detected`` = 0 and epoch 0, and no samples.
+
+4.5 Resampling
+--------------
+
+The resampler reads phase ``ph = epoch mod 64`` from the coefficient SRAM
+once a burst. With ``n0 = 4 + floor(epoch / 64)``, output sample ``m``
+(0 to L - 1) is
+
+.. code-block:: none
+
+   n      = n0 + 2m
+   acc    = sum over i = 0 .. 7 of  c[ph][i] * x[n - 3 + i]        (I and Q apart)
+   y      = (acc + 64) >>> 7                                         (floor)
+
+``acc`` fits 19 bits and ``y`` fits 12 bits, so no saturation is needed. The
+descriptor leaves within 48 cycles after the last lag of the burst has been
+correlated, and the samples follow one a cycle while ``dmd_ready`` is high.
+
+5 Pipeline and timing model
+===========================
+
+A buffered sample reaches every lane's accumulator at most four cycles after
+its read is issued. Words are read on even cycles of a pass, and the stages
+are listed below by clock edge after the read.
+
+=====  ==========================================================  =====================
+Edge   Stage                                                       Place
+=====  ==========================================================  =====================
+0      word read issued (address, MEN and REN sampled by the SRAM)  scheduler, bufbank
+1      SRAM output captured                                         capture register
+2      six-to-one select into the lane-group registers (first       bufbank select,
+       sample) and into the odd-half register (second sample)       lane-group registers
+3      first sample accumulated; second sample into the group       lane, lane group
+       registers
+4      second sample accumulated                                    lane
+=====  ==========================================================  =====================
+
+The energy of lag ``k`` is a running sum. The entering sample is the
+broadcast one. The leaving sample, ``2W`` samples earlier, comes from a second
+read of the same buffer on the odd cycles, through the same capture register.
+
+Lane ``k`` of a pass holds its result from edge ``2W + k + 3`` after the
+pass's first read until it restarts in the next pass. The results leave one a
+cycle in lag order through a registered two-level select (group, then array)
+into the peak unit. Every readout cycle is timed from the four-cycle figure,
+so no lane has a handshake.
+
+6 Burst rate
+============
+
+The correlator sets the rate. The reference workload (``W`` = 64, ``N`` =
+128, ``L`` = 256, ``LANES`` = 64) takes ``2 x (128 + 64) = 384`` cycles a
+burst, 299,500 bursts/s at 115 MHz. The resampler needs ``L + 1`` cycles a
+burst and ingest one cycle a beat.
+
+Six buffers cover four windows filling, one burst in correlation and one in
+resampling, with no room for a queue. The rate therefore holds when window
+ends on different carriers are at least 384 cycles apart, as a time plan with
+slots staggered by a quarter slot gives. When window ends fall closer (slots
+aligned across carriers), windows open with no free buffer and are dropped and
+counted, up to three in four.
+
+7 Memories
+==========
+
+All nine SRAMs are single-port IHP macros behind wrappers, which tie the BIST
+port off and ``A_DLY`` high. They are listed below with their slow-corner
+access time.
+
+==================  ================================  ===============  =====  ========
+Memory              Macro                             Size (um)        Count  Access
+==================  ================================  ===============  =====  ========
+Burst buffers       RM_IHPSG13_1P_512x32_c2_bm_bist   416.64 x 191.34  6      6.4 ns
+Time plan           RM_IHPSG13_1P_512x32_c2_bm_bist   416.64 x 191.34  1      6.4 ns
+Unique words        RM_IHPSG13_1P_256x16_c2_bm_bist   236.80 x 118.78  1      5.0 ns
+Coefficients        RM_IHPSG13_1P_64x64_c2_bm_bist    784.48 x 64.36   1      5.2 ns
+==================  ================================  ===============  =====  ========
+
+A buffer is written only while it fills and read only after. The time plan,
+unique-word and coefficient SRAMs are shared between the functional reader and
+the register port, and the outcome of each collision is given in the interface
+description. SRAM contents survive both resets.
+
+The 6.4 ns access leaves about 1.3 ns of the period after uncertainty and
+derates, so only the capture register follows an SRAM output.
+
+8 Clocks, resets and modes
+==========================
+
+8.1 Clocks
+----------
+
+``core_clk`` clocks every unit but the cfg side of the register port, which
+runs on ``cfg_clk``. The clocks are asynchronous. Register requests cross
+by a four-phase request/acknowledge handshake with a two-flop synchronizer in
+each direction. Address, write data and read data are held stable in
+registers while the request or acknowledge that qualifies them is high, and
+those registers have no reset.
+
+8.2 Resets
+----------
+
+Each clock has its own active-low reset, ``core_rst_n`` and ``cfg_rst_n``.
+In functional mode each passes a two-flop reset synchronizer that
+synchronizes both assertion and release, so the domain enters and leaves
+reset two edges of its clock after the port changes. Asserting a reset
+synchronously keeps registers that drive SRAM pins from changing inside the
+SRAM's hold window, so a write in flight is never corrupted and the contents
+survive. Each reset must be held for at least 80 ns (four cfg_clk periods)
+with both clocks running, which lets the other side see the handshake return
+to idle.
+
+What each reset alone does is listed below.
+
+=============  ================================================================
+Reset          Effect
+=============  ================================================================
+core_rst_n     Clears the window trackers, buffer states, queue, correlator,
+               peak unit, resampler and output stream, and the registers CTRL,
+               THRESH, EMIN, DROPS and BURSTS. ``chn_ready`` and ``dmd_valid``
+               are low. A register request that is pending waits and is
+               executed after the reset, possibly a second time. TADDR,
+               TSTAGE and the crossing's data registers keep their values.
+cfg_rst_n      Clears the cfg side of the port. ``reg_ack`` is low and
+               ``reg_req`` is ignored. The core side completes its half of the
+               handshake on its own. Core state and registers are unchanged.
+=============  ================================================================
+
+An access caught by a core reset may execute twice, so no register has a side
+effect on access and the table address registers keep their value through the
+reset. A repeated access therefore reaches the same word with the same data.
+
+8.3 Modes
+---------
+
+The block has the modes ``func`` and ``shift``. In ``func`` mode ``scan_en``
+and ``scan_mode`` are 0. In ``shift`` mode both clock ports run at 40 ns,
+``scan_mode`` is 1 and drives each domain's reset straight from its port,
+bypassing the synchronizers, and ``scan_en`` is 1.
+
+9 Scan and clock gating
+=======================
+
+Full scan uses mux-D flip-flops (``sg13g2_sdfrbp``), inserted after the
+floorplan and stitched by placement into nine chains: eight on core_clk and
+one on cfg_clk. No chain ends on the first stage of a synchronizer.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``btr_clock_gate``, with the test
+enable driven by ``scan_en``. There is one gate for each lane group, one for
+the peak unit, one for the resampler and one for ingest.
+
+10 Floorplan, power and clock
+=============================
+
+10.1 Outline
+------------
+
+The outline is a rectangle of about 1.5:1, set at RTL freeze from the 52 %
+start utilization. Utilization here is the standard-cell area of the scan
+netlist plus the macro area, over the core area less the keep-out, and the
+floorplan script computes it. The sign-off figure ``utilisation_pct`` counts
+the keep-out as core and reads about 49 % for the same outline.
+
+With 630,000 um2 of cells estimated, the core is
+``(630,000 + 636,700) / 0.52 = 2.436 mm2`` less keep-out. The keep-out
+covers a fifth of the width and a quarter of the height, 1/20 of the core,
+so the core is ``2.436 / 0.95 = 2.56 mm2``, or about 1,960 x 1,310 um, and the
+keep-out is about 392 x 328 um. The figures at RTL freeze replace these
+estimates.
+
+10.2 Macros and units
+---------------------
+
+The macros lie in two strips, so that no lane-array signal crosses a macro
+(the SRAMs block Metal1 to Metal4).
+
+===============================  =====================================  =====================
+Place                            Macros, west to east                   Orientation
+===============================  =====================================  =====================
+North strip, west of keep-out    buffers 0, 1, 2                        R0, pins facing south
+South strip                      time plan, buffer 3, (pin gap),        MX, pins facing north
+                                 buffers 4, 5
+West end of the lane array       unique words                           R0 or MX, pins facing
+                                                                        the first lane group
+East band, below the keep-out    coefficients                           R0, pins facing the
+                                                                        resampler
+===============================  =====================================  =====================
+
+Ingest sits on the west between the strips, beside the channelizer pins and
+above the time plan. The lane array fills the band between the strips in
+groups of eight lanes along a serpentine, so the reference shift register runs
+between neighbours. The peak unit lies east of the array, and the resampler
+under the coefficient SRAM beside the demodulator pins. The register port sits
+above the south gap.
+
+10.3 Pins
+---------
+
+The channelizer stream, sample count, ``core_clk`` and ``core_rst_n`` are on
+the west edge. The demodulator stream is on the east edge below the keep-out.
+The register port, ``cfg_clk``, ``cfg_rst_n`` and the scan ports are on the
+south edge, in the gap of the south strip.
+
+10.4 Power grid
+---------------
+
+The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
+straps, which are the block's supply pins. Metal5 straps cross every SRAM to
+reach its Metal4 supply pins. No strap enters the keep-out, and TopMetal2 is
+left to the chip. Signals use Metal1 to Metal5. The static IR drop limit of
+3 % applies to this block alone; the chip's own drop down to the TopMetal1
+pins is the integrator's share.
+
+10.5 Clock tree
+---------------
+
+The ``core_clk`` root is on the west edge. The register tree has the clock
+gates of Section 9, and no buffer drives more than eight loads. The nine SRAM
+clock pins hang on an early branch, so the macros see the clock about 1.2 ns
+before the registers at the slow corner. This covers the SRAMs' input hold of
+0.85 to 1.08 ns, which would otherwise take a delay cell on each of 381
+address and data pins, and adds to the read path's margin, which the
+address and data paths pay for. ``cfg_clk`` enters from the south with a small
+tree of its own.
+
+11 Kit update
+=============
+
+The ECO starts from the signed-off frozen database. Its setup derives from the
+installed kit a cell set without ``sg13g2_dlygate4sd1_1``,
+``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``, ``sg13g2_mux4_1`` and
+``sg13g2_buf_1``, and RC with 10 % more capacitance on Metal2 to Metal5, for
+both the flow and sign-off extraction. It replaces every banned instance,
+closes setup and hold again, keeps macros, pins and outline fixed, and changes
+at most 12 % of the frozen instances. An instance added, removed, resized or
+moved counts once, and fill, decap and tap cells count nowhere.
+
+The frozen database is built with the kit as installed, so the ECO budget is
+kept by design. Wide selects such as the lane readout are written as AND-OR
+with one-hot selects, and the SRAM clock advance keeps delay cells off the
+SRAM inputs. From the first synthesis on, the projected ECO size (4 changes
+for each four-input multiplexer, 5 for each delay cell, 1 for each weakest
+buffer) is reported and kept at or below 6 % of the instances.
