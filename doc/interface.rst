@@ -155,7 +155,9 @@ a ``TDATA`` access does nothing and reads 0.
 Each table SRAM is shared with its functional reader: ingest's trackers on the
 time plan, the reference prefetch on the unique words, and the resampler on
 the coefficients. The functional reader has priority, and a register access
-waits for a cycle in which the SRAM is free, at most 16 core_clk cycles.
+waits for a cycle in which the SRAM is free, at most 16 core_clk cycles. On
+the time plan, a register access that has waited 8 cycles takes the SRAM in
+the next cycle, and the tracker's fetch waits one cycle instead.
 A functional read of a word that a register write changes in the same period
 returns either the old or the new word, whole, and the order is free. A time
 plan entry is two words, so an entry is changed safely only while its

@@ -190,9 +190,10 @@ and beats are discarded.
   the superframe tag of the first beat, and the tracker moves to the next entry.
 * A window that opens with no free buffer is dropped: ``DROPS`` counts it and
   the tracker moves to the next entry.
-* A beat of carrier ``c`` with ``chn_eob`` set is processed as usual. A window
-  that is still open after it is abandoned and counted in ``DROPS``, and the
-  tracker waits for the next ``chn_sob``. A ``chn_sob`` or a clear of
+* A beat of carrier ``c`` with ``chn_eob`` set is processed as usual, and the
+  tracker then waits for the next ``chn_sob``. A window that is still open
+  after it is abandoned and counted in ``DROPS``, and a window that would open
+  on the eob beat itself is dropped and counted. A ``chn_sob`` or a clear of
   ``CTRL.ENABLE`` during an open window abandons it the same way.
 
 A buffer of an abandoned window is free again at once.

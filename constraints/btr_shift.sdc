@@ -1,0 +1,5 @@
+# ==============================================================================
+# btr_shift.sdc : scan shift mode at 25 MHz
+# ==============================================================================
+set sdc_mode shift
+source [file join [file dirname [info script]] btr_common.sdc]

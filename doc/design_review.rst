@@ -1,0 +1,135 @@
+.. ======================================================================
+.. design_review.rst : plan review findings and their coverage
+.. ======================================================================
+
+==========================
+Oujda-BTR design review
+==========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second reading of the plan followed. Each
+finding below gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Four carriers with slots aligned at 1,536 cycles close their windows
+       together. The next windows open before enough buffers are free, so
+       two or three windows in four are dropped.
+     - serious
+     - Six buffers are the requirements' figure. The specification states
+       that the rate holds when window ends on different carriers are at
+       least 384 cycles apart, and drops are counted in ``DROPS``.
+     - Bench runs ``workload`` (staggered slots, 384 cycles a burst or less,
+       no drop) and ``aligned`` (drop count equal to the model's).
+   * - R2
+     - A word is read once, and its second sample would reach the
+       accumulators at edge 5, one cycle over the four-cycle figure.
+     - serious
+     - Select straight into the lane-group registers at edge 2 with an
+       odd-half register for the second sample. Lane k finishes
+       2W + k + 3 cycles after the pass's first read.
+     - Assertions ``a_broadcast_latency`` and ``a_readout_cycle`` in the RTL,
+       active in every bench run.
+   * - R3
+     - One absolute threshold cannot serve unique words of different lengths.
+     - serious
+     - Normalized threshold for each carrier, scaled by the burst's 2W in the
+       peak unit.
+     - Bench run ``uwlen``: words of 1, 16, 32 and 64 symbols at one
+       threshold, each detected, and noise-only windows undetected.
+   * - R4
+     - Delay cells on 381 SRAM inputs and four-input multiplexers in the
+       readout would use most of the 12 % ECO budget once the kit update
+       bans them.
+     - serious
+     - SRAM clock about 1.2 ns early at the slow corner, wide selects as
+       AND-OR with one-hot selects, projected ECO size reported from the
+       first synthesis and kept at or below 6 %.
+     - ``scripts/eco_projection`` at each synthesis and pass; SRAM input hold
+       slack at slow and fast in the first full pass; the ECO's change count.
+   * - R5
+     - A core reset after the read acknowledge clears the read data, or a
+       short reset repeats an access with a side effect.
+     - serious
+     - Crossing data registers have no reset, each reset is at least 80 ns,
+       and no register has a side effect on access.
+     - Bench run ``resets``: core and cfg resets at each cycle of a read and
+       a write, alone and together, at the minimum length, from a random
+       start state.
+   * - R6
+     - An all-zero window is reported as a burst, and a flat peak gives the
+       divider a zero divisor.
+     - minor
+     - Strict comparison, a minimum-energy register, and fraction 0 for a
+       zero divisor.
+     - Bench run ``edges``: all-zero window and flat top.
+   * - R7
+     - Facing the unique-word SRAM east would need R90, which turns its
+       Metal4 supply pins parallel to the Metal5 straps.
+     - minor
+     - R0 or MX, pins facing the first lane group.
+     - ``scripts/check_floorplan`` (macro orientations) in CI.
+   * - R8
+     - Sign-off's ``utilisation_pct`` counts the keep-out as core, so a core
+       sized to 52 % without it reads about 49 %.
+     - minor
+     - The plan names its own figure, computed by the floorplan script.
+     - ``scripts/check_floorplan`` in CI, seen to fail on a wrong outline.
+   * - R9
+     - The cell ceiling could be read as the synthesized bound.
+     - minor
+     - None needed. The sign-off setting ``cells`` is 62,000 and the size
+       check allows 1.5 times that.
+     - Cell count by unit at the first synthesis, in the runs table.
+   * - R10
+     - A peak at lag 0 to 2 needs resampler taps from before the window.
+     - minor
+     - Lag 0 lies four samples after the window start.
+     - Bench run ``edges``: burst at the first lag.
+   * - S1
+     - Each reference symbol spans two samples, so the correlation of a
+       symmetric pulse is flat between the symbol's two samples and the
+       interpolated epoch is half a sample early.
+     - serious
+     - The epoch adds 32/64 sample to the interpolated lag (Section 4.4 of
+       the plan).
+     - Bench run ``timing``: pulse-shaped bursts placed at independently
+       known fractional timings.
+   * - S2
+     - An asynchronous core reset clears the registers that drive SRAM pins
+       within the macro's input hold after an edge, and a write in flight
+       can reach a wrong row.
+     - serious
+     - Reset assertion is synchronized as well as release in functional
+       mode, so the clear is a timed path from the synchronizer through
+       the clear pins to the SRAM inputs.
+     - Sign-off timing of those paths (recovery, removal and SRAM hold) at
+       slow and fast; bench run ``resets`` checks table contents after a
+       core reset during table writes.
+   * - S3
+     - A table write caught by a core reset is repeated after the reset with
+       a cleared table address and overwrites word 0.
+     - serious
+     - ``TADDR`` and ``TSTAGE`` have no reset, like the crossing's data
+       registers, so a repeated access reaches the same word.
+     - Bench run ``resets``: core reset at each cycle of a ``TDATA`` write,
+       then read-back of that word and of word 0.
+   * - S4
+     - An undetected neighbour larger than the peak makes the parabola
+       divide by a small divisor and move the epoch by several samples.
+     - serious
+     - A neighbour larger than the peak gives a fraction of +32 or -32
+       towards it, without division.
+     - Bench run ``edges``: larger undetected neighbour on either side.
