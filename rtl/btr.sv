@@ -136,38 +136,32 @@ module btr #(
 
   // Correlation path, inside the burst core
   logic               crd_en;
+  logic               crd_leave;
   logic [2:0]         crd_buf;
   logic [8:0]         crd_addr;
-  logic               erd_en;
-  logic [8:0]         erd_addr;
-  logic               corr_word_valid;
-  logic [31:0]        corr_word;
-  logic               leave_word_valid;
-  logic [31:0]        leave_word;
+  logic               corr_read;
+  logic               leave_read;
+  logic [31:0]        bank_word;
 
   logic               ref_load;
   logic [4:0]         ref_sel;
   logic               ref_loaded;
   logic               ref_swap;
-  logic               ref_start;
-  logic [5:0]         ref_len_m1;
   logic [1:0]         ref_sym;
   logic               ref_valid;
   logic               ref_first;
 
-  logic               pass_active;
+  logic               pass_start;
   logic [LANES/8-1:0] group_enable;
-  logic               res_valid;
+  logic               readout_start;
   logic [16:0]        res_re;
   logic [16:0]        res_im;
 
   logic               burst_start;
-  logic [1:0]         burst_carrier;
+  logic [3:0]         burst_carrier;
   logic [5:0]         burst_uwlen_m1;
-  logic [7:0]         burst_lags_m1;
   logic               lag_valid;
   logic               lag_last;
-  logic               energy_start;
   logic               peak_done;
   logic               peak_detected;
   logic [13:0]        peak_epoch;
@@ -249,26 +243,24 @@ module btr #(
 
   // Burst buffers
   btr_bufbank u_bufbank (
-    .clk              (core_clk),
-    .rst_n            (core_rst_sync_n),
-    .wr_en            (wr_en),
-    .wr_buf           (wr_buf),
-    .wr_addr          (wr_addr),
-    .wr_data          (wr_data),
-    .crd_en           (crd_en),
-    .crd_buf          (crd_buf),
-    .crd_addr         (crd_addr),
-    .erd_en           (erd_en),
-    .erd_addr         (erd_addr),
-    .corr_word_valid  (corr_word_valid),
-    .corr_word        (corr_word),
-    .leave_word_valid (leave_word_valid),
-    .leave_word       (leave_word),
-    .rrd_en           (rrd_en),
-    .rrd_buf          (rrd_buf),
-    .rrd_addr         (rrd_addr),
-    .rrd_valid        (rrd_valid),
-    .rrd_data         (rrd_data)
+    .clk        (core_clk),
+    .rst_n      (core_rst_sync_n),
+    .wr_en      (wr_en),
+    .wr_buf     (wr_buf),
+    .wr_addr    (wr_addr),
+    .wr_data    (wr_data),
+    .crd_en     (crd_en),
+    .crd_leave  (crd_leave),
+    .crd_buf    (crd_buf),
+    .crd_addr   (crd_addr),
+    .corr_read  (corr_read),
+    .leave_read (leave_read),
+    .bank_word  (bank_word),
+    .rrd_en     (rrd_en),
+    .rrd_buf    (rrd_buf),
+    .rrd_addr   (rrd_addr),
+    .rrd_valid  (rrd_valid),
+    .rrd_data   (rrd_data)
   );
 
   // Scheduler
@@ -288,25 +280,21 @@ module btr #(
     .full_buf       (full_buf),
     .full_info      (full_info),
     .crd_en         (crd_en),
+    .crd_leave      (crd_leave),
     .crd_buf        (crd_buf),
     .crd_addr       (crd_addr),
-    .erd_en         (erd_en),
-    .erd_addr       (erd_addr),
     .ref_load       (ref_load),
     .ref_sel        (ref_sel),
     .ref_loaded     (ref_loaded),
     .ref_swap       (ref_swap),
-    .ref_start      (ref_start),
-    .ref_len_m1     (ref_len_m1),
-    .pass_active    (pass_active),
+    .pass_start     (pass_start),
     .group_enable   (group_enable),
+    .readout_start  (readout_start),
     .burst_start    (burst_start),
     .burst_carrier  (burst_carrier),
     .burst_uwlen_m1 (burst_uwlen_m1),
-    .burst_lags_m1  (burst_lags_m1),
     .lag_valid      (lag_valid),
     .lag_last       (lag_last),
-    .energy_start   (energy_start),
     .peak_done      (peak_done),
     .peak_detected  (peak_detected),
     .peak_epoch     (peak_epoch),
@@ -333,8 +321,8 @@ module btr #(
     .ref_sel    (ref_sel),
     .ref_loaded (ref_loaded),
     .ref_swap   (ref_swap),
-    .ref_start  (ref_start),
-    .ref_len_m1 (ref_len_m1),
+    .pass_start (pass_start),
+    .ref_len_m1 (burst_uwlen_m1),
     .ref_sym    (ref_sym),
     .ref_valid  (ref_valid),
     .ref_first  (ref_first)
@@ -344,45 +332,41 @@ module btr #(
   btr_corr #(
     .LANES (LANES)
   ) u_corr (
-    .clk             (core_clk),
-    .rst_n           (core_rst_sync_n),
-    .scan_en         (scan_en),
-    .pass_active     (pass_active),
-    .group_enable    (group_enable),
-    .corr_word_valid (corr_word_valid),
-    .corr_word       (corr_word),
-    .ref_sym         (ref_sym),
-    .ref_valid       (ref_valid),
-    .ref_first       (ref_first),
-    .res_valid       (res_valid),
-    .res_re          (res_re),
-    .res_im          (res_im)
+    .clk           (core_clk),
+    .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
+    .group_enable  (group_enable),
+    .readout_start (readout_start),
+    .corr_read     (corr_read),
+    .bank_word     (bank_word),
+    .ref_sym       (ref_sym),
+    .ref_valid     (ref_valid),
+    .ref_first     (ref_first),
+    .res_re        (res_re),
+    .res_im        (res_im)
   );
 
   // Peak unit
   btr_peak u_peak (
-    .clk              (core_clk),
-    .rst_n            (core_rst_sync_n),
-    .scan_en          (scan_en),
-    .thresh           (thresh),
-    .emin             (emin),
-    .burst_start      (burst_start),
-    .burst_carrier    (burst_carrier),
-    .burst_uwlen_m1   (burst_uwlen_m1),
-    .burst_lags_m1    (burst_lags_m1),
-    .energy_start     (energy_start),
-    .corr_word_valid  (corr_word_valid),
-    .corr_word        (corr_word),
-    .leave_word_valid (leave_word_valid),
-    .leave_word       (leave_word),
-    .res_valid        (res_valid),
-    .res_re           (res_re),
-    .res_im           (res_im),
-    .lag_valid        (lag_valid),
-    .lag_last         (lag_last),
-    .peak_done        (peak_done),
-    .peak_detected    (peak_detected),
-    .peak_epoch       (peak_epoch)
+    .clk            (core_clk),
+    .rst_n          (core_rst_sync_n),
+    .scan_en        (scan_en),
+    .thresh         (thresh),
+    .emin           (emin),
+    .burst_start    (burst_start),
+    .burst_carrier  (burst_carrier),
+    .burst_uwlen_m1 (burst_uwlen_m1),
+    .pass_start     (pass_start),
+    .corr_read      (corr_read),
+    .leave_read     (leave_read),
+    .bank_word      (bank_word),
+    .res_re         (res_re),
+    .res_im         (res_im),
+    .lag_valid      (lag_valid),
+    .lag_last       (lag_last),
+    .peak_done      (peak_done),
+    .peak_detected  (peak_detected),
+    .peak_epoch     (peak_epoch)
   );
 
   // Resampler and demodulator stream
