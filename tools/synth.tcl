@@ -67,7 +67,11 @@ puts "clock gates kept: [llength $clock_gates]"
 # ------------------------------------------------------------------------------
 # Build
 # ------------------------------------------------------------------------------
-synthesize -stages $out_dir/stages
+# The mapper's own estimate passes slow ripple adders that the timing report
+# then misses by about 1 ns at 8.70 ns, so the build aims at a tighter period.
+# 6.5 ns met 8.70 ns at 48, 64 and 96 lanes with 0.5 ns to spare for 0.3 % area.
+set target_period [setting SYNTH_TARGET_PERIOD 6.5]
+synthesize -period $target_period -stages $out_dir/stages
 
 write_netlist $out_dir/synth.v
 file copy -force $sdc_file $out_dir/synth.sdc
