@@ -1,0 +1,82 @@
+# ==============================================================================
+# checks.mk : the project's own checks (make include)
+# ==============================================================================
+
+FLOW_DIR    ?= build/flow
+SYNTH_DIR   ?= build/syn
+CHECKS_DIR  ?= build/checks
+YOSYS       ?= yosys
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+SCAN_NETLIST  ?= $(FLOW_DIR)/btr.v
+SCAN_CHAINS   ?= $(FLOW_DIR)/scan_chains.tsv
+XPROP_NETLIST ?= $(FLOW_DIR)/btr.v
+HOLD_DEF      ?= $(FLOW_DIR)/final.def
+CLOCK_DB      ?= $(FLOW_DIR)/final.odb
+
+# The flow's extraction of the final layout serves every corner; without
+# it the arrivals rest on the placement estimate.
+CLOCK_SPEF ?= $(if $(and $(filter %/final.odb,$(CLOCK_DB)),$(wildcard $(FLOW_DIR)/final.spef)),\
+              $(foreach corner,slow typ fast,$(corner)=$(FLOW_DIR)/final.spef))
+
+SIM_ARGS = --sim='$(SIM)' --sim-top='$(SIM_TOP)' --sim-lib='$(SIM_LIB)' --sim-gates='$(SIM_GATES)'
+
+define need_tool
+	@test -n "$($(1))" || { echo "$(2): $(1) is not set (tools/tools.mk)"; exit 1; }
+endef
+
+.PHONY: own-checks check-scan check-xprop check-hold check-clocks check-scripts-fail
+
+own-checks: check-scan check-xprop check-hold check-clocks
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+check-scan:
+	$(call need_tool,SIM,check-scan)
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	    --work $(CHECKS_DIR)/scan --yosys '$(YOSYS)' $(SIM_ARGS)
+
+check-xprop:
+	$(call need_tool,SIM,check-xprop)
+	python3 scripts/xprop.py --work $(CHECKS_DIR)/xprop_rtl $(SIM_ARGS)
+	python3 scripts/xprop.py --netlist $(XPROP_NETLIST) --work $(CHECKS_DIR)/xprop_netlist $(SIM_ARGS)
+
+check-hold:
+	python3 scripts/hold_buffers.py $(HOLD_DEF)
+
+check-clocks:
+	$(call need_tool,ROUTER,check-clocks)
+	python3 scripts/clock_report.py $(CLOCK_DB) --router '$(ROUTER)' $(addprefix --spef ,$(CLOCK_SPEF)) \
+	    --work $(CHECKS_DIR)/clocks --report $(CHECKS_DIR)/clocks/report.txt
+
+# ------------------------------------------------------------------------------
+# Bad inputs
+# ------------------------------------------------------------------------------
+# Each check must reject its hand-written bad input of tests/cases with the
+# message given here.
+define expect_fail
+	@mkdir -p $(CHECKS_DIR)/cases
+	@$(2) > $(CHECKS_DIR)/cases/$(1).log 2>&1; status=$$?; \
+	    grep 'FAIL' $(CHECKS_DIR)/cases/$(1).log | head -4; \
+	    if [ $$status -eq 0 ]; then echo "$(1): passed a bad input"; exit 1; fi; \
+	    grep -q -- "$(3)" $(CHECKS_DIR)/cases/$(1).log \
+	        || { echo "$(1): failed without the message '$(3)'"; exit 1; }; \
+	    echo "$(1): bad input rejected"
+endef
+
+check-scripts-fail:
+	$(call need_tool,SIM,check-scripts-fail)
+	$(call need_tool,ROUTER,check-scripts-fail)
+	$(call expect_fail,scan_shift,python3 scripts/scan_shift.py --netlist tests/cases/scan_broken_chain.v \
+	    --chains tests/cases/scan_broken_chain.tsv --work $(CHECKS_DIR)/cases/scan --yosys '$(YOSYS)' $(SIM_ARGS),\
+	    chain 4: .* bits wrong at scan_out\[4\])
+	$(call expect_fail,xprop,python3 scripts/xprop.py --fault tests/cases/xprop_forced_x.sv \
+	    --work $(CHECKS_DIR)/cases/xprop $(SIM_ARGS),samples with an unknown control output)
+	$(call expect_fail,hold_buffers,python3 scripts/hold_buffers.py tests/cases/hold_over_limit.def,\
+	    of the cell area, over 8.0%)
+	$(call expect_fail,clock_report,python3 scripts/clock_report.py tests/cases/clock_no_tree.def \
+	    --sdc tests/cases/clock_no_tree.sdc --router '$(ROUTER)' --work $(CHECKS_DIR)/cases/clocks,\
+	    no clock tree on core_clk)
