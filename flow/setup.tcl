@@ -1,0 +1,265 @@
+# ============================================================================
+# setup.tcl : libraries, corners and stage files of the layout flow
+# ============================================================================
+
+set design        btr
+set platform_dir  $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set flow_dir      $::env(FLOW_DIR)
+set sdc_file      $::env(FLOW_SDC)
+
+set_thread_count $::env(FLOW_THREADS)
+
+# ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+# The platform holds only the 64x64 view, so every SRAM view is taken from the
+# kit's reference library, never from the platform.
+set sram_masters {
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_256x16_c2_bm_bist
+    RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+
+# ----------------------------------------------------------------------------
+# Physical views
+# ----------------------------------------------------------------------------
+set lef_files [list $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef]
+foreach master $sram_masters {
+    lappend lef_files $sram_dir/lef/$master.lef
+}
+
+# ----------------------------------------------------------------------------
+# Timing views by corner
+# ----------------------------------------------------------------------------
+# slow: 1.08 V, 125 C, max RC     fast: 1.32 V, -40 C, min RC
+set corner_libs [dict create \
+    slow [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib  slow_1p08V_125C] \
+    fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib  fast_1p32V_m55C]]
+
+# Wire capacitance against the nominal extraction, per corner
+set corner_cap_scale [dict create slow 1.11 fast 0.89]
+
+# ----------------------------------------------------------------------------
+# Cell choices
+# ----------------------------------------------------------------------------
+# Delay cells and the weakest buffer are left out, so that the later kit
+# update finds none of them in the repairs.
+set dont_use_cells {
+    sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+    sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+    sg13g2_buf_1 sg13g2_mux4_1
+}
+set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set diode_cell     sg13g2_antennanp
+set port_buffer    sg13g2_buf_4
+set site_name      CoreSite
+
+set macro_halo     40.0
+
+set signal_layers  Metal2-Metal5
+set route_bottom   Metal1
+set route_top      Metal5
+
+# ----------------------------------------------------------------------------
+# Procedures shared by the stages
+# ----------------------------------------------------------------------------
+# A database brings its own technology and cells, so LEF is read only ahead
+# of the netlist.
+proc read_views {{with_lef 1}} {
+    if {$with_lef} {
+        foreach lef $::lef_files {
+            read_lef $lef
+        }
+    }
+    define_corners {*}[dict keys $::corner_libs]
+    dict for {corner views} $::corner_libs {
+        lassign $views cell_lib sram_suffix
+        read_liberty -corner $corner $cell_lib
+        foreach master $::sram_masters {
+            read_liberty -corner $corner $::sram_dir/lib/${master}_$sram_suffix.lib
+        }
+    }
+}
+
+# Wire values of the platform at each corner, capacitance scaled to the
+# corner's extraction
+proc set_corner_rc {} {
+    set lines [split [file_text $::platform_dir/setRC.tcl] \n]
+    dict for {corner scale} $::corner_cap_scale {
+        foreach line $lines {
+            if {![regexp {^\s*set_(layer|wire)_rc\s} $line]} {
+                continue
+            }
+            if {[regexp -- {-capacitance\s+(\S+)} $line -> cap]} {
+                regsub -- {-capacitance\s+\S+} $line "-capacitance [expr {$cap * $scale}]" line
+            }
+            eval "$line -corner $corner"
+        }
+    }
+}
+
+proc file_text {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
+proc read_constraints {} {
+    puts "constraints: begin $::sdc_file"
+    read_sdc $::sdc_file
+    puts "constraints: end"
+    set_corner_rc
+}
+
+proc apply_dont_use {} {
+    set_dont_use $::dont_use_cells
+}
+
+# Port budgets count from the registers' mean clock arrival once a tree
+# stands, so stages from the clock tree on read the SDC with it marked built.
+proc read_stage {stage} {
+    if {$stage ni {floorplan place}} {
+        set ::clock_tree_built 1
+    }
+    read_views 0
+    read_db $::flow_dir/$stage.odb
+    read_constraints
+    apply_dont_use
+}
+
+proc write_stage {stage} {
+    write_db $::flow_dir/$stage.odb
+    write_def $::flow_dir/$stage.def
+}
+
+# Found by master and instance name, ordered by the index in the name
+proc find_macros {master pattern count} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[[$inst getMaster] getName] eq $master && [regexp $pattern $name -> index]} {
+            lappend found [list [expr {$index eq "" ? 0 : $index}] $inst]
+        }
+    }
+    if {[llength $found] != $count} {
+        error "macros: $count instances of $master matching $pattern expected, [llength $found] found"
+    }
+    return [lmap entry [lsort -integer -index 0 $found] {lindex $entry 1}]
+}
+
+proc buffer_macros {} {
+    find_macros RM_IHPSG13_1P_512x32_c2_bm_bist {buf\D*(\d+)} 6
+}
+
+proc coefficient_macro {} {
+    find_macros RM_IHPSG13_1P_64x64_c2_bm_bist {()} 1
+}
+
+# Mean core_clk arrival at the registers less that at the SRAM clock pins,
+# slow corner
+proc sram_clock_advance {} {
+    set sum 0.0
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $::sram_masters} {
+            continue
+        }
+        set name "[$inst getName]/A_CLK"
+        with_output_to_variable text {report_arrival -scene slow -digits 6 [get_pins $name]}
+        if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            error "no core_clk arrival at $name"
+        }
+        set sum [expr {$sum + ($early + $late) / 2}]
+        incr count
+    }
+    expr {[mean_clock_arrival core_clk slow] - $sum / $count}
+}
+
+proc report_file {name} {
+    return $::flow_dir/reports/$name
+}
+
+# ----------------------------------------------------------------------------
+# Stage figures
+# ----------------------------------------------------------------------------
+# Worst and total negative slack of each path group, from the endpoint list
+proc group_slacks {path_delay corner file} {
+    report_checks -path_delay $path_delay -corner $corner -format end \
+        -group_path_count 1000000 -endpoint_path_count 1 > $file
+    set figures {}
+    set group ""
+    foreach line [split [file_text $file] \n] {
+        if {[regexp {group (.+)$} $line -> group]} {
+            dict set figures $group [list 1e9 0.0 0]
+            continue
+        }
+        if {$group ne "" && [regexp {(-?[0-9.]+) \((MET|VIOLATED)\)\s*$} $line -> slack]} {
+            lassign [dict get $figures $group] worst total count
+            set worst [expr {min($worst, $slack)}]
+            if {$slack < 0} {
+                set total [expr {$total + $slack}]
+            }
+            dict set figures $group [list $worst $total [incr count]]
+        }
+    }
+    return $figures
+}
+
+proc report_figures {stage} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cell_area 0.0
+    set macro_area 0.0
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {![regexp {^sg13g2_(fill|decap)_} [$master getName]]} {
+            set cell_area [expr {$cell_area + $area}]
+            incr cells
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    set keepout_area 0.0
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        set keepout_area [expr {$keepout_area + double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
+    }
+
+    set lines {}
+    set values {}
+    lappend lines [format "%-28s %s" stage $stage]
+    lappend lines [format "%-28s %d" cells $cells]
+    lappend lines [format "%-28s %.0f" cell_area_um2 $cell_area]
+    lappend lines [format "%-28s %.0f" macro_area_um2 $macro_area]
+    lappend lines [format "%-28s %.2f" plan_utilization_pct \
+        [expr {100.0 * ($cell_area + $macro_area) / ($core_area - $keepout_area)}]]
+    lappend lines [format "%-28s %.2f" utilisation_pct [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        lappend lines [format "%-28s %.3f" sram_clock_advance_ns [sram_clock_advance]]
+    }
+
+    foreach {path_delay corner kind} {max slow setup min fast hold} {
+        dict for {group figures} [group_slacks $path_delay $corner [report_file ${stage}_${kind}_endpoints.txt]] {
+            lassign $figures worst total count
+            set name [string map {" " _} $group]
+            lappend lines [format "%-28s %.3f" ${kind}_wns_${name}_$corner $worst]
+            lappend lines [format "%-28s %.3f" ${kind}_tns_${name}_$corner $total]
+            dict set values ${kind}_wns_$name $worst
+        }
+    }
+
+    set report [open [report_file ${stage}_figures.txt] w]
+    puts $report [join $lines \n]
+    close $report
+    puts [join $lines \n]
+    return $values
+}
+
+file mkdir $flow_dir/reports

@@ -1,0 +1,37 @@
+# ============================================================================
+# picture.tcl : layout picture of a stage's DEF
+# ============================================================================
+
+source [file dirname [info script]]/../flow/setup.tcl
+
+set def_file   $::env(PICTURE_DEF)
+set image_file $::env(PICTURE_PNG)
+
+foreach lef $lef_files {
+    read_lef $lef
+}
+read_def $def_file
+
+# Metal1 rails hidden, so that the cells show
+foreach net {VDD VSS} {
+    set supply [[ord::get_db_block] findNet $net]
+    if {$supply eq "NULL"} {
+        continue
+    }
+    foreach wire [$supply getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "Metal1"} {
+                odb::dbSBox_destroy $box
+            }
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Image
+# ----------------------------------------------------------------------------
+save_image -width 1600 $image_file
+
+if {![file exists $image_file] || [file size $image_file] == 0} {
+    error "picture: no image written to $image_file"
+}
