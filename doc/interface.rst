@@ -57,6 +57,9 @@ valid and ready are both high. The channelizer stream's ``sfc_count``,
 ``chn_tag``, ``chn_sob`` and ``chn_eob`` belong to the beat. ``chn_ready`` is
 high whenever the core is out of reset, so ingest never stalls the
 channelizer. It is low while the core is in reset, and no beat is taken then.
+It falls when the core enters reset, two edges after ``core_rst_n`` falls, and
+rises on the first edge after the core leaves reset, three edges after
+``core_rst_n`` rises.
 
 The demodulator stream holds ``dmd_valid`` and the beat's data stable until
 ``dmd_ready`` takes it. A burst leaves as one descriptor beat (``dmd_sob`` =

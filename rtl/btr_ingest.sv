@@ -70,15 +70,21 @@ module btr_ingest #(
   logic        beat_eob;
   logic [23:0] beat_count;
 
-  // Ready is the synchronized reset itself, high from the first cycle
-  // out of reset
-  assign chn_ready = rst_n;
+  // Ready rises on the first edge after the core leaves reset. It comes
+  // from a register so that no port path runs from the reset bypass.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chn_ready <= 1'b0;
+    end else begin
+      chn_ready <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
     end else begin
-      beat_valid <= chn_valid;
+      beat_valid <= chn_valid & chn_ready;
     end
   end
 

@@ -6,13 +6,17 @@ include = "signoff/btr.limits.toml"
 design  = "design.json"
 patience = 3
 
+[vars]
+syn  = "build/syn"
+flow = "build/flow"
+
 # ----------------------------------------------------------------------
 # Built views
 # ----------------------------------------------------------------------
 [files]
-synth = "build/syn/synth.v"
-def   = "build/flow/final.def"
-gds   = "build/flow/btr.gds"
+synth = "$syn/synth.v"
+def   = "$flow/final.def"
+gds   = "$flow/btr.gds"
 
 # ----------------------------------------------------------------------
 # Macros
@@ -60,6 +64,22 @@ scheme = "other"
 from   = ["core_rst_n", "cfg_rst_n"]
 modes  = ["shift"]
 reason = "scan_mode drives each domain's reset straight from its port during shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.cfg_request", "u_regs.core_ack"]
+reason = "four-phase request and acknowledge of the register port, a two-flop synchronizer each way"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.core_rdata"]
+to     = ["u_regs.reg_rdata"]
+reason = "read data are held while the core acknowledge is high and taken when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.hold_addr", "u_regs.hold_wdata", "u_regs.hold_wr"]
+reason = "address, data and direction are held while the request is high and used once the synchronized request is seen"
 
 # ----------------------------------------------------------------------
 # Power
