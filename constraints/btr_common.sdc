@@ -37,11 +37,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ------------------------------------------------------------------------------
 # Test controls
 # ------------------------------------------------------------------------------
-# The flow leaves scan_en and scan_mode free, so shift paths get hold repair too.
+# The flow leaves scan_en free, so shift paths get hold repair too.
 if {$sdc_mode eq "func"} {
     # Functional mode: scan flops take D and clock gates follow their enables.
     set_case_analysis 0 [get_ports scan_en]
     # Functional mode: each reset reaches its domain through the two-flop synchronizer.
+    set_case_analysis 0 [get_ports scan_mode]
+} elseif {$sdc_mode eq "flow"} {
+    # Layout: the reset bypass is static, and scan_en stays free for shift hold repair.
     set_case_analysis 0 [get_ports scan_mode]
 } elseif {$sdc_mode eq "shift"} {
     # Shift mode: scan flops take their scan input and every clock gate is open.

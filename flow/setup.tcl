@@ -43,12 +43,11 @@ set corner_cap_scale [dict create slow 1.11 fast 0.89]
 # ----------------------------------------------------------------------------
 # Cell choices
 # ----------------------------------------------------------------------------
-# Delay cells and the weakest buffer are left out, so that the later kit
-# update finds none of them in the repairs.
+# The frozen design uses the kit as installed. The clock gate without test
+# enable, the hold keeper and the unscanned wide flop stay out because the
+# block needs none of them.
 set dont_use_cells {
     sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
-    sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
-    sg13g2_buf_1 sg13g2_mux4_1
 }
 set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set diode_cell     sg13g2_antennanp
