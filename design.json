@@ -20,18 +20,58 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.70, "target_ns": 8.70},
-    {"port": "cfg_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.7,
+      "target_ns": 8.7
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "btr_tb",
-    "files": ["tb/btr_model.sv", "tb/btr_tb.sv"],
-    "inc": [],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/btr_model.sv",
+      "tb/btr_env.sv",
+      "tb/btr_tb.sv"
+    ],
+    "inc": [
+      "tests/cases"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=registers +seed=2",
+      "+test=collide +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=resets +seed=5",
+      "+test=transfer +seed=6",
+      "+test=aligned +seed=7",
+      "+test=uwlen +seed=8",
+      "+test=lags +seed=9",
+      "+test=epoch +seed=10",
+      "+test=abandon +seed=11",
+      "+test=random +seed=12"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/btr_model.sv",
@@ -41,7 +81,18 @@
     "RM_IHPSG13_1P_64x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/btr_func.sdc"]},
-  "goal": {"figure": "bench_burst_cycles", "claimed": 384},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/setup.tcl",
+    "sdc": [
+      "constraints/btr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_burst_cycles",
+    "claimed": 384
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
