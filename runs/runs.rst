@@ -1,0 +1,71 @@
+.. ======================================================================
+.. runs.rst : table of layout and sign-off runs of btr
+.. ======================================================================
+
+=================
+Oujda-BTR runs
+=================
+
+1 Runs
+======
+
+Every run of the flow that decided something is listed below, failed ones
+too. WNS and TNS are core_clk setup at the slow corner, hold is core_clk at
+the fast corner, both from the stage named. The flow's own figures rest on
+nominal extraction scaled for each corner, so they are estimates against
+sign-off's max and min RC. Area is standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 10 8 8 8 8 6 10 20
+
+   * - Run
+     - Source
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 1
+     - early synthesis of the RTL (45,071 cells)
+     - place
+     - +0.630
+     - 0
+     - -0.220 (ideal clocks)
+     - 0
+     - not run
+     - 896,499
+     - ``2026-12-23_capture_region.rst``
+   * - 2
+     - same, capture registers held by regions
+     - final
+     - +1.340
+     - 0
+     - +0.050
+     - 0
+     - 0 (router), kit deck back end only
+     - not recorded
+     - ``2026-12-23_capture_region.rst``
+   * - 3
+     - RTL of 5a8a5cf
+     - final
+     - +0.300
+     - 0
+     - +0.040
+     - 0 at adjustment 0.25
+     - 0 (router)
+     - 954,374
+     - ``2026-12-23_route_adjustment.rst``
+   * - 4
+     - RTL of 5a8a5cf, synthesis of 1c5a6f9, flow of 7fd34c5
+     - sign-off
+     - +1.272 (func); -11.174 (shift)
+     - 0 (func)
+     - +0.028
+     - 0
+     - 0 (kit deck)
+     - 954,374
+     - ``2026-12-23_first_signoff.rst``
