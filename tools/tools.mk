@@ -37,27 +37,45 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 # Synthesis
 # ------------------------------------------------------------------------------
 .PHONY: synth synth-report
-synth: $(SYNTH_DIR)/synth.v
 
-$(SYNTH_DIR)/synth.v: $(RTL_FILES) $(wildcard constraints/*.sdc) $(TOOLS_DIR)/synth.tcl
+# The netlist is made again only when the content of its inputs or the
+# settings change. Their sum is kept in synth.sum beside it, so checked-out
+# files with new dates are taken as they are.
+SYNTH_INPUTS   = $(RTL_FILES) $(sort $(wildcard constraints/*.sdc)) $(TOOLS_DIR)/synth.tcl
+SYNTH_SETTINGS = $(GATESYN) $(SYNTH_TOP) $(LANES) $(SYNTH_SDC) $(SYNTH_THREADS) $(SYNTH_TARGET_PERIOD) \
+                 $(SYNTH_STDCELL_LIB) $(SYNTH_MACRO_LIBS) $(SYNTH_TECH_LEF) $(SYNTH_CELL_LEF)
+
+synth:
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files"; exit 1; }
-	mkdir -p $(SYNTH_DIR)
-	rm -f $@
+	@mkdir -p $(SYNTH_DIR)
+	@sums=$$(sha256sum $(SYNTH_INPUTS)) || { echo "synth: an input is missing"; exit 1; }; \
+	sum=$$( { echo "$$sums"; echo "$(SYNTH_SETTINGS)"; } | sha256sum | cut -c1-64 ); \
+	if [ -s $(SYNTH_DIR)/synth.v ] && [ "$$sum" = "$$(cat $(SYNTH_DIR)/synth.sum 2>/dev/null)" ]; then \
+	    echo "synth: inputs unchanged, $(SYNTH_DIR)/synth.v kept"; \
+	    exit 0; \
+	fi; \
+	rm -f $(SYNTH_DIR)/synth.v $(SYNTH_DIR)/synth.sum; \
+	echo "synth: running, log in $(SYNTH_DIR)/synth.log"; \
 	SYNTH_TOP=$(SYNTH_TOP) SYNTH_LANES=$(LANES) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) \
 	SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_STDCELL_LIB=$(SYNTH_STDCELL_LIB) SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" \
 	SYNTH_TECH_LEF=$(SYNTH_TECH_LEF) SYNTH_CELL_LEF=$(SYNTH_CELL_LEF) \
 	$(GATESYN) --run-record $(SYNTH_DIR)/run.json $(TOOLS_DIR)/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
-	@test -s $@ || { echo "synth: no netlist written"; exit 1; }
-	@! grep '^Warning: \[SDC-' $(SYNTH_DIR)/synth.log || { echo "synth: the constraints did not read cleanly"; rm -f $@; exit 1; }
-	@grep -A8 '^==== results' $(SYNTH_DIR)/synth.log
+	    || { tail -20 $(SYNTH_DIR)/synth.log; rm -f $(SYNTH_DIR)/synth.v; exit 1; }; \
+	test -s $(SYNTH_DIR)/synth.v || { echo "synth: no netlist written"; exit 1; }; \
+	if grep '^Warning: \[SDC-' $(SYNTH_DIR)/synth.log; then \
+	    echo "synth: the constraints did not read cleanly"; rm -f $(SYNTH_DIR)/synth.v; exit 1; \
+	fi; \
+	grep -A8 '^==== results' $(SYNTH_DIR)/synth.log; \
+	echo "$$sum" > $(SYNTH_DIR)/synth.sum
+
+$(SYNTH_DIR)/synth.v: synth
 
 # Cells by unit and the projected ECO size of the synthesized netlist
-synth-report: $(SYNTH_DIR)/synth.v
-	python3 scripts/cell_count.py $< $(addprefix --lib ,$(SYNTH_STDCELL_LIB) $(SYNTH_MACRO_LIBS)) \
+synth-report: synth
+	python3 scripts/cell_count.py $(SYNTH_DIR)/synth.v $(addprefix --lib ,$(SYNTH_STDCELL_LIB) $(SYNTH_MACRO_LIBS)) \
 	  > $(SYNTH_DIR)/cell_count.txt; status=$$?; cat $(SYNTH_DIR)/cell_count.txt; exit $$status
-	python3 scripts/eco_projection.py $< \
+	python3 scripts/eco_projection.py $(SYNTH_DIR)/synth.v \
 	  > $(SYNTH_DIR)/eco_projection.txt; status=$$?; cat $(SYNTH_DIR)/eco_projection.txt; exit $$status
 
 # ------------------------------------------------------------------------------
