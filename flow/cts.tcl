@@ -9,10 +9,10 @@ read_stage place
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# The advance shrinks by about 0.1 ns from placement estimates to the
-# extracted layout, so the tree aims that much above the planned 1.2 ns.
-set sram_advance      1.30
-set advance_tolerance 0.10
+# The planned advance is 1.2 ns. The extracted layout has read from 0.1 ns
+# below to 0.05 ns above the tree's estimate, so the window is kept narrow.
+set sram_advance      1.22
+set advance_tolerance 0.08
 set hold_margin       0.05
 
 # Leaves of at most eight, the Liberty fanout limit. A cluster diameter or

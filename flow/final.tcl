@@ -28,10 +28,14 @@ write_verilog -remove_cells $fill_cells $flow_dir/btr.v
 # ----------------------------------------------------------------------------
 # Figures on extracted parasitics
 # ----------------------------------------------------------------------------
+# The platform's rules hold one nominal set, so each corner's SPEF is the
+# nominal one with its wire capacitance scaled as the estimates scale it.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/final.spef
-foreach corner [dict keys $corner_libs] {
-    read_spef -corner $corner $flow_dir/final.spef
+dict for {corner scale} $corner_cap_scale {
+    puts [exec python3 [file dirname [info script]]/spef_corner.py $flow_dir/final.spef \
+        $flow_dir/final_$corner.spef $scale]
+    read_spef -corner $corner $flow_dir/final_$corner.spef
 }
 report_figures final
 

@@ -62,20 +62,42 @@ foreach inst [$block getInsts] {
     }
 }
 
-set keepout_part [expr {$keepout_width_part * $keepout_height_part}]
-set core_target  [expr {($cell_area + $macro_area) / $target_utilization / (1.0 - $keepout_part)}]
-set core_height  [expr {int(ceil(sqrt($core_target / $aspect_ratio) * $dbu / $row_height)) * $row_height}]
-set core_width   [expr {int(ceil($core_target / [um $core_height] * $dbu / $site_width)) * $site_width}]
+# Once frozen by freeze-outline, the outline, keep-out and SRAM places are
+# read as numbers, so that later runs and the kit-update ECO keep them.
+set outline_file [file dirname [info script]]/outline.tcl
+set frozen [file exists $outline_file]
+if {$frozen} {
+    source $outline_file
+    puts "floorplan: outline, keep-out and SRAM places from $outline_file"
+}
 
-set core_lx [expr {$margin_sites * $site_width}]
-set core_ly [expr {$margin_rows * $row_height}]
-set core_ux [expr {$core_lx + $core_width}]
-set core_uy [expr {$core_ly + $core_height}]
-set die_ux  [expr {$core_ux + $core_lx}]
-set die_uy  [expr {$core_uy + $core_ly}]
+proc dbu_box {box} {
+    lmap value $box {expr {int(round($value * $::dbu))}}
+}
+
+if {$frozen} {
+    lassign [dbu_box $frozen_die]  die_lx die_ly die_ux die_uy
+    lassign [dbu_box $frozen_core] core_lx core_ly core_ux core_uy
+    set core_width  [expr {$core_ux - $core_lx}]
+    set core_height [expr {$core_uy - $core_ly}]
+} else {
+    set keepout_part [expr {$keepout_width_part * $keepout_height_part}]
+    set core_target  [expr {($cell_area + $macro_area) / $target_utilization / (1.0 - $keepout_part)}]
+    set core_height  [expr {int(ceil(sqrt($core_target / $aspect_ratio) * $dbu / $row_height)) * $row_height}]
+    set core_width   [expr {int(ceil($core_target / [um $core_height] * $dbu / $site_width)) * $site_width}]
+
+    set core_lx [expr {$margin_sites * $site_width}]
+    set core_ly [expr {$margin_rows * $row_height}]
+    set core_ux [expr {$core_lx + $core_width}]
+    set core_uy [expr {$core_ly + $core_height}]
+    set die_lx  0
+    set die_ly  0
+    set die_ux  [expr {$core_ux + $core_lx}]
+    set die_uy  [expr {$core_uy + $core_ly}]
+}
 
 initialize_floorplan -site $site_name \
-    -die_area  [list 0 0 [um $die_ux] [um $die_uy]] \
+    -die_area  [list [um $die_lx] [um $die_ly] [um $die_ux] [um $die_uy]] \
     -core_area [list [um $core_lx] [um $core_ly] [um $core_ux] [um $core_uy]]
 
 # ----------------------------------------------------------------------------
@@ -94,10 +116,16 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 # A fifth of the core width by a quarter of its height at the north-east
 # corner. Routing blockages reach to the die edge, so nothing passes round
 # the corner either.
-set keepout_width  [snap [expr {$core_width * $keepout_width_part}] $site_width]
-set keepout_height [snap [expr {$core_height * $keepout_height_part}] $row_height]
-set keepout [list [expr {$core_ux - $keepout_width}] [expr {$core_uy - $keepout_height}] $core_ux $core_uy]
-lassign $keepout keepout_lx keepout_ly
+if {$frozen} {
+    set keepout [dbu_box $frozen_keepout]
+} else {
+    set keepout_width  [snap [expr {$core_width * $keepout_width_part}] $site_width]
+    set keepout_height [snap [expr {$core_height * $keepout_height_part}] $row_height]
+    set keepout [list [expr {$core_ux - $keepout_width}] [expr {$core_uy - $keepout_height}] $core_ux $core_uy]
+}
+lassign $keepout keepout_lx keepout_ly keepout_ux keepout_uy
+set keepout_width  [expr {$keepout_ux - $keepout_lx}]
+set keepout_height [expr {$keepout_uy - $keepout_ly}]
 
 create_blockage -region [lmap value $keepout {um $value}]
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
@@ -117,43 +145,54 @@ proc place_block {inst x y orient} {
     $inst setPlacementStatus FIRM
 }
 
-set buffers     [buffer_macros]
-set plan        [find_macros RM_IHPSG13_1P_512x32_c2_bm_bist {plan()} 1]
-set unique_word [find_macros RM_IHPSG13_1P_256x16_c2_bm_bist {()} 1]
-set coefficient [coefficient_macro]
+set roles       [sram_roles]
+set buffers     [lmap index {0 1 2 3 4 5} {dict get $roles buffer$index}]
+set plan        [dict get $roles plan]
+set unique_word [dict get $roles unique_word]
+set coefficient [dict get $roles coefficient]
 
 set buffer_master [[lindex $buffers 0] getMaster]
 set buffer_width  [$buffer_master getWidth]
 set buffer_height [$buffer_master getHeight]
 set channel       [expr {int($macro_channel * $dbu)}]
 set halo          [expr {int($macro_halo * $dbu)}]
+set band_ly       [expr {$core_ly + $buffer_height}]
+set band_uy       [expr {$core_uy - $buffer_height}]
 
-# North strip, west of the keep-out, pins facing south
-set north_y [expr {$core_uy - $buffer_height}]
-place_block [lindex $buffers 0] $core_lx $north_y R0
-place_block [lindex $buffers 1] [expr {$core_lx + $buffer_width + $channel}] $north_y R0
-place_block [lindex $buffers 2] [expr {$core_lx + 2 * ($buffer_width + $channel)}] $north_y R0
+if {$frozen} {
+    if {[lsort [dict keys $frozen_macros]] ne [lsort [dict keys $roles]]} {
+        error "floorplan: $outline_file places [lsort [dict keys $frozen_macros]], the netlist has [lsort [dict keys $roles]]"
+    }
+    dict for {role place} $frozen_macros {
+        lassign $place x y orient
+        place_block [dict get $roles $role] [expr {int(round($x * $dbu))}] [expr {int(round($y * $dbu))}] $orient
+    }
+} else {
+    # North strip, west of the keep-out, pins facing south
+    set north_y [expr {$core_uy - $buffer_height}]
+    place_block [lindex $buffers 0] $core_lx $north_y R0
+    place_block [lindex $buffers 1] [expr {$core_lx + $buffer_width + $channel}] $north_y R0
+    place_block [lindex $buffers 2] [expr {$core_lx + 2 * ($buffer_width + $channel)}] $north_y R0
 
-# South strip, pins facing north, with the port gap between buffers 3 and 4
-place_block $plan $core_lx $core_ly MX
-place_block [lindex $buffers 3] [expr {$core_lx + $buffer_width + $channel}] $core_ly MX
-place_block [lindex $buffers 5] [expr {$core_ux - $buffer_width}] $core_ly MX
-place_block [lindex $buffers 4] [expr {$core_ux - 2 * $buffer_width - $channel}] $core_ly MX
+    # South strip, pins facing north, with the port gap between buffers 3 and 4
+    place_block $plan $core_lx $core_ly MX
+    place_block [lindex $buffers 3] [expr {$core_lx + $buffer_width + $channel}] $core_ly MX
+    place_block [lindex $buffers 5] [expr {$core_ux - $buffer_width}] $core_ly MX
+    place_block [lindex $buffers 4] [expr {$core_ux - 2 * $buffer_width - $channel}] $core_ly MX
 
-# Coefficients in the east band right under the keep-out, pins facing the
-# resampler below
-set coefficient_master [$coefficient getMaster]
-place_block $coefficient [expr {$core_ux - [$coefficient_master getWidth]}] \
-    [expr {$keepout_ly - [$coefficient_master getHeight]}] R0
+    # Coefficients in the east band right under the keep-out, pins facing
+    # the resampler below
+    set coefficient_master [$coefficient getMaster]
+    place_block $coefficient [expr {$core_ux - [$coefficient_master getWidth]}] \
+        [expr {$keepout_ly - [$coefficient_master getHeight]}] R0
 
-# Unique words at the west end of the lane array, east of ingest, pins
-# facing south to the first lane group
-set unique_master [$unique_word getMaster]
-set band_ly [expr {$core_ly + $buffer_height}]
-set band_uy [expr {$core_uy - $buffer_height}]
-set ingest_width [expr {int(300.0 * $dbu)}]
-place_block $unique_word [expr {$core_lx + $ingest_width}] \
-    [expr {($band_ly + $band_uy - [$unique_master getHeight]) / 2}] R0
+    # Unique words at the west end of the lane array, east of ingest, pins
+    # facing south to the first lane group
+    set unique_master [$unique_word getMaster]
+    set ingest_width [expr {int(300.0 * $dbu)}]
+    place_block $unique_word [expr {$core_lx + $ingest_width}] \
+        [expr {($band_ly + $band_uy - [$unique_master getHeight]) / 2}] R0
+}
 
 # Rows give way to macros and their halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -45,9 +45,12 @@ set corner_cap_scale [dict create slow 1.11 fast 0.89]
 # ----------------------------------------------------------------------------
 # The frozen design uses the kit as installed. The clock gate without test
 # enable, the hold keeper and the unscanned wide flop stay out because the
-# block needs none of them.
+# block needs none of them. Repair buffers start at buf_2: with buf_1 the
+# repair placed about 4,800 of them, which would put the projected ECO size
+# of the plan's Section 11 at 9 % against its 6 %.
 set dont_use_cells {
     sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+    sg13g2_buf_1
 }
 set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set diode_cell     sg13g2_antennanp
@@ -131,6 +134,7 @@ proc read_stage {stage} {
 proc write_stage {stage} {
     write_db $::flow_dir/$stage.odb
     write_def $::flow_dir/$stage.def
+    write_verilog -remove_cells $::fill_cells $::flow_dir/$stage.v
 }
 
 # Found by master and instance name, ordered by the index in the name
@@ -154,6 +158,20 @@ proc buffer_macros {} {
 
 proc coefficient_macro {} {
     find_macros RM_IHPSG13_1P_64x64_c2_bm_bist {()} 1
+}
+
+# Every SRAM by its role in the floorplan
+proc sram_roles {} {
+    set roles [dict create]
+    set index 0
+    foreach inst [buffer_macros] {
+        dict set roles buffer$index $inst
+        incr index
+    }
+    dict set roles plan        [lindex [find_macros RM_IHPSG13_1P_512x32_c2_bm_bist {plan()} 1] 0]
+    dict set roles unique_word [lindex [find_macros RM_IHPSG13_1P_256x16_c2_bm_bist {()} 1] 0]
+    dict set roles coefficient [lindex [coefficient_macro] 0]
+    return $roles
 }
 
 # Mean core_clk arrival at the registers less that at the SRAM clock pins,

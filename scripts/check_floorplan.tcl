@@ -490,8 +490,8 @@ proc plain {name} {
     string map {\\ {}} $name
 }
 
-# Source of a net through buffers, inverters and clock gates: a port name or
-# instance/pin
+# Source of a net through buffers, delay cells, inverters and clock gates: a
+# port name or instance/pin
 proc source_of {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
         if {$net eq "NULL"} {
@@ -513,7 +513,7 @@ proc source_of {net} {
         }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+        if {[regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} $master]} {
             set net [[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
         } elseif {[regexp {^sg13g2_s?lgcp_} $master]} {
             set net [[$inst findITerm CLK] getNet]
@@ -632,7 +632,7 @@ if {$stage eq "floorplan"} {
         set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
         set widest [expr {max($widest, [llength $loads])}]
         foreach iterm $loads {
-            if {[regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+            if {[regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} [[[$iterm getInst] getMaster] getName]]} {
                 foreach out [[$iterm getInst] getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                         lappend tree [$out getNet]

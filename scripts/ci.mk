@@ -1,0 +1,45 @@
+# ==============================================================================
+# ci.mk : continuous-integration run (make include)
+# ==============================================================================
+
+CI_DIR ?= build/ci
+
+# ------------------------------------------------------------------------------
+# Steps
+# ------------------------------------------------------------------------------
+# Each step records PASS or FAIL in CI_DIR/results; ci-summary prints the
+# count and fails when any step failed or none ran.
+define ci_step
+	@mkdir -p $(CI_DIR)
+	@echo "==== $(1)"
+	@if $(2); then echo "PASS $(1)" >> $(CI_DIR)/results; \
+	 else echo "FAIL $(1)" >> $(CI_DIR)/results; fi
+endef
+
+.PHONY: ci ci-function ci-layout ci-equivalence ci-early ci-own-checks ci-summary
+
+ci:
+	@rm -rf $(CI_DIR)
+	@$(MAKE) --no-print-directory ci-function ci-layout ci-equivalence ci-early ci-own-checks
+	@$(MAKE) --no-print-directory ci-summary
+
+ci-function:
+	$(call ci_step,function,signoff run signoff/btr.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function)
+
+ci-layout:
+	$(call ci_step,layout,$(MAKE) --no-print-directory ci-flow)
+
+ci-equivalence:
+	$(call ci_step,equivalence,$(MAKE) --no-print-directory eqcheck NETLIST=$(FLOW_DIR)/place.v)
+
+ci-early:
+	$(call ci_step,early,signoff run signoff/btr.toml --early $(FLOW_DIR)/place.def --out $(CI_DIR)/early)
+
+ci-own-checks:
+	$(call ci_step,own-checks,$(MAKE) --no-print-directory check-scripts-fail)
+
+ci-summary:
+	@test -s $(CI_DIR)/results || { echo "ci: no step ran"; exit 1; }
+	@cat $(CI_DIR)/results
+	@passed=$$(grep -c '^PASS' $(CI_DIR)/results); failed=$$(grep -c '^FAIL' $(CI_DIR)/results); \
+	 echo "$$passed passed, $$failed failed"; test $$failed -eq 0
