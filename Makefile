@@ -29,6 +29,7 @@ SETUP_TCL := flow/setup.tcl
 
 # The project's own checks on the built layout
 include scripts/checks.mk
+include scripts/ci.mk
 
 .PHONY: all floorplan place cts route final gds picture ci-flow check-floorplan \
         check-floorplan-selftest early clean-flow freeze-outline handoff check-abstract-selftest \
@@ -189,11 +190,17 @@ check-abstract-selftest:
 SIGNOFF_CONFIG ?= signoff/btr.toml
 SIGNOFF_CORES  ?= 6
 
+# The ECO level follows on the frozen database, whatever the frozen verdict.
 signoff: handoff
 	-signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) -D syn=$(SYNTH_DIR) -D flow=$(FLOW_DIR)
-	$(MAKE) --no-print-directory own-checks FLOW_DIR=$(FLOW_DIR) SYNTH_DIR=$(SYNTH_DIR) CHECKS_DIR=$(LEVEL_DIR)/checks
-	@python3 -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; \
-	    print("signoff: verdict " + verdict); sys.exit(verdict not in ("PASS", "OPEN"))' $(SIGNOFF_DIR)/report.json
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks FLOW_DIR=$(FLOW_DIR) SYNTH_DIR=$(SYNTH_DIR) CHECKS_DIR=$(LEVEL_DIR)/checks \
+	    || status=1; \
+	$(MAKE) --no-print-directory signoff-eco FLOW_DIR=$(FLOW_DIR) SYNTH_DIR=$(SYNTH_DIR) || status=1; \
+	python3 -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; \
+	    print("signoff: frozen verdict " + verdict); sys.exit(verdict not in ("PASS", "OPEN"))' $(SIGNOFF_DIR)/report.json \
+	    || status=1; \
+	exit $$status
 
 # The kit-update ECO defines its own sign-off in flow/eco.mk.
 -include flow/eco.mk
