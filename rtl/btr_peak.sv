@@ -380,6 +380,50 @@ module btr_peak (
   end
 
   // ------------------------------------------------------------------
+  // Peak hold
+  // ------------------------------------------------------------------
+  // A burst of few lags after a full last pass ends its search three
+  // cycles after the previous burst, while that burst may still be in the
+  // divider. Its peak waits here until the fraction stage is free, so the
+  // results leave in burst order.
+  logic        frac_busy;
+  logic        frac_load;
+  logic        hold_valid;
+  logic        hold_load;
+  logic        hold_found;
+  logic        hold_edge;
+  logic [7:0]  hold_lag;
+  logic [31:0] hold_y0;
+  logic [31:0] hold_ym;
+  logic [31:0] hold_yp;
+  logic        search_edge;
+
+  assign search_edge = best_lag == 8'd0 || need_next;
+  assign hold_load   = search_end && (frac_busy || hold_valid);
+  assign frac_load   = (search_end || hold_valid) && !frac_busy;
+
+  always_ff @(posedge peak_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid <= 1'b0;
+      frac_busy  <= 1'b0;
+    end else begin
+      hold_valid <= hold_load || (hold_valid && frac_busy);
+      frac_busy  <= frac_load || (frac_busy && !finish);
+    end
+  end
+
+  always_ff @(posedge peak_clk) begin
+    if (hold_load) begin
+      hold_found <= found;
+      hold_edge  <= search_edge;
+      hold_lag   <= best_lag;
+      hold_y0    <= best_magnitude;
+      hold_ym    <= best_before;
+      hold_yp    <= best_after;
+    end
+  end
+
+  // ------------------------------------------------------------------
   // Fraction and epoch
   // ------------------------------------------------------------------
   logic        frac_go;
@@ -404,21 +448,22 @@ module btr_peak (
       frac_go  <= 1'b0;
       shape_go <= 1'b0;
     end else begin
-      frac_go  <= search_end;
+      frac_go  <= frac_load;
       shape_go <= frac_go;
     end
   end
 
-  // Peak and neighbours. A peak at either end of the lag range takes
-  // fraction 0; need_next still set means that no lag followed it.
+  // Peak and neighbours, from the hold first. A peak at either end of the
+  // lag range takes fraction 0; need_next still set means that no lag
+  // followed it.
   always_ff @(posedge peak_clk) begin
-    if (search_end) begin
-      frac_found <= found;
-      frac_edge  <= best_lag == 8'd0 || need_next;
-      frac_lag   <= best_lag;
-      y0         <= best_magnitude;
-      ym         <= best_before;
-      yp         <= best_after;
+    if (frac_load) begin
+      frac_found <= hold_valid ? hold_found     : found;
+      frac_edge  <= hold_valid ? hold_edge      : search_edge;
+      frac_lag   <= hold_valid ? hold_lag       : best_lag;
+      y0         <= hold_valid ? hold_y0        : best_magnitude;
+      ym         <= hold_valid ? hold_ym        : best_before;
+      yp         <= hold_valid ? hold_yp        : best_after;
     end
   end
 
@@ -509,10 +554,13 @@ module btr_peak (
   a_gate_idle: assert property (@(posedge clk) disable iff (!rst_n)
     !gate_enable |-> !(corr_read || leave_read || lag_valid || w_enter || w_leave || a_enter || a_leave
                        || b_enter || b_leave || delta_first || delta_second || s1_valid || s2_valid
-                       || s3_valid || c_valid || search_end || frac_go || shape_go || div_count != 3'd0));
+                       || s3_valid || c_valid || search_end || hold_valid || frac_busy || frac_go || shape_go
+                       || div_count != 3'd0));
 
   a_bursts_open: assert property (@(posedge clk) disable iff (!rst_n) burst_start |-> bursts_open != 2'd3);
 
   a_search_gap: assert property (@(posedge clk) disable iff (!rst_n) search_end |-> !c_valid);
+
+  a_hold_room: assert property (@(posedge clk) disable iff (!rst_n) search_end |-> !(hold_valid && frac_busy));
 
 endmodule
