@@ -197,6 +197,15 @@ if {$frozen} {
 # Rows give way to macros and their halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# The coefficient SRAM reaches west of the keep-out, which leaves a pocket
+# between it, buffer 2 and the keep-out. Logic stranded there wrapped its
+# nets round the macro's west end and left a vertical gcell over capacity,
+# so the pocket takes no cells.
+set coefficient_box [$coefficient getBBox]
+set buffer2_box     [[lindex $buffers 2] getBBox]
+set pocket [list [expr {[$buffer2_box xMax] + $halo}] [$coefficient_box yMax] $keepout_lx $core_uy]
+create_blockage -region [lmap value $pocket {um $value}]
+
 # Rows under the keep-out are cut back to its west edge, so that no rail or
 # cell site is left inside it.
 foreach row [$block getRows] {

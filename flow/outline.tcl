@@ -5,19 +5,19 @@
 # file and run the target again rather than editing it by hand.
 
 # Boxes in um: lower-left x and y, upper-right x and y
-set frozen_die      {0.000 0.000 2160.480 1451.520}
-set frozen_core     {10.080 11.340 2150.400 1440.180}
-set frozen_keepout  {1722.240 1081.080 2150.400 1440.180}
+set frozen_die      {0.000 0.000 2166.720 1455.300}
+set frozen_core     {10.080 11.340 2156.640 1443.960}
+set frozen_keepout  {1727.520 1084.860 2156.640 1443.960}
 
 # Lower-left corner in um and orientation of each SRAM
 set frozen_macros {
-    buffer0      {10.080 1247.400 R0}
-    buffer1      {466.560 1247.400 R0}
-    buffer2      {923.040 1247.400 R0}
+    buffer0      {10.080 1251.180 R0}
+    buffer1      {466.560 1251.180 R0}
+    buffer2      {923.040 1251.180 R0}
     buffer3      {466.560 11.340 MX}
-    buffer4      {1276.800 11.340 MX}
-    buffer5      {1733.760 11.340 MX}
+    buffer4      {1283.040 11.340 MX}
+    buffer5      {1740.000 11.340 MX}
     plan         {10.080 11.340 MX}
     unique_word  {310.080 665.280 R0}
-    coefficient  {1365.600 1013.040 R0}
+    coefficient  {1371.840 1016.820 R0}
 }
