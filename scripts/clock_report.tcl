@@ -13,6 +13,8 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set clocks       {core_clk cfg_clk}
 set sram_pattern {^RM_IHPSG13_1P_}
 set tree_cells   {^sg13g2_(buf|inv)_}
+# Antenna diodes on the clock port net are no load of the tree
+set diode_cells  {^sg13g2_antenna}
 
 # Standard-cell and SRAM views of each corner
 set corner_views [dict create \
@@ -98,7 +100,7 @@ foreach clock $clocks {
     set direct {}
     foreach iterm [[$bterm getNet] getITerms] {
         set master [[[$iterm getInst] getMaster] getName]
-        if {[$iterm isInputSignal] && ![regexp $tree_cells $master]} {
+        if {[$iterm isInputSignal] && ![regexp $tree_cells $master] && ![regexp $diode_cells $master]} {
             lappend direct "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         }
     }
