@@ -30,7 +30,11 @@ foreach net {VDD VSS} {
 # ----------------------------------------------------------------------------
 # Image
 # ----------------------------------------------------------------------------
-save_image -width 1600 $image_file
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width $image_file
 
 if {![file exists $image_file] || [file size $image_file] == 0} {
     error "picture: no image written to $image_file"
