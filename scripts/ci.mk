@@ -3,6 +3,7 @@
 # ==============================================================================
 
 CI_DIR ?= build/ci
+comma  := ,
 
 # ------------------------------------------------------------------------------
 # Steps
@@ -24,7 +25,7 @@ ci:
 	@$(MAKE) --no-print-directory ci-summary
 
 ci-function:
-	$(call ci_step,function,signoff run signoff/btr.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function)
+	$(call ci_step,function,signoff run signoff/btr.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(CI_DIR)/function)
 
 ci-layout:
 	$(call ci_step,layout,$(MAKE) --no-print-directory ci-flow)
