@@ -31,8 +31,9 @@ specification, and the test or run that covers it. No requirement was eased.
      - Six buffers are the requirements' figure. The specification states
        that the rate holds when window ends on different carriers are at
        least 384 cycles apart, and drops are counted in ``DROPS``.
-     - Bench runs ``workload`` (staggered slots, 384 cycles a burst or less,
-       no drop) and ``aligned`` (drop count equal to the model's).
+     - Bench runs ``workload`` (staggered slots, 384 cycles a burst, no
+       drop) and ``aligned`` (16 of 64 windows dropped, equal to the
+       model's count).
    * - R2
      - A word is read once, and its second sample would reach the
        accumulators at edge 5, one cycle over the four-cycle figure.
@@ -40,8 +41,9 @@ specification, and the test or run that covers it. No requirement was eased.
      - Select straight into the lane-group registers at edge 2 with an
        odd-half register for the second sample. Lane k finishes
        2W + k + 3 cycles after the pass's first read.
-     - Assertions ``a_broadcast_latency`` and ``a_readout_cycle`` in the RTL,
-       active in every bench run.
+     - Assertions ``a_broadcast_latency``, ``a_accumulate``,
+       ``a_readout_cycle`` and ``a_reference_alignment`` in the RTL, active
+       in every bench run.
    * - R3
      - One absolute threshold cannot serve unique words of different lengths.
      - serious
@@ -65,16 +67,18 @@ specification, and the test or run that covers it. No requirement was eased.
      - serious
      - Crossing data registers have no reset, each reset is at least 80 ns,
        and no register has a side effect on access.
-     - Bench run ``resets``: core and cfg resets at each cycle of a read and
-       a write, alone and together, at the minimum length, from a random
-       start state.
+     - Bench runs ``resets`` (each reset alone in traffic, both at the
+       minimum length alone and together from random points) and
+       ``transfer`` (core, cfg and both resets at each cycle of a read and a
+       write, judged by the interface description's outcomes).
    * - R6
      - An all-zero window is reported as a burst, and a flat peak gives the
        divider a zero divisor.
      - minor
      - Strict comparison, a minimum-energy register, and fraction 0 for a
        zero divisor.
-     - Bench run ``edges``: all-zero window and flat top.
+     - Bench run ``lags``: all-zero window, flat top, a threshold met
+       exactly and energy exactly at ``EMIN``.
    * - R7
      - Facing the unique-word SRAM east would need R90, which turns its
        Metal4 supply pins parallel to the Metal5 straps.
@@ -97,7 +101,7 @@ specification, and the test or run that covers it. No requirement was eased.
      - A peak at lag 0 to 2 needs resampler taps from before the window.
      - minor
      - Lag 0 lies four samples after the window start.
-     - Bench run ``edges``: burst at the first lag.
+     - Bench run ``lags``: peaks at the first and the last lag.
    * - S1
      - Each reference symbol spans two samples, so the correlation of a
        symmetric pulse is flat between the symbol's two samples and the
@@ -105,8 +109,8 @@ specification, and the test or run that covers it. No requirement was eased.
      - serious
      - The epoch adds 32/64 sample to the interpolated lag (Section 4.4 of
        the plan).
-     - Bench run ``timing``: pulse-shaped bursts placed at independently
-       known fractional timings.
+     - Bench run ``epoch``: raised-cosine bursts placed at known fractional
+       timings land within 8/64 of the true symbol centre (worst 5/64).
    * - S2
      - An asynchronous core reset clears the registers that drive SRAM pins
        within the macro's input hold after an edge, and a write in flight
@@ -115,21 +119,22 @@ specification, and the test or run that covers it. No requirement was eased.
      - Reset assertion is synchronized as well as release in functional
        mode, so the clear is a timed path from the synchronizer through
        the clear pins to the SRAM inputs.
-     - Sign-off timing of those paths (recovery, removal and SRAM hold) at
-       slow and fast; bench run ``resets`` checks table contents after a
-       core reset during table writes.
+     - ``scripts/sram_paths.tcl`` with the clear arcs enabled: reset to
+       SRAM input hold +1.010 ns at fast and setup +2.162 ns at slow
+       (run 6). Sign-off's own timing leaves the clear arcs out.
    * - S3
      - A table write caught by a core reset is repeated after the reset with
        a cleared table address and overwrites word 0.
      - serious
      - ``TADDR`` and ``TSTAGE`` have no reset, like the crossing's data
        registers, so a repeated access reaches the same word.
-     - Bench run ``resets``: core reset at each cycle of a ``TDATA`` write,
-       then read-back of that word and of word 0.
+     - Bench runs ``transfer`` (a repeated access after a core reset reaches
+       the same word) and ``registers`` (``TADDR`` and ``TSTAGE`` kept
+       through a core reset).
    * - S4
      - An undetected neighbour larger than the peak makes the parabola
        divide by a small divisor and move the epoch by several samples.
      - serious
      - A neighbour larger than the peak gives a fraction of +32 or -32
        towards it, without division.
-     - Bench run ``edges``: larger undetected neighbour on either side.
+     - Bench run ``lags``: larger undetected neighbour on either side.

@@ -32,7 +32,7 @@ cfg_clk                                50 MHz (20 ns), asynchronous to core_clk
 Scan shift                             25 MHz (40 ns) on both clock ports
 Correlator lanes (``LANES``)           64; 48 to 96 in steps of 8 are supported
 Burst rate, reference workload         384 cycles a burst, 299,500 bursts/s
-Standard cells (plan)                  about 31,000 instances
+Standard cells                         46,307 after synthesis (planned 31,000)
 SRAM macros                            nine, 636,700 um2
 Start utilization                      52 %
 Static IR drop                         3 % of the supply on each rail
@@ -53,8 +53,8 @@ Burst buffers     ``btr_bufbank``                 six buffer SRAMs, capture regi
                                                   selects for correlator, energy, resampler
 Scheduler         ``btr_sched``                   buffer states, queue, pass sequencing,        1,200
                                                   read addresses, lane and readout control
-Correlator        ``btr_corr``, ``btr_corr_lane`` sample broadcast, lanes, shifted reference,  16,000
-                                                  result readout
+Correlator        ``btr_corr``,                   sample broadcast, lanes, shifted reference,  16,000
+                  ``btr_corr_lane``               result readout
 Unique words      ``btr_uw``                      unique-word SRAM and reference stream           300
 Peak unit         ``btr_peak``                    magnitude, energy, threshold, peak search,    3,800
                                                   interpolation
@@ -65,12 +65,39 @@ Register port     ``btr_regs``                    cfg_clk port, crossing, regist
 Wrappers          ``btr_sram_512x32``,            SRAMs, clock gates, synchronizers
                   ``btr_sram_256x16``,
                   ``btr_sram_64x64``,
-                  ``btr_clock_gate``, ``btr_sync``,
+                  ``btr_clock_gate``,
+                  ``btr_sync``,
                   ``btr_reset_sync``
 ================  ==============================  ===========================================  ========
 
-The planned counts add up to 31,000. The synthesized counts are recorded in
-the runs table.
+The planned counts add up to 31,000. The first synthesis of the full RTL
+at 64 lanes gave 45,000 cells, and the RTL at freeze gives 46,307, listed by
+unit below (synthesis at the slow corner, before scan, clock tree and
+repair). The lane count stays at 64, because the reference workload reaches
+384 cycles a burst only there, so the planned size is corrected to about
+46,000 cells rather than cut. The sign-off ceiling of 62,000 cells, with
+1.5 times that allowed after synthesis, still holds.
+
+========  =======  =======
+Unit      Cells    Flops
+========  =======  =======
+ingest    2,733    686
+bufbank   742      372
+sched     2,425    532
+corr      20,604   2,925
+uw        1,339    350
+peak      8,770    1,110
+resamp    8,338    1,099
+regs      1,343    283
+others    13       4
+total     46,307   7,361
+========  =======  =======
+
+The correlator is over its plan by about 4,600 cells, because each lane
+carries the shifted reference and its flags as well as the two
+accumulators. The peak unit is over by about 5,000, mostly in the exact
+``T * 2W * E`` product and the two 17-bit squares, and the resampler by
+3,000 in its sixteen multipliers.
 
 3 Data formats
 ==============
@@ -293,9 +320,9 @@ A buffered sample reaches every lane's accumulator at most four cycles after
 its read is issued. Words are read on even cycles of a pass, and the stages
 are listed below by clock edge after the read.
 
-=====  ==========================================================  =====================
-Edge   Stage                                                       Place
-=====  ==========================================================  =====================
+=====  ===========================================================  =====================
+Edge   Stage                                                        Place
+=====  ===========================================================  =====================
 0      word read issued (address, MEN and REN sampled by the SRAM)  scheduler, bufbank
 1      SRAM output captured                                         capture register
 2      six-to-one select into the lane-group registers (first       bufbank select,
@@ -303,7 +330,7 @@ Edge   Stage                                                       Place
 3      first sample accumulated; second sample into the group       lane, lane group
        registers
 4      second sample accumulated                                    lane
-=====  ==========================================================  =====================
+=====  ===========================================================  =====================
 
 The energy of lag ``k`` is a running sum. The entering sample is the
 broadcast one. The leaving sample, ``2W`` samples earlier, comes from a second
@@ -431,12 +458,31 @@ netlist plus the macro area, over the core area less the keep-out, and the
 floorplan script computes it. The sign-off figure ``utilisation_pct`` counts
 the keep-out as core and reads about 49 % for the same outline.
 
-With 630,000 um2 of cells estimated, the core is
-``(630,000 + 636,700) / 0.52 = 2.436 mm2`` less keep-out. The keep-out
-covers a fifth of the width and a quarter of the height, 1/20 of the core,
-so the core is ``2.436 / 0.95 = 2.56 mm2``, or about 1,960 x 1,310 um, and the
-keep-out is about 392 x 328 um. The figures at RTL freeze replace these
-estimates.
+The plan estimated 630,000 um2 of cells, which gave a core of
+``(630,000 + 636,700) / 0.52 / 0.95 = 2.56 mm2``, since the keep-out covers a
+fifth of the width and a quarter of the height, 1/20 of the core.
+
+The RTL was frozen at commit 84eaf1f. Its scan netlist holds 882,285 um2 of
+standard cells, each flop counted at its scan twin's size, beside
+636,656 um2 of SRAM, so the outline was set as follows.
+
+==============================  =====================================================
+Item                            Value
+==============================  =====================================================
+Core less keep-out              (882,285 + 636,656) / 0.52 = 2,921,040 um2
+Core                            2,921,040 / 0.95 = 3,074,780 um2
+Core height                     sqrt(3,074,780 / 1.5) = 1,431.7 um, 379 rows: 1,432.62 um
+Core width                      2,146.56 um (aspect 1.498)
+Keep-out                        429.12 x 359.10 um at the north-east corner
+Die                             2,166.72 x 1,455.30 um
+Utilization at the floorplan    52.00 % (``utilisation_pct`` 49.4 %)
+==============================  =====================================================
+
+The outline, keep-out and SRAM places are kept in the flow's frozen
+outline file, so every later run and the kit-update ECO use them. The
+coefficient SRAM reaches 356 um west of the keep-out, and the pocket between
+it, buffer 2 and the keep-out is blocked for placement, because logic
+stranded there wrapped its nets round the macro's west end.
 
 10.2 Macros and units
 ---------------------

@@ -2,9 +2,9 @@
 .. 2026-12-23_first_signoff.rst : first whole sign-off of btr
 .. ======================================================================
 
-=================================
+==================================
 Run 4: first whole sign-off of btr
-=================================
+==================================
 
 1 Run
 =====

@@ -2,9 +2,9 @@
 .. 2026-12-23_route_adjustment.rst : overflow at the coefficient SRAM
 .. ======================================================================
 
-==========================================
+============================================
 Run 3: global-route overflow and a port path
-==========================================
+============================================
 
 1 Findings
 ==========

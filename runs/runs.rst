@@ -69,3 +69,23 @@ sign-off's max and min RC. Area is standard-cell area without fill.
      - 0 (kit deck)
      - 954,374
      - ``2026-12-23_first_signoff.rst``
+   * - 5
+     - frozen RTL of 84eaf1f, frozen outline
+     - route
+     - not reached
+     - not reached
+     - not reached
+     - 1 gcell (Metal2)
+     - not reached
+     - not reached
+     - ``2026-12-23_freeze_pocket.rst``
+   * - 6
+     - frozen RTL of 84eaf1f, bench of 15af059, flow of 9a02563
+     - sign-off, SIGNOFF PASS
+     - +1.628 (func); +0.374 (shift)
+     - 0
+     - +0.042
+     - 0
+     - 0 (kit deck)
+     - 957,729
+     - ``2026-12-23_frozen_signoff.rst``

@@ -80,3 +80,22 @@ check-scripts-fail:
 	$(call expect_fail,clock_report,python3 scripts/clock_report.py tests/cases/clock_no_tree.def \
 	    --sdc tests/cases/clock_no_tree.sdc --router '$(ROUTER)' --work $(CHECKS_DIR)/cases/clocks,\
 	    no clock tree on core_clk)
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+# SRAM pin and correlator path slack of the final netlist, with sign-off's
+# extracted parasitics of each corner.
+PATHS_SIGNOFF ?= build/signoff/btr
+
+.PHONY: report-paths
+report-paths:
+	@mkdir -p $(CHECKS_DIR)/paths
+	@for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	    name=$${corner%%:*}; spef=$(PATHS_SIGNOFF)/parasitics/$${corner#*:}.spef; \
+	    test -s $$spef || { echo "report-paths: $$spef is missing"; exit 1; }; \
+	    PATHS_CORNER=$$name PATHS_NETLIST=$(FLOW_DIR)/btr.v PATHS_SPEF=$$spef PATHS_SDC=constraints/btr_func.sdc \
+	        sta -no_splash -exit scripts/sram_paths.tcl > $(CHECKS_DIR)/paths/$$name.log 2>&1 \
+	        || { tail -5 $(CHECKS_DIR)/paths/$$name.log; exit 1; }; \
+	    sed -n '/^corner/,$$p' $(CHECKS_DIR)/paths/$$name.log; \
+	done
