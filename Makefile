@@ -190,13 +190,15 @@ check-abstract-selftest:
 SIGNOFF_CONFIG ?= signoff/btr.toml
 SIGNOFF_CORES  ?= 6
 
-# The ECO level follows on the frozen database, whatever the frozen verdict.
+# The ECO level follows on the frozen database, whatever the frozen verdict,
+# and the hand-off views of both are written again with sign-off's parasitics.
 signoff: handoff
 	-signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) -D syn=$(SYNTH_DIR) -D flow=$(FLOW_DIR)
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks FLOW_DIR=$(FLOW_DIR) SYNTH_DIR=$(SYNTH_DIR) CHECKS_DIR=$(LEVEL_DIR)/checks \
 	    || status=1; \
 	$(MAKE) --no-print-directory signoff-eco FLOW_DIR=$(FLOW_DIR) SYNTH_DIR=$(SYNTH_DIR) || status=1; \
+	$(MAKE) --no-print-directory handoff handoff-eco FLOW_DIR=$(FLOW_DIR) SYNTH_DIR=$(SYNTH_DIR) || status=1; \
 	python3 -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; \
 	    print("signoff: frozen verdict " + verdict); sys.exit(verdict not in ("PASS", "OPEN"))' $(SIGNOFF_DIR)/report.json \
 	    || status=1; \

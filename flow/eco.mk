@@ -104,3 +104,40 @@ signoff-eco: eco
 	    || status=1; \
 	$(MAKE) --no-print-directory check-eco check-eco-cases || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Hand-off views of the ECO database
+# ------------------------------------------------------------------------------
+# The ECO keeps outline, pins and obstructions, so the abstract and the mode
+# constraints are the frozen database's. Parasitics come from the ECO's
+# sign-off extraction with the updated rules, and the timing views are
+# written from them, one corner a session, on the ECO database.
+ECO_HANDOFF_DIR ?= $(ECO_DIR)/handoff
+ECO_VIEW_DIR    := $(ECO_DIR)/view
+
+.PHONY: handoff-eco
+handoff-eco: eco handoff
+	@python3 -c 'import json, hashlib, sys; \
+	    inputs = json.load(open(sys.argv[1]))["inputs"]; \
+	    current = hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest(); \
+	    sys.exit(0 if inputs.get(sys.argv[2]) == current else "handoff-eco: the ECO sign-off read another layout than " + sys.argv[2])' \
+	    $(ECO_SIGNOFF_OUT)/report.json $(ECO_DIR)/eco.def
+	rm -rf $(ECO_HANDOFF_DIR) $(ECO_VIEW_DIR)
+	mkdir -p $(ECO_HANDOFF_DIR)/spef $(ECO_HANDOFF_DIR)/sdc $(ECO_HANDOFF_DIR)/lib $(ECO_VIEW_DIR)
+	cp $(ECO_DIR)/eco.odb $(ECO_VIEW_DIR)/final.odb
+	cp $(ECO_DIR)/btr.gds $(ECO_DIR)/btr.v $(ECO_DIR)/eco_changes.txt $(ECO_HANDOFF_DIR)/
+	cp $(FLOW_DIR)/scan_chains.tsv $(HANDOFF_DIR)/btr.lef $(ECO_HANDOFF_DIR)/
+	cp $(HANDOFF_DIR)/sdc/*.sdc $(ECO_HANDOFF_DIR)/sdc/
+	cp $(HANDOFF_DIR)/lib/btr_view.sdc $(ECO_HANDOFF_DIR)/lib/
+	@for corner in $(HANDOFF_CORNERS); do \
+	    cp $(ECO_SIGNOFF_OUT)/parasitics/$$corner.spef $(ECO_HANDOFF_DIR)/spef/btr_$$corner.spef || exit 1; \
+	    echo "handoff-eco: timing view at $$corner"; \
+	    FLOW_DIR=$(ECO_VIEW_DIR) FLOW_THREADS=$(FLOW_THREADS) FLOW_SDC=$(FLOW_SDC) HANDOFF_CORNER=$$corner \
+	        HANDOFF_SPEF=$(ECO_HANDOFF_DIR)/spef/btr_$$corner.spef HANDOFF_VIEW_SDC=$(ECO_HANDOFF_DIR)/lib/btr_view.sdc \
+	        HANDOFF_LIB=$(ECO_HANDOFF_DIR)/lib/btr_$$corner.lib \
+	        $(ROUTER) flow/handoff_lib.tcl > $(ECO_VIEW_DIR)/handoff_lib_$$corner.log 2>&1 \
+	        || { tail -20 $(ECO_VIEW_DIR)/handoff_lib_$$corner.log; echo "handoff-eco: $$corner failed"; exit 1; }; \
+	    test -s $(ECO_HANDOFF_DIR)/lib/btr_$$corner.lib || { echo "handoff-eco: no view at $$corner"; exit 1; }; \
+	done
+	@echo "sign-off's extraction of $(ECO_DIR)/eco.def with the updated rules" > $(ECO_HANDOFF_DIR)/spef/source.txt
+	@cd $(ECO_HANDOFF_DIR) && find . -type f | sort > manifest.txt && cat manifest.txt

@@ -89,3 +89,13 @@ sign-off's max and min RC. Area is standard-cell area without fill.
      - 0 (kit deck)
      - 957,729
      - ``2026-12-23_frozen_signoff.rst``
+   * - 7
+     - ECO of 1619c75 on run 6
+     - sign-off of ``btr_eco``, SIGNOFF PASS
+     - +1.558 (func); +0.160 (shift)
+     - 0
+     - +0.094
+     - 0
+     - 0 (kit deck)
+     - 958,600
+     - ``2026-12-23_eco_signoff.rst``

@@ -13,3 +13,17 @@ btr,setup_slack_ns,0.374325
 btr,synth_cells,46298
 btr,timed_endpoints,32306
 btr,wire_length_um,3.00925e+06
+btr_eco,bench_burst_cycles,384
+btr_eco,cell_area_um2,958600
+btr_eco,core_area_um2,3.0752e+06
+btr_eco,die_area_um2,3.15323e+06
+btr_eco,excepted_endpoints,2840
+btr_eco,exceptions,10
+btr_eco,hold_slack_ns,0.093686
+btr_eco,max_delays_ns,8.7
+btr_eco,period_ns,8.7
+btr_eco,power_mw,54.4944
+btr_eco,setup_slack_ns,0.159784
+btr_eco,synth_cells,46298
+btr_eco,timed_endpoints,32306
+btr_eco,wire_length_um,3.01106e+06
