@@ -85,7 +85,9 @@ synth-report: synth
 EQ_DIR  ?= $(SYNTH_DIR)/eqcheck
 EQ_WALL ?= 3600
 
-.PHONY: eqcheck
+.PHONY: eqcheck equivalence
+equivalence: eqcheck
+
 eqcheck:
 	@test -n "$(NETLIST)" || { echo "eqcheck: give NETLIST=path"; exit 1; }
 	EQ_TOP=$(SYNTH_TOP) EQ_LANES=$(LANES) EQ_THREADS=$(SYNTH_THREADS) EQ_WALL=$(EQ_WALL) \
