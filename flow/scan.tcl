@@ -1,5 +1,5 @@
 # ============================================================================
-# scan.tcl : scan settings and netlist helpers
+# scan.tcl : scan settings and netlist procedures
 # ============================================================================
 
 # Plain flop and its scan twin, pin names alike but for SCD and SCE
@@ -16,7 +16,7 @@ set scan_fanout    8
 set scan_buffer    sg13g2_buf_4
 
 # ----------------------------------------------------------------------------
-# Helpers
+# Procedures
 # ----------------------------------------------------------------------------
 proc plain_name {name} {
     string map {\\ {}} $name

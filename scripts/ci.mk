@@ -31,7 +31,7 @@ ci-layout:
 	$(call ci_step,layout,$(MAKE) --no-print-directory ci-flow)
 
 ci-equivalence:
-	$(call ci_step,equivalence,$(MAKE) --no-print-directory eqcheck NETLIST=$(FLOW_DIR)/place.v)
+	$(call ci_step,equivalence,$(MAKE) --no-print-directory equivalence NETLIST=$(FLOW_DIR)/place.v)
 
 ci-early:
 	$(call ci_step,early,signoff run signoff/btr.toml --early $(FLOW_DIR)/place.def --out $(CI_DIR)/early)
