@@ -99,3 +99,33 @@ report-paths:
 	        || { tail -5 $(CHECKS_DIR)/paths/$$name.log; exit 1; }; \
 	    sed -n '/^corner/,$$p' $(CHECKS_DIR)/paths/$$name.log; \
 	done
+
+# ------------------------------------------------------------------------------
+# Short runs at other lane counts
+# ------------------------------------------------------------------------------
+# The RTL builds and runs at 48 and 96 lanes. The workload is checked bit for
+# bit there; its 384-cycle rate holds only at 64 lanes.
+LANES_RUNS  ?= lags aligned uwlen epoch abandon workload
+SRAM_MODELS  = $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist \
+                 RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist,\
+                 $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(macro).v)
+
+.PHONY: check-lanes
+check-lanes:
+	@failed=0; \
+	for lanes in 48 96; do \
+	    dir=$(CHECKS_DIR)/lanes$$lanes; mkdir -p $$dir; \
+	    echo "check-lanes: building at $$lanes lanes"; \
+	    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	        -DBTR_LANES=$$lanes --top-module btr_lanes_tb -Itests/cases -j 3 \
+	        -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" --Mdir $$dir -o bench \
+	        $(SRAM_MODELS) tb/sg13g2_slgcp_1.sv tb/btr_model.sv $(RTL_FILES) tb/btr_env.sv tb/btr_lanes_tb.sv \
+	        > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; echo "check-lanes: build failed"; exit 1; }; \
+	    for run in $(LANES_RUNS); do \
+	        $$dir/bench +test=$$run +period_ns=8.70 > $$dir/$$run.log 2>&1; \
+	        last=$$(grep -E '^BENCH (PASS|FAIL)' $$dir/$$run.log | tail -1); \
+	        echo "lanes $$lanes $$run: $${last:-no verdict}"; \
+	        test "$$last" = "BENCH PASS" || failed=$$((failed + 1)); \
+	    done; \
+	done; \
+	test $$failed -eq 0 || { echo "check-lanes: $$failed runs failed"; exit 1; }

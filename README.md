@@ -58,11 +58,16 @@ What is open or was not run:
   on a proof.
 * The rtl check rests 228 of 23,634 compare points of the peak unit's
   partial products on 20,000 random cycles.
-* The bench run `collide` fails at 48 lanes, in the resampler's samples of
-  the last burst, and at 96 lanes it reports its own stimulus as outside
-  the specification. The short runs at 48 and 96 lanes (`lags`, `aligned`,
-  `uwlen`, `epoch`, `abandon`, `workload`) pass, and the 64-lane design is
-  not affected. The 48-lane fault is not diagnosed.
+* `make check-lanes` builds the RTL at 48 and 96 lanes and runs `lags`,
+  `aligned`, `uwlen`, `epoch`, `abandon` and `workload`. Eleven of the
+  twelve runs pass. `abandon` fails at 96 lanes, because STATUS still shows
+  the correlator busy: a 96-lane pass of 112 cycles outlasts the bench's
+  wait before it reads STATUS, which was set for 64 lanes. That failure stays
+  in as a listed miss.
+* The bench run `collide`, outside `check-lanes`, fails at 48 lanes in the
+  resampler's samples of the last burst, and at 96 lanes reports its own
+  stimulus as outside the specification. The 48-lane fault is not
+  diagnosed; the 64-lane design does not show it.
 * Density rules were not checked, and the SRAM macros are black boxes for
   DRC and LVS.
 * Sign-off's timing leaves out the reset clear arcs; the project's
@@ -91,6 +96,8 @@ Other targets:
 | `make eco` | the kit-update ECO on the frozen database |
 | `make handoff-eco` | the same views of the ECO database, with the list of changed cells |
 | `make own-checks` | scan shift, four-state reset, hold-buffer share, clock report |
+| `make check-lanes` | short runs of the RTL at 48 and 96 lanes |
+| `make report-paths` | SRAM pin, broadcast, readout and reset-clear path slack |
 
 ## Tools
 
