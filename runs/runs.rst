@@ -13,7 +13,9 @@ Every run of the flow that decided something is listed below, failed ones
 too. WNS and TNS are core_clk setup at the slow corner, hold is core_clk at
 the fast corner, both from the stage named. The flow's own figures rest on
 nominal extraction scaled for each corner, so they are estimates against
-sign-off's max and min RC. Area is standard-cell area without fill.
+sign-off's max and min RC. Area is standard-cell area without fill. The
+file ``signoff.csv`` beside this table is written by the sign-off command's
+``--record`` option from runs 6 and 7.
 
 .. list-table::
    :header-rows: 1
