@@ -85,20 +85,34 @@ check-scripts-fail:
 # Reports
 # ------------------------------------------------------------------------------
 # SRAM pin and correlator path slack of the final netlist, with sign-off's
-# extracted parasitics of each corner.
+# extracted parasitics of each corner, and the reset clear arcs into the
+# SRAM pins, which sign-off's timer leaves out. Any negative slack fails.
 PATHS_SIGNOFF ?= build/signoff/btr
+PATHS_SDC     ?= constraints/btr_func.sdc
+PATHS_OUT     ?= $(CHECKS_DIR)/paths
 
-.PHONY: report-paths
-report-paths:
-	@mkdir -p $(CHECKS_DIR)/paths
+.PHONY: check-paths report-paths
+check-paths:
+	@mkdir -p $(PATHS_OUT)
 	@for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
 	    name=$${corner%%:*}; spef=$(PATHS_SIGNOFF)/parasitics/$${corner#*:}.spef; \
-	    test -s $$spef || { echo "report-paths: $$spef is missing"; exit 1; }; \
-	    PATHS_CORNER=$$name PATHS_NETLIST=$(FLOW_DIR)/btr.v PATHS_SPEF=$$spef PATHS_SDC=constraints/btr_func.sdc \
-	        sta -no_splash -exit scripts/sram_paths.tcl > $(CHECKS_DIR)/paths/$$name.log 2>&1 \
-	        || { tail -5 $(CHECKS_DIR)/paths/$$name.log; exit 1; }; \
-	    sed -n '/^corner/,$$p' $(CHECKS_DIR)/paths/$$name.log; \
+	    test -s $$spef || { echo "check-paths: FAIL: $$spef is missing"; exit 1; }; \
+	    PATHS_CORNER=$$name PATHS_NETLIST=$(FLOW_DIR)/btr.v PATHS_SPEF=$$spef PATHS_SDC=$(PATHS_SDC) \
+	        sta -no_splash -exit scripts/sram_paths.tcl > $(PATHS_OUT)/$$name.log 2>&1; status=$$?; \
+	    sed -n '/^corner/,$$p' $(PATHS_OUT)/$$name.log; \
+	    test $$status -eq 0 || { tail -3 $(PATHS_OUT)/$$name.log; echo "check-paths: FAIL at $$name"; exit 1; }; \
+	    grep -q "^sram_paths: PASS at $$name" $(PATHS_OUT)/$$name.log \
+	        || { echo "check-paths: FAIL: no verdict at $$name"; exit 1; }; \
 	done
+
+report-paths: check-paths
+
+# The path check must fail with the core clock cut to 2.5 ns.
+.PHONY: check-paths-fail
+check-paths-fail:
+	$(call expect_fail,sram_paths,$(MAKE) --no-print-directory check-paths \
+	    PATHS_SDC=tests/cases/paths_short_period.sdc PATHS_OUT=$(CHECKS_DIR)/cases/paths,\
+	    path groups with negative slack at slow)
 
 # ------------------------------------------------------------------------------
 # Short runs at other lane counts

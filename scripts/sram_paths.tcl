@@ -28,12 +28,20 @@ read_sdc $sdc
 set sram_inputs [get_pins -filter "direction == input" {*u_macro/A_ADDR* *u_macro/A_DIN* *u_macro/A_MEN *u_macro/A_WEN *u_macro/A_REN}]
 set sram_outputs [get_pins {*u_macro/A_DOUT*}]
 
+set failed 0
+
 proc worst {label args} {
     set path [lindex [find_timing_paths {*}$args -group_path_count 1] 0]
     if {$path eq ""} {
         error "sram_paths: no path for $label"
     }
-    puts [format "%-34s %8.3f  %s" $label [get_property $path slack] \
+    set slack [get_property $path slack]
+    set verdict ok
+    if {$slack < 0.0} {
+        set verdict FAIL
+        incr ::failed
+    }
+    puts [format "%-34s %8.3f  %-4s  %s" $label $slack $verdict \
         [get_full_name [get_property $path endpoint]]]
 }
 
@@ -53,3 +61,12 @@ sta::set_preset_clr_arcs_enabled 1
 set reset_sync [get_cells {u_core_rst_sync.sync*}]
 worst "reset clear to SRAM input hold"   -path_delay min -from $reset_sync -to $sram_inputs
 worst "reset clear to SRAM input setup"  -path_delay max -from $reset_sync -to $sram_inputs
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+if {$failed > 0} {
+    puts "sram_paths: FAIL: $failed path groups with negative slack at $corner"
+    exit 1
+}
+puts "sram_paths: PASS at $corner"
