@@ -118,14 +118,21 @@ check-paths-fail:
 # Short runs at other lane counts
 # ------------------------------------------------------------------------------
 # The RTL builds and runs at 48 and 96 lanes. The workload is checked bit for
-# bit there; its 384-cycle rate holds only at 64 lanes.
-LANES_RUNS  ?= lags aligned uwlen epoch abandon workload
+# bit there; its 384-cycle rate holds only at 64 lanes. Each run takes its
+# plusargs, seed included, from the bench list of design.json.
+LANES_RUNS  ?= lags aligned uwlen epoch abandon workload collide
+LANES_ARGS  := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") \
+                 for a in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
 SRAM_MODELS  = $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist \
                  RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_core_behavioral_bm_bist,\
                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(macro).v)
 
 .PHONY: check-lanes
 check-lanes:
+	@for run in $(LANES_RUNS); do \
+	    printf '%s\n' $(LANES_ARGS) | grep -q -E "^\+test=$$run(,|$$)" \
+	        || { echo "check-lanes: $$run has no plusargs in design.json"; exit 1; }; \
+	done
 	@failed=0; \
 	for lanes in 48 96; do \
 	    dir=$(CHECKS_DIR)/lanes$$lanes; mkdir -p $$dir; \
@@ -136,9 +143,10 @@ check-lanes:
 	        $(SRAM_MODELS) tb/sg13g2_slgcp_1.sv tb/btr_model.sv $(RTL_FILES) tb/btr_env.sv tb/btr_lanes_tb.sv \
 	        > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; echo "check-lanes: build failed"; exit 1; }; \
 	    for run in $(LANES_RUNS); do \
-	        $$dir/bench +test=$$run +period_ns=8.70 > $$dir/$$run.log 2>&1; \
+	        args=$$(printf '%s\n' $(LANES_ARGS) | grep -m1 -E "^\+test=$$run(,|$$)" | tr , ' '); \
+	        $$dir/bench $$args +period_ns=8.70 > $$dir/$$run.log 2>&1; \
 	        last=$$(grep -E '^BENCH (PASS|FAIL)' $$dir/$$run.log | tail -1); \
-	        echo "lanes $$lanes $$run: $${last:-no verdict}"; \
+	        echo "lanes $$lanes $$args: $${last:-no verdict}"; \
 	        test "$$last" = "BENCH PASS" || failed=$$((failed + 1)); \
 	    done; \
 	done; \
