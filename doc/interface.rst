@@ -166,7 +166,9 @@ returns either the old or the new word, whole, and the order is free. A time
 plan entry is two words, so an entry is changed safely only while its
 carrier's tracker is idle (``CTRL.ENABLE`` = 0 or the entry is not the next
 one); a unique word or coefficient phase only while no burst that uses it is
-queued or in flight.
+queued or in flight. A burst whose coefficient phase is written while it is
+queued or in flight takes, whole, one of the words that the phase held from
+the completion of its window to its descriptor.
 
 4 Scan
 ======
