@@ -70,7 +70,8 @@
       "+test=lags +seed=9",
       "+test=epoch +seed=10",
       "+test=abandon +seed=11",
-      "+test=random +seed=12"
+      "+test=random +seed=12",
+      "+test=rewrite +seed=13"
     ]
   },
   "spec": "doc/plan.rst",

@@ -119,7 +119,8 @@ check-paths-fail:
 # ------------------------------------------------------------------------------
 # The RTL builds and runs at 48 and 96 lanes. The workload is checked bit for
 # bit there; its 384-cycle rate holds only at 64 lanes. Each run takes its
-# plusargs, seed included, from the bench list of design.json.
+# plusargs, seed included, from the bench list of design.json. The RTL's
+# assertions are evaluated, and a failed one stops its run without a verdict.
 LANES_RUNS  ?= lags aligned uwlen epoch abandon workload collide
 LANES_ARGS  := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") \
                  for a in json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null)
@@ -137,7 +138,7 @@ check-lanes:
 	for lanes in 48 96; do \
 	    dir=$(CHECKS_DIR)/lanes$$lanes; mkdir -p $$dir; \
 	    echo "check-lanes: building at $$lanes lanes"; \
-	    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	    verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 	        -DBTR_LANES=$$lanes --top-module btr_lanes_tb -Itests/cases -j 3 \
 	        -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" --Mdir $$dir -o bench \
 	        $(SRAM_MODELS) tb/sg13g2_slgcp_1.sv tb/btr_model.sv $(RTL_FILES) tb/btr_env.sv tb/btr_lanes_tb.sv \
@@ -147,6 +148,7 @@ check-lanes:
 	        $$dir/bench $$args +period_ns=8.70 > $$dir/$$run.log 2>&1; \
 	        last=$$(grep -E '^BENCH (PASS|FAIL)' $$dir/$$run.log | tail -1); \
 	        echo "lanes $$lanes $$args: $${last:-no verdict}"; \
+	        grep -m3 'Assertion failed' $$dir/$$run.log; \
 	        test "$$last" = "BENCH PASS" || failed=$$((failed + 1)); \
 	    done; \
 	done; \
