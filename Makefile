@@ -119,67 +119,151 @@ gds:
 # Hand-off views
 # ------------------------------------------------------------------------------
 # The views of the block for the chip, each written from the final layout in
-# a session of its own. The timing views take one corner a session and the
-# functional constraints without driving cells.
+# a session of its own. The timing views take one corner a session, the
+# functional constraints without driving cells, and parasitics extracted in
+# that session with the rules that sign-off reads at the corner. The SPEF
+# handed over is sign-off's own extraction. LEF and Liberty are written
+# ahead of the sign-off run, which holds the committed copies in views/ to
+# them.
 LEVEL_DIR       := $(patsubst %/,%,$(dir $(FLOW_DIR)))
 HANDOFF_DIR     ?= $(LEVEL_DIR)/handoff
+HANDOFF_WORK    ?= $(HANDOFF_DIR)_work
 SIGNOFF_DIR     ?= $(LEVEL_DIR)/signoff/btr
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 TECH_LEF        := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+KIT_RULES       := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+VIEWS_DIR       ?= views/btr
+VIEW_FILES      := btr.lef $(foreach corner,$(HANDOFF_CORNERS),lib/btr_$(corner).lib)
 
-# Session of OpenROAD commands with its log in the flow folder; an SDC line
+# Sign-off extracts the frozen layout with the kit's rules at every corner
+# and spreads their capacitance by 12 % at the slow and fast corners.
+HANDOFF_RULES      ?= $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(KIT_RULES))
+HANDOFF_CAP_SCALES ?= slow_1p08V_125C=1.12 typ_1p20V_25C=1.00 fast_1p32V_m40C=0.88
+
+# Session of OpenROAD commands with its log in the work folder; an SDC line
 # that matches nothing fails it, as in the stages.
 define handoff_session
-	$(FLOW_ENV) $(3) $(ROUTER) flow/$(1).tcl > $(FLOW_DIR)/$(2).log 2>&1 \
-	    || { tail -20 $(FLOW_DIR)/$(2).log; echo "handoff: $(2) failed"; exit 1; }; \
-	if awk '/^constraints: begin/,/^constraints: end/' $(FLOW_DIR)/$(2).log | grep '\[WARNING STA-'; then \
-	    echo "handoff: $(2) read constraints that match nothing"; exit 1; \
+	FLOW_DIR=$(2) FLOW_THREADS=$(FLOW_THREADS) FLOW_SDC=$(FLOW_SDC) $(4) $(ROUTER) flow/$(1).tcl > $(2)/$(3).log 2>&1 \
+	    || { tail -20 $(2)/$(3).log; echo "handoff: $(3) failed"; exit 1; }; \
+	if awk '/^constraints: begin/,/^constraints: end/' $(2)/$(3).log | grep '\[WARNING STA-'; then \
+	    echo "handoff: $(3) read constraints that match nothing"; exit 1; \
 	fi
 endef
 
-handoff: final
+# Abstract, mode constraints and timing views of one database:
+# $(1) database, $(2) hand-off folder, $(3) work folder, $(4) rules by
+# corner, $(5) target named in the banners, $(6) capacitance scale by corner
+define handoff_views
 	@test -n "$(ROUTER)" || { echo "handoff: ROUTER is not set (tools/tools.mk)"; exit 1; }
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/lib
-	cp $(FLOW_DIR)/btr.gds $(FLOW_DIR)/btr.v $(FLOW_DIR)/scan_chains.tsv $(HANDOFF_DIR)/
-	python3 flow/handoff.py parasitics --flow-dir $(FLOW_DIR) --signoff-dir $(SIGNOFF_DIR) --out $(HANDOFF_DIR)
-	@$(call handoff_session,handoff_lef,handoff_lef,HANDOFF_LEF=$(FLOW_DIR)/abstract_raw.lef)
-	python3 flow/handoff.py abstract --raw $(FLOW_DIR)/abstract_raw.lef --tech-lef $(TECH_LEF) \
-	    --out $(HANDOFF_DIR)/btr.lef
+	@test -s $(1) || { echo "handoff: $(1) is missing"; exit 1; }
+	rm -rf $(2) $(3)
+	mkdir -p $(2)/spef $(2)/sdc $(2)/lib $(3)
+	@$(call handoff_session,handoff_lef,$(3),handoff_lef,HANDOFF_DB=$(1) \
+	    HANDOFF_LEF=$(3)/abstract_raw.lef HANDOFF_OBSTRUCTIONS=$(3)/obstructions.tsv)
+	python3 flow/handoff.py abstract --raw $(3)/abstract_raw.lef --obstructions $(3)/obstructions.tsv \
+	    --tech-lef $(TECH_LEF) --generator '$(5)' --out $(2)/btr.lef
 	@for mode in $(HANDOFF_MODES); do \
 	    echo "handoff: constraints of mode $$mode"; \
-	    $(call handoff_session,handoff_sdc,handoff_sdc_$$mode,HANDOFF_MODE=$$mode \
-	        HANDOFF_SDC=$(HANDOFF_DIR)/sdc/btr_$$mode.sdc); \
+	    $(call handoff_session,handoff_sdc,$(3),handoff_sdc_$$mode,HANDOFF_DB=$(1) HANDOFF_MODE=$$mode \
+	        HANDOFF_SDC=$(2)/sdc/btr_$$mode.sdc); \
 	done
-	grep -v '^set_driving_cell' $(HANDOFF_DIR)/sdc/btr_func.sdc > $(HANDOFF_DIR)/lib/btr_view.sdc
+	grep -v '^set_driving_cell' $(2)/sdc/btr_func.sdc > $(2)/lib/btr_view.sdc
 	@for corner in $(HANDOFF_CORNERS); do \
-	    echo "handoff: timing view at $$corner"; \
-	    $(call handoff_session,handoff_lib,handoff_lib_$$corner,HANDOFF_CORNER=$$corner \
-	        HANDOFF_SPEF=$(HANDOFF_DIR)/spef/btr_$$corner.spef HANDOFF_VIEW_SDC=$(HANDOFF_DIR)/lib/btr_view.sdc \
-	        HANDOFF_LIB=$(HANDOFF_DIR)/lib/btr_$$corner.lib); \
+	    rules=$$(echo $(4) | tr ' ' '\n' | sed -n "s|^$$corner=||p"); \
+	    scale=$$(echo $(6) | tr ' ' '\n' | sed -n "s|^$$corner=||p"); \
+	    test -s "$$rules" || { echo "handoff: no extraction rules for $$corner"; exit 1; }; \
+	    test -n "$$scale" || { echo "handoff: no capacitance scale for $$corner"; exit 1; }; \
+	    echo "handoff: timing view at $$corner, extracted with $$rules, capacitance x $$scale"; \
+	    $(call handoff_session,handoff_lib,$(3),handoff_lib_$$corner,HANDOFF_DB=$(1) HANDOFF_CORNER=$$corner \
+	        HANDOFF_RULES=$$rules HANDOFF_CAP_SCALE=$$scale HANDOFF_SPEF=$(3)/btr_$$corner.spef HANDOFF_VIEW_SDC=$(2)/lib/btr_view.sdc \
+	        HANDOFF_LIB=$(3)/btr_$$corner.lib); \
+	    python3 flow/handoff.py liberty --raw $(3)/btr_$$corner.lib --generator '$(5)' \
+	        --out $(2)/lib/btr_$$corner.lib || exit 1; \
 	done
-	python3 flow/handoff.py manifest --flow-dir $(FLOW_DIR) --out $(HANDOFF_DIR)
+endef
 
-# The abstract check must reject a pin moved off its edge and a supply pin
-# put on Metal5.
+.PHONY: handoff-views views check-views check-views-selftest check-views-repeat
+
+handoff-views: final
+	$(call handoff_views,$(FLOW_DIR)/final.odb,$(HANDOFF_DIR),$(HANDOFF_WORK),$(HANDOFF_RULES),make handoff,$(HANDOFF_CAP_SCALES))
+
+handoff: handoff-views
+	cp $(FLOW_DIR)/btr.gds $(FLOW_DIR)/btr.v $(FLOW_DIR)/scan_chains.tsv $(HANDOFF_DIR)/
+	python3 flow/handoff.py parasitics --layout $(FLOW_DIR)/final.def --signoff-dir $(SIGNOFF_DIR) \
+	    --own-dir $(HANDOFF_WORK) --out $(HANDOFF_DIR)
+	python3 flow/handoff.py manifest --database $(FLOW_DIR) --generator handoff --out $(HANDOFF_DIR)
+
+# Commit-ready copies of the views that sign-off holds to the rebuilt ones
+views: handoff-views handoff-eco-views
+	@for file in $(VIEW_FILES); do \
+	    mkdir -p $$(dirname $(VIEWS_DIR)/$$file) $$(dirname $(ECO_VIEWS_DIR)/$$file); \
+	    cp $(HANDOFF_DIR)/$$file $(VIEWS_DIR)/$$file; \
+	    cp $(ECO_HANDOFF_DIR)/$$file $(ECO_VIEWS_DIR)/$$file; \
+	done
+	cp $(ECO_HANDOFF_DIR)/eco_changes.txt $(ECO_VIEWS_DIR)/
+	@echo "views: copied into $(VIEWS_DIR) and $(ECO_VIEWS_DIR)"
+
+# The committed copies against the views last built, as sign-off compares them
+check-views:
+	python3 flow/handoff.py compare $(VIEWS_DIR) $(HANDOFF_DIR) $(VIEW_FILES)
+	python3 flow/handoff.py compare $(ECO_VIEWS_DIR) $(ECO_HANDOFF_DIR) $(VIEW_FILES) eco_changes.txt
+
+# The comparison must reject a timing figure moved by 2 % and an abstract
+# that differs by one character.
+check-views-selftest:
+	@test -s $(VIEWS_DIR)/btr.lef || { echo "check-views-selftest: no $(VIEWS_DIR)/btr.lef"; exit 1; }
+	@rm -rf $(HANDOFF_WORK)/views_broken && mkdir -p $(HANDOFF_WORK)/views_broken/lib
+	@sed '0,/RECT  0.000 0.000/s//RECT  0.000 0.001/' $(VIEWS_DIR)/btr.lef > $(HANDOFF_WORK)/views_broken/btr.lef
+	@awk '!done && /values\("[0-9]/ { match($$0, /[0-9][0-9.]*/); \
+	    $$0 = substr($$0, 1, RSTART - 1) (substr($$0, RSTART, RLENGTH) * 1.02 + 0.01) substr($$0, RSTART + RLENGTH); done = 1 } \
+	    { print }' $(VIEWS_DIR)/lib/btr_slow_1p08V_125C.lib > $(HANDOFF_WORK)/views_broken/lib/btr_slow_1p08V_125C.lib
+	@python3 flow/handoff.py compare $(VIEWS_DIR) $(HANDOFF_WORK)/views_broken btr.lef lib/btr_slow_1p08V_125C.lib \
+	    > $(HANDOFF_WORK)/views_selftest.log 2>&1; status=$$?; \
+	    cat $(HANDOFF_WORK)/views_selftest.log; \
+	    if [ $$status -eq 0 ]; then echo "check-views: passed changed views"; exit 1; fi; \
+	    for fault in 'btr.lef differs' 'btr_slow_1p08V_125C.lib: 1 figures differ'; do \
+	        grep -q "FAIL.*$$fault" $(HANDOFF_WORK)/views_selftest.log \
+	            || { echo "check-views: missed the planted fault '$$fault'"; exit 1; }; \
+	    done; \
+	    echo "check-views: changed views rejected with both planted faults"
+
+# The views built a second time from the same databases must agree with
+# the first build.
+check-views-repeat:
+	$(call handoff_views,$(FLOW_DIR)/final.odb,$(HANDOFF_DIR)_repeat,$(HANDOFF_WORK)_repeat,$(HANDOFF_RULES),make handoff,$(HANDOFF_CAP_SCALES))
+	$(call handoff_views,$(ECO_DIR)/eco.odb,$(ECO_HANDOFF_DIR)_repeat,$(ECO_HANDOFF_WORK)_repeat,$(ECO_HANDOFF_RULES),make handoff-eco,$(ECO_HANDOFF_CAP_SCALES))
+	python3 flow/handoff.py changes --list $(ECO_DIR)/eco_changes.txt --generator 'make handoff-eco' \
+	    --out $(ECO_HANDOFF_DIR)_repeat/eco_changes.txt
+	python3 flow/handoff.py compare $(HANDOFF_DIR) $(HANDOFF_DIR)_repeat $(VIEW_FILES)
+	python3 flow/handoff.py compare $(ECO_HANDOFF_DIR) $(ECO_HANDOFF_DIR)_repeat $(VIEW_FILES) eco_changes.txt
+
+# The abstract check must reject a pin moved off its edge, a supply pin put
+# on Metal5, an obstruction in the keep-out and an opening outside it.
 check-abstract-selftest:
 	@test -s $(HANDOFF_DIR)/btr.lef || { echo "check-abstract-selftest: no $(HANDOFF_DIR)/btr.lef (make handoff)"; exit 1; }
-	@mkdir -p $(FLOW_DIR)/reports
-	@awk 'BEGIN { pin = ""; moved = 0 } \
+	@mkdir -p $(HANDOFF_WORK)
+	@awk 'BEGIN { pin = ""; moved = 0; layer = "" } \
 	    /^  PIN / { pin = $$2 } \
 	    pin == "chn_valid" && /^ *RECT / && !moved { $$2 = 500; $$4 = 500.2; moved = 1 } \
 	    pin == "VDD" && /LAYER TopMetal1/ { sub("TopMetal1", "Metal5") } \
-	    { print }' $(HANDOFF_DIR)/btr.lef > $(FLOW_DIR)/reports/abstract_broken.lef
-	@python3 flow/handoff.py check-abstract $(FLOW_DIR)/reports/abstract_broken.lef \
-	    > $(FLOW_DIR)/reports/abstract_selftest.log 2>&1; status=$$?; \
-	    cat $(FLOW_DIR)/reports/abstract_selftest.log; \
+	    /^  OBS/ { pin = "" } \
+	    /^    LAYER / { layer = $$2; first = 1 } \
+	    layer == "Metal2" && /^ *RECT / && first { first = 0; next } \
+	    { print } \
+	    layer == "Metal3" && /^    LAYER / { print "     RECT  1800.000 1200.000 1900.000 1300.000 ;" }' \
+	    $(HANDOFF_DIR)/btr.lef > $(HANDOFF_WORK)/abstract_broken.lef
+	@python3 flow/handoff.py check-abstract $(HANDOFF_WORK)/abstract_broken.lef \
+	    --obstructions $(HANDOFF_WORK)/obstructions.tsv --tech-lef $(TECH_LEF) \
+	    > $(HANDOFF_WORK)/abstract_selftest.log 2>&1; status=$$?; \
+	    cat $(HANDOFF_WORK)/abstract_selftest.log; \
 	    if [ $$status -eq 0 ]; then echo "check-abstract: passed a broken abstract"; exit 1; fi; \
-	    for fault in 'chn_valid on the inside edge' 'supply pin VDD has shapes off TopMetal1'; do \
-	        grep -q "FAIL.*$$fault" $(FLOW_DIR)/reports/abstract_selftest.log \
+	    for fault in 'chn_valid on the inside edge' 'supply pin VDD has shapes off TopMetal1' \
+	                 'Metal3 obstructs .* of the keep-out' 'Metal2 leaves .* open outside the keep-out'; do \
+	        grep -q "FAIL.*$$fault" $(HANDOFF_WORK)/abstract_selftest.log \
 	            || { echo "check-abstract: missed the planted fault '$$fault'"; exit 1; }; \
 	    done; \
-	    echo "check-abstract: broken abstract rejected with both planted faults"
+	    echo "check-abstract: broken abstract rejected with all four planted faults"
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -189,19 +273,32 @@ check-abstract-selftest:
 # sign-off verdict, and the verdict is read from its report afterwards.
 SIGNOFF_CONFIG ?= signoff/btr.toml
 SIGNOFF_CORES  ?= 6
+SIGNOFF_ARGS   ?=
+SIGNOFF_PROOFS ?=
 
 # The ECO level follows on the frozen database, whatever the frozen verdict,
 # and the hand-off views of both are written again with sign-off's parasitics.
-signoff: handoff
-	-signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) -D syn=$(SYNTH_DIR) -D flow=$(FLOW_DIR)
+signoff: handoff-views
+	-signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) -D syn=$(SYNTH_DIR) -D flow=$(FLOW_DIR) \
+	    -D handoff=$(HANDOFF_DIR) $(SIGNOFF_ARGS)
 	@status=0; \
-	$(MAKE) --no-print-directory own-checks FLOW_DIR=$(FLOW_DIR) SYNTH_DIR=$(SYNTH_DIR) CHECKS_DIR=$(LEVEL_DIR)/checks \
-	    || status=1; \
-	$(MAKE) --no-print-directory signoff-eco FLOW_DIR=$(FLOW_DIR) SYNTH_DIR=$(SYNTH_DIR) || status=1; \
-	$(MAKE) --no-print-directory handoff handoff-eco FLOW_DIR=$(FLOW_DIR) SYNTH_DIR=$(SYNTH_DIR) || status=1; \
-	python3 -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; \
-	    print("signoff: frozen verdict " + verdict); sys.exit(verdict not in ("PASS", "OPEN"))' $(SIGNOFF_DIR)/report.json \
-	    || status=1; \
+	for step in check-floorplan check-floorplan-selftest own-checks check-paths check-paths-fail; do \
+	    $(MAKE) --no-print-directory $$step FLOW_DIR=$(FLOW_DIR) SYNTH_DIR=$(SYNTH_DIR) CHECKS_DIR=$(LEVEL_DIR)/checks \
+	        PATHS_SIGNOFF=$(SIGNOFF_DIR) || { status=1; echo "signoff: FAIL: $$step"; }; \
+	done; \
+	$(MAKE) --no-print-directory signoff-eco FLOW_DIR=$(FLOW_DIR) SYNTH_DIR=$(SYNTH_DIR) \
+	    ECO_SIGNOFF_ARGS='$(SIGNOFF_ARGS)' || { status=1; echo "signoff: FAIL: signoff-eco"; }; \
+	for step in own-checks-eco handoff handoff-eco check-abstract-selftest check-handoff check-handoff-selftest \
+	            check-lanes check-scripts-fail $(SIGNOFF_PROOFS); do \
+	    $(MAKE) --no-print-directory $$step FLOW_DIR=$(FLOW_DIR) SYNTH_DIR=$(SYNTH_DIR) CHECKS_DIR=$(LEVEL_DIR)/checks \
+	        || { status=1; echo "signoff: FAIL: $$step"; }; \
+	done; \
+	for report in $(SIGNOFF_DIR)/report.json $(ECO_SIGNOFF_OUT)/report.json; do \
+	    python3 -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; \
+	        print("signoff: " + sys.argv[1] + " verdict " + verdict); sys.exit(verdict != "PASS")' $$report \
+	        || status=1; \
+	done; \
+	test $$status -eq 0 && echo "signoff: every level and project check passed"; \
 	exit $$status
 
 # The kit-update ECO defines its own sign-off in flow/eco.mk.

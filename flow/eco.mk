@@ -93,14 +93,27 @@ check-eco-cases: eco-kit
 	    fi; \
 	    echo "eco_changes: missing input rejected"
 
+# The project's own checks on the ECO database: scan shift, four-state
+# reset of the netlist, hold-buffer share, clock advance, and the SRAM and
+# reset-clear paths with the ECO's sign-off parasitics.
+.PHONY: own-checks-eco
+own-checks-eco: eco
+	$(MAKE) --no-print-directory check-scan check-xprop check-hold check-clocks check-paths \
+	    SCAN_NETLIST=$(ECO_DIR)/btr.v XPROP_NETLIST=$(ECO_DIR)/btr.v HOLD_DEF=$(ECO_DIR)/eco.def \
+	    CLOCK_DB=$(ECO_DIR)/eco.odb \
+	    CLOCK_SPEF='slow=$(ECO_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef typ=$(ECO_SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef fast=$(ECO_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef' \
+	    PATHS_NETLIST=$(ECO_DIR)/btr.v PATHS_SIGNOFF=$(ECO_SIGNOFF_OUT) \
+	    CHECKS_DIR=$(ECO_DIR)/checks
+
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 # Sign-off and the own checks both run, and either failing fails the target.
-signoff-eco: eco
+signoff-eco: eco handoff-eco-views
 	@status=0; \
 	signoff run signoff/btr_eco.toml -j $(ECO_SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) \
-	    -D syn=$(SYNTH_DIR) -D flow=$(FLOW_DIR) -D eco=$(ECO_DIR) -D kit=$(ECO_KIT) $(ECO_SIGNOFF_ARGS) \
+	    -D syn=$(SYNTH_DIR) -D flow=$(FLOW_DIR) -D eco=$(ECO_DIR) -D kit=$(ECO_KIT) \
+	    -D handoff=$(ECO_HANDOFF_DIR) $(ECO_SIGNOFF_ARGS) \
 	    || status=1; \
 	$(MAKE) --no-print-directory check-eco check-eco-cases || status=1; \
 	exit $$status
@@ -108,36 +121,27 @@ signoff-eco: eco
 # ------------------------------------------------------------------------------
 # Hand-off views of the ECO database
 # ------------------------------------------------------------------------------
-# The ECO keeps outline, pins and obstructions, so the abstract and the mode
-# constraints are the frozen database's. Parasitics come from the ECO's
-# sign-off extraction with the updated rules, and the timing views are
-# written from them, one corner a session, on the ECO database.
-ECO_HANDOFF_DIR ?= $(ECO_DIR)/handoff
-ECO_VIEW_DIR    := $(ECO_DIR)/view
+# Written from the ECO database as the frozen ones are from theirs. The
+# timing views are extracted with the updated rules that the ECO's sign-off
+# reads at each corner, and the parasitics handed over are that sign-off's
+# own extraction, so its run must have read this very layout.
+ECO_HANDOFF_DIR   ?= $(ECO_DIR)/handoff
+ECO_HANDOFF_WORK  ?= $(ECO_HANDOFF_DIR)_work
+ECO_VIEWS_DIR     ?= views/btr_eco
+ECO_HANDOFF_RULES ?= slow_1p08V_125C=$(ECO_KIT)/rcx_max.rules typ_1p20V_25C=$(ECO_KIT)/rcx_nom.rules \
+                     fast_1p32V_m40C=$(ECO_KIT)/rcx_min.rules
 
-.PHONY: handoff-eco
-handoff-eco: eco handoff
-	@python3 -c 'import json, hashlib, sys; \
-	    inputs = json.load(open(sys.argv[1]))["inputs"]; \
-	    current = hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest(); \
-	    sys.exit(0 if inputs.get(sys.argv[2]) == current else "handoff-eco: the ECO sign-off read another layout than " + sys.argv[2])' \
-	    $(ECO_SIGNOFF_OUT)/report.json $(ECO_DIR)/eco.def
-	rm -rf $(ECO_HANDOFF_DIR) $(ECO_VIEW_DIR)
-	mkdir -p $(ECO_HANDOFF_DIR)/spef $(ECO_HANDOFF_DIR)/sdc $(ECO_HANDOFF_DIR)/lib $(ECO_VIEW_DIR)
-	cp $(ECO_DIR)/eco.odb $(ECO_VIEW_DIR)/final.odb
-	cp $(ECO_DIR)/btr.gds $(ECO_DIR)/btr.v $(ECO_DIR)/eco_changes.txt $(ECO_HANDOFF_DIR)/
-	cp $(FLOW_DIR)/scan_chains.tsv $(HANDOFF_DIR)/btr.lef $(ECO_HANDOFF_DIR)/
-	cp $(HANDOFF_DIR)/sdc/*.sdc $(ECO_HANDOFF_DIR)/sdc/
-	cp $(HANDOFF_DIR)/lib/btr_view.sdc $(ECO_HANDOFF_DIR)/lib/
-	@for corner in $(HANDOFF_CORNERS); do \
-	    cp $(ECO_SIGNOFF_OUT)/parasitics/$$corner.spef $(ECO_HANDOFF_DIR)/spef/btr_$$corner.spef || exit 1; \
-	    echo "handoff-eco: timing view at $$corner"; \
-	    FLOW_DIR=$(ECO_VIEW_DIR) FLOW_THREADS=$(FLOW_THREADS) FLOW_SDC=$(FLOW_SDC) HANDOFF_CORNER=$$corner \
-	        HANDOFF_SPEF=$(ECO_HANDOFF_DIR)/spef/btr_$$corner.spef HANDOFF_VIEW_SDC=$(ECO_HANDOFF_DIR)/lib/btr_view.sdc \
-	        HANDOFF_LIB=$(ECO_HANDOFF_DIR)/lib/btr_$$corner.lib \
-	        $(ROUTER) flow/handoff_lib.tcl > $(ECO_VIEW_DIR)/handoff_lib_$$corner.log 2>&1 \
-	        || { tail -20 $(ECO_VIEW_DIR)/handoff_lib_$$corner.log; echo "handoff-eco: $$corner failed"; exit 1; }; \
-	    test -s $(ECO_HANDOFF_DIR)/lib/btr_$$corner.lib || { echo "handoff-eco: no view at $$corner"; exit 1; }; \
-	done
-	@echo "sign-off's extraction of $(ECO_DIR)/eco.def with the updated rules" > $(ECO_HANDOFF_DIR)/spef/source.txt
-	@cd $(ECO_HANDOFF_DIR) && find . -type f | sort > manifest.txt && cat manifest.txt
+# Rules given to sign-off carry the corner spread themselves.
+ECO_HANDOFF_CAP_SCALES ?= slow_1p08V_125C=1.00 typ_1p20V_25C=1.00 fast_1p32V_m40C=1.00
+
+.PHONY: handoff-eco handoff-eco-views
+handoff-eco-views: eco
+	$(call handoff_views,$(ECO_DIR)/eco.odb,$(ECO_HANDOFF_DIR),$(ECO_HANDOFF_WORK),$(ECO_HANDOFF_RULES),make handoff-eco,$(ECO_HANDOFF_CAP_SCALES))
+	python3 flow/handoff.py changes --list $(ECO_DIR)/eco_changes.txt --generator 'make handoff-eco' \
+	    --out $(ECO_HANDOFF_DIR)/eco_changes.txt
+
+handoff-eco: handoff-eco-views
+	cp $(ECO_DIR)/btr.gds $(ECO_DIR)/btr.v $(FLOW_DIR)/scan_chains.tsv $(ECO_HANDOFF_DIR)/
+	python3 flow/handoff.py parasitics --layout $(ECO_DIR)/eco.def --signoff-dir $(ECO_SIGNOFF_OUT) \
+	    --own-dir $(ECO_HANDOFF_WORK) --require-signoff --out $(ECO_HANDOFF_DIR)
+	python3 flow/handoff.py manifest --database $(ECO_DIR) --generator handoff-eco --eco --out $(ECO_HANDOFF_DIR)

@@ -90,6 +90,7 @@ check-scripts-fail:
 PATHS_SIGNOFF ?= build/signoff/btr
 PATHS_SDC     ?= constraints/btr_func.sdc
 PATHS_OUT     ?= $(CHECKS_DIR)/paths
+PATHS_NETLIST ?= $(FLOW_DIR)/btr.v
 
 .PHONY: check-paths report-paths
 check-paths:
@@ -97,7 +98,7 @@ check-paths:
 	@for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
 	    name=$${corner%%:*}; spef=$(PATHS_SIGNOFF)/parasitics/$${corner#*:}.spef; \
 	    test -s $$spef || { echo "check-paths: FAIL: $$spef is missing"; exit 1; }; \
-	    PATHS_CORNER=$$name PATHS_NETLIST=$(FLOW_DIR)/btr.v PATHS_SPEF=$$spef PATHS_SDC=$(PATHS_SDC) \
+	    PATHS_CORNER=$$name PATHS_NETLIST=$(PATHS_NETLIST) PATHS_SPEF=$$spef PATHS_SDC=$(PATHS_SDC) \
 	        sta -no_splash -exit scripts/sram_paths.tcl > $(PATHS_OUT)/$$name.log 2>&1; status=$$?; \
 	    sed -n '/^corner/,$$p' $(PATHS_OUT)/$$name.log; \
 	    test $$status -eq 0 || { tail -3 $(PATHS_OUT)/$$name.log; echo "check-paths: FAIL at $$name"; exit 1; }; \
@@ -153,3 +154,51 @@ check-lanes:
 	    done; \
 	done; \
 	test $$failed -eq 0 || { echo "check-lanes: $$failed runs failed"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# The ECO database's views read as the chip reads them. The view and flat
+# timing of each port must agree within HANDOFF_TOLERANCE_PS, which covers
+# the flow's extraction against sign-off's and the view's table lookup.
+HANDOFF_CHECK_VIEWS   ?= $(ECO_HANDOFF_DIR)
+HANDOFF_CHECK_SIGNOFF ?= $(ECO_SIGNOFF_OUT)
+HANDOFF_TOLERANCE_PS  ?= 50
+HANDOFF_LAYER_MAP     ?= $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+HANDOFF_PYTHON        ?= python3
+HANDOFF_STA           ?= sta -no_splash -exit
+
+HANDOFF_CHECK = $(HANDOFF_PYTHON) scripts/check_handoff.py --eco --layer-map $(HANDOFF_LAYER_MAP) \
+                --sta '$(HANDOFF_STA)' --tolerance-ps $(HANDOFF_TOLERANCE_PS)
+
+.PHONY: check-handoff check-handoff-selftest
+
+check-handoff:
+	$(HANDOFF_CHECK) --views $(HANDOFF_CHECK_VIEWS) --signoff-dir $(HANDOFF_CHECK_SIGNOFF) \
+	    --work $(CHECKS_DIR)/handoff --report $(CHECKS_DIR)/handoff/report.txt
+
+# The check must reject the views with one pin moved along its edge in the
+# abstract and one net left out of the slow SPEF.
+check-handoff-selftest:
+	@test -s $(HANDOFF_CHECK_VIEWS)/btr.lef || { echo "check-handoff-selftest: no views in $(HANDOFF_CHECK_VIEWS)"; exit 1; }
+	@rm -rf $(CHECKS_DIR)/handoff_cases && mkdir -p $(CHECKS_DIR)/handoff_cases/views
+	@views=$$(cd $(HANDOFF_CHECK_VIEWS) && pwd); cd $(CHECKS_DIR)/handoff_cases/views && \
+	    for file in $$(cd $$views && find . -type f); do \
+	        mkdir -p $$(dirname $$file); ln -s $$views/$$file $$file; \
+	    done
+	@rm $(CHECKS_DIR)/handoff_cases/views/btr.lef $(CHECKS_DIR)/handoff_cases/views/spef/btr_slow_1p08V_125C.spef
+	@awk '/^  PIN / { pin = $$2 } \
+	    pin == "chn_valid" && /^ *RECT / && !moved { $$3 += 10; $$5 += 10; moved = 1 } { print }' \
+	    $(HANDOFF_CHECK_VIEWS)/btr.lef > $(CHECKS_DIR)/handoff_cases/views/btr.lef
+	@awk '/^\*D_NET/ { nets++ } nets == 200 { next } { print }' $(HANDOFF_CHECK_VIEWS)/spef/btr_slow_1p08V_125C.spef \
+	    > $(CHECKS_DIR)/handoff_cases/views/spef/btr_slow_1p08V_125C.spef
+	@$(HANDOFF_CHECK) --views $(CHECKS_DIR)/handoff_cases/views --work $(CHECKS_DIR)/handoff_cases/work \
+	    > $(CHECKS_DIR)/handoff_cases/check.log 2>&1; status=$$?; \
+	    grep -E '^FAIL|check_handoff: (PASS|FAIL)' $(CHECKS_DIR)/handoff_cases/check.log; \
+	    if [ $$status -eq 0 ]; then echo "check_handoff: passed broken views"; exit 1; fi; \
+	    for fault in 'pin chn_valid: LEF shape on .* has no pin shape in the GDS' \
+	                 'flat_slow_1p08V_125C: the SPEF leaves a net unannotated'; do \
+	        grep -q "FAIL.*$$fault" $(CHECKS_DIR)/handoff_cases/check.log \
+	            || { echo "check_handoff: missed the planted fault '$$fault'"; exit 1; }; \
+	    done; \
+	    echo "check_handoff: broken views rejected with both planted faults"

@@ -7,8 +7,9 @@ design  = "design.json"
 patience = 3
 
 [vars]
-syn  = "build/syn"
-flow = "build/flow"
+syn     = "build/syn"
+flow    = "build/flow"
+handoff = "build/handoff"
 
 # ----------------------------------------------------------------------
 # Built views
@@ -80,6 +81,19 @@ reason = "read data are held while the core acknowledge is high and taken when t
 scheme = "qualified"
 from   = ["u_regs.hold_addr", "u_regs.hold_wdata", "u_regs.hold_wr"]
 reason = "address, data and direction are held while the request is high and used once the synchronized request is seen"
+
+# ----------------------------------------------------------------------
+# Committed hand-off views
+# ----------------------------------------------------------------------
+# Written ahead of this run from the layout and the flow's own extraction
+# with the rules of each corner, so they need nothing of the run itself.
+[[rebuilt]]
+committed = "views/btr/btr.lef"
+built     = "$handoff/btr.lef"
+
+[[rebuilt]]
+committed = "views/btr/lib/*.lib"
+built     = "$handoff/lib/*.lib"
 
 # ----------------------------------------------------------------------
 # Power

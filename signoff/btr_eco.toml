@@ -7,10 +7,11 @@ design  = "design.json"
 patience = 3
 
 [vars]
-syn  = "build/syn"
-flow = "build/flow"
-eco  = "build/eco"
-kit  = "build/eco/kit"
+syn     = "build/syn"
+flow    = "build/flow"
+eco     = "build/eco"
+kit     = "build/eco/kit"
+handoff = "build/eco/handoff"
 
 # ----------------------------------------------------------------------
 # Built views
@@ -112,6 +113,23 @@ reason = "read data are held while the core acknowledge is high and taken when t
 scheme = "qualified"
 from   = ["u_regs.hold_addr", "u_regs.hold_wdata", "u_regs.hold_wr"]
 reason = "address, data and direction are held while the request is high and used once the synchronized request is seen"
+
+# ----------------------------------------------------------------------
+# Committed hand-off views
+# ----------------------------------------------------------------------
+# Written ahead of this run from the layout and the flow's own extraction
+# with the rules of each corner, so they need nothing of the run itself.
+[[rebuilt]]
+committed = "views/btr_eco/btr.lef"
+built     = "$handoff/btr.lef"
+
+[[rebuilt]]
+committed = "views/btr_eco/lib/*.lib"
+built     = "$handoff/lib/*.lib"
+
+[[rebuilt]]
+committed = "views/btr_eco/eco_changes.txt"
+built     = "$handoff/eco_changes.txt"
 
 # ----------------------------------------------------------------------
 # Power
