@@ -70,8 +70,7 @@
       "+test=lags +seed=9",
       "+test=epoch +seed=10",
       "+test=abandon +seed=11",
-      "+test=random +seed=12",
-      "+test=rewrite +seed=13"
+      "+test=random +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

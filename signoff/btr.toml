@@ -83,6 +83,18 @@ from   = ["u_regs.hold_addr", "u_regs.hold_wdata", "u_regs.hold_wr"]
 reason = "address, data and direction are held while the request is high and used once the synchronized request is seen"
 
 # ----------------------------------------------------------------------
+# Directed bench run
+# ----------------------------------------------------------------------
+# The main bench holds its twelve runs, so the coefficient rewrite around
+# the resampler's read runs as a further run of the same bench.
+[[extra_bench]]
+top       = "btr_tb"
+files     = ["tb/btr_model.sv", "tb/btr_env.sv", "tb/btr_tb.sv"]
+inc       = ["tests/cases"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=rewrite +seed=13"]
+
+# ----------------------------------------------------------------------
 # Committed hand-off views
 # ----------------------------------------------------------------------
 # Written ahead of this run from the layout and the flow's own extraction
