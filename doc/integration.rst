@@ -9,64 +9,530 @@ Oujda-BTR integration notes
 1 Block
 =======
 
-``btr`` is one hard block with its own outline, pins and supply grid. It
-takes the channelizer stream on its west edge and sends the demodulator
-stream from its east edge below the north-east keep-out, which is left free
-for the chip's process monitor. The register port and the scan ports are on
-the south edge.
+``btr`` is one flat hard block on IHP SG13G2 with its own outline, pins and
+supply grid, and nine SRAM macros inside. It takes the channelizer stream on
+its west edge and sends the demodulator stream from its east edge below the
+north-east keep-out, which is left free for the chip's process monitor. The
+register port and the scan ports are on the south edge.
+
+The chip takes the database after the kit update, signed off as ``btr_eco``
+in run 7 with SIGNOFF PASS and 30 checks passed. It was made from the frozen
+database, signed off as ``btr`` in run 6 with SIGNOFF PASS and 29 checks
+passed, and keeps that database's outline, pins and SRAM places. Every
+figure below names the run that gave it, as listed in the runs table
+(Oujda-BTR runs, Section 1). Run 8 rebuilt both databases from a clean
+checkout, cell for cell the same as those of runs 6 and 7, and signed both
+off again.
 
 2 Hand-off views
 ================
 
-``make handoff`` writes the views below into ``build/handoff/`` for the
-frozen database, and ``make handoff-eco`` for the database after the kit
-update. The ECO also lists the cells it changed.
+2.1 Views
+---------
 
-==================  ============================================================
-View                Content
-==================  ============================================================
-GDS                 merged layout with the kit's cells and SRAMs
-LEF                 abstract: outline, pins, obstructions on Metal1 to Metal5,
-                    supply pins on TopMetal1
-Liberty             timing view for the slow, typical and fast corners, each
-                    written with that corner alone loaded
-Netlist             Verilog of the final layout, scan chains included
-SPEF                parasitics for each corner (max RC at slow, min RC at fast)
-SDC                 constraints of the modes ``func`` and ``shift``
-Scan chains         chain order, one line per flop
-==================  ============================================================
+The views of the ECO database are listed below. The abstract, the Liberty
+views and the change list are committed under ``views/btr_eco/``, and the
+abstract and Liberty views of the frozen database under ``views/btr/``.
+Sign-off holds each committed copy to the one that it rebuilds. The other
+views are built by ``make handoff-eco``.
 
-3 Supplies
-==========
+==================  ==========================  ==============================================
+View                File                        Content
+==================  ==========================  ==============================================
+GDS                 ``btr.gds``                 layout merged with the kit's cell and SRAM
+                                                layouts
+LEF abstract        ``btr.lef``                 outline, signal pins on Metal2 to Metal4,
+                                                obstructions on Metal1 to TopMetal1 outside the
+                                                keep-out, supply pins on TopMetal1
+Liberty             ``lib/btr_CORNER.lib``      timing model at each corner (Section 6.1)
+Netlist             ``btr.v``                   Verilog of the layout with the scan chains,
+                                                fill cells left out
+Scan chains         ``scan_chains.tsv``         chain, clock, ports and shift position of each
+                                                scan flop
+SPEF                ``spef/btr_CORNER.spef``    sign-off extraction of run 7 with the updated
+                                                rules, max RC at slow, nominal at typical, min
+                                                RC at fast
+SDC                 ``sdc/btr_func.sdc``,       constraints of the modes ``func`` and
+                    ``sdc/btr_shift.sdc``       ``shift``, naming ports and clocks only
+ECO changes         ``eco_changes.txt``         every instance that the ECO changed, with its
+                                                cell before and after
+==================  ==========================  ==============================================
 
-The block's supply pins are its vertical TopMetal1 straps, ``VDD`` and
-``VSS``. The chip's grid on TopMetal2 connects to them where it crosses.
-TopMetal2 is the chip's and the block uses none of it. The static IR drop
-limit of 3 % is the block's share, measured from its TopMetal1 pins, and the
-chip's drop down to those pins adds to it.
+``CORNER`` is one of ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``.
 
-4 Clocks and resets
-===================
+2.2 Building and checking
+-------------------------
 
-``core_clk`` enters on the west edge and ``cfg_clk`` on the south edge. Each
-drives a tree of its own inside the block. The insertion delay of each tree
-at each corner is in the Liberty views. Each reset is asynchronous at the
-pin and must be held low for at least 80 ns with both clocks running. A
-reset of one domain alone is allowed at any time, and its outcome is given
-in the interface description.
+The views are built and checked by the make targets below.
 
-5 Timing at the boundary
-========================
+==================================  ===========================================================
+Target                              Result
+==================================  ===========================================================
+``make handoff``                    views of the frozen database in ``build/handoff/``
+``make eco``                        ECO database and its GDS in ``build/eco/``
+``make signoff-eco``                ECO abstract and Liberty views, then the sign-off of
+                                    ``btr_eco`` and the change check of Section 10
+``make handoff-eco``                every view of the ECO database in ``build/eco/handoff/``
+``make views``                      copies of the views to be committed, in ``views/btr/``
+                                    and ``views/btr_eco/``
+``make check-views``                the committed copies against the views last built
+``make check-handoff``              the ECO views read as the chip reads them, with the
+                                    comparison of Section 6.3
+``make check-abstract-selftest``    a copy of the abstract with four planted faults, a pin
+                                    moved off its edge, a supply pin on Metal5, an obstruction
+                                    in the keep-out and an opening outside it, each of which
+                                    must be rejected
+==================================  ===========================================================
 
-Port budgets are the external delays of the specification, counted from the
-mean clock arrival at the block's registers, so the chip times the block's
-ports against its own clock arrival at the pins plus the insertion delay of
-the Liberty views. In ``shift`` mode every port has 40 % of the 40 ns
-period.
+``make handoff-eco`` stops unless the ECO sign-off read this very layout
+(``build/eco/eco.def``), so the SPEF handed over is always sign-off's own
+extraction of it. Each abstract is checked as it is written for 201 signal
+pins on their planned edges, supply pins on TopMetal1 alone, no pin or
+obstruction in the keep-out, obstructions on Metal1 to TopMetal1 over the
+rest of the block but for the landings round the supply pins, and no shape
+on TopMetal2.
 
-6 Test
+3 Outline and keep-out
+======================
+
+The outline, core and keep-out are listed below in the block's coordinates,
+with the origin at the lower-left corner of the die. They are the frozen
+outline of the specification (Oujda-BTR burst timing estimator,
+Section 10.1), which runs 6 and 7 share.
+
+=====================  ======================  ======================  ==================
+Area                   Lower left (um)         Upper right (um)        Size (um)
+=====================  ======================  ======================  ==================
+Die                    0.00, 0.00              2,166.72, 1,455.30      2,166.72 x 1,455.30
+Core                   10.08, 11.34            2,156.64, 1,443.96      2,146.56 x 1,432.62
+Keep-out, core part    1,727.52, 1,084.86      2,156.64, 1,443.96      429.12 x 359.10
+Keep-out, to the edge  1,727.52, 1,084.86      2,166.72, 1,455.30      439.20 x 370.44
+=====================  ======================  ======================  ==================
+
+The routing blockages of the keep-out reach the die edge, so the whole
+north-east corner from (1,727.52, 1,084.86) is the chip's. What the block
+holds there and what the chip may put there are listed below.
+
+==================  =========================================  =================================
+Layer or use        Block                                      Chip
+==================  =========================================  =================================
+Placement           no rows, cells or macros                   may place the process monitor
+Metal1 to Metal5    no wires, routing blockage on each layer   may route
+TopMetal1           no straps, the straps below it end at      may route
+                    y = 1,083.22
+TopMetal2           none anywhere in the block                 may route, and carries the
+                                                               chip's grid over the block
+Supply              no strap of the block's grid               supplies the monitor from its own
+                                                               grid
+==================  =========================================  =================================
+
+The abstract has no obstruction inside the keep-out on any layer. The nearest
+shapes of the block are the TopMetal1 strap ends 1.64 um below the keep-out
+and the coefficient SRAM, whose top edge lies at y = 1,081.18. Block wires
+on Metal1 to Metal5 run up to the keep-out's west and south edges, which the
+abstract covers as obstruction, so the chip's shapes keep their spacing from
+those edges. The placement blockage west of the keep-out, from
+(1,379.68, 1,081.18) to (1,727.52, 1,443.96), is inside the block and routed
+by it.
+
+4 Pins
 ======
 
-Nine scan chains are stitched: chains 0 to 7 on ``core_clk`` and chain 8 on
-``cfg_clk``. In ``shift`` mode ``scan_mode`` and ``scan_en`` are 1 and both
-clocks run at 40 ns. The chain order comes with the netlist.
+4.1 Signal pins
+---------------
+
+The 201 signal pins are listed below by edge, with the external delay of
+each group in ``func`` mode from the constraints. Each pin shape is 0.20 um
+wide and 0.72 um deep. The position is the range of pin centres, in y on the
+west and east edges and in x on the south edge, read from the ECO layout of
+run 7, whose pins match the frozen layout's. No pin lies on the north edge.
+
+=====  ==============  ===  ====  ======================  =====================  =========  ===========
+Edge   Pin             Dir  Bits  Layer                   Position (um)          Clock      Delay (ns)
+=====  ==============  ===  ====  ======================  =====================  =========  ===========
+west   ``core_clk``    in   1     Metal3                  716.94                            clock
+west   ``core_rst_n``  in   1     Metal3                  243.18                 core_clk   max 8.70
+west   ``chn_valid``   in   1     Metal3                  269.22                 core_clk   3.5
+west   ``chn_ready``   out  1     Metal3                  270.06                 core_clk   3.5
+west   ``chn_data``    in   32    Metal3                  270.90 to 478.38       core_clk   3.5
+west   ``chn_tag``     in   6     Metal3                  266.70 to 371.70       core_clk   3.5
+west   ``chn_sob``     in   1     Metal3                  277.62                 core_clk   3.5
+west   ``chn_eob``     in   1     Metal3                  286.02                 core_clk   3.5
+west   ``sfc_count``   in   24    Metal3                  244.02 to 330.54       core_clk   4.3
+east   ``dmd_valid``   out  1     Metal3                  548.10                 core_clk   3.9
+east   ``dmd_ready``   in   1     Metal3                  547.26                 core_clk   3.9
+east   ``dmd_data``    out  32    Metal3                  532.98 to 707.70       core_clk   3.9
+east   ``dmd_sob``     out  1     Metal3                  543.90                 core_clk   3.9
+east   ``dmd_eob``     out  1     Metal3                  552.30                 core_clk   3.9
+south  ``cfg_clk``     in   1     Metal4                  1,092.96                          clock
+south  ``cfg_rst_n``   in   1     Metal2                  1,187.04               cfg_clk    max 8.70
+south  ``reg_req``     in   1     Metal2                  1,265.76               cfg_clk    11.0
+south  ``reg_ack``     out  1     Metal4                  1,282.08               cfg_clk    11.0
+south  ``reg_wr``      in   1     Metal2                  1,254.24               cfg_clk    11.0
+south  ``reg_addr``    in   8     Metal2 (2), Metal4 (6)  1,223.52 to 1,282.08   cfg_clk    11.0
+south  ``reg_wdata``   in   32    Metal2 (17), Metal4     1,226.40 to 1,264.80   cfg_clk    11.0
+                                  (15)
+south  ``reg_rdata``   out  32    Metal2 (16), Metal4     1,265.76 to 1,281.12   cfg_clk    11.0
+                                  (16)
+south  ``scan_en``     in   1     Metal2                  1,007.52               core_clk   3.48
+south  ``scan_mode``   in   1     Metal2                  1,068.96               core_clk   3.48
+south  ``scan_in``     in   9     Metal2 (5), Metal4 (4)  883.68 to 887.52       both       3.48, 8.00
+south  ``scan_out``    out  9     Metal2 (6), Metal4 (3)  1,039.20 to 1,136.16   both       3.48, 8.00
+=====  ==============  ===  ====  ======================  =====================  =========  ===========
+
+The delays are the maximum external delays of the specification (Oujda-BTR
+ports and registers, Section 1), and every minimum is 0. Scan ports have
+40 % of their clock's period, so chains 0 to 7 have 3.48 ns on core_clk and
+chain 8 has 8.00 ns on cfg_clk. ``scan_en`` and ``scan_mode`` are held at 0
+in ``func`` mode. Each reset port has no budget and only a bound of 8.70 ns
+from the port into the block. In ``shift`` mode every port has 16.0 ns, 40 %
+of the 40 ns period. Sign-off drove the clock ports with ``sg13g2_buf_8`` and
+the other inputs with ``sg13g2_buf_4``, and loaded every port with 15 fF.
+
+4.2 Supply pins
+---------------
+
+The supply pins are the vertical TopMetal1 straps of the block's grid,
+listed below from the ECO layout of run 7. The chip's TopMetal2 grid
+connects to them where it crosses.
+
+=====  =========  ==========  ==========  ===================  ======  ==========================
+Net    Layer      Width (um)  Pitch (um)  First centre x (um)  Straps  Span in y (um)
+=====  =========  ==========  ==========  ===================  ======  ==========================
+VSS    TopMetal1  2.40        75.60       24.08                29      11.12 to 1,444.18
+VDD    TopMetal1  2.40        75.60       61.88                28      11.12 to 1,444.18
+=====  =========  ==========  ==========  ===================  ======  ==========================
+
+The first VSS strap is offset 14.00 um from the core's west edge, and each
+VDD strap lies 37.80 um east of a VSS strap. The six straps of each net at
+x = 1,723.88 um and east of it stop at y = 1,083.22 below the keep-out. Strap
+ends vary by up to 0.41 um, and the abstract gives each one. Inside the
+block the grid continues on horizontal Metal5 straps and Metal1 rails.
+
+5 Clocks
+========
+
+Each clock drives a tree of its own from its pin. The insertion delay and
+skew at the registers are listed below for run 7. The mean arrival and the
+skew at the port registers come from sign-off. The minimum, maximum and skew
+over all registers come from the project's clock report on the same database
+and sign-off parasitics, without derates.
+
+==========  ======  ===============  ===============  ==========  ================
+Clock       Corner  Mean (ns),       Min to max (ns)  Skew (ns)   Port registers,
+                    sign-off                                      skew (ns)
+==========  ======  ===============  ===============  ==========  ================
+core_clk    slow    2.159            2.060 to 2.248   0.187       0.077
+core_clk    typ     1.357            1.297 to 1.419   0.122       0.056
+core_clk    fast    0.907            0.873 to 0.949   0.076       0.042
+cfg_clk     slow    0.438            0.437 to 0.450   0.012       0.006
+cfg_clk     typ     0.279            0.280 to 0.288   0.009       0.004
+cfg_clk     fast    0.192            0.193 to 0.199   0.006       0.003
+==========  ======  ===============  ===============  ==========  ================
+
+The clock slew at the registers is at most 42.5 ps at the typical corner
+(sign-off, run 7). The clock pins of the nine SRAMs hang on an early branch
+of the core_clk tree, so the macros see the clock before the mean register
+arrival by the advance listed below (clock report, run 7). The branch is
+sized for the slow-corner window of 1.05 to 1.35 ns, which covers the SRAMs'
+input hold (the specification, Section 10.5).
+
+======  ======================
+Corner  SRAM advance (ns)
+======  ======================
+slow    1.162 to 1.238
+typ     0.736 to 0.776
+fast    0.491 to 0.512
+======  ======================
+
+6 Boundary timing
+=================
+
+6.1 Timing model
+----------------
+
+The Liberty views are written from the ECO database, one corner to a
+session, so that each view holds that corner's own clock-to-output delays.
+Their contents are listed below.
+
+==========================  ====================================================
+Item                        Value
+==========================  ====================================================
+Library and cell            ``btr_CORNER``, cell ``btr``
+Corners                     slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C
+Reference point             the block's clock pins, ``core_clk`` and ``cfg_clk``
+Clocks inside the block     propagated, so the insertion delay of Section 5 is
+                            inside every arc
+Parasitics                  extracted in the view's own session with the rules
+                            that the ECO sign-off reads at that corner
+Constraints                 ``func`` mode, the SDC without its driving cells
+SRAMs at the fast corner    the kit's -55 C SRAM views, since the kit has no
+                            -40 C ones, as in sign-off
+Inputs                      setup and hold arcs to their clock pin
+Outputs                     clock-to-output arcs from their clock pin
+Reset ports                 setup arcs only, since their hold is not timed
+``scan_en``, ``scan_mode``  no arcs, since both are constant in ``func``
+Mode                        ``func`` only, with no view for ``shift``
+==========================  ====================================================
+
+6.2 Reference point and budgets
+-------------------------------
+
+The port budgets of Section 4.1 count from the mean clock arrival at the
+block's registers, which is the clock edge at the pin plus the mean
+insertion delay of Section 5. Sign-off met them there in runs 6 and 7. The
+chip's tree must therefore reach the block's clock pins early by that
+insertion delay, so that the block's registers and the chip's registers see
+the same edge. A chip that balances its tree to the block's pins instead
+clocks the block's registers late by the insertion delay, and the hold arcs
+of the Liberty views ask the chip for that much more hold on every input.
+
+The SDC of the views states the same budgets against the clock at the port,
+because a hand-off SDC names no pin inside the block. Read alone, it
+therefore places every budget one insertion delay earlier than sign-off did.
+
+6.3 Comparison with flat timing
+-------------------------------
+
+``make check-handoff`` times the chip's view of the block from the Liberty
+views and compares it with flat timing of the netlist and SPEF of the ECO
+database. Its results are listed below.
+
+=======  =====================  ==============  ===============  ======
+Corner   Worst difference (ps)  Port            Tolerance (ps)   Result
+=======  =====================  ==============  ===============  ======
+slow     35.7                   ``dmd_ready``   50               pass
+typ      21.7                   ..              50               pass
+fast     14.2                   ..              50               pass
+=======  =====================  ==============  ===============  ======
+
+The difference is taken on each port's worst setup and hold slack in
+``func`` mode, 117 inputs and 78 outputs, with clocks propagated on both
+sides, on the ECO database of run 7 with its sign-off SPEF. The tolerance covers two measured
+parts: the flow's extraction against sign-off's on the same layout and
+rules (up to 42.7 ps on one port, 5.6 ps on average) and the view's table
+lookup against flat timing on the same SPEF (up to 22.4 ps, 8.6 ps on
+average). It is 0.6 % of the core_clk period and equals the hold
+uncertainty. The clock ports, ``scan_en``, ``scan_mode`` and the two reset
+ports are not compared. The reset ports start a path exception that the
+view does not carry, and the view reads up to 2.0 ns more slack than flat
+timing there (6.709 against 8.723 ns at slow), so the chip must time the
+resets from the SDC.
+
+6.4 Reading the views at the chip
+---------------------------------
+
+The views give the figures above only when they are read as follows:
+
+* Clocks are propagated at the chip. With ideal clocks the view moves by
+  about 1 ns (``chn_valid`` setup 5.19 against 6.18 ns at slow).
+* The block's derates of 0.95 and 1.05 apply to the view's instance too.
+  At 1.0 the outputs read up to 0.14 ns optimistic.
+* The ``current_design btr`` line of the hand-off SDC is dropped when the
+  SDC is read onto a wrapper.
+* Each output has two clock-to-output arcs. The one with
+  ``sdf_cond "1'b1"`` holds the early times for hold.
+* The inputs need hold, against the clock at the pin, of about 1.75 ns at
+  slow, 1.11 ns at typical and 0.76 ns at fast.
+* The ECO database has its own abstract, which differs from the frozen one
+  in the antenna figures of its port pins.
+
+7 Resets
+========
+
+Each clock domain has its own active-low reset, asynchronous at the pin. The
+rules for the chip are listed below, from the specification (Section 8.2)
+and the constraints.
+
+============================  ===============================================
+Rule                          Value
+============================  ===============================================
+Minimum low time              80 ns, four cfg_clk periods, with both clocks
+                              running
+Entry and exit in ``func``    two edges of the domain's clock after the pin
+                              changes, through a two-flop synchronizer for
+                              assertion and release
+One domain alone              allowed at any time, with the outcome of the
+                              specification (Section 8.2) and of Oujda-BTR
+                              ports and registers (Section 3.2)
+``chn_ready``                 low while the core is in reset, falls two
+                              edges after ``core_rst_n`` falls and rises three
+                              edges after it rises
+Timing at the pin             bounded by 8.70 ns into the block, no budget and
+                              no hold relation to either clock
+In ``shift``                  ``scan_mode`` takes each reset straight from its
+                              pin, which must be held high
+SRAM contents                 kept through both resets
+============================  ===============================================
+
+In ``shift`` mode the bound of 8.70 ns applies from the reset pins to every
+register's reset, and run 7 met it with +0.160 ns at the slow corner, the
+smallest slack of any mode.
+
+8 Scan
+======
+
+Nine chains are stitched in placement order, eight on core_clk and one on
+cfg_clk. They are listed below with their lengths in the netlist of run 7.
+
+=====  ========  ==============  ===============  ======
+Chain  Clock     Input           Output           Flops
+=====  ========  ==============  ===============  ======
+0      core_clk  ``scan_in[0]``  ``scan_out[0]``  910
+1      core_clk  ``scan_in[1]``  ``scan_out[1]``  910
+2      core_clk  ``scan_in[2]``  ``scan_out[2]``  910
+3      core_clk  ``scan_in[3]``  ``scan_out[3]``  911
+4      core_clk  ``scan_in[4]``  ``scan_out[4]``  910
+5      core_clk  ``scan_in[5]``  ``scan_out[5]``  910
+6      core_clk  ``scan_in[6]``  ``scan_out[6]``  910
+7      core_clk  ``scan_in[7]``  ``scan_out[7]``  911
+8      cfg_clk   ``scan_in[8]``  ``scan_out[8]``  79
+=====  ========  ==============  ===============  ======
+
+The chains hold all 7,361 flops. The ECO added and resized buffers only, so
+the chain order is the frozen database's. The project's scan shift
+simulation of the netlist of run 7 shifted 128 bits through each chain with
+no bit wrong. The shift mode is set as listed below.
+
+================  ================================================
+Signal            Value in ``shift``
+================  ================================================
+``scan_mode``     1
+``scan_en``       1
+Clocks            both at 40 ns (25 MHz), one bit a rising edge of
+                  the chain's clock
+Resets            held high
+Port budgets      16.0 ns, 40 % of the period, on every port
+================  ================================================
+
+In ``func`` mode ``scan_en`` and ``scan_mode`` are 0, and ``scan_out``
+follows the last flop of each chain.
+
+9 Power and IR drop
+===================
+
+The power of the ECO database is listed below from the sign-off of run 7.
+The activity comes from the bench run ``workload`` in ``func`` mode at the
+typical corner, with core_clk at 8.70 ns and cfg_clk at 20 ns.
+
+==================================  ======================
+Item                                Value
+==================================  ======================
+Total                               54.49 mW
+Internal, switching, leakage        41.36, 13.12, 0.014 mW
+Clock, sequential                   14.78, 30.06 mW
+Combinational, SRAM                 7.22, 2.43 mW
+Workload length, energy             325.13 us, 17,718 nJ
+Mean supply current at 1.20 V       45.4 mA
+==================================  ======================
+
+The activity was simulated without cell delays, so glitch power is left out.
+The static IR drop is listed below from the same run. The drop of the block
+and the drop of the chip add, so the specification gives the block 3 % of
+the supply on each rail, measured from its TopMetal1 pins, and leaves the
+rest to the chip.
+
+================================  ===========================  ===========================
+Item                              VDD                          VSS
+================================  ===========================  ===========================
+Block share (specification)       3 %                          3 %
+Static drop, run 7                0.066 % (0.788 mV)           0.063 % (0.759 mV)
+Worst place (um)                  164.60, 377.55               589.55, 276.19
+Supply pins held ideal            28 TopMetal1 straps          29 TopMetal1 straps
+Chip share                        the chip's drop down to the  the chip's drop down to the
+                                  block's TopMetal1 pins       block's TopMetal1 pins
+================================  ===========================  ===========================
+
+The block's figure holds every strap at the supply, so the chip's TopMetal2
+grid must reach every strap. The chip's own budget, less the block's 3 %,
+covers its grid down to those pins.
+
+10 Kit-update ECO
+=================
+
+The ECO replaced every cell that the kit update bans and closed setup and
+hold again on the frozen layout of run 6, with RC of 10 % more capacitance
+on Metal2 to Metal5 (the specification, Section 11). The changes of run 7
+are listed below by kind, each instance once.
+
+============  ========================  ==================  =====
+Change        Before                    After               Count
+============  ========================  ==================  =====
+resized       ``sg13g2_buf_1``          ``sg13g2_buf_2``        9
+resized       ``sg13g2_dlygate4sd1_1``  ``sg13g2_buf_2``       82
+resized       ``sg13g2_dlygate4sd2_1``  ``sg13g2_buf_2``        7
+resized       ``sg13g2_dlygate4sd3_1``  ``sg13g2_buf_2``        3
+added         hold buffer               ``sg13g2_buf_2``      150
+removed                                                         0
+moved                                                           0
+total         of 54,167 instances                             251
+============  ========================  ==================  =====
+
+The total is 0.46 % of the frozen instances against the ECO budget of 12 %,
+and no banned cell is left. Sign-off's frozen check counts 150 added, 101
+resized and 3 moved, because legalization shifted three of the resized
+cells, and 519 nets rerouted. It found no change to the ports, pins, pin
+order, outline or logic. The project's change check found the nine macros
+and the 203 pins unmoved. The figures before and after the ECO are listed
+below, both from sign-off.
+
+==================================  ==================  ==================
+Figure                              Frozen (run 6)      ECO (run 7)
+==================================  ==================  ==================
+Setup slack, ``func``, slow         +1.628 ns           +1.558 ns
+Setup slack, ``shift``, slow        +0.374 ns           +0.160 ns
+Hold slack, fast                    +0.042 ns           +0.094 ns
+Wire capacitance, slow              474.0 pF            520.7 pF
+core_clk insertion delay, slow      2.111 ns            2.159 ns
+Cells placed                        54,158              54,308
+Cell area                           957,729 um2         958,600 um2
+Power, workload                     53.81 mW            54.49 mW
+Static IR drop, VDD                 0.064 %             0.066 %
+DRC markers, router violations      0, 0                0, 0
+==================================  ==================  ==================
+
+11 Checks not run
+=================
+
+What no run checked, or checked only in part, is listed below.
+
+====================================  ===========================================================
+Item                                  Extent and reason
+====================================  ===========================================================
+SRAM internals                        black boxes for DRC and LVS in runs 6 and 7, checked at
+                                      their edges only, because the layouts are the kit's
+Density                               not checked by the DRC of runs 6 and 7, and the block holds
+                                      no metal fill, so the chip's fill and density check must
+                                      cover the block
+Decoupling                            the block holds no decap cells, because the kit's decap
+                                      cells break rule M1.b, and no dynamic drop was analysed
+IR drop and electromigration          static drop only, with ideal supplies at the pins, and no
+                                      electromigration check
+Reset clear arcs                      left out of sign-off's timing. The project's path check
+                                      times them into the SRAM pins on the databases of runs 6 and 7
+Scan enable and capture               ``scan_en`` and ``scan_mode`` are constant in both modes, so
+                                      their switching between shift and capture is not timed
+``shift`` crossings                   not searched by the crossing check, since the mode only
+                                      shifts chains
+Crossing data                         structure only in the crossing check, with the stability
+                                      of the held data left to the bench
+Equivalence                           with ``scan_en`` and ``scan_mode`` at 0 and the scan outputs
+                                      left out. Against the RTL, 228 of 23,634 compare points rest
+                                      on 20,000 random cycles
+Glitch power                          left out, since the activity has no cell delays
+Router's own rule check               skips some enclosure rules of the technology LEF. The kit's
+                                      DRC deck ran its 862 rules on the layout
+``shift`` timing view                 none, so the chip times scan shift at the boundary from the
+                                      SDC alone
+Keep-out after routing                the floorplan check covers the floorplan and placement
+                                      stages. On the ECO database, ``make check-handoff`` finds
+                                      the area that the abstract leaves open empty in the GDS
+                                      (database of run 7)
+Supply grid after the ECO             not compared by a run. Sign-off's frozen check covers
+                                      ports, pins, pin order, outline and logic
+Liberty against flat timing           ``func`` mode only, within 50 ps at every corner on run 7's
+                                      database
+                                      (Section 6.3). Reset and scan ports are not compared
+``--release`` bars                    ``signoff run --release`` was not run on either level
+====================================  ===========================================================

@@ -12,13 +12,14 @@ the demodulators. The block is one flat level, `btr`, on IHP SG13G2 at
 ## Targets and results
 
 The targets of the specification are listed below against the measured
-results. Frozen figures come from run 6 (RTL of commit 84eaf1f, bench of
-15af059, flow of 9a02563; record `runs/2026-12-23_frozen_signoff.rst`), ECO
-figures from run 7 (ECO of commit 1619c75 on that database; record
-`runs/2026-12-23_eco_signoff.rst`). Sign-off means the installed
-`signoff` command; the other figures come from the project's own scripts.
+results of run 8: one `make signoff` from a clean checkout of commit
+def8c97, which built and signed off both levels (record
+`runs/2026-12-23_clean_signoff.rst`). The RTL is the frozen RTL of commit
+84eaf1f, and the layout is the same, cell for cell, as that of runs 6 and 7.
+Sign-off means the installed `signoff` command. The other figures come
+from the project's own scripts, run in the same call.
 
-| Target | Specification | Frozen (run 6) | ECO (run 7) | Measured by |
+| Target | Specification | Frozen, `btr` (run 8) | ECO, `btr_eco` (run 8) | Measured by |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
 | core_clk setup, slow, 0.26 ns uncertainty, 5 % OCV | 8.70 ns, slack >= 0 | +1.628 ns | +1.558 ns | sign-off |
@@ -27,53 +28,70 @@ figures from run 7 (ECO of commit 1619c75 on that database; record
 | Port budgets (3.5, 4.3, 3.9, 11 ns) | as specified | met | met | sign-off |
 | Burst rate, sustained workload | <= 384 cycles a burst | 384 | 384 | bench, `FIGURE burst_cycles` |
 | Broadcast latency | <= 4 cycles | 4, asserted every cycle | 4 | RTL assertions in the bench |
-| Start utilization | 52 % | 52.00 % (plan), 49.4 % (`utilisation_pct`) | unchanged outline | `scripts/check_floorplan.tcl` |
+| Die area, frozen at RTL freeze | 3,153,100 to 3,153,300 um2 | 3,153,228 um2 | 3,153,228 um2 | sign-off goal `die_area_um2` |
+| Start utilization, at the floorplan | 52 % | 52.00 % (plan's definition), 49.4 % (`utilisation_pct`) | unchanged outline | `scripts/check_floorplan.tcl` (run 5) |
+| Utilization, at sign-off | - | 51.8 % (`utilisation_pct`) | 51.9 % | sign-off |
 | Static IR drop per rail | <= 3 % | 0.064 % | 0.066 % | sign-off |
 | Hold buffers | < 8 % of cell area | 0.039 % | 0.180 % | `scripts/hold_buffers.py` |
 | Instances changed by the ECO | <= 12 % | - | 0.46 % (251 of 54,167) | `scripts/eco_changes.py` |
-| Banned cells after the ECO | 0 | 101 (projected 0.87 %) | 0 | `scripts/eco_changes.py`, `scripts/eco_projection.py` |
+| Banned cells after the ECO | 0 | 101 | 0 | `scripts/eco_changes.py` |
 | Macros, pins, outline after the ECO | unmoved | - | unmoved | sign-off `frozen`, `scripts/eco_changes.py` |
 | DRC, LVS | clean | clean | clean | sign-off |
-| Cells after synthesis | ceiling 93,000 | 46,307 | 46,307 | sign-off `size` |
+| Cells after synthesis | ceiling 93,000 | 46,298 | 46,298 | sign-off `size` |
 | Power, workload | - | 53.8 mW | 54.5 mW | sign-off |
-
 
 ## Status
 
-The frozen database and the ECO database are both signed off: one whole
-run of the sign-off command gave SIGNOFF PASS on `btr` (run 6) and on
-`btr_eco` (run 7), and the project's own checks passed on the same
-databases (scan shift through all nine chains, no unknown control output
-after reset on RTL and netlist, hold-buffer share, clock advance, ECO
-changes). The RTL was frozen at commit 84eaf1f, and the outline with it.
-The block is flat, so no timing across levels exists to be run.
+Both levels are signed off from a clean checkout. Run 8, one call of
+`make signoff` on commit def8c97 with an empty build folder, built the
+netlist, the layout to GDS, the hand-off views and the kit-update ECO, and
+gave SIGNOFF PASS on `btr` and on `btr_eco`, the die-area goal among the
+passed items. The own checks that target then ran passed: scan shift
+through all nine chains, the four-state reset check on RTL and netlist, the
+hold-buffer share, the clock report, and the ECO changes and banned cells
+with their bad-input tests. The block is flat, so no timing across levels
+exists to be run.
+
+`make signoff` now also runs the floorplan and scan check, the SRAM and
+reset-clear paths and the own checks on both databases, the hand-off check
+of the ECO views, the runs at 48 and 96 lanes and every bad-input test, and
+holds the committed views to the rebuilt ones. Run 9 is that call on a
+clean checkout of commit ef1fc01; its outcome is in the run record, and
+where the record gives none, the run did not finish in this session.
+These checks were run one by one on the databases of runs 6 to 8 and
+passed there.
+
+Closed since runs 6 and 7:
+
+* The bench runs at 48 and 96 lanes. `abandon` and `collide` now derive
+  their timing from the lane count, and the `collide` failure at 48 lanes
+  was the bench's model, not the design (record
+  `runs/2026-12-23_lane_counts.rst`). `make check-lanes` passes 14 of 14.
+* The hand-off views of both databases. The abstract leaves the keep-out
+  free, the LEF and Liberty views and the ECO's change list are committed
+  in `views/` and held to the rebuilt ones by sign-off, and
+  `make check-handoff` reads the ECO views as the chip would.
 
 What is open or was not run:
 
-* The correlator and peak unit are larger than planned, so the block has
-  46,307 cells after synthesis against the planned 31,000 (plan, Section 2).
-  The sign-off ceiling holds.
-* Six mutants survive within the bars. Each was examined and none can change
-  an output (record of run 6); that rests on reasoning and simulation, not
-  on a proof.
+* Six mutants survive within the bars (`u_corr.take_group` and
+  `u_peak.c_last` never reset, `u_uw.streaming`, `u_peak.a_leave`,
+  `u_regs.take_request`, `u_sched.result_done`). No better test kills them
+  yet, and no equivalence proof shows them unobservable.
+* The directed run `rewrite` is an extra run of the bench, because the
+  bench holds twelve runs at most. Sign-off runs it in its mutants and
+  coverage checks, and these do not count it at a release.
+* `signoff run --release` was not run on either level.
 * The rtl check rests 228 of 23,634 compare points of the peak unit's
   partial products on 20,000 random cycles.
-* `make check-lanes` builds the RTL at 48 and 96 lanes and runs `lags`,
-  `aligned`, `uwlen`, `epoch`, `abandon` and `workload`. Eleven of the
-  twelve runs pass. `abandon` fails at 96 lanes, because STATUS still shows
-  the correlator busy: a 96-lane pass of 112 cycles outlasts the bench's
-  wait before it reads STATUS, which was set for 64 lanes. That failure stays
-  in as a listed miss.
-* The bench run `collide`, outside `check-lanes`, fails at 48 lanes in the
-  resampler's samples of the last burst, and at 96 lanes reports its own
-  stimulus as outside the specification. The 48-lane fault is not
-  diagnosed; the 64-lane design does not show it.
+* The correlator and peak unit are larger than planned, so the block has
+  46,298 cells after synthesis against the planned 31,000 (plan, Section 2).
+  The sign-off ceiling holds.
 * Density rules were not checked, and the SRAM macros are black boxes for
   DRC and LVS.
-* Sign-off's timing leaves out the reset clear arcs; the project's
-  `scripts/sram_paths.tcl` times them into the SRAM pins (+1.01 ns of hold).
-* `make signoff` has run in its parts, not end to end from a clean
-  checkout in one call.
+* Sign-off's timing leaves out the reset clear arcs. The project's
+  `scripts/sram_paths.tcl` times them into the SRAM pins on both databases.
+* The Liberty views are for `func` mode only.
 
 ## Use
 
@@ -92,12 +110,14 @@ Other targets:
 |---|---|
 | `make` | synthesis, layout to GDS and pictures in `build/` |
 | `make signoff` | everything from a clean checkout, the ECO included, then the whole sign-off and the own checks |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the frozen database in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the frozen database in `build/handoff/`, after `make signoff` |
 | `make eco` | the kit-update ECO on the frozen database |
-| `make handoff-eco` | the same views of the ECO database, with the list of changed cells |
-| `make own-checks` | scan shift, four-state reset, hold-buffer share, clock report |
+| `make handoff-eco` | the same views of the ECO database in `build/eco/handoff/`, with the list of changed cells, after the ECO's sign-off |
+| `make views` | copies the LEF, Liberty and change list of both databases into `views/` |
+| `make check-handoff` | the ECO database's views read as the chip reads them |
+| `make own-checks`, `make own-checks-eco` | scan shift, four-state reset, hold-buffer share, clock report and paths of each database |
 | `make check-lanes` | short runs of the RTL at 48 and 96 lanes |
-| `make report-paths` | SRAM pin, broadcast, readout and reset-clear path slack |
+| `make check-paths` | SRAM pin, broadcast, readout and reset-clear path slack |
 
 ## Tools
 
@@ -105,6 +125,14 @@ The project needs the installed sign-off command `signoff`, which is its
 sign-off, and the synthesis, layout, simulation and equivalence programs
 named in [tools/README.rst](tools/README.rst), with OpenROAD, Yosys,
 Verilator and KLayout. `build/` is a work folder and is never committed.
+
+The environment must give `PDK_ROOT` (the folder that holds
+`ihp-sg13g2`), `FLOW_HOME` (OpenROAD-flow-scripts' `flow` folder, for the
+platform's technology LEF and layer map) and `signoff` on the PATH, and
+KLayout's Python module for `make check-handoff`. The flow runs on
+`FLOW_THREADS` = 8 threads and sign-off on `SIGNOFF_CORES` = 6. From a
+clean checkout, `make signoff` took 57 minutes in run 8, most of it in
+the two sign-off runs; the layout alone takes about two minutes.
 
 ## Documents
 
