@@ -127,14 +127,115 @@ check on both levels (4 of 4 and 5 of 5 items) and ``make check-lanes``
 
 Run 9 is the same call on a clean checkout of commit ef1fc01, with the
 committed views, the ``rewrite`` run and the full chain of own checks,
-started at 13:42 with ``SIGNOFF_ARGS=--record``. A first attempt on commit
-b560742 was stopped after the continuous-integration run of that commit
-failed sign-off's design check (``bench/runs: 13 runs (at most 12)``); the
-directed run then moved to an extra run of the bench. The outcome of run 9
-was not known when this record was written.
+with ``SIGNOFF_ARGS=--record``. A first attempt on commit b560742 was
+stopped after the continuous-integration run of that commit failed
+sign-off's design check (``bench/runs: 13 runs (at most 12)``); the
+directed run then moved to an extra run of the bench.
+
+The call took 68 minutes 49 seconds and ended with exit status 0. Both
+levels gave SIGNOFF PASS with ``rebuilt`` and the die-area goal passed,
+and every own check passed, each bad-input test rejecting its input:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 7 s
+   PASS  structure    6 of 6 items passed, 26 s
+   PASS  placement    3 of 3 items passed, 42 s
+   PASS  crossings    7 of 7 items passed, 73 s
+   PASS  antenna      1 of 1 items passed, 139 s
+   PASS  equiv        6 of 6 items passed, 277 s
+   PASS  parasitics   3 of 3 items passed, 536 s
+   PASS  electrical   19 of 19 items passed, 536 s
+   PASS  slack        39 of 39 items passed, 537 s
+   PASS  corners      12 of 12 items passed, 537 s
+   PASS  lvs          12 of 12 items passed, 543 s
+   PASS  routing      6 of 6 items passed, 824 s
+   PASS  bench        16 of 16 items passed, 842 s
+   PASS  grid         7 of 7 items passed, 883 s
+   PASS  coverage     3 of 3 items passed, 916 s
+   PASS  power        4 of 4 items passed, 955 s
+   PASS  constrained  19 of 19 items passed, 1008 s
+   PASS  clocks       16 of 16 items passed, 1008 s
+   PASS  exceptions   3 of 3 items passed, 1008 s
+   PASS  sdc          23 of 23 items passed, 1008 s
+   PASS  rtl          7 of 7 items passed, 1097 s
+   PASS  ir           2 of 2 items passed, 1209 s
+   PASS  macros       15 of 15 items passed, 1224 s
+   PASS  gatesim      24 of 24 items passed, 1301 s
+   PASS  mutants      2 of 2 items passed, 1469 s
+   PASS  drc          3 of 3 items passed, 1722 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS btr: 30 passed; not applicable: frozen, levels, faults, record
+
+::
+
+   FAIL  keep-out holds 1 cells or rows, 0 supply shapes and 0 routed nets
+   FAIL  u_bufbank.g_buf[3].u_sram.u_macro off the site and row grid
+   FAIL  u_bufbank.g_buf[3].u_sram.u_macro is R0, the south strip wants MX
+   FAIL  u_bufbank.g_buf[3].u_sram.u_macro is not on the south edge
+   FAIL  chn_valid on the east edge, planned west
+   FAIL  1 supply pins of cells and macros unconnected
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 7 s
+   PASS  structure    6 of 6 items passed, 30 s
+   PASS  placement    3 of 3 items passed, 164 s
+   PASS  grid         7 of 7 items passed, 203 s
+   PASS  crossings    7 of 7 items passed, 211 s
+   PASS  equiv        6 of 6 items passed, 279 s
+   PASS  parasitics   3 of 3 items passed, 360 s
+   PASS  electrical   19 of 19 items passed, 361 s
+   PASS  slack        39 of 39 items passed, 361 s
+   PASS  corners      15 of 15 items passed, 361 s
+   PASS  frozen       5 of 5 items passed, 422 s
+   PASS  lvs          12 of 12 items passed, 428 s
+   PASS  routing      6 of 6 items passed, 528 s
+   PASS  bench        16 of 16 items passed, 739 s
+   PASS  clocks       16 of 16 items passed, 744 s
+   PASS  exceptions   3 of 3 items passed, 744 s
+   PASS  constrained  19 of 19 items passed, 744 s
+   PASS  sdc          23 of 23 items passed, 744 s
+   PASS  power        4 of 4 items passed, 762 s
+   PASS  antenna      1 of 1 items passed, 783 s
+   PASS  ir           2 of 2 items passed, 841 s
+   PASS  macros       15 of 15 items passed, 848 s
+   PASS  coverage     3 of 3 items passed, 857 s
+   PASS  rtl          7 of 7 items passed, 1111 s
+   PASS  gatesim      24 of 24 items passed, 1182 s
+   PASS  mutants      2 of 2 items passed, 1605 s
+   PASS  drc          3 of 3 items passed, 1830 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS btr_eco: 31 passed; not applicable: levels, faults, record
+
+::
+
+   check_floorplan: broken layout rejected with every planted fault
+   scan_shift: PASS (frozen and ECO)
+   xprop: PASS on RTL, build/flow/btr.v and build/eco/btr.v
+   hold_buffers: PASS (frozen and ECO)
+   clock_report: PASS (frozen and ECO)
+   sram_paths: PASS at slow and fast (frozen and ECO); bad input rejected
+   eco_changes: PASS; bad input rejected with every planted fault
+   check-abstract: broken abstract rejected with all four planted faults
+   check_handoff: PASS; broken views rejected with both planted faults
+   check-lanes: 14 of 14 runs BENCH PASS at 48 and 96 lanes
+   signoff: every level and project check passed
+
+The figures equal those of runs 6 to 8, so ``runs/signoff.csv`` was left
+as it was.
 
 3 Not run
 =========
 
-``signoff run --release`` was not run on either level. ``runs/signoff.csv``
-still holds the figures of runs 6 and 7, which equal those of run 8.
+``signoff run --release`` was not run on either level.

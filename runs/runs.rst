@@ -113,11 +113,11 @@ file ``signoff.csv`` beside this table is written by the sign-off command's
      - ``2026-12-23_clean_signoff.rst``
    * - 9
      - clean checkout of ef1fc01, ``make signoff`` in one call
-     - sign-off of ``btr`` and ``btr_eco`` and every own check
-     - not known when recorded
-     -
-     -
-     -
-     -
-     -
+     - sign-off of ``btr`` and ``btr_eco``, SIGNOFF PASS on both, every own check passed
+     - +1.628 (func); +0.374 (shift); ECO +0.160 (shift)
+     - 0
+     - +0.042; ECO +0.094
+     - 0
+     - 0 (kit deck)
+     - 957,729
      - ``2026-12-23_clean_signoff.rst``

@@ -52,14 +52,13 @@ hold-buffer share, the clock report, and the ECO changes and banned cells
 with their bad-input tests. The block is flat, so no timing across levels
 exists to be run.
 
-`make signoff` now also runs the floorplan and scan check, the SRAM and
-reset-clear paths and the own checks on both databases, the hand-off check
-of the ECO views, the runs at 48 and 96 lanes and every bad-input test, and
-holds the committed views to the rebuilt ones. Run 9 is that call on a
-clean checkout of commit ef1fc01; its outcome is in the run record, and
-where the record gives none, the run did not finish in this session.
-These checks were run one by one on the databases of runs 6 to 8 and
-passed there.
+Run 9 repeated that call on a clean checkout of commit ef1fc01, with the
+full chain: SIGNOFF PASS on both levels with the committed views held to
+the rebuilt ones, and every project script passed (floorplan and scan
+check, scan shift, four-state reset, hold-buffer share, clock report, SRAM
+and reset-clear paths on both databases, ECO changes and banned cells, the
+hand-off check of the ECO views, the runs at 48 and 96 lanes, and each
+bad-input test). It took 69 minutes.
 
 Closed since runs 6 and 7:
 
