@@ -94,3 +94,16 @@ eqcheck:
 	EQ_SOURCES="$(RTL_FILES)" EQ_STAGES=$(SYNTH_DIR)/stages \
 	EQ_LIBS="$(SYNTH_STDCELL_LIB) $(SYNTH_MACRO_LIBS)" \
 	$(TOOLS_DIR)/eqcheck/run.sh $(NETLIST) $(EQ_DIR)
+
+# An RTL mutant against the frozen RTL, from reset on. Its verdict is
+# recorded; the mutant proofs of scripts/checks.mk stand where this gives
+# no answer.
+MUTANT       ?= c_last_reset
+EQ_MUT_DIR   ?= build/checks/eqcheck_mutant/$(MUTANT)
+EQ_MUT_WALL  ?= 900
+
+.PHONY: eqcheck-mutant
+eqcheck-mutant:
+	EQ_TOP=$(SYNTH_TOP) EQ_LANES=$(LANES) EQ_THREADS=$(SYNTH_THREADS) EQ_WALL=$(EQ_MUT_WALL) \
+	EQ_SOURCES="$(RTL_FILES)" EQ_LIBS="$(SYNTH_STDCELL_LIB) $(SYNTH_MACRO_LIBS)" \
+	$(TOOLS_DIR)/eqcheck/mutant.sh tests/mutants/$(MUTANT).patch $(EQ_MUT_DIR)
