@@ -274,7 +274,7 @@ check-abstract-selftest:
 SIGNOFF_CONFIG ?= signoff/btr.toml
 SIGNOFF_CORES  ?= 6
 SIGNOFF_ARGS   ?=
-SIGNOFF_PROOFS ?=
+SIGNOFF_PROOFS ?= check-mutant-proofs check-mutant-proofs-fail
 
 # The ECO level follows on the frozen database, whatever the frozen verdict,
 # and the hand-off views of both are written again with sign-off's parasitics.

@@ -202,3 +202,32 @@ check-handoff-selftest:
 	            || { echo "check_handoff: missed the planted fault '$$fault'"; exit 1; }; \
 	    done; \
 	    echo "check_handoff: broken views rejected with both planted faults"
+
+# ------------------------------------------------------------------------------
+# Mutant proofs
+# ------------------------------------------------------------------------------
+# Sign-off's surviving mutants, each proved to change no output from reset
+# on: the frozen and the mutated RTL side by side, with the units each proof
+# needs and the rest cut, their outputs free. The bad-input test is a mutant
+# that changes what the scheduler drives, which the proof must find. The
+# open list holds the survivors whose proof is still undecided; its target
+# fails until they are proved or caught.
+MUTANT_LIST       ?= tests/mutants/proofs.txt
+MUTANT_OPEN       ?= tests/mutants/open.txt
+MUTANT_OBSERVABLE ?= tests/mutants/observable.txt
+MUTANT_SECONDS    ?= 600
+MUTANT_JOBS       ?= 2
+ABC               ?= yosys-abc
+
+MUTANT_PROOF = python3 scripts/mutant_proof.py --yosys '$(YOSYS)' --abc '$(ABC)' --jobs $(MUTANT_JOBS)
+
+.PHONY: check-mutant-proofs check-mutant-proofs-fail check-mutant-open
+check-mutant-proofs:
+	$(MUTANT_PROOF) --seconds $(MUTANT_SECONDS) --list $(MUTANT_LIST) --work $(CHECKS_DIR)/mutants
+
+check-mutant-proofs-fail:
+	$(call expect_fail,mutant_proof,$(MUTANT_PROOF) --seconds 60 --list $(MUTANT_OBSERVABLE) \
+	    --work $(CHECKS_DIR)/cases/mutants,out_run_reset: DIFFERS: outputs differ)
+
+check-mutant-open:
+	$(MUTANT_PROOF) --seconds $(MUTANT_SECONDS) --list $(MUTANT_OPEN) --work $(CHECKS_DIR)/mutants_open

@@ -38,6 +38,7 @@ ci-early:
 
 ci-own-checks:
 	$(call ci_step,own-checks,$(MAKE) --no-print-directory check-scripts-fail)
+	$(call ci_step,mutant-proofs,$(MAKE) --no-print-directory check-mutant-proofs check-mutant-proofs-fail CHECKS_DIR=$(CI_DIR)/checks)
 
 ci-summary:
 	@test -s $(CI_DIR)/results || { echo "ci: no step ran"; exit 1; }
