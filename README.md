@@ -70,13 +70,21 @@ Closed since runs 6 and 7:
   free, the LEF and Liberty views and the ECO's change list are committed
   in `views/` and held to the rebuilt ones by sign-off, and
   `make check-handoff` reads the ECO views as the chip would.
+* Two of the six surviving mutants, `u_peak.c_last` never reset and
+  `u_regs.take_request` taken again while a request is held, are proved to
+  change no output from reset on, the frozen RTL against the mutated RTL
+  (`make check-mutant-proofs`, in `make signoff` and CI, with its
+  bad-input test; record `runs/2026-12-23_mutant_proofs.rst`).
 
 What is open or was not run:
 
-* Six mutants survive within the bars (`u_corr.take_group` and
-  `u_peak.c_last` never reset, `u_uw.streaming`, `u_peak.a_leave`,
-  `u_regs.take_request`, `u_sched.result_done`). No better test kills them
-  yet, and no equivalence proof shows them unobservable.
+* Four of the six mutants that survive sign-off's mutants check, within
+  its bars, are still open: `u_corr.take_group` and `u_peak.a_leave` never
+  reset, `u_uw.streaming` held, and `u_sched.result_done` cleared at once.
+  No run catches them, and their proofs of no output change are undecided
+  within 600 s, with no difference found in the cycles searched
+  (`make check-mutant-open` fails; record
+  `runs/2026-12-23_mutant_proofs.rst`).
 * The directed run `rewrite` is an extra run of the bench, because the
   bench holds twelve runs at most. Sign-off runs it in its mutants and
   coverage checks, and these do not count it at a release.
@@ -101,7 +109,8 @@ The test command, which CI runs:
 It runs the sign-off command's checks of the lock, design, bench, coverage
 and mutants, the flow through global placement with the floorplan and scan
 check, the equivalence check of the placed netlist against the RTL, the
-early sign-off of the placed layout, and the own checks' bad-input tests.
+early sign-off of the placed layout, the own checks' bad-input tests, and
+the mutant proofs with their bad-input test.
 
 Other targets:
 
@@ -117,6 +126,8 @@ Other targets:
 | `make own-checks`, `make own-checks-eco` | scan shift, four-state reset, hold-buffer share, clock report and paths of each database |
 | `make check-lanes` | short runs of the RTL at 48 and 96 lanes |
 | `make check-paths` | SRAM pin, broadcast, readout and reset-clear path slack |
+| `make check-mutant-proofs` | proofs that the listed surviving mutants change no output |
+| `make check-mutant-open` | the same for the mutants still open; fails while they are |
 
 ## Tools
 
