@@ -22,7 +22,10 @@ passed, and keeps that database's outline, pins and SRAM places. Every
 figure below names the run that gave it, as listed in the runs table
 (Oujda-BTR runs, Section 1). Run 8 rebuilt both databases from a clean
 checkout, cell for cell the same as those of runs 6 and 7, and signed both
-off again.
+off again. Release 1.0 is commit a30dd69: run 10 rebuilt both databases from
+a clean checkout of it, byte for byte the same netlist and DEFs as run 9,
+with SIGNOFF PASS on both levels, and run 11 passed the release bars of both
+(release 1.0 record, Sections 1 and 2).
 
 2 Hand-off views
 ================

@@ -121,3 +121,23 @@ file ``signoff.csv`` beside this table is written by the sign-off command's
      - 0 (kit deck)
      - 957,729
      - ``2026-12-23_clean_signoff.rst``
+   * - 10
+     - clean checkout of a30dd69 (release 1.0), ``make signoff`` in one call
+     - sign-off of ``btr`` and ``btr_eco``, SIGNOFF PASS on both, every own check and the mutant proofs passed
+     - +1.628 (func); +0.374 (shift); ECO +0.160 (shift)
+     - 0
+     - +0.042; ECO +0.094
+     - 0
+     - 0 (kit deck)
+     - 957,729
+     - ``2026-12-23_release_1.0.rst``
+   * - 11
+     - build of run 10
+     - ``signoff run --release`` of ``btr`` and ``btr_eco``, SIGNOFF PASS on both
+     - as run 10
+     - 0
+     - as run 10
+     - 0
+     - 0 (kit deck without its extra rules)
+     - 957,729
+     - ``2026-12-23_release_1.0.rst``

@@ -12,14 +12,14 @@ the demodulators. The block is one flat level, `btr`, on IHP SG13G2 at
 ## Targets and results
 
 The targets of the specification are listed below against the measured
-results of run 8: one `make signoff` from a clean checkout of commit
-def8c97, which built and signed off both levels (record
-`runs/2026-12-23_clean_signoff.rst`). The RTL is the frozen RTL of commit
-84eaf1f, and the layout is the same, cell for cell, as that of runs 6 and 7.
+results of run 10, release 1.0: one `make signoff` from a clean checkout of
+commit a30dd69, which built and signed off both levels (record
+`runs/2026-12-23_release_1.0.rst`). The RTL is the frozen RTL of commit
+84eaf1f, and the netlist and layout are byte for byte those of runs 8 and 9.
 Sign-off means the installed `signoff` command. The other figures come
 from the project's own scripts, run in the same call.
 
-| Target | Specification | Frozen, `btr` (run 8) | ECO, `btr_eco` (run 8) | Measured by |
+| Target | Specification | Frozen, `btr` (run 10) | ECO, `btr_eco` (run 10) | Measured by |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
 | core_clk setup, slow, 0.26 ns uncertainty, 5 % OCV | 8.70 ns, slack >= 0 | +1.628 ns | +1.558 ns | sign-off |
@@ -42,25 +42,24 @@ from the project's own scripts, run in the same call.
 
 ## Status
 
-Both levels are signed off from a clean checkout. Run 8, one call of
-`make signoff` on commit def8c97 with an empty build folder, built the
-netlist, the layout to GDS, the hand-off views and the kit-update ECO, and
-gave SIGNOFF PASS on `btr` and on `btr_eco`, the die-area goal among the
-passed items. The own checks that target then ran passed: scan shift
-through all nine chains, the four-state reset check on RTL and netlist, the
-hold-buffer share, the clock report, and the ECO changes and banned cells
-with their bad-input tests. The block is flat, so no timing across levels
-exists to be run.
+**Release 1.0** is commit a30dd69 (tag `release-1.0`). From a clean
+checkout of it, run 10, one call of `make signoff` with an empty build
+folder, built the netlist, the layout to GDS, the hand-off views and the
+kit-update ECO in 72 minutes, gave SIGNOFF PASS on `btr` (31 passed) and on
+`btr_eco` (32 passed), and every project script passed: floorplan and scan
+check, scan shift through all nine chains, four-state reset, hold-buffer
+share, clock report, SRAM and reset-clear paths on both databases, ECO
+changes and banned cells, the hand-off views and their check, the runs at
+48 and 96 lanes, the mutant proofs, and each bad-input test. Run 11 then ran
+`signoff run --release` on both levels on that build: SIGNOFF PASS on
+`btr` and on `btr_eco`, nothing open. The record, with the closing report
+lines of every run, is `runs/2026-12-23_release_1.0.rst`. The block is
+flat, so no timing across levels exists to be run.
 
-Run 9 repeated that call on a clean checkout of commit ef1fc01, with the
-full chain: SIGNOFF PASS on both levels with the committed views held to
-the rebuilt ones, and every project script passed (floorplan and scan
-check, scan shift, four-state reset, hold-buffer share, clock report, SRAM
-and reset-clear paths on both databases, ECO changes and banned cells, the
-hand-off check of the ECO views, the runs at 48 and 96 lanes, and each
-bad-input test). It took 69 minutes.
+Runs 8 and 9 made the same call on commits def8c97 and ef1fc01, with the
+same netlist and layout (record `runs/2026-12-23_clean_signoff.rst`).
 
-Closed since runs 6 and 7:
+Closed since runs 6 and 7, in release 1.0:
 
 * The bench runs at 48 and 96 lanes. `abandon` and `collide` now derive
   their timing from the lane count, and the `collide` failure at 48 lanes
@@ -87,8 +86,11 @@ What is open or was not run:
   `runs/2026-12-23_mutant_proofs.rst`).
 * The directed run `rewrite` is an extra run of the bench, because the
   bench holds twelve runs at most. Sign-off runs it in its mutants and
-  coverage checks, and these do not count it at a release.
-* `signoff run --release` was not run on either level.
+  coverage checks, and these do not count it at a release; run 11's
+  figures (coverage 100 % of lines and 99.8 % of branches, mutants 93.3 %
+  and 80 %) are those of the bench alone.
+* A release of over 10,000 cells leaves out the kit's extra DRC rules.
+  Run 10 ran them (862 rules, clean); run 11 ran the other 590.
 * The rtl check rests 228 of 23,634 compare points of the peak unit's
   partial products on 20,000 random cycles.
 * The correlator and peak unit are larger than planned, so the block has
@@ -141,7 +143,7 @@ The environment must give `PDK_ROOT` (the folder that holds
 platform's technology LEF and layer map) and `signoff` on the PATH, and
 KLayout's Python module for `make check-handoff`. The flow runs on
 `FLOW_THREADS` = 8 threads and sign-off on `SIGNOFF_CORES` = 6. From a
-clean checkout, `make signoff` took 57 minutes in run 8, most of it in
+clean checkout, `make signoff` took 72 minutes in run 10, most of it in
 the two sign-off runs; the layout alone takes about two minutes.
 
 ## Documents
