@@ -159,6 +159,7 @@ proof. It is reasoning, not a proof, and it does not close them.
   last pass does before the last lag reaches the peak unit. A search on the
   scheduler and peak unit alone, for a state where the flag is set and the
   result does not move, found none in the first 83 cycles after the start
-  (600 s of bounded search), and the property search on it was stopped at
-  frame 39 after about 300 s without a proof. That search was run by hand
-  and is not a make target.
+  (600 s of bounded search). The property search on it was stopped at
+  frame 39 after about 300 s, and again at frame 43 after 855 s, without a
+  proof, and induction to 40 frames gave no verdict. These searches were
+  run by hand and are not a make target.
