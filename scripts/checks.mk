@@ -207,16 +207,21 @@ check-handoff-selftest:
 # Mutant proofs
 # ------------------------------------------------------------------------------
 # Sign-off's surviving mutants, each proved to change no output from reset
-# on: the frozen and the mutated RTL side by side, with the units each proof
-# needs and the rest cut, their outputs free. The bad-input test is a mutant
-# that changes what the scheduler drives, which the proof must find. The
-# open list holds the survivors whose proof is still undecided; its target
-# fails until they are proved or caught.
+# on: the frozen and the mutated RTL side by side, or a proof model of the
+# mutant whose choice must taint no output (with lemmas proved by
+# induction), with the units each proof needs and the rest cut, their
+# outputs free. The bad-input tests are a mutant that changes what the
+# scheduler drives, which the side-by-side proof must find, and the same
+# mutant through its proof model, without lemmas and with a lemma it
+# breaks, which the taint proof must not prove. The open list holds the
+# survivors whose proof is still undecided; its target fails until they
+# are proved or caught.
 MUTANT_LIST       ?= tests/mutants/proofs.txt
 MUTANT_OPEN       ?= tests/mutants/open.txt
 MUTANT_OBSERVABLE ?= tests/mutants/observable.txt
+MUTANT_OBSERVABLE_TAINT ?= tests/mutants/observable_taint.txt
 MUTANT_SECONDS    ?= 600
-MUTANT_JOBS       ?= 2
+MUTANT_JOBS       ?= 4
 ABC               ?= yosys-abc
 
 MUTANT_PROOF = python3 scripts/mutant_proof.py --yosys '$(YOSYS)' --abc '$(ABC)' --jobs $(MUTANT_JOBS)
@@ -228,6 +233,10 @@ check-mutant-proofs:
 check-mutant-proofs-fail:
 	$(call expect_fail,mutant_proof,$(MUTANT_PROOF) --seconds 60 --list $(MUTANT_OBSERVABLE) \
 	    --work $(CHECKS_DIR)/cases/mutants,out_run_reset: DIFFERS: outputs differ)
+	$(call expect_fail,mutant_taint,$(MUTANT_PROOF) --seconds 120 --list $(MUTANT_OBSERVABLE_TAINT) --only out_run_taint \
+	    --work $(CHECKS_DIR)/cases/mutants_taint,out_run_taint: UNDECIDED: a taint reaches an output)
+	$(call expect_fail,mutant_lemma,$(MUTANT_PROOF) --seconds 120 --list $(MUTANT_OBSERVABLE_TAINT) --only out_run_lemma \
+	    --work $(CHECKS_DIR)/cases/mutants_lemma,out_run_lemma: UNDECIDED: a lemma fails)
 
 check-mutant-open:
 	$(MUTANT_PROOF) --seconds $(MUTANT_SECONDS) --list $(MUTANT_OPEN) --work $(CHECKS_DIR)/mutants_open
