@@ -75,15 +75,26 @@ Closed since runs 6 and 7, in release 1.0:
   (`make check-mutant-proofs`, in `make signoff` and CI, with its
   bad-input test; record `runs/2026-12-23_mutant_proofs.rst`).
 
+Closed after release 1.0:
+
+* Three more surviving mutants are proved to change no output from reset
+  on, by a taint proof of each mutant's proof model with lemmas proved by
+  induction: `u_sched.result_done` cleared at once, and `u_corr.take_group`
+  and `u_peak.a_leave` never reset (`make check-mutant-proofs`, with two
+  more bad-input tests, on commit cd3cca8 in CI; record
+  `runs/2026-12-24_mutant_taint_proofs.rst`). Five of the six survivors
+  are now proved. `make signoff` was not run again after this change; the
+  proof targets it calls were run alone and in CI.
+
 What is open or was not run:
 
-* Four of the six mutants that survive sign-off's mutants check, within
-  its bars, are still open: `u_corr.take_group` and `u_peak.a_leave` never
-  reset, `u_uw.streaming` held, and `u_sched.result_done` cleared at once.
-  No run catches them, and their proofs of no output change are undecided
-  within 600 s, with no difference found in the cycles searched
+* One of the six mutants that survive sign-off's mutants check, within its
+  bars, is still open: `u_uw.streaming` held, which keeps the reference
+  stream running after its last symbol. No run catches it, and its taint
+  proof is undecided: its taint runs through the reference chain of all 64
+  correlator lanes, and no lemmas for that chain are written
   (`make check-mutant-open` fails; record
-  `runs/2026-12-23_mutant_proofs.rst`).
+  `runs/2026-12-24_mutant_taint_proofs.rst`).
 * The directed run `rewrite` is an extra run of the bench, because the
   bench holds twelve runs at most. Sign-off runs it in its mutants and
   coverage checks, and these do not count it at a release; run 11's
