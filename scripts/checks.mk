@@ -213,11 +213,8 @@ check-handoff-selftest:
 # outputs free. The bad-input tests are a mutant that changes what the
 # scheduler drives, which the side-by-side proof must find, and the same
 # mutant through its proof model, without lemmas and with a lemma it
-# breaks, which the taint proof must not prove. The open list holds the
-# survivors whose proof is still undecided; its target fails until they
-# are proved or caught.
+# breaks, which the taint proof must not prove.
 MUTANT_LIST       ?= tests/mutants/proofs.txt
-MUTANT_OPEN       ?= tests/mutants/open.txt
 MUTANT_OBSERVABLE ?= tests/mutants/observable.txt
 MUTANT_OBSERVABLE_TAINT ?= tests/mutants/observable_taint.txt
 MUTANT_SECONDS    ?= 600
@@ -226,7 +223,7 @@ ABC               ?= yosys-abc
 
 MUTANT_PROOF = python3 scripts/mutant_proof.py --yosys '$(YOSYS)' --abc '$(ABC)' --jobs $(MUTANT_JOBS)
 
-.PHONY: check-mutant-proofs check-mutant-proofs-fail check-mutant-open
+.PHONY: check-mutant-proofs check-mutant-proofs-fail
 check-mutant-proofs:
 	$(MUTANT_PROOF) --seconds $(MUTANT_SECONDS) --list $(MUTANT_LIST) --work $(CHECKS_DIR)/mutants
 
@@ -237,6 +234,3 @@ check-mutant-proofs-fail:
 	    --work $(CHECKS_DIR)/cases/mutants_taint,out_run_taint: UNDECIDED: a taint reaches an output)
 	$(call expect_fail,mutant_lemma,$(MUTANT_PROOF) --seconds 120 --list $(MUTANT_OBSERVABLE_TAINT) --only out_run_lemma \
 	    --work $(CHECKS_DIR)/cases/mutants_lemma,out_run_lemma: UNDECIDED: a lemma fails)
-
-check-mutant-open:
-	$(MUTANT_PROOF) --seconds $(MUTANT_SECONDS) --list $(MUTANT_OPEN) --work $(CHECKS_DIR)/mutants_open

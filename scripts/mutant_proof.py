@@ -578,8 +578,11 @@ def one_clock(work, clock):
 # a free choice (0: frozen RTL, 1: mutant). Every net gets a taint bit that
 # is set where the value may depend on the choice or on a register whose
 # start value is free: each AND gate of the and-inverter graph takes
-# y_t = a_t b_t + a_t b + b_t a, each inverter passes its taint, and each
-# register carries its taint to the next cycle. No tainted output from the
+# y_t = a_t b_t + a_t b + b_t a, each inverter passes its taint, each
+# multiplexer y = s ? b : a takes y_t = (s ? b_t : a_t) + s_t (a_t + b_t +
+# (a xor b)), so that a tainted select taints the output only where the two
+# data inputs differ or are tainted, and each register carries its taint to
+# the next cycle. No tainted output from the
 # reset on means that no choice of the free values changes an output, so the
 # frozen RTL (choice 0 throughout) and the mutant (choice 1) give the same
 # outputs. Gate by gate the taint can only be larger than the true
@@ -601,7 +604,7 @@ class TaintBuilder:
     def gate(self, kind, *inputs):
         self.count += 1
         y = self.fresh()
-        pins = dict(zip("AB", inputs))
+        pins = dict(zip("ABS", inputs))
         pins["Y"] = [y]
         pins = {k: (v if isinstance(v, list) else [v]) for k, v in pins.items()}
         self.new_cells[f"taint${self.count}"] = {
@@ -628,12 +631,29 @@ class TaintBuilder:
             return a
         return self.gate("$_OR_", a, b)
 
+    def xor_(self, a, b):
+        if a == "0":
+            return b
+        if b == "0":
+            return a
+        if a == b:
+            return "0"
+        return self.gate("$_XOR_", a, b)
+
+    # y = s ? b : a
+    def mux_(self, a, b, s):
+        if s == "0" or a == b:
+            return a
+        if s == "1":
+            return b
+        return self.gate("$_MUX_", a, b, s)
+
 
 def taint_netlist(source, out, sources_port):
     data = json.load(open(source))
     module = data["modules"]["model_top"]
     cells = module["cells"]
-    known = {"$_AND_", "$_NOT_", "$_DFF_P_", CUT_CELL}
+    known = {"$_AND_", "$_MUX_", "$_NOT_", "$_DFF_P_", CUT_CELL}
     strange = sorted({c["type"] for c in cells.values()} - known)
     if strange:
         raise ProofError(f"taint model: cells of type {', '.join(strange)} left after mapping")
@@ -653,7 +673,7 @@ def taint_netlist(source, out, sources_port):
     fanout = {}
     for name, cell in cells.items():
         outs = cell["connections"]["Y" if cell["type"] != "$_DFF_P_" else "Q"]
-        for pin in ("A", "B", "D"):
+        for pin in ("A", "B", "S", "D"):
             for bit in cell["connections"].get(pin, []):
                 if isinstance(bit, int):
                     fanout.setdefault(bit, []).append(outs[0])
@@ -688,6 +708,11 @@ def taint_netlist(source, out, sources_port):
         t = lambda b: taint.get(b, "0") if isinstance(b, int) else "0"
         if cell["type"] in ("$_NOT_", CUT_CELL):
             taint[y] = t(pins["A"][0])
+        elif cell["type"] == "$_MUX_":
+            a, b, s = pins["A"][0], pins["B"][0], pins["S"][0]
+            at, bt, st = t(a), t(b), t(s)
+            either = build.or_(build.or_(at, bt), build.xor_(a, b) if st != "0" else "0")
+            taint[y] = build.or_(build.mux_(at, bt, s), build.and_(st, either))
         else:
             a, b = pins["A"][0], pins["B"][0]
             at, bt = t(a), t(b)
@@ -800,7 +825,7 @@ def topological(cells):
                 raise ProofError(f"taint model: combinational loop through {name}")
             state[name] = 1
             stack.append((name, True))
-            for pin in ("A", "B"):
+            for pin in ("A", "B", "S"):
                 for bit in cells[name]["connections"].get(pin, []):
                     below = driver.get(bit)
                     if below is not None and state.get(below) != 2:
@@ -857,7 +882,7 @@ def taint_proof(yosys, work, ports, entry, log, lemmas=None):
              "opt_clean",
              "setundef -zero",
              "setundef -undriven -zero",
-             "aigmap",
+             "aigmap t:* t:$_MUX_ %d",
              "opt_clean",
              "write_json aig.json"]
     with open(os.path.join(work, "map.ys"), "w") as handle:

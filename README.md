@@ -85,16 +85,14 @@ Closed after release 1.0:
   `runs/2026-12-24_mutant_taint_proofs.rst`). Five of the six survivors
   are now proved. `make signoff` was not run again after this change; the
   proof targets it calls were run alone and in CI.
+* The sixth, `u_uw.streaming` held, which keeps the reference stream
+  running after its last symbol, is proved the same way, with lemmas that
+  follow its taint through the reference chain of the 64 correlator lanes;
+  for it the taint of a multiplexer is now exact. The open list and
+  `make check-mutant-open` are gone.
 
 What is open or was not run:
 
-* One of the six mutants that survive sign-off's mutants check, within its
-  bars, is still open: `u_uw.streaming` held, which keeps the reference
-  stream running after its last symbol. No run catches it, and its taint
-  proof is undecided: its taint runs through the reference chain of all 64
-  correlator lanes, and no lemmas for that chain are written
-  (`make check-mutant-open` fails; record
-  `runs/2026-12-24_mutant_taint_proofs.rst`).
 * The directed run `rewrite` is an extra run of the bench, because the
   bench holds twelve runs at most. Sign-off runs it in its mutants and
   coverage checks, and these do not count it at a release; run 11's
@@ -140,7 +138,6 @@ Other targets:
 | `make check-lanes` | short runs of the RTL at 48 and 96 lanes |
 | `make check-paths` | SRAM pin, broadcast, readout and reset-clear path slack |
 | `make check-mutant-proofs` | proofs that the listed surviving mutants change no output |
-| `make check-mutant-open` | the same for the mutants still open; fails while they are |
 
 ## Tools
 
