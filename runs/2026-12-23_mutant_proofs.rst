@@ -8,8 +8,9 @@ Surviving mutants: two proofs, four open
 
 Later: three of the four open here (``result_done_pulse``,
 ``take_group_reset`` and ``a_leave_reset``) are proved by the taint proof
-of ``runs/2026-12-24_mutant_taint_proofs.rst``; ``streaming_held`` stays
-open. The text below is the record of 2026-12-23 as it was.
+of ``runs/2026-12-24_mutant_taint_proofs.rst``, and ``streaming_held`` by
+that of ``runs/2026-12-24_streaming_held_proof.rst``. The text below is the
+record of 2026-12-23 as it was.
 
 Sign-off's mutants check of run 9 (commit ef1fc01) caught 28 of the 30
 mutants drawn over all modules and 16 of the 20 drawn in control logic,

@@ -6,6 +6,10 @@
 Surviving mutants: three more proved, one open
 ===================================================
 
+Later: ``streaming_held``, open here, is proved in
+``runs/2026-12-24_streaming_held_proof.rst``, where the taint of a
+multiplexer is made exact. The text below is the record as it was.
+
 The record of 2026-12-23 (``runs/2026-12-23_mutant_proofs.rst``) proved
 two of the six mutants that survive sign-off's mutants check and left four
 undecided: the side-by-side proof of the frozen and the mutated RTL ran out

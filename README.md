@@ -88,7 +88,10 @@ Closed after release 1.0:
 * The sixth, `u_uw.streaming` held, which keeps the reference stream
   running after its last symbol, is proved the same way, with lemmas that
   follow its taint through the reference chain of the 64 correlator lanes;
-  for it the taint of a multiplexer is now exact. The open list and
+  for it the taint of a multiplexer is now exact. All six survivors are
+  proved (`make check-mutant-proofs`: 6 of 6, on commit e1703c0 in CI,
+  which passed in 11 min 57 s; record
+  `runs/2026-12-24_streaming_held_proof.rst`). The open list and
   `make check-mutant-open` are gone.
 
 What is open or was not run:
