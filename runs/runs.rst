@@ -141,3 +141,13 @@ file ``signoff.csv`` beside this table is written by the sign-off command's
      - 0 (kit deck without its extra rules)
      - 957,729
      - ``2026-12-23_release_1.0.rst``
+   * - 12
+     - clean checkout of 42fdc45 (all six mutant proofs), ``make signoff`` in one call
+     - sign-off of ``btr`` and ``btr_eco``, SIGNOFF PASS on both, every own check and the six mutant proofs passed
+     - +1.628 (func); +0.374 (shift); ECO +0.160 (shift)
+     - 0
+     - +0.042; ECO +0.094
+     - 0
+     - 0 (kit deck)
+     - 957,729
+     - ``2026-12-24_run12_signoff.rst``

@@ -59,6 +59,14 @@ flat, so no timing across levels exists to be run.
 Runs 8 and 9 made the same call on commits def8c97 and ef1fc01, with the
 same netlist and layout (record `runs/2026-12-23_clean_signoff.rst`).
 
+Run 12 made the same call on commit 42fdc45, which adds the proofs of all
+six surviving mutants after the release and changes nothing that synthesis
+or the layout reads: SIGNOFF PASS on `btr` and on `btr_eco` with the
+die-area goal passed, every project script passed, among them
+`mutant_proof: PASS: 6 of 6`, in 90 minutes. Its recorded figures equal
+those of `runs/signoff.csv`, and its setup and hold slacks those of the
+table above (record `runs/2026-12-24_run12_signoff.rst`).
+
 Closed since runs 6 and 7, in release 1.0:
 
 * The bench runs at 48 and 96 lanes. `abandon` and `collide` now derive
@@ -83,8 +91,7 @@ Closed after release 1.0:
   and `u_peak.a_leave` never reset (`make check-mutant-proofs`, with two
   more bad-input tests, on commit cd3cca8 in CI; record
   `runs/2026-12-24_mutant_taint_proofs.rst`). Five of the six survivors
-  are now proved. `make signoff` was not run again after this change; the
-  proof targets it calls were run alone and in CI.
+  are now proved.
 * The sixth, `u_uw.streaming` held, which keeps the reference stream
   running after its last symbol, is proved the same way, with lemmas that
   follow its taint through the reference chain of the 64 correlator lanes;
@@ -154,8 +161,9 @@ The environment must give `PDK_ROOT` (the folder that holds
 platform's technology LEF and layer map) and `signoff` on the PATH, and
 KLayout's Python module for `make check-handoff`. The flow runs on
 `FLOW_THREADS` = 8 threads and sign-off on `SIGNOFF_CORES` = 6. From a
-clean checkout, `make signoff` took 72 minutes in run 10, most of it in
-the two sign-off runs; the layout alone takes about two minutes.
+clean checkout, `make signoff` took 72 minutes in run 10 and 90 minutes in
+run 12, with the six mutant proofs, most of it in the two sign-off runs;
+the layout alone takes about two minutes.
 
 ## Documents
 
