@@ -20,6 +20,7 @@ set tech_lef  [setting SYNTH_TECH_LEF]
 set cell_lef  [setting SYNTH_CELL_LEF]
 set helper    [setting SYNTH_SDC_HELPER_DIR /opt/signoff]
 set threads   [setting SYNTH_THREADS 4]
+set dont_use  [setting SYNTH_DONT_USE none]
 
 file mkdir $out_dir
 file delete -force $out_dir/stages
@@ -31,6 +32,10 @@ file delete -force $out_dir/stages
 set_thread_count $threads
 read_liberty $stdcell
 foreach lib $macros { read_liberty $lib }
+# The speed grade is built on the updated kit, whose banned cells are never used.
+if {$dont_use ne "none"} {
+    set_dont_use $dont_use
+}
 # Without a LEF the estimate falls back to the wire-load model, which inflates the netlist.
 read_lef $tech_lef
 read_lef $cell_lef

@@ -15,6 +15,8 @@ SYNTH_TOP     ?= btr
 LANES         ?= 64
 SYNTH_SDC     ?= constraints/btr_flow.sdc
 SYNTH_THREADS ?= 4
+SYNTH_DONT_USE ?=
+BTR_LEVEL     ?=
 
 # ------------------------------------------------------------------------------
 # Libraries, slow corner
@@ -43,7 +45,8 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 # files with new dates are taken as they are.
 SYNTH_INPUTS   = $(RTL_FILES) $(sort $(wildcard constraints/*.sdc)) $(TOOLS_DIR)/synth.tcl
 SYNTH_SETTINGS = $(GATESYN) $(SYNTH_TOP) $(LANES) $(SYNTH_SDC) $(SYNTH_THREADS) $(SYNTH_TARGET_PERIOD) \
-                 $(SYNTH_STDCELL_LIB) $(SYNTH_MACRO_LIBS) $(SYNTH_TECH_LEF) $(SYNTH_CELL_LEF)
+                 $(SYNTH_STDCELL_LIB) $(SYNTH_MACRO_LIBS) $(SYNTH_TECH_LEF) $(SYNTH_CELL_LEF) \
+                 $(SYNTH_DONT_USE) $(BTR_LEVEL)
 
 synth:
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files"; exit 1; }
@@ -60,6 +63,7 @@ synth:
 	SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_STDCELL_LIB=$(SYNTH_STDCELL_LIB) SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" \
 	SYNTH_TECH_LEF=$(SYNTH_TECH_LEF) SYNTH_CELL_LEF=$(SYNTH_CELL_LEF) \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" BTR_LEVEL=$(BTR_LEVEL) \
 	$(GATESYN) --run-record $(SYNTH_DIR)/run.json $(TOOLS_DIR)/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; rm -f $(SYNTH_DIR)/synth.v; exit 1; }; \
 	test -s $(SYNTH_DIR)/synth.v || { echo "synth: no netlist written"; exit 1; }; \
