@@ -17,7 +17,12 @@ SDC_FILES    := $(sort $(wildcard constraints/*.sdc))
 OUTLINE_FILE := $(wildcard flow/outline.tcl)
 
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(FLOW_THREADS) FLOW_SDC=$(FLOW_SDC) \
-           FLOW_NETLIST=$(FLOW_NETLIST)
+           FLOW_NETLIST=$(FLOW_NETLIST) $(if $(FLOW_KIT),BTR_LEVEL=$(BTR_LEVEL) FLOW_KIT=$(FLOW_KIT))
+
+# The speed grade sets FLOW_KIT to the updated kit, whose files then join
+# every stage's inputs.
+FLOW_KIT  ?=
+KIT_FILES  = $(if $(FLOW_KIT),$(addprefix $(FLOW_KIT)/,dont_use.txt setRC.tcl rcx_max.rules rcx_nom.rules rcx_min.rules))
 
 # ROUTER runs a Tcl script of OpenROAD commands and exits; tools/tools.mk
 # names it. Pictures and the floorplan check run in OpenROAD itself, which
@@ -66,21 +71,22 @@ endef
 # Layout stages
 # ------------------------------------------------------------------------------
 floorplan: synth
-	$(call run_stage,floorplan,$(SETUP_TCL) flow/scan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl \
-	    flow/floorplan.tcl $(OUTLINE_FILE) $(FLOW_NETLIST) $(SDC_FILES))
+	$(call run_stage,floorplan,$(SETUP_TCL) flow/scan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pins_release.tcl \
+	    views/btr/btr.lef flow/pdn.tcl flow/floorplan.tcl $(OUTLINE_FILE) $(FLOW_NETLIST) $(SDC_FILES) $(KIT_FILES))
 
 place: floorplan
 	$(call run_stage,place,$(SETUP_TCL) flow/scan.tcl flow/scan_stitch.tcl flow/pins.tcl flow/place.tcl \
-	    $(FLOW_DIR)/floorplan.odb $(SDC_FILES))
+	    $(FLOW_DIR)/floorplan.odb $(SDC_FILES) $(KIT_FILES))
 
 cts: place
-	$(call run_stage,cts,$(SETUP_TCL) flow/cts.tcl $(FLOW_DIR)/place.odb $(SDC_FILES))
+	$(call run_stage,cts,$(SETUP_TCL) flow/cts.tcl $(FLOW_DIR)/place.odb $(SDC_FILES) $(KIT_FILES))
 
 route: cts
-	$(call run_stage,route,$(SETUP_TCL) flow/route.tcl $(FLOW_DIR)/cts.odb $(SDC_FILES))
+	$(call run_stage,route,$(SETUP_TCL) flow/route.tcl $(FLOW_DIR)/cts.odb $(SDC_FILES) $(KIT_FILES))
 
 final: route
-	$(call run_stage,final,$(SETUP_TCL) flow/final.tcl flow/spef_corner.py $(FLOW_DIR)/route.odb $(SDC_FILES))
+	$(call run_stage,final,$(SETUP_TCL) flow/final.tcl flow/spef_corner.py $(FLOW_DIR)/route.odb $(SDC_FILES) \
+	    $(KIT_FILES))
 	@$(MAKE) --no-print-directory gds
 
 # ------------------------------------------------------------------------------
@@ -303,6 +309,9 @@ signoff: handoff-views
 
 # The kit-update ECO defines its own sign-off in flow/eco.mk.
 -include flow/eco.mk
+
+# The 150 MHz speed grade builds in its own folder in flow/grade.mk.
+include flow/grade.mk
 
 ifeq ($(wildcard flow/eco.mk),)
 signoff-eco:

@@ -4,6 +4,21 @@
 # Sourced by btr_func.sdc, btr_shift.sdc and btr_flow.sdc after sdc_mode is set.
 
 # ------------------------------------------------------------------------------
+# Level values
+# ------------------------------------------------------------------------------
+# BTR_LEVEL names the database: btr and btr_eco at 115 MHz, the speed grade
+# btr_150 at 150 MHz. The crossing bound is one functional core_clk period.
+set level btr
+if {[info exists ::env(BTR_LEVEL)] && $::env(BTR_LEVEL) ne ""} {
+    set level $::env(BTR_LEVEL)
+}
+set level_periods {btr 8.70 btr_eco 8.70 btr_150 6.666}
+if {![dict exists $level_periods $level]} {
+    error "btr_common.sdc: unknown level $level"
+}
+set func_core_period [dict get $level_periods $level]
+
+# ------------------------------------------------------------------------------
 # Mode values
 # ------------------------------------------------------------------------------
 if {$sdc_mode eq "shift"} {
@@ -11,13 +26,13 @@ if {$sdc_mode eq "shift"} {
     set cfg_period         40.0
     set core_setup_margin  0.6
 } else {
-    set core_period        8.70
+    set core_period        $func_core_period
     set cfg_period         20.0
     set core_setup_margin  0.26
 }
 set cfg_setup_margin       0.6
 set hold_margin            0.05
-set transfer_bound         8.70
+set transfer_bound         $func_core_period
 set port_load              0.015
 
 # ------------------------------------------------------------------------------

@@ -11,7 +11,7 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # The planned advance is 1.2 ns. The extracted layout has read from 0.1 ns
 # below to 0.05 ns above the tree's estimate, so the window is kept narrow.
-set sram_advance      1.22
+set sram_advance      [dict get {btr 1.22 btr_150 1.50} $level]
 set advance_tolerance 0.08
 set hold_margin       0.05
 

@@ -30,12 +30,26 @@ write_verilog -remove_cells $fill_cells $flow_dir/btr.v
 # ----------------------------------------------------------------------------
 # The platform's rules hold one nominal set, so each corner's SPEF is the
 # nominal one with its wire capacitance scaled as the estimates scale it.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/final.spef
-dict for {corner scale} $corner_cap_scale {
-    puts [exec python3 [file dirname [info script]]/spef_corner.py $flow_dir/final.spef \
-        $flow_dir/final_$corner.spef $scale]
-    read_spef -corner $corner $flow_dir/final_$corner.spef
+# The updated kit has rules of its own for each corner.
+if {$kit_dir eq ""} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $flow_dir/final.spef
+    dict for {corner scale} $corner_cap_scale {
+        puts [exec python3 [file dirname [info script]]/spef_corner.py $flow_dir/final.spef \
+            $flow_dir/final_$corner.spef $scale]
+        read_spef -corner $corner $flow_dir/final_$corner.spef
+    }
+} else {
+    set corner_rules {slow rcx_max.rules fast rcx_min.rules}
+    extract_parasitics -ext_model_file $kit_dir/rcx_nom.rules
+    write_spef $flow_dir/final.spef
+    dict for {corner rules} $corner_rules {
+        extract_parasitics -ext_model_file $kit_dir/$rules
+        write_spef $flow_dir/final_$corner.spef
+    }
+    dict for {corner rules} $corner_rules {
+        read_spef -corner $corner $flow_dir/final_$corner.spef
+    }
 }
 report_figures final
 

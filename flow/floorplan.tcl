@@ -226,7 +226,11 @@ foreach row [$block getRows] {
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-source [file dirname [info script]]/pins.tcl
+if {$level eq "btr"} {
+    source [file dirname [info script]]/pins.tcl
+} else {
+    source [file dirname [info script]]/pins_release.tcl
+}
 
 # ----------------------------------------------------------------------------
 # Scan flops

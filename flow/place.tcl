@@ -13,7 +13,9 @@ set place_density 0.60
 # First placement for the scan order and the pin order
 # ----------------------------------------------------------------------------
 global_placement -skip_io -density $place_density
-source [file dirname [info script]]/pins.tcl
+if {$level eq "btr"} {
+    source [file dirname [info script]]/pins.tcl
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -11,6 +11,28 @@ set sdc_file      $::env(FLOW_SDC)
 set_thread_count $::env(FLOW_THREADS)
 
 # ----------------------------------------------------------------------------
+# Level
+# ----------------------------------------------------------------------------
+# btr is the frozen design on the kit as installed. The speed grade btr_150
+# is built on the updated kit of FLOW_KIT (flow/eco_kit.py), so its banned
+# cells are never used and its wire values and extraction rules hold in
+# every stage.
+set level   btr
+set kit_dir ""
+if {[info exists ::env(BTR_LEVEL)] && $::env(BTR_LEVEL) ne ""} {
+    set level $::env(BTR_LEVEL)
+}
+if {[info exists ::env(FLOW_KIT)] && $::env(FLOW_KIT) ne ""} {
+    set kit_dir $::env(FLOW_KIT)
+}
+if {$level ni {btr btr_150}} {
+    error "setup: the flow builds btr and btr_150, not $level"
+}
+if {($level eq "btr_150") != ($kit_dir ne "")} {
+    error "setup: btr_150 and only btr_150 is built on the updated kit (BTR_LEVEL $level, FLOW_KIT '$kit_dir')"
+}
+
+# ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
 # The platform holds only the 64x64 view, so every SRAM view is taken from the
@@ -43,6 +65,23 @@ set corner_cap_scale [dict create slow 1.11 fast 0.89]
 # ----------------------------------------------------------------------------
 # Cell choices
 # ----------------------------------------------------------------------------
+# One cell a line in the updated kit's lists, with # for comments
+proc kit_cells {path} {
+    set channel [open $path]
+    set cells {}
+    foreach line [split [read $channel] \n] {
+        set line [string trim $line]
+        if {$line ne "" && ![string match #* $line]} {
+            lappend cells $line
+        }
+    }
+    close $channel
+    if {![llength $cells]} {
+        error "setup: $path lists no cell"
+    }
+    return $cells
+}
+
 # The frozen design uses the kit as installed. The clock gate without test
 # enable, the hold keeper and the unscanned wide flop stay out because the
 # block needs none of them. Repair buffers start at buf_2: with buf_1 the
@@ -51,6 +90,9 @@ set corner_cap_scale [dict create slow 1.11 fast 0.89]
 set dont_use_cells {
     sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
     sg13g2_buf_1
+}
+if {$kit_dir ne ""} {
+    lappend dont_use_cells {*}[kit_cells $kit_dir/dont_use.txt]
 }
 set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set diode_cell     sg13g2_antennanp
@@ -87,7 +129,11 @@ proc read_views {{with_lef 1}} {
 # Wire values of the platform at each corner, capacitance scaled to the
 # corner's extraction
 proc set_corner_rc {} {
-    set lines [split [file_text $::platform_dir/setRC.tcl] \n]
+    set rc_file $::platform_dir/setRC.tcl
+    if {$::kit_dir ne ""} {
+        set rc_file $::kit_dir/setRC.tcl
+    }
+    set lines [split [file_text $rc_file] \n]
     dict for {corner scale} $::corner_cap_scale {
         foreach line $lines {
             if {![regexp {^\s*set_(layer|wire)_rc\s} $line]} {
