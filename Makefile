@@ -79,7 +79,7 @@ place: floorplan
 	    $(FLOW_DIR)/floorplan.odb $(SDC_FILES) $(KIT_FILES))
 
 cts: place
-	$(call run_stage,cts,$(SETUP_TCL) flow/cts.tcl $(FLOW_DIR)/place.odb $(SDC_FILES) $(KIT_FILES))
+	$(call run_stage,cts,$(SETUP_TCL) flow/cts.tcl flow/reset_tree.tcl $(FLOW_DIR)/place.odb $(SDC_FILES) $(KIT_FILES))
 
 route: cts
 	$(call run_stage,route,$(SETUP_TCL) flow/route.tcl $(FLOW_DIR)/cts.odb $(SDC_FILES) $(KIT_FILES))

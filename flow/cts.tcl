@@ -104,6 +104,18 @@ if {abs($advance - $sram_advance) > $advance_tolerance} {
 read_constraints
 
 # ----------------------------------------------------------------------------
+# Reset distribution
+# ----------------------------------------------------------------------------
+# At 6.666 ns the shift-mode reset bound needs a balanced tree from each
+# reset port, which later repairs must leave as built.
+if {$level eq "btr_150"} {
+    source [file dirname [info script]]/reset_tree.tcl
+    set_dont_touch [get_cells reset_tree_*]
+    set_dont_touch [get_nets reset_tree_*]
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 # Leaves
 # ----------------------------------------------------------------------------
 set widest 0
@@ -129,4 +141,13 @@ global_connect
 estimate_parasitics -placement
 report_clock_skew > [report_file cts_skew.txt]
 report_figures cts
+
+# The flow holds scan_mode at 0, so the reset ports' shift-mode bound
+# through the bypass is reported here with scan_mode at 1.
+if {$level eq "btr_150"} {
+    set_case_analysis 1 [get_ports scan_mode]
+    report_checks -from [get_ports {core_rst_n cfg_rst_n}] -path_delay max -group_path_count 2 \
+        -format full -digits 3 > [report_file cts_shift_reset.txt]
+    read_constraints
+}
 write_stage cts
