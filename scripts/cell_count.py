@@ -308,20 +308,8 @@ def read_areas(paths):
     return areas
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Count the cells of a netlist by unit.")
-    parser.add_argument("netlist")
-    parser.add_argument("--top", help="top module (default: the one that nothing instantiates)")
-    parser.add_argument("--lib", action="append", default=[], help="Liberty file for areas (repeatable)")
-    args = parser.parse_args()
-
-    try:
-        top, leaves = leaf_cells(args.netlist, args.top)
-        areas = read_areas(args.lib) if args.lib else {}
-    except NetlistError as error:
-        print(f"cell_count: FAIL: {error}", file=sys.stderr)
-        return 2
-
+def tally(netlist, top, areas):
+    top, leaves = leaf_cells(netlist, top)
     counts = Counter()
     registers = Counter()
     unit_area = defaultdict(float)
@@ -338,7 +326,68 @@ def main():
             else:
                 missing.add(cell)
     if missing:
-        print(f"cell_count: FAIL: no area for {', '.join(sorted(missing))}", file=sys.stderr)
+        raise NetlistError(f"no area for {', '.join(sorted(missing))}")
+    return top, counts, registers, unit_area
+
+
+def read_floorplan(path):
+    """Start utilization and cell area of a floorplan stage's figures."""
+    figures = {}
+    try:
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) == 2:
+                    figures[words[0]] = words[1]
+    except OSError as error:
+        raise NetlistError(f"cannot read {path}: {error}")
+    try:
+        return float(figures["plan_utilization_pct"]), float(figures["cell_area_um2"])
+    except (KeyError, ValueError):
+        raise NetlistError(f"{path} gives no plan_utilization_pct and cell_area_um2")
+
+
+def growth(args, areas):
+    top, counts, _, unit_area = tally(args.netlist, args.top, areas)
+    _, before_counts, _, before_area = tally(args.against, args.top, areas)
+    utilization = read_floorplan(args.floorplan) if args.floorplan else None
+    before_utilization = read_floorplan(args.against_floorplan) if args.against_floorplan else None
+
+    print(f"Cell area of {top} by unit, {args.netlist} against {args.against}")
+    print(f"{'unit':<12}{'cells':>10}{'against':>10}{'area um2':>14}{'against um2':>14}{'growth um2':>14}{'growth':>10}")
+    rows = [(unit, counts[unit], before_counts[unit], unit_area[unit], before_area[unit]) for unit in UNITS + ["others"]]
+    rows.append(("total", sum(counts.values()), sum(before_counts.values()),
+                 sum(unit_area.values()), sum(before_area.values())))
+    for unit, cells, before_cells, area, before in rows:
+        share = f"{100.0 * (area - before) / before:+9.1f}%" if before else f"{'-':>10}"
+        print(f"{unit:<12}{cells:>10}{before_cells:>10}{area:>14.0f}{before:>14.0f}{area - before:>+14.0f}{share}")
+    if utilization:
+        line = f"start utilization {utilization[0]:.2f} % with {utilization[1]:,.0f} um2 of cells at the floorplan"
+        if before_utilization:
+            line += f", against {before_utilization[0]:.2f} % with {before_utilization[1]:,.0f} um2"
+        print(line)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Count the cells of a netlist by unit.")
+    parser.add_argument("netlist")
+    parser.add_argument("--top", help="top module (default: the one that nothing instantiates)")
+    parser.add_argument("--lib", action="append", default=[], help="Liberty file for areas (repeatable)")
+    parser.add_argument("--against", help="netlist to compare the area by unit with (needs --lib)")
+    parser.add_argument("--floorplan", help="floorplan figures of the netlist's layout, for the start utilization")
+    parser.add_argument("--against-floorplan", help="floorplan figures of the other netlist's layout")
+    args = parser.parse_args()
+
+    try:
+        areas = read_areas(args.lib) if args.lib else {}
+        if args.against:
+            if not areas:
+                raise NetlistError("--against needs the cell areas of --lib")
+            growth(args, areas)
+            return 0
+        top, counts, registers, unit_area = tally(args.netlist, args.top, areas)
+    except NetlistError as error:
+        print(f"cell_count: FAIL: {error}", file=sys.stderr)
         return 2
 
     print(f"Cells of {top} in {args.netlist}")
