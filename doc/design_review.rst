@@ -138,3 +138,67 @@ specification, and the test or run that covers it. No requirement was eased.
      - A neighbour larger than the peak gives a fraction of +32 or -32
        towards it, without division.
      - Bench run ``lags``: larger undetected neighbour on either side.
+
+2 Speed grade findings
+======================
+
+The findings on the speed grade ``btr_150`` (Oujda-BTR burst timing
+estimator, Section 12) are listed below in the same form. No limit of the
+grade was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - The grade keeps release 1.0's outline, whose 52 % start utilization
+       holds only for the frozen scan netlist's 882,285 um2 of cells. Fixes
+       for 6.666 ns add area, and a growth of 5 % reads 53.5 %, outside the
+       0.5 point band of the released floorplan check.
+     - moderate
+     - The outline is the grade's area target. Start utilization is
+       measured and reported with the growth by unit, and the floorplan
+       check holds the grade to its own figure (Section 12.7 of the plan).
+     - Floorplan check of ``btr_150`` in CI (``make check-floorplan-150``),
+       52.43 % in run 13.
+   * - G2
+     - The scan-enable to clock-gate path was projected at -0.45 ns. The
+       scan ports keep 40 % of the period, so their input delay falls to
+       2.666 ns and the path lands at about +0.36 ns.
+     - minor
+     - Projection table corrected. The scan budgets stay at 40 %.
+     - Placed timing of ``btr_150`` in the flow's mode (run 13), sign-off
+       slack in ``shift`` and ``func`` (run 14).
+   * - G3
+     - The projections started from figures of the installed kit. The
+       updated kit cost the ECO 0.07 ns in ``func`` and 0.21 ns in
+       ``shift``.
+     - minor
+     - Stated in the plan (Section 12.3). A projected margin under 0.1 ns
+       is not counted as closed.
+     - First placement of ``btr_150`` on the updated kit (run 13).
+   * - G4
+     - The lane accumulators were projected from the flow's +1.78 ns, but
+       the path report with sign-off parasitics gave +1.53 ns, which is
+       about -0.50 ns at the new period.
+     - minor
+     - The projection table uses the worse figure.
+     - Path report of ``btr_150`` at the slow corner, +0.845 ns (run 14).
+   * - G5
+     - Ingest capture data at +1.96 ns projects to about -0.07 ns and was
+       missing from the failing classes.
+     - minor
+     - Added to the projection table.
+     - Path report at the slow corner, +0.353 ns (run 14). Sign-off's
+       worst ``func`` path, +0.387 ns, is the same time plan read.
+   * - G6
+     - A period of 6.67 ns is 149.93 MHz, 3.3 ps longer than the period at
+       150 MHz.
+     - minor
+     - core_clk is 6.666 ns in the locked limits and in the plan.
+     - Sign-off of ``btr_150`` with ``period_ns`` 6.666 (run 14).

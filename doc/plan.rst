@@ -21,6 +21,8 @@ symbol-spaced sample per cycle.
 The block is one flat level named ``btr`` on IHP SG13G2. The database after
 the kit update of Section 11 is signed off as ``btr_eco``. The block is flat,
 so no timing across a hierarchy of hardened levels exists and none is run.
+The 150 MHz speed grade ``btr_150`` is the same design on the updated kit,
+and Section 12 gives the figures in which it differs.
 
 The main figures are listed below.
 
@@ -348,7 +350,8 @@ so no lane has a handshake.
 The correlator sets the rate. The reference workload (``W`` = 64, ``N`` =
 128, ``L`` = 256, ``LANES`` = 64) takes ``2 x (128 + 64) = 384`` cycles a
 burst, 299,500 bursts/s at 115 MHz. The resampler needs ``L + 1`` cycles a
-burst and ingest one cycle a beat.
+burst and ingest one cycle a beat. The speed grade of Section 12 keeps the
+same cycle count at its own clock.
 
 Six buffers cover four windows filling, one burst in correlation and one in
 resampling, with no room for a queue. The rate therefore holds when window
@@ -379,7 +382,9 @@ the register port, and the outcome of each collision is given in the interface
 description. SRAM contents survive both resets.
 
 The 6.4 ns access leaves about 1.3 ns of the period after uncertainty and
-derates, so only the capture register follows an SRAM output.
+derates, so only the capture register follows an SRAM output. At the speed
+grade's period it leaves nothing, and the grade's reads rest on the SRAM
+clock advance (Section 12.4).
 
 8 Clocks, resets and modes
 ==========================
@@ -433,7 +438,9 @@ reset. A repeated access therefore reaches the same word with the same data.
 The block has the modes ``func`` and ``shift``. In ``func`` mode ``scan_en``
 and ``scan_mode`` are 0. In ``shift`` mode both clock ports run at 40 ns,
 ``scan_mode`` is 1 and drives each domain's reset straight from its port,
-bypassing the synchronizers, and ``scan_en`` is 1.
+bypassing the synchronizers, and ``scan_en`` is 1. At the speed grade's
+period the reset ports' bound in ``shift`` needs the reset tree of
+Section 12.6.
 
 9 Scan and clock gating
 =======================
@@ -482,7 +489,8 @@ The outline, keep-out and SRAM places are kept in the flow's frozen
 outline file, so every later run and the kit-update ECO use them. The
 coefficient SRAM reaches 356 um west of the keep-out, and the pocket between
 it, buffer 2 and the keep-out is blocked for placement, because logic
-stranded there wrapped its nets round the macro's west end.
+stranded there wrapped its nets round the macro's west end. The speed grade
+keeps this outline with a netlist of its own (Section 12.7).
 
 10.2 Macros and units
 ---------------------
@@ -537,7 +545,8 @@ before the registers at the slow corner. This covers the SRAMs' input hold of
 0.85 to 1.08 ns, which would otherwise take a delay cell on each of 381
 address and data pins, and adds to the read path's margin, which the
 address and data paths pay for. ``cfg_clk`` enters from the south with a small
-tree of its own.
+tree of its own. The speed grade advances the SRAM branch further, for its
+read paths (Section 12.4).
 
 11 Kit update
 =============
@@ -556,4 +565,382 @@ kept by design. Wide selects such as the lane readout are written as AND-OR
 with one-hot selects, and the SRAM clock advance keeps delay cells off the
 SRAM inputs. From the first synthesis on, the projected ECO size (4 changes
 for each four-input multiplexer, 5 for each delay cell, 1 for each weakest
-buffer) is reported and kept at or below 6 % of the instances.
+buffer) is reported and kept at or below 6 % of the instances. The speed
+grade of Section 12 is built on the updated kit from synthesis on, so it
+needs no ECO.
+
+12 Speed grade btr_150
+======================
+
+``btr_150`` is a faster derivative of the released block for a hub whose
+channelizer runs at 150 MHz. It replaces release 1.0 in the same chip, so its
+function, ports, outline, keep-out, macro places and pin places are those of
+release 1.0. The RTL is the frozen RTL of commit 84eaf1f without change. The
+grade is built on the updated kit of Section 11 from synthesis on, so no
+banned cell is ever used, and both the flow's wire values and sign-off's
+extraction carry 10 % more capacitance on Metal2 to Metal5.
+
+The main figures in which the grade differs from Section 1 are listed below.
+
+=====================================  ==========================================
+Item                                   Value
+=====================================  ==========================================
+core_clk                               150 MHz (6.666 ns), the channelizer's clock
+Burst rate, reference workload         384 cycles a burst, 390,600 bursts/s
+Standard cells                         46,954 after synthesis (run 13)
+Start utilization                      52.43 % (run 13)
+SRAM clock advance, slow corner        1.50 ns
+=====================================  ==========================================
+
+A core_clk period of 6.666 ns is 150.02 MHz. A period of 6.67 ns would be
+149.93 MHz, 3.3 ps longer than the period at 150 MHz, so the limits and the
+constraints carry 6.666 ns.
+
+12.1 Limits
+-----------
+
+The sign-off configuration ``btr_150`` holds the limits below. A value
+marked as released is that of ``btr``.
+
+=====================================  ==============================================
+Limit                                  Value
+=====================================  ==============================================
+core_clk in ``func``                   6.666 ns
+Uncertainty                            0.26 ns for setup and 50 ps for hold, as
+                                       released
+Derates                                0.95 early and 1.05 late, as released
+Corners                                slow, typical and fast, as released
+cfg_clk in ``func``                    20 ns
+Both clocks in ``shift``               40 ns
+Port budgets in ``func``               3.5 ns (chn), 4.3 ns (sfc), 3.9 ns (dmd) and
+                                       11 ns (reg), as released
+Scan ports                             40 % of their clock's period
+Crossings and asynchronous inputs      6.666 ns, one core_clk period, including the
+                                       reset ports in ``shift``
+Broadcast latency                      4 cycles
+Burst rate                             384 cycles a burst
+Static IR drop                         3 % on each rail
+Hold buffers                           under 8 % of the cell area
+Banned cells of Section 11             none, from synthesis on
+Die area                               3,153,100 to 3,153,300 um2, as released
+Footprint                              ports, pin shapes, pin order and outline of
+                                       release 1.0
+=====================================  ==============================================
+
+The port budgets keep their released values, so the block keeps less of each
+period (Section 12.5).
+
+12.2 Build
+----------
+
+The grade has make targets of its own, which build into a folder of their own
+and pass the level ``btr_150`` to every stage. The constraint files take the
+core_clk period and the crossing bound from the level and share every other
+value with the released levels. The settings are listed below by stage.
+
+==================  ==============================================================
+Stage               Setting
+==================  ==============================================================
+Kit                 cell set and extraction rules derived from the installed kit
+                    at every call, as for the ECO
+Synthesis           target period 5.0 ns on the updated kit's cell set, the same
+                    fraction of the period as the frozen design's 6.5 ns for
+                    8.70 ns, because synthesis's own timing leaves out the
+                    adders' wires
+Floorplan           released outline, keep-out and SRAM places from the frozen
+                    outline file, every signal pin with the shape and layer that
+                    the released abstract gives it, released supply grid
+Clock tree          register trees as released, SRAM branch advanced by 1.50 ns
+                    at the slow corner within 0.08 ns (released 1.22 ns)
+Reset distribution  balanced tree from each reset port through its bypass
+                    (Section 12.6), left as built by later repair
+Repair and routing  hold margin 0.05 ns, the updated kit's wire values in every
+                    stage
+Sign-off            configuration ``btr_150``, extraction with the updated kit's
+                    rules at each corner, ports, pin shapes, pin order and outline
+                    held to release 1.0's layout rebuilt by the same make
+Own checks          floorplan check at the grade's own start utilization
+                    (Section 12.7), footprint check against release 1.0,
+                    banned-cell check, growth by unit against the frozen netlist
+==================  ==============================================================
+
+12.3 Period budget
+------------------
+
+Every single-cycle core_clk path loses 2.034 ns, the difference between
+8.70 ns and 6.666 ns. Uncertainty and derates stay as released, so a path of
+the released layout keeps its delay and its slack falls by exactly that
+amount. The budget of an SRAM read at the slow corner, before any clock
+advance and without wire, is listed below from the Liberty figures of
+Section 12.4.
+
+==========================================================  ========  ========
+Item (ns)                                                   8.70 ns   6.666 ns
+==========================================================  ========  ========
+Period less setup uncertainty                               8.440     6.406
+A_CLK to A_DOUT of the 512x32 SRAM, derated (1.05 x 6.422)  6.743     6.743
+Setup of the capture register (``sg13g2_sdfrbp_1``)         0.368     0.368
+Left before clock advance and wire                          +1.329    -0.705
+==========================================================  ========  ========
+
+At 8.70 ns this is the margin of Section 7. At 6.666 ns every SRAM read
+depends on the clock advance.
+
+The classes nearest the period are projected from release 1.0's layout
+(run 10) below, next to the results of the grade's first layout. The released
+figures are the flow's final estimate at the slow corner. For the lane accumulators the path
+report with sign-off parasitics (run 6) gave +1.53 ns against the flow's
++1.78 ns, and the worse figure is used. Placement in run 13 had ideal clocks,
+so its SRAM reads carry no advance. The path report of run 14 used sign-off's
+parasitics at the slow corner. An empty cell marks a class that the run did
+not report on its own.
+
+=====================================  ===========  ==========  ==========  ===========
+Class, setup slack (ns)                Release 1.0  Projected   Placed,     Path report,
+                                                    at 6.666    run 13      run 14
+=====================================  ===========  ==========  ==========  ===========
+Lane accumulators                      +1.53        -0.50       -0.02       +0.845
+Resampler FIFO count                   +1.58        -0.45       -0.07       +0.525
+Scan enable to clock gate              +1.58        +0.36       ..          ..
+Peak magnitude (product)               +1.80        -0.23       -0.04       +1.065
+Resampler read slot                    +1.81        -0.22       ..          +0.664
+Ingest capture data (time plan read)   +1.96        -0.07       -0.96       +0.353
+Buffer read to capture register        +2.12        +0.09       -0.80       +0.542
+Coefficient read to resampler          ..           ..          -0.28       ..
+Ingest drop counter                    ..           ..          -0.14       ..
+=====================================  ===========  ==========  ==========  ===========
+
+The scan-enable row counts the scan ports' input delay at 40 % of the new
+period, 2.666 ns against the released 3.48 ns, which gives 0.81 ns back. At
+the released input delay it would read -0.45 ns. The SRAM read rows leave out
+the advance, which rises from 1.22 ns to 1.50 ns and gives them about 0.29 ns
+more at the slow corner.
+
+The projection rests on figures of the installed kit. The kit update cost
+the ECO 0.07 ns in ``func`` and 0.21 ns in ``shift`` (runs 6 and 7), so a
+projected margin under 0.1 ns is not counted as closed. With synthesis at
+5.0 ns and timing-driven placement, every logic class came within 0.14 ns
+of closure before repair (run 13). No path was too deep for the RTL, so the
+grade keeps the frozen RTL.
+
+12.4 SRAM clock advance
+-----------------------
+
+The nine SRAM clock pins hang on a branch of their own, as in Section 10.5.
+At 8.70 ns the SRAMs' input hold set the least advance. At 6.666 ns the read
+path sets it. The window is derived here for the 512x32 macro, which has the
+longest access of Section 7.
+
+The Liberty figures used are listed below. They are read at a clock slew of
+0.05 ns (sign-off's worst clock slew was 49.7 ps in run 14), a data slew of
+0.1 ns and a load of 10 fF, and each is the worse of rise and fall. The fast
+SRAM view is the kit's -55 C one, as in sign-off.
+
+====================================================  ===============  ===============
+Figure (ns)                                           Slow             Fast
+====================================================  ===============  ===============
+A_CLK to A_DOUT, longest                              6.422            2.359
+A_CLK to A_DOUT, shortest                             6.307            2.323
+A_ADDR setup and hold                                 -0.547, 0.799    -0.139, 0.296
+A_DIN setup and hold                                  -0.673, 0.838    -0.160, 0.285
+A_MEN setup and hold                                  0.492, 0.330     0.247, 0.134
+A_WEN setup and hold                                  0.487, 0.330     0.244, 0.131
+A_REN setup and hold                                  0.167, 0.365     0.124, 0.143
+``sg13g2_sdfrbp_1`` CLK to Q, longest and shortest    0.349, 0.321     0.155, 0.144
+``sg13g2_sdfrbp_1`` D setup and hold                  0.368, -0.236    0.147, -0.101
+====================================================  ===============  ===============
+
+The advance ``A`` is the mean register arrival ``L`` less the SRAM clock
+arrival. ``L`` is 2.611 ns at slow and 1.111 ns at fast (run 14). The SRAM
+branch leaves the tree at the port, so the two branches share no clock path
+and the derates act on both latencies, which costs ``0.10 L`` between them. With
+``T`` = 6.666 ns, the uncertainties ``us`` = 0.26 ns and ``uh`` = 0.05 ns,
+and no wire, the four checks bound the advance as follows.
+
+.. code-block:: none
+
+   read setup    A >= tacc,max - (T - us - tsu,flop - 0.10 L) / 1.05
+   input setup   A <= (T - us - tsu,SRAM - 1.05 tcq,max - 0.10 L) / 0.95
+   input hold    A >= (th,SRAM + uh - 0.95 tcq,min + 0.10 L) / 1.05
+   read hold     A <= tacc,min - (0.10 L + th,flop + uh) / 0.95
+
+The bounds are listed below. The advance at the fast corner is smaller than at
+the slow corner by the ratio of the register arrivals, 1.111 / 2.611 = 0.426,
+because the branch and the register tree are built of the same buffers. The
+released branch showed about the same ratio (0.50 ns against 1.20 ns, Oujda-BTR
+integration notes, Section 5). The last column gives each fast bound as an
+advance at the slow corner.
+
+============================  =====  =========  =========  =============
+Check                         Bound  Slow (ns)  Fast (ns)  Fast, as slow
+                                                           advance (ns)
+============================  =====  =========  =========  =============
+Read setup                    least  0.92       none       none
+Input setup (A_MEN)           most   5.56       6.20       14.6
+Input hold (A_DIN, A_ADDR)    least  0.80       0.31       0.72
+Read hold                     most   6.23       2.26       5.31
+============================  =====  =========  =========  =============
+
+By the Liberty figures the window at the slow corner is 0.92 ns to 5.56 ns,
+with the read path at its lower end and the SRAMs' input setup at its upper
+end. Hold needs less than the read path at both corners. At 8.70 ns the same
+figures leave the read path without a lower bound (-1.06 ns with the released
+arrival of 2.111 ns), which is why hold set the released window.
+
+The layout narrows the window. Wire and the capture register's load cost the
+read path about 0.3 ns at the slow corner (+0.353 ns in run 14 against
++0.66 ns from the Liberty figures at run 13's routed advance of 1.551 ns),
+which moves the lower end to about 1.2 ns. The routed advance has also read
+about 0.1 ns below the clock tree's figure (run 3). The branch therefore aims at 1.50 ns within 0.08 ns. At run 13's
+advance, run 14 found SRAM input setup +1.631 ns at the slow corner, which
+places the upper end of the layout's window at about 3.3 ns, and input hold
++0.868 ns at the slow corner and +0.339 ns at the fast corner. The two
+window figures of the layout are estimates, because they combine sign-off
+slack with the flow's advance.
+
+12.5 Port and scan budgets
+--------------------------
+
+The budgets count from the mean clock arrival at the block's registers, as for
+the released levels (Oujda-BTR integration notes, Section 6.2). What the
+block keeps of each period, before the setup uncertainty of its clock, is
+listed below.
+
+========================  ========  ========  ============  =============
+Ports                     Clock     External  Block keeps,  Block keeps,
+                                    (ns)      grade (ns)    released (ns)
+========================  ========  ========  ============  =============
+``chn_*`` in and out      core_clk  3.5       3.166         5.200
+``sfc_count``             core_clk  4.3       2.366         4.400
+``dmd_*`` in and out      core_clk  3.9       2.766         4.800
+``reg_*`` in and out      cfg_clk   11.0      9.000         9.000
+Scan ports on core_clk    core_clk  2.666     4.000         5.220
+Scan ports on cfg_clk     cfg_clk   8.000     12.000        12.000
+Every port in ``shift``   both      16.000    24.000        24.000
+========================  ========  ========  ============  =============
+
+The scan ports keep 40 % of the period, so their external share falls with
+the period, which keeps the scan-enable to clock-gate path closed
+(Section 12.3).
+
+12.6 Shift-mode reset
+---------------------
+
+In ``shift`` mode ``scan_mode`` drives each domain's reset from its port
+through the bypass multiplexer of the reset synchronizer (Section 8.3). The
+bound of one core_clk period applies from the reset pin to every register's
+reset. The port's input delay counts from the mean clock arrival at the
+registers, and the bound ignores the capture clock's latency. The path from
+the pin therefore has the period less that arrival and the flop's recovery,
+which is about 0.25 ns for ``sg13g2_sdfrbp_1`` at the slow corner. The budget
+is listed below at the slow corner.
+
+=====================================  ============  ============  ============
+Item (ns)                              8.70 ns,      6.666 ns,     6.666 ns,
+                                       run 7         flow, run 13  run 14
+=====================================  ============  ============  ============
+Bound                                  8.700         6.666         6.666
+Mean core_clk arrival at registers     2.159         about 3.1     2.611
+Recovery                               about 0.25    about 0.25    about 0.25
+Left from the pin to every reset       about 6.3     about 3.3     about 3.8
+Slack, ``core_rst_n``                  +0.160        +0.33         +1.261
+=====================================  ============  ============  ============
+
+The released distribution misses this budget by far. Repair lays a chain of
+small buffers from the pin to the bypass, and the multiplexer drives a deep
+tree of uneven depth. In run 13 it read -3.36 ns by the flow's estimate, with
+2.5 ns in the buffers before the bypass and 1.5 ns in the multiplexer.
+
+The grade therefore builds each reset distribution in the clock-tree stage,
+after the clock trees and before repair. Repair's buffers are removed from
+each reset port and each bypass output. The reset pins are grouped in
+clusters of eight by recursive halving along the wider side, with one buffer
+at each cluster's centre, ``sg13g2_buf_8`` at the leaves and
+``sg13g2_buf_16`` above. The bypass multiplexer and a ``sg13g2_buf_16`` root
+buffer are placed at the centre of the top level. A ``sg13g2_buf_8`` at the
+reset pin also feeds the synchronizer and reaches the bypass over
+``sg13g2_buf_16`` repeaters every 350 um along the line from the pin. Later
+repair leaves the tree as built.
+
+The trees are listed below from run 13.
+
+==============  =====  ==============  ====================
+Reset port      Loads  Slack, repair   Slack, balanced tree
+                       buffers (ns)    (ns)
+==============  =====  ==============  ====================
+``core_rst_n``  904    -3.36           +0.33
+``cfg_rst_n``   34     +4.14           +5.55
+==============  =====  ==============  ====================
+
+12.7 Start utilization
+----------------------
+
+The grade keeps the released outline, so its core less the keep-out is the
+2,921,040 um2 of Section 10.1, and the outline is the grade's area target.
+The start utilization by the definition of Section 10.1 is listed below.
+
+================================  ===============  ===============  ===========
+Netlist                           Standard cells   With macros      Start
+                                  (um2)            (um2)            utilization
+================================  ===============  ===============  ===========
+Frozen scan netlist               882,285          1,518,941        52.00 %
+``btr_150`` scan netlist, run 13  894,993          1,531,649        52.43 %
+Frozen plus 5 %                   926,399          1,563,055        53.5 %
+================================  ===============  ===============  ===========
+
+A growth of 5 % would fall outside the band of 0.5 point that the released
+floorplan check keeps around 52 %. The floorplan check therefore holds the
+grade to its own figure, 52.43 % within 0.5 point at the floorplan, and
+reports the growth by unit against the frozen netlist. The growth of the
+synthesized netlist of run 13 is listed below, in cell area with the macros.
+
+=========  =======  =============  ============  =======
+Unit       Cells    Frozen cells   Growth (um2)  Growth
+=========  =======  =============  ============  =======
+ingest     2,701    2,733          -466          -0.4 %
+bufbank    742      742            -4            0.0 %
+sched      2,444    2,425          +116          +0.3 %
+corr       20,743   20,604         +5,801        +1.8 %
+uw         1,500    1,339          +2,072        +3.9 %
+peak       9,130    8,770          +3,287        +2.6 %
+resamp     8,350    8,338          +1,632        +1.0 %
+regs       1,331    1,343          -88           -0.4 %
+others     13       13             +16           +6.3 %
+total      46,954   46,307         +12,367       +0.9 %
+=========  =======  =============  ============  =======
+
+After routing the flow read 979,575 um2 of cells and a ``utilisation_pct``
+of 52.56 % (run 13).
+
+12.8 Results
+------------
+
+Run 13 built the grade's first layout, and run 14 ran sign-off's timing
+checks alone (slack, electrical, clocks, SDC, constrained and exceptions) on
+it. Their results are listed below. The full sign-off, the hand-off views and
+the release runs are to be recorded with release 1.1 (runs 15 and 16).
+
+=================================  ====================  ========================================  ======
+Target                             Limit                 Result                                    Run
+=================================  ====================  ========================================  ======
+Sign-off slack items               pass                  39 of 39 passed                           14
+core_clk setup, ``func``, slow     slack >= 0            +0.387 ns, time plan read into the        14
+                                                         ingest capture data
+Setup, ``shift``, slow             slack >= 0            +1.261 ns, ``core_rst_n`` to a lane       14
+                                                         register's reset
+Hold, fast                         slack >= 0            +0.035 ns, ``scan_in[4]`` input           14
+core_clk latency, skew, port skew  none                  2.611 ns, 0.181 ns, 0.097 ns at slow      14
+Routed, flow's estimate            none                  setup +0.39 ns at slow, hold +0.03 ns     13
+                                                         at fast
+Cells after synthesis              ceiling 93,000        46,954, no banned cell                    13
+Cells placed after routing         none                  54,837                                    13
+Start utilization                  52.43 % within 0.5    52.43 %                                   13
+                                   point
+SRAM clock advance, slow           1.50 ns within 0.08   1.535 ns (clock tree), 1.551 ns           13
+                                   ns                    (routed)
+Remaining checks                   Section 12.1          not yet recorded: die area, burst         15, 16
+                                                         rate, broadcast latency, IR drop, hold
+                                                         buffers, banned cells of the layout,
+                                                         DRC, LVS, footprint, power, hand-off
+                                                         views, release checks
+=================================  ====================  ========================================  ======
