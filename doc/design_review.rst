@@ -142,9 +142,11 @@ specification, and the test or run that covers it. No requirement was eased.
 2 Speed grade findings
 ======================
 
-The findings on the speed grade ``btr_150`` (Oujda-BTR burst timing
-estimator, Section 12) are listed below in the same form. No limit of the
-grade was eased.
+The speed grade ``btr_150`` (Oujda-BTR burst timing estimator, Section 12)
+was reviewed once, against the budgets, at the limits and across modes and
+corners. Its findings S1 to S6 are listed below in the same form as G1 to
+G6, in the same order, because S1 to S4 above already name the second
+reading's findings. No limit of the grade was eased.
 
 .. list-table::
    :header-rows: 1
