@@ -282,8 +282,9 @@ SIGNOFF_CORES  ?= 6
 SIGNOFF_ARGS   ?=
 SIGNOFF_PROOFS ?= check-mutant-proofs check-mutant-proofs-fail
 
-# The ECO level follows on the frozen database, whatever the frozen verdict,
-# and the hand-off views of both are written again with sign-off's parasitics.
+# The ECO level follows on the frozen database and the speed grade in its
+# own folder, whatever the frozen verdict, and the hand-off views of all
+# three are written again with sign-off's parasitics.
 signoff: handoff-views
 	-signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) -D syn=$(SYNTH_DIR) -D flow=$(FLOW_DIR) \
 	    -D handoff=$(HANDOFF_DIR) $(SIGNOFF_ARGS)
@@ -294,12 +295,14 @@ signoff: handoff-views
 	done; \
 	$(MAKE) --no-print-directory signoff-eco FLOW_DIR=$(FLOW_DIR) SYNTH_DIR=$(SYNTH_DIR) \
 	    ECO_SIGNOFF_ARGS='$(SIGNOFF_ARGS)' || { status=1; echo "signoff: FAIL: signoff-eco"; }; \
+	$(MAKE) --no-print-directory signoff-150 GRADE_SIGNOFF_ARGS='$(SIGNOFF_ARGS)' \
+	    || { status=1; echo "signoff: FAIL: signoff-150"; }; \
 	for step in own-checks-eco handoff handoff-eco check-abstract-selftest check-handoff check-handoff-selftest \
 	            check-lanes check-scripts-fail $(SIGNOFF_PROOFS); do \
 	    $(MAKE) --no-print-directory $$step FLOW_DIR=$(FLOW_DIR) SYNTH_DIR=$(SYNTH_DIR) CHECKS_DIR=$(LEVEL_DIR)/checks \
 	        || { status=1; echo "signoff: FAIL: $$step"; }; \
 	done; \
-	for report in $(SIGNOFF_DIR)/report.json $(ECO_SIGNOFF_OUT)/report.json; do \
+	for report in $(SIGNOFF_DIR)/report.json $(ECO_SIGNOFF_OUT)/report.json $(GRADE_SIGNOFF_OUT)/report.json; do \
 	    python3 -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; \
 	        print("signoff: " + sys.argv[1] + " verdict " + verdict); sys.exit(verdict != "PASS")' $$report \
 	        || status=1; \

@@ -46,6 +46,11 @@ grade-floorplan grade-place grade-cts grade-route grade-final: grade-kit
 	@test -n "$(GRADE_DONT_USE)" || { echo "$@: $(GRADE_KIT)/dont_use.txt lists no cell"; exit 1; }
 	@$(MAKE) --no-print-directory $(patsubst grade-%,%,$@) $(GRADE_VARS)
 
+# The placed netlist against the RTL
+.PHONY: grade-equivalence
+grade-equivalence: grade-place
+	@$(MAKE) --no-print-directory equivalence NETLIST=$(GRADE_FLOW_DIR)/place.v $(GRADE_VARS)
+
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
@@ -86,6 +91,9 @@ check-handoff-150:
 	    --tolerance-ps $(HANDOFF_TOLERANCE_PS) --views $(GRADE_HANDOFF_DIR) --signoff-dir $(GRADE_SIGNOFF_OUT) \
 	    --work $(GRADE_DIR)/checks/handoff --report $(GRADE_DIR)/checks/handoff/report.txt
 
+# The grade's own checks
+include scripts/grade_checks.mk
+
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
@@ -97,7 +105,8 @@ signoff-150: grade-handoff-views final
 	signoff run signoff/btr_150.toml -j $(SIGNOFF_CORES) --out $(GRADE_SIGNOFF_OUT) \
 	    -D syn=$(GRADE_SYNTH_DIR) -D flow=$(GRADE_FLOW_DIR) -D kit=$(GRADE_KIT) -D handoff=$(GRADE_HANDOFF_DIR) \
 	    -D release=$(FLOW_DIR) $(GRADE_SIGNOFF_ARGS) || status=1; \
-	for step in check-floorplan-150 check-footprint-fail own-checks-150 grade-handoff check-handoff-150; do \
+	for step in check-floorplan-150 check-floorplan-150-selftest check-footprint-fail check-cells-fail own-checks-150 \
+	            grade-handoff check-handoff-150; do \
 	    $(MAKE) --no-print-directory $$step || { status=1; echo "signoff-150: FAIL: $$step"; }; \
 	done; \
 	exit $$status

@@ -15,6 +15,7 @@ SCAN_CHAINS   ?= $(FLOW_DIR)/scan_chains.tsv
 XPROP_NETLIST ?= $(FLOW_DIR)/btr.v
 HOLD_DEF      ?= $(FLOW_DIR)/final.def
 CLOCK_DB      ?= $(FLOW_DIR)/final.odb
+CLOCK_ARGS    ?=
 
 # The flow's extraction of the final layout serves every corner; without
 # it the arrivals rest on the placement estimate.
@@ -49,7 +50,7 @@ check-hold:
 
 check-clocks:
 	$(call need_tool,ROUTER,check-clocks)
-	python3 scripts/clock_report.py $(CLOCK_DB) --router '$(ROUTER)' $(addprefix --spef ,$(CLOCK_SPEF)) \
+	python3 scripts/clock_report.py $(CLOCK_DB) --router '$(ROUTER)' $(addprefix --spef ,$(CLOCK_SPEF)) $(CLOCK_ARGS) \
 	    --work $(CHECKS_DIR)/clocks --report $(CHECKS_DIR)/clocks/report.txt
 
 # ------------------------------------------------------------------------------

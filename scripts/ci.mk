@@ -17,11 +17,11 @@ define ci_step
 	 else echo "FAIL $(1)" >> $(CI_DIR)/results; fi
 endef
 
-.PHONY: ci ci-function ci-layout ci-equivalence ci-early ci-own-checks ci-summary
+.PHONY: ci ci-function ci-layout ci-equivalence ci-early ci-own-checks ci-grade ci-summary
 
 ci:
 	@rm -rf $(CI_DIR)
-	@$(MAKE) --no-print-directory ci-function ci-layout ci-equivalence ci-early ci-own-checks
+	@$(MAKE) --no-print-directory ci-function ci-layout ci-equivalence ci-early ci-own-checks ci-grade
 	@$(MAKE) --no-print-directory ci-summary
 
 ci-function:
@@ -39,6 +39,16 @@ ci-early:
 ci-own-checks:
 	$(call ci_step,own-checks,$(MAKE) --no-print-directory check-scripts-fail)
 	$(call ci_step,mutant-proofs,$(MAKE) --no-print-directory check-mutant-proofs check-mutant-proofs-fail CHECKS_DIR=$(CI_DIR)/checks)
+
+# The 150 MHz grade: its bench at 6.666 ns, its flow through global
+# placement with the floorplan and footprint checks, the equivalence of its
+# placed netlist and the early sign-off of its placed layout
+ci-grade:
+	$(call ci_step,grade-function,signoff run signoff/btr_150.toml --only lock$(comma)design$(comma)bench --out $(CI_DIR)/function_150)
+	$(call ci_step,grade-layout,$(MAKE) --no-print-directory check-floorplan-150 check-floorplan-150-selftest \
+	    check-footprint-fail check-cells-fail)
+	$(call ci_step,grade-equivalence,$(MAKE) --no-print-directory grade-equivalence)
+	$(call ci_step,grade-early,signoff run signoff/btr_150.toml --early $(GRADE_FLOW_DIR)/place.def --out $(CI_DIR)/early_150)
 
 ci-summary:
 	@test -s $(CI_DIR)/results || { echo "ci: no step ran"; exit 1; }

@@ -15,7 +15,8 @@ CLOCKS = ["core_clk", "cfg_clk"]
 WORKER = "scripts/clock_report.tcl"
 
 # The SRAMs see core_clk about 1.2 ns ahead of the registers at the slow
-# corner. The window is the tolerance that the clock stage works to.
+# corner, 1.5 ns in the speed grade (--advance). The window is the
+# tolerance that the clock stage works to.
 ADVANCE_NS = 1.20
 ADVANCE_TOLERANCE_NS = 0.15
 
@@ -119,6 +120,8 @@ def main():
     parser.add_argument("--work", required=True, help="folder for arrivals and logs")
     parser.add_argument("--report", help="file for the report as well as the screen")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each corner")
+    parser.add_argument("--advance", type=float, default=ADVANCE_NS,
+                        help="planned SRAM clock advance at the slow corner in ns")
     args = parser.parse_args()
 
     try:
@@ -161,8 +164,8 @@ def main():
         for row in (row for row in rows if row[0] == clock):
             lines.append(f"{row[0]:<10}{row[1]:<7}{row[2]:>10}{row[3]:>8.3f}{row[4]:>8.3f}{row[5]:>8.3f}{row[6]:>8.3f}")
 
-    low = ADVANCE_NS - ADVANCE_TOLERANCE_NS
-    high = ADVANCE_NS + ADVANCE_TOLERANCE_NS
+    low = args.advance - ADVANCE_TOLERANCE_NS
+    high = args.advance + ADVANCE_TOLERANCE_NS
     pins = sorted(set().union(*(advances[corner].keys() for corner in CORNERS)))
     lines += ["", "SRAM clock advance on the mean register arrival of core_clk (ns)",
               f"{'clock pin':<40}" + "".join(f"{corner:>8}" for corner in CORNERS)]

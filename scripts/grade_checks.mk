@@ -100,7 +100,7 @@ GRADE_OWN_VARS = SCAN_NETLIST=$(GRADE_FLOW_DIR)/btr.v SCAN_CHAINS=$(GRADE_FLOW_D
                  XPROP_NETLIST=$(GRADE_FLOW_DIR)/btr.v HOLD_DEF=$(GRADE_FLOW_DIR)/final.def \
                  CLOCK_DB=$(GRADE_FLOW_DIR)/final.odb CLOCK_SPEF='$(GRADE_CLOCK_SPEF)' \
                  PATHS_NETLIST=$(GRADE_FLOW_DIR)/btr.v PATHS_SIGNOFF=$(GRADE_SIGNOFF_OUT) \
-                 PATHS_SDC=constraints/btr_func.sdc CHECKS_DIR=$(GRADE_CHECKS_DIR)
+                 PATHS_SDC=constraints/btr_func.sdc CHECKS_DIR=$(GRADE_CHECKS_DIR) CLOCK_ARGS='--advance 1.50'
 
 own-checks-150: $(call grade_stage,final)
 	$(call need_files,$@,$(GRADE_FLOW_DIR)/final.def $(GRADE_FLOW_DIR)/final.odb $(GRADE_FLOW_DIR)/btr.v \
