@@ -57,8 +57,9 @@ SPEF                ``spef/btr_CORNER.spef``    sign-off extraction of run 7 wit
                                                 RC at fast
 SDC                 ``sdc/btr_func.sdc``,       constraints of the modes ``func`` and
                     ``sdc/btr_shift.sdc``       ``shift``, naming ports and clocks only
-ECO changes         ``eco_changes.txt``         every instance that the ECO changed, with its
-                                                cell before and after
+ECO changes         ``eco_changes.txt``         every instance that the ECO changed, once,
+                                                with its cell before and after and each kind
+                                                of change it had (Section 10)
 ==================  ==========================  ==============================================
 
 ``CORNER`` is one of ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
@@ -457,28 +458,32 @@ covers its grid down to those pins.
 The ECO replaced every cell that the kit update bans and closed setup and
 hold again on the frozen layout of run 6, with RC of 10 % more capacitance
 on Metal2 to Metal5 (the specification, Section 11). The changes of run 7
-are listed below by kind, each instance once.
+are listed below, each instance once with every kind of change it had.
 
-============  ========================  ==================  =====
-Change        Before                    After               Count
-============  ========================  ==================  =====
-resized       ``sg13g2_buf_1``          ``sg13g2_buf_2``        9
-resized       ``sg13g2_dlygate4sd1_1``  ``sg13g2_buf_2``       82
-resized       ``sg13g2_dlygate4sd2_1``  ``sg13g2_buf_2``        7
-resized       ``sg13g2_dlygate4sd3_1``  ``sg13g2_buf_2``        3
-added         hold buffer               ``sg13g2_buf_2``      150
-removed                                                         0
-moved                                                           0
-total         of 54,167 instances                             251
-============  ========================  ==================  =====
+=================  ========================  ==================  =========
+Change             Before                    After               Instances
+=================  ========================  ==================  =========
+resized            ``sg13g2_buf_1``          ``sg13g2_buf_2``            6
+resized, moved     ``sg13g2_buf_1``          ``sg13g2_buf_2``            3
+resized            ``sg13g2_dlygate4sd1_1``  ``sg13g2_buf_2``           82
+resized            ``sg13g2_dlygate4sd2_1``  ``sg13g2_buf_2``            7
+resized            ``sg13g2_dlygate4sd3_1``  ``sg13g2_buf_2``            3
+added              hold buffer               ``sg13g2_buf_2``          150
+removed                                                                  0
+total              of 54,167 instances                                 251
+=================  ========================  ==================  =========
 
-The total is 0.46 % of the frozen instances against the ECO budget of 12 %,
-and no banned cell is left. Sign-off's frozen check counts 150 added, 101
-resized and 3 moved, because legalization shifted three of the resized
-cells, and 519 nets rerouted. It found no change to the ports, pins, pin
-order, outline or logic. The project's change check found the nine macros
-and the 203 pins unmoved. The figures before and after the ECO are listed
-below, both from sign-off.
+Legalization moved three of the resized buffers (``_078169_``, ``_078173_``
+and ``_078174_``) by one row or two sites, so 150 instances were added, 101
+resized and 3 moved, and none removed. Sign-off's frozen check counts the
+same kinds, with 519 nets rerouted, and the change list
+(``eco_changes.txt``) and the project's change check give the same counts.
+Each instance counts once against the ECO budget of 12 %, so the 251
+changed instances are 0.46 % of the frozen ones. No banned cell is left.
+Sign-off found no change to the ports, pins, pin order, outline or logic,
+and the project's change check found the nine macros and the 203 pins
+unmoved. The figures before and after the ECO are listed below, both from
+sign-off.
 
 ==================================  ==================  ==================
 Figure                              Frozen (run 6)      ECO (run 7)

@@ -73,7 +73,8 @@ check-eco: eco
 	    --cells $(ECO_KIT)/cells.txt --list $(ECO_DIR)/eco_changes.txt
 
 # The check must reject the hand-written ECO of tests/cases, which keeps a
-# banned cell, moves a macro and a pin and changes too many instances.
+# banned cell, moves a macro and a pin and changes too many instances, and
+# a change list that leaves out a move and a resize that the layouts show.
 check-eco-cases: eco-kit
 	@mkdir -p $(ECO_DIR)/cases
 	@$(ECO_CHECK) --frozen tests/cases/eco_frozen.def --eco tests/cases/eco_broken.def \
@@ -92,6 +93,18 @@ check-eco-cases: eco-kit
 	        echo "eco_changes: a missing input did not fail"; exit 1; \
 	    fi; \
 	    echo "eco_changes: missing input rejected"
+	@$(ECO_CHECK) --frozen tests/cases/eco_frozen.def --eco tests/cases/eco_moved.def \
+	    --cells $(ECO_KIT)/cells.txt --list tests/cases/eco_moved_changes.txt \
+	    > $(ECO_DIR)/cases/eco_moved.log 2>&1; status=$$?; \
+	    grep 'FAIL' $(ECO_DIR)/cases/eco_moved.log; \
+	    if [ $$status -eq 0 ]; then echo "eco_changes: passed a change list that lacks changes"; exit 1; fi; \
+	    for fault in '_110_ moved in the layouts but not in the change list' \
+	                 '_105_ resized in the layouts but not in the change list' \
+	                 "summary disagrees .* resized 1 against 2, moved 1 against 2"; do \
+	        grep -q -- "FAIL: .*$$fault" $(ECO_DIR)/cases/eco_moved.log \
+	            || { echo "eco_changes: missed the planted fault '$$fault'"; exit 1; }; \
+	    done; \
+	    echo "eco_changes: change list without a move and a resize rejected"
 
 # The project's own checks on the ECO database: scan shift, four-state
 # reset of the netlist, hold-buffer share, clock advance, and the SRAM and

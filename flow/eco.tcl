@@ -233,9 +233,18 @@ proc cell_changes {} {
         }
         if {![dict exists $::frozen_cells $name]} {
             lappend changes [list added $name - $master]
-        } elseif {![unchanged $inst]} {
-            set before [lindex [dict get $::frozen_cells $name] 0]
-            lappend changes [list [expr {$before eq $master ? "moved" : "resized"}] $name $before $master]
+            continue
+        }
+        lassign [dict get $::frozen_cells $name] before x y orient
+        set kinds {}
+        if {$before ne $master} {
+            lappend kinds resized
+        }
+        if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+            lappend kinds moved
+        }
+        if {[llength $kinds]} {
+            lappend changes [list [join $kinds ,] $name $before $master]
         }
     }
     dict for {name frozen} $::frozen_cells {
@@ -334,24 +343,29 @@ check_placement
 write_stage eco
 write_verilog -remove_cells $fill_cells $flow_dir/btr.v
 
+# A cell that was resized and then moved by legalization is listed once
+# as resized,moved. It counts under both kinds, and once in the share.
 set counts [dict create added 0 removed 0 resized 0 moved 0]
 foreach change $changes {
-    dict incr counts [lindex $change 0]
+    foreach kind [split [lindex $change 0] ,] {
+        dict incr counts $kind
+    }
 }
 set share [expr {100.0 * [llength $changes] / [dict size $frozen_cells]}]
+set summary [format "%d of %d instances changed, %.2f %%; %s" \
+    [llength $changes] [dict size $frozen_cells] $share \
+    [join [lmap {kind count} $counts {string cat $kind " " $count}] ", "]]
 
 set list [open $flow_dir/eco_changes.txt w]
 puts $list "# Cells changed against the frozen database, written by flow/eco.tcl"
-puts $list [format "# %s; %d of %d instances, %.2f %%" \
-    [join [lmap {kind count} $counts {string cat $kind " " $count}] ", "] \
-    [llength $changes] [dict size $frozen_cells] $share]
-puts $list [format "%-8s %-20s %-20s %s" change before after instance]
+puts $list "# $summary"
+puts $list [format "%-14s %-20s %-20s %s" change before after instance]
 foreach change [lsort -index 1 $changes] {
     lassign $change kind name before after
-    puts $list [format "%-8s %-20s %-20s %s" $kind $before $after $name]
+    puts $list [format "%-14s %-20s %-20s %s" $kind $before $after $name]
 }
 close $list
-puts [format "eco: %d of %d instances changed, %.2f %%" [llength $changes] [dict size $frozen_cells] $share]
+puts "eco: $summary"
 
 # ----------------------------------------------------------------------------
 # Figures on extracted parasitics

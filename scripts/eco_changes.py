@@ -111,19 +111,39 @@ def read_cell_list(path):
     return cells
 
 
+# Each instance stands once, with every kind of change it had joined by
+# commas (resized,moved). The summary gives the instances changed and the
+# count of each kind.
+SUMMARY = re.compile(r"^#\s*(\d+) of (\d+) instances changed, [\d.]+ %; (.*)$")
+
+
 def read_change_list(path):
     if not os.path.isfile(path):
         raise EcoError(f"change list {path} is missing")
     changes = {}
+    summary = None
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
+            found = SUMMARY.match(line.strip())
+            if found:
+                counts = dict(re.findall(r"(\w+) (\d+)", found.group(3)))
+                if sorted(counts) != sorted(KINDS):
+                    raise EcoError(f"{path}:{number}: summary does not count every kind: {line.strip()}")
+                summary = {"instances": int(found.group(1)), "frozen": int(found.group(2)),
+                           **{kind: int(count) for kind, count in counts.items()}}
+                continue
             if not words or words[0].startswith("#") or words[0] == "change":
                 continue
-            if len(words) != 4 or words[0] not in KINDS:
+            kinds = tuple(words[0].split(","))
+            if len(words) != 4 or any(kind not in KINDS for kind in kinds) or len(set(kinds)) != len(kinds):
                 raise EcoError(f"{path}:{number}: unparsed line: {line.strip()}")
-            changes[words[3]] = words[0]
-    return changes
+            if words[3] in changes:
+                raise EcoError(f"{path}:{number}: {words[3]} is listed twice")
+            changes[words[3]] = set(kinds)
+    if summary is None:
+        raise EcoError(f"change list {path} has no summary line")
+    return changes, summary
 
 
 # ------------------------------------------------------------------------------
@@ -142,15 +162,15 @@ def compare(frozen, eco, classes):
     after = counted(eco["cells"])
     changes = {}
     for name in before.keys() - after.keys():
-        changes[name] = ("removed", before[name]["master"], "-")
+        changes[name] = (("removed",), before[name]["master"], "-")
     for name in after.keys() - before.keys():
-        changes[name] = ("added", "-", after[name]["master"])
+        changes[name] = (("added",), "-", after[name]["master"])
     for name in before.keys() & after.keys():
         old, new = before[name], after[name]
-        if old["master"] != new["master"]:
-            changes[name] = ("resized", old["master"], new["master"])
-        elif old["place"] != new["place"]:
-            changes[name] = ("moved", old["master"], new["master"])
+        kinds = tuple(kind for kind, changed in (("resized", old["master"] != new["master"]),
+                                                  ("moved", old["place"] != new["place"])) if changed)
+        if kinds:
+            changes[name] = (kinds, old["master"], new["master"])
     return before, changes
 
 
@@ -206,7 +226,7 @@ def main():
         allowed = read_cell_list(args.cells)
         frozen = read_def(args.frozen)
         eco = read_def(args.eco)
-        listed = read_change_list(args.list) if args.list else None
+        listed, summary = read_change_list(args.list) if args.list else (None, None)
         before, changes = compare(frozen, eco, classes)
         if not before:
             raise EcoError(f"no instance in {args.frozen}")
@@ -224,23 +244,34 @@ def main():
     for master, count in sorted(banned.items()):
         failures.append(f"banned cell {master} in the layout, {count} instance{'s' if count > 1 else ''}")
 
-    if listed is not None:
-        computed = {name: change[0] for name, change in changes.items()}
-        disagree = sorted(set(computed.items()) ^ set(listed.items()))
-        if disagree:
-            failures.append(f"the change list disagrees on {len(disagree)} entries, first "
-                            + " ".join(f"{name} {kind}" for name, kind in disagree[:3]))
-
-    by_kind = Counter(change[0] for change in changes.values())
-    by_cells = Counter(changes.values())
+    by_kind = Counter(kind for change in changes.values() for kind in change[0])
+    by_cells = Counter((",".join(kinds), old, new) for kinds, old, new in changes.values())
     share = 100.0 * len(changes) / len(before)
+
+    if listed is not None:
+        unlisted = []
+        for name in sorted(changes.keys() | listed.keys()):
+            shown = set(changes[name][0]) if name in changes else set()
+            given = listed.get(name, set())
+            unlisted += [f"{name} {kind} in the layouts but not in the change list" for kind in KINDS
+                         if kind in shown - given]
+            unlisted += [f"{name} listed {kind} but not {kind} in the layouts" for kind in KINDS
+                         if kind in given - shown]
+        failures += unlisted[:10]
+        if len(unlisted) > 10:
+            failures.append(f"the change list disagrees with the layouts on {len(unlisted) - 10} more changes")
+        counted = {"instances": len(changes), "frozen": len(before), **{kind: by_kind[kind] for kind in KINDS}}
+        wrong = [f"{key} {summary[key]} against {counted[key]}" for key in counted if summary[key] != counted[key]]
+        if wrong:
+            failures.append("the change list's summary disagrees with the layouts: " + ", ".join(wrong))
+
     if share > args.limit:
         failures.append(f"{len(changes)} of {len(before)} instances changed, {share:.2f}%, over {args.limit:.1f}%")
 
     print(f"ECO changes of {args.eco} against {args.frozen}")
-    print(f"{'change':<10}{'before':<34}{'after':<34}{'count':>8}")
+    print(f"{'change':<16}{'before':<34}{'after':<34}{'count':>8}")
     for (kind, old, new), count in sorted(by_cells.items()):
-        print(f"{kind:<10}{old:<34}{new:<34}{count:>8}")
+        print(f"{kind:<16}{old:<34}{new:<34}{count:>8}")
     print(", ".join(f"{kind} {by_kind[kind]}" for kind in KINDS)
           + f"; {len(changes)} of {len(before)} instances, {share:.2f}% (limit {args.limit:.1f}%)")
     print(f"banned cells {sum(banned.values())}, macros {sum(classes[c['master']][0] == 'BLOCK' for c in eco['cells'].values())}, "
