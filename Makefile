@@ -125,12 +125,12 @@ gds:
 # Hand-off views
 # ------------------------------------------------------------------------------
 # The views of the block for the chip, each written from the final layout in
-# a session of its own. The timing views take one corner a session, the
-# functional constraints without driving cells, and parasitics extracted in
-# that session with the rules that sign-off reads at the corner. The SPEF
-# handed over is sign-off's own extraction. LEF and Liberty are written
-# ahead of the sign-off run, which holds the committed copies in views/ to
-# them.
+# a session of its own. The timing views take one corner and one mode a
+# session, the mode's constraints without driving cells, and parasitics
+# extracted in that session with the rules that sign-off reads at the
+# corner. The SPEF handed over is sign-off's own extraction. LEF and Liberty
+# are written ahead of the sign-off run, which holds the committed copies in
+# views/ to them.
 LEVEL_DIR       := $(patsubst %/,%,$(dir $(FLOW_DIR)))
 HANDOFF_DIR     ?= $(LEVEL_DIR)/handoff
 HANDOFF_WORK    ?= $(HANDOFF_DIR)_work
@@ -141,6 +141,10 @@ TECH_LEF        := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 KIT_RULES       := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 VIEWS_DIR       ?= views/btr
 VIEW_FILES      := btr.lef $(foreach corner,$(HANDOFF_CORNERS),lib/btr_$(corner).lib)
+SHIFT_VIEWS     := $(foreach corner,$(HANDOFF_CORNERS),lib/btr_shift_$(corner).lib)
+
+# The released level keeps the func views it was released with.
+FROZEN_VIEW_MODES := func
 
 # Sign-off extracts the frozen layout with the kit's rules at every corner
 # and spreads their capacitance by 12 % at the slow and fast corners.
@@ -159,7 +163,10 @@ endef
 
 # Abstract, mode constraints and timing views of one database:
 # $(1) database, $(2) hand-off folder, $(3) work folder, $(4) rules by
-# corner, $(5) target named in the banners, $(6) capacitance scale by corner
+# corner, $(5) target named in the banners, $(6) capacitance scale by
+# corner, $(7) modes of the timing views, every mode when left out.
+# The func views are lib/btr_CORNER.lib, those of another mode
+# lib/btr_MODE_CORNER.lib.
 define handoff_views
 	@test -n "$(ROUTER)" || { echo "handoff: ROUTER is not set (tools/tools.mk)"; exit 1; }
 	@test -s $(1) || { echo "handoff: $(1) is missing"; exit 1; }
@@ -174,46 +181,54 @@ define handoff_views
 	    $(call handoff_session,handoff_sdc,$(3),handoff_sdc_$$mode,HANDOFF_DB=$(1) HANDOFF_MODE=$$mode \
 	        HANDOFF_SDC=$(2)/sdc/btr_$$mode.sdc); \
 	done
-	grep -v '^set_driving_cell' $(2)/sdc/btr_func.sdc > $(2)/lib/btr_view.sdc
-	@for corner in $(HANDOFF_CORNERS); do \
-	    rules=$$(echo $(4) | tr ' ' '\n' | sed -n "s|^$$corner=||p"); \
-	    scale=$$(echo $(6) | tr ' ' '\n' | sed -n "s|^$$corner=||p"); \
-	    test -s "$$rules" || { echo "handoff: no extraction rules for $$corner"; exit 1; }; \
-	    test -n "$$scale" || { echo "handoff: no capacitance scale for $$corner"; exit 1; }; \
-	    echo "handoff: timing view at $$corner, extracted with $$rules, capacitance x $$scale"; \
-	    $(call handoff_session,handoff_lib,$(3),handoff_lib_$$corner,HANDOFF_DB=$(1) HANDOFF_CORNER=$$corner \
-	        HANDOFF_RULES=$$rules HANDOFF_CAP_SCALE=$$scale HANDOFF_SPEF=$(3)/btr_$$corner.spef HANDOFF_VIEW_SDC=$(2)/lib/btr_view.sdc \
-	        HANDOFF_LIB=$(3)/btr_$$corner.lib); \
-	    python3 flow/handoff.py liberty --raw $(3)/btr_$$corner.lib --generator '$(5)' \
-	        --out $(2)/lib/btr_$$corner.lib || exit 1; \
+	@for mode in $(or $(7),$(HANDOFF_MODES)); do \
+	    test -s $(2)/sdc/btr_$$mode.sdc || { echo "handoff: no constraints of mode $$mode"; exit 1; }; \
+	    view=btr; test $$mode = func || view=btr_$$mode; \
+	    grep -v '^set_driving_cell' $(2)/sdc/btr_$$mode.sdc > $(2)/lib/$${view}_view.sdc; \
+	    for corner in $(HANDOFF_CORNERS); do \
+	        rules=$$(echo $(4) | tr ' ' '\n' | sed -n "s|^$$corner=||p"); \
+	        scale=$$(echo $(6) | tr ' ' '\n' | sed -n "s|^$$corner=||p"); \
+	        test -s "$$rules" || { echo "handoff: no extraction rules for $$corner"; exit 1; }; \
+	        test -n "$$scale" || { echo "handoff: no capacitance scale for $$corner"; exit 1; }; \
+	        echo "handoff: $$mode timing view at $$corner, extracted with $$rules, capacitance x $$scale"; \
+	        $(call handoff_session,handoff_lib,$(3),handoff_lib_$${mode}_$$corner,HANDOFF_DB=$(1) \
+	            HANDOFF_CORNER=$$corner HANDOFF_RULES=$$rules HANDOFF_CAP_SCALE=$$scale \
+	            HANDOFF_SPEF=$(3)/$${view}_$$corner.spef HANDOFF_VIEW_SDC=$(2)/lib/$${view}_view.sdc \
+	            HANDOFF_LIBRARY=$${view}_$$corner HANDOFF_LIB=$(3)/$${view}_$$corner.lib); \
+	        python3 flow/handoff.py liberty --raw $(3)/$${view}_$$corner.lib --mode $$mode --generator '$(5)' \
+	            --out $(2)/lib/$${view}_$$corner.lib || exit 1; \
+	    done; \
 	done
 endef
 
 .PHONY: handoff-views views check-views check-views-selftest check-views-repeat
 
 handoff-views: final
-	$(call handoff_views,$(FLOW_DIR)/final.odb,$(HANDOFF_DIR),$(HANDOFF_WORK),$(HANDOFF_RULES),make handoff,$(HANDOFF_CAP_SCALES))
+	$(call handoff_views,$(FLOW_DIR)/final.odb,$(HANDOFF_DIR),$(HANDOFF_WORK),$(HANDOFF_RULES),make handoff,$(HANDOFF_CAP_SCALES),$(FROZEN_VIEW_MODES))
 
 handoff: handoff-views
 	cp $(FLOW_DIR)/btr.gds $(FLOW_DIR)/btr.v $(FLOW_DIR)/scan_chains.tsv $(HANDOFF_DIR)/
 	python3 flow/handoff.py parasitics --layout $(FLOW_DIR)/final.def --signoff-dir $(SIGNOFF_DIR) \
 	    --own-dir $(HANDOFF_WORK) --out $(HANDOFF_DIR)
-	python3 flow/handoff.py manifest --database $(FLOW_DIR) --generator handoff --out $(HANDOFF_DIR)
+	python3 flow/handoff.py manifest --database $(FLOW_DIR) --generator handoff --modes $(FROZEN_VIEW_MODES) \
+	    --out $(HANDOFF_DIR)
 
 # Commit-ready copies of the views that sign-off holds to the rebuilt ones
 views: handoff-views handoff-eco-views
 	@for file in $(VIEW_FILES); do \
-	    mkdir -p $$(dirname $(VIEWS_DIR)/$$file) $$(dirname $(ECO_VIEWS_DIR)/$$file); \
+	    mkdir -p $$(dirname $(VIEWS_DIR)/$$file); \
 	    cp $(HANDOFF_DIR)/$$file $(VIEWS_DIR)/$$file; \
+	done
+	@for file in $(ECO_VIEW_FILES); do \
+	    mkdir -p $$(dirname $(ECO_VIEWS_DIR)/$$file); \
 	    cp $(ECO_HANDOFF_DIR)/$$file $(ECO_VIEWS_DIR)/$$file; \
 	done
-	cp $(ECO_HANDOFF_DIR)/eco_changes.txt $(ECO_VIEWS_DIR)/
 	@echo "views: copied into $(VIEWS_DIR) and $(ECO_VIEWS_DIR)"
 
 # The committed copies against the views last built, as sign-off compares them
 check-views:
 	python3 flow/handoff.py compare $(VIEWS_DIR) $(HANDOFF_DIR) $(VIEW_FILES)
-	python3 flow/handoff.py compare $(ECO_VIEWS_DIR) $(ECO_HANDOFF_DIR) $(VIEW_FILES) eco_changes.txt
+	python3 flow/handoff.py compare $(ECO_VIEWS_DIR) $(ECO_HANDOFF_DIR) $(ECO_VIEW_FILES)
 
 # The comparison must reject a timing figure moved by 2 % and an abstract
 # that differs by one character.
@@ -237,12 +252,12 @@ check-views-selftest:
 # The views built a second time from the same databases must agree with
 # the first build.
 check-views-repeat:
-	$(call handoff_views,$(FLOW_DIR)/final.odb,$(HANDOFF_DIR)_repeat,$(HANDOFF_WORK)_repeat,$(HANDOFF_RULES),make handoff,$(HANDOFF_CAP_SCALES))
+	$(call handoff_views,$(FLOW_DIR)/final.odb,$(HANDOFF_DIR)_repeat,$(HANDOFF_WORK)_repeat,$(HANDOFF_RULES),make handoff,$(HANDOFF_CAP_SCALES),$(FROZEN_VIEW_MODES))
 	$(call handoff_views,$(ECO_DIR)/eco.odb,$(ECO_HANDOFF_DIR)_repeat,$(ECO_HANDOFF_WORK)_repeat,$(ECO_HANDOFF_RULES),make handoff-eco,$(ECO_HANDOFF_CAP_SCALES))
 	python3 flow/handoff.py changes --list $(ECO_DIR)/eco_changes.txt --generator 'make handoff-eco' \
 	    --out $(ECO_HANDOFF_DIR)_repeat/eco_changes.txt
 	python3 flow/handoff.py compare $(HANDOFF_DIR) $(HANDOFF_DIR)_repeat $(VIEW_FILES)
-	python3 flow/handoff.py compare $(ECO_HANDOFF_DIR) $(ECO_HANDOFF_DIR)_repeat $(VIEW_FILES) eco_changes.txt
+	python3 flow/handoff.py compare $(ECO_HANDOFF_DIR) $(ECO_HANDOFF_DIR)_repeat $(ECO_VIEW_FILES)
 
 # The abstract check must reject a pin moved off its edge, a supply pin put
 # on Metal5, an obstruction in the keep-out and an opening outside it.

@@ -35,32 +35,36 @@ with SIGNOFF PASS on both levels, and run 11 passed the release bars of both
 
 The views of the ECO database are listed below. The abstract, the Liberty
 views and the change list are committed under ``views/btr_eco/``, and the
-abstract and Liberty views of the frozen database under ``views/btr/``.
-Sign-off holds each committed copy to the one that it rebuilds. The other
-views are built by ``make handoff-eco``.
+abstract and Liberty views of the frozen database under ``views/btr/``. The
+ECO database has Liberty views of both modes, and the frozen database keeps
+the ``func`` views it was released with. Sign-off holds each committed copy
+to the one that it rebuilds. The other views are built by
+``make handoff-eco``.
 
-==================  ==========================  ==============================================
-View                File                        Content
-==================  ==========================  ==============================================
-GDS                 ``btr.gds``                 layout merged with the kit's cell and SRAM
-                                                layouts
-LEF abstract        ``btr.lef``                 outline, signal pins on Metal2 to Metal4,
-                                                obstructions on Metal1 to TopMetal1 outside the
-                                                keep-out, supply pins on TopMetal1
-Liberty             ``lib/btr_CORNER.lib``      timing model at each corner (Section 6.1)
-Netlist             ``btr.v``                   Verilog of the layout with the scan chains,
-                                                fill cells left out
-Scan chains         ``scan_chains.tsv``         chain, clock, ports and shift position of each
-                                                scan flop
-SPEF                ``spef/btr_CORNER.spef``    sign-off extraction of run 7 with the updated
-                                                rules, max RC at slow, nominal at typical, min
-                                                RC at fast
-SDC                 ``sdc/btr_func.sdc``,       constraints of the modes ``func`` and
-                    ``sdc/btr_shift.sdc``       ``shift``, naming ports and clocks only
-ECO changes         ``eco_changes.txt``         every instance that the ECO changed, once,
-                                                with its cell before and after and each kind
-                                                of change it had (Section 10)
-==================  ==========================  ==============================================
+==================  ================================  ==============================================
+View                File                              Content
+==================  ================================  ==============================================
+GDS                 ``btr.gds``                       layout merged with the kit's cell and SRAM
+                                                      layouts
+LEF abstract        ``btr.lef``                       outline, signal pins on Metal2 to Metal4,
+                                                      obstructions on Metal1 to TopMetal1 outside
+                                                      the keep-out, supply pins on TopMetal1
+Liberty, ``func``   ``lib/btr_CORNER.lib``            timing model at each corner (Section 6.1)
+Liberty, ``shift``  ``lib/btr_shift_CORNER.lib``      timing model of scan shift at each corner
+                                                      (Section 6.5)
+Netlist             ``btr.v``                         Verilog of the layout with the scan chains,
+                                                      fill cells left out
+Scan chains         ``scan_chains.tsv``               chain, clock, ports and shift position of
+                                                      each scan flop
+SPEF                ``spef/btr_CORNER.spef``          sign-off extraction of run 7 with the updated
+                                                      rules, max RC at slow, nominal at typical,
+                                                      min RC at fast
+SDC                 ``sdc/btr_func.sdc``,             constraints of the modes ``func`` and
+                    ``sdc/btr_shift.sdc``             ``shift``, naming ports and clocks only
+ECO changes         ``eco_changes.txt``               every instance that the ECO changed, once,
+                                                      with its cell before and after and each kind
+                                                      of change it had (Section 10)
+==================  ================================  ==============================================
 
 ``CORNER`` is one of ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C``.
@@ -256,9 +260,10 @@ fast    0.491 to 0.512
 6.1 Timing model
 ----------------
 
-The Liberty views are written from the ECO database, one corner to a
-session, so that each view holds that corner's own clock-to-output delays.
-Their contents are listed below.
+The Liberty views are written from the ECO database, one corner and one
+mode to a session, so that each view holds that corner's own
+clock-to-output delays. The contents of the ``func`` views are listed
+below, and Section 6.5 gives where the ``shift`` views differ.
 
 ==========================  ====================================================
 Item                        Value
@@ -270,14 +275,14 @@ Clocks inside the block     propagated, so the insertion delay of Section 5 is
                             inside every arc
 Parasitics                  extracted in the view's own session with the rules
                             that the ECO sign-off reads at that corner
-Constraints                 ``func`` mode, the SDC without its driving cells
+Constraints                 ``sdc/btr_func.sdc`` without its driving cells
 SRAMs at the fast corner    the kit's -55 C SRAM views, since the kit has no
                             -40 C ones, as in sign-off
 Inputs                      setup and hold arcs to their clock pin
 Outputs                     clock-to-output arcs from their clock pin
 Reset ports                 setup arcs only, since their hold is not timed
 ``scan_en``, ``scan_mode``  no arcs, since both are constant in ``func``
-Mode                        ``func`` only, with no view for ``shift``
+Other mode                  ``shift`` in ``lib/btr_shift_CORNER.lib``
 ==========================  ====================================================
 
 6.2 Reference point and budgets
@@ -341,6 +346,61 @@ The views give the figures above only when they are read as follows:
   slow, 1.11 ns at typical and 0.76 ns at fast.
 * The ECO database has its own abstract, which differs from the frozen one
   in the antenna figures of its port pins.
+
+6.5 Shift-mode views
+--------------------
+
+The ``shift`` views model the block in scan shift. They are written from
+the ECO database in the same way as the ``func`` views, from
+``sdc/btr_shift.sdc`` without its driving cells. In that mode both clocks
+run at 40 ns, and case analysis holds ``scan_en`` and ``scan_mode`` at 1, so
+every scan flop takes its scan input and each reset port reaches the
+registers of its domain past the synchronizer. The views of the two modes
+are compared below.
+
+==========================  ============================  ============================
+Item                        ``func``                      ``shift``
+==========================  ============================  ============================
+File                        ``lib/btr_CORNER.lib``        ``lib/btr_shift_CORNER.lib``
+Library                     ``btr_CORNER``                ``btr_shift_CORNER``
+Cell and pins               ``btr``, 201 signal pins      the same
+Clocks in the SDC           core_clk 8.70 ns, cfg_clk     both 40 ns
+                            20 ns
+``scan_en``, ``scan_mode``  0 by case analysis, no arcs   1 by case analysis, no arcs
+``scan_in``, ``scan_out``   setup, hold and               the same arcs and figures
+                            clock-to-output arcs
+Reset ports                 setup arcs into the           setup arcs through the
+                            synchronizers                 bypass into every register
+Other ports                 arcs of Section 6.1           the same arcs and figures
+==========================  ============================  ============================
+
+A view holds no clock period, so the chip times shift at 40 ns from its own
+constraints, with ``sdc/btr_shift.sdc`` as the reference. The figures in
+which the modes differ are listed below from the views of the ECO database.
+The reset figures are the setup times of the release (the rising edge) at
+the smallest slews.
+
+===================================  ======  ========  =========
+Figure (ns)                          Corner  ``func``  ``shift``
+===================================  ======  ========  =========
+``core_rst_n`` release to core_clk   slow    -0.059    4.253
+``cfg_rst_n`` release to cfg_clk     slow    0.087     1.689
+core_clk minimum period              slow    7.049     7.384
+``core_rst_n`` release to core_clk   typ     -0.072    2.517
+``cfg_rst_n`` release to cfg_clk     typ     0.035     0.998
+core_clk minimum period              typ     4.476     4.814
+``core_rst_n`` release to core_clk   fast    -0.063    1.569
+``cfg_rst_n`` release to cfg_clk     fast    0.014     0.626
+core_clk minimum period              fast    2.974     3.312
+===================================  ======  ========  =========
+
+The minimum period of core_clk is 0.34 ns longer in ``shift`` because that
+mode's constraints take 0.6 ns of setup uncertainty on core_clk against
+0.26 ns in ``func``. The bound of 8.70 ns from the reset ports is a path
+exception, which the ``func`` views were found not to carry (Section 6.3),
+so the chip must time the reset bypass against it from
+``sdc/btr_shift.sdc``. The scan enable and the scan mode are held in both
+modes, so neither view times their switching (Section 11).
 
 7 Resets
 ========
@@ -531,8 +591,8 @@ Equivalence                           with ``scan_en`` and ``scan_mode`` at 0 an
 Glitch power                          left out, since the activity has no cell delays
 Router's own rule check               skips some enclosure rules of the technology LEF. The kit's
                                       DRC deck ran its 862 rules on the layout
-``shift`` timing view                 none, so the chip times scan shift at the boundary from the
-                                      SDC alone
+``shift`` timing views                not compared with flat timing, and they carry no bound
+                                      on the reset ports (Section 6.5)
 Keep-out after routing                the floorplan check covers the floorplan and placement
                                       stages. On the ECO database, ``make check-handoff`` finds
                                       the area that the abstract leaves open empty in the GDS

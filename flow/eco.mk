@@ -141,6 +141,7 @@ signoff-eco: eco handoff-eco-views
 ECO_HANDOFF_DIR   ?= $(ECO_DIR)/handoff
 ECO_HANDOFF_WORK  ?= $(ECO_HANDOFF_DIR)_work
 ECO_VIEWS_DIR     ?= views/btr_eco
+ECO_VIEW_FILES    := $(VIEW_FILES) $(SHIFT_VIEWS) eco_changes.txt
 ECO_HANDOFF_RULES ?= slow_1p08V_125C=$(ECO_KIT)/rcx_max.rules typ_1p20V_25C=$(ECO_KIT)/rcx_nom.rules \
                      fast_1p32V_m40C=$(ECO_KIT)/rcx_min.rules
 
@@ -157,4 +158,5 @@ handoff-eco: handoff-eco-views
 	cp $(ECO_DIR)/btr.gds $(ECO_DIR)/btr.v $(FLOW_DIR)/scan_chains.tsv $(ECO_HANDOFF_DIR)/
 	python3 flow/handoff.py parasitics --layout $(ECO_DIR)/eco.def --signoff-dir $(ECO_SIGNOFF_OUT) \
 	    --own-dir $(ECO_HANDOFF_WORK) --require-signoff --out $(ECO_HANDOFF_DIR)
-	python3 flow/handoff.py manifest --database $(ECO_DIR) --generator handoff-eco --eco --out $(ECO_HANDOFF_DIR)
+	python3 flow/handoff.py manifest --database $(ECO_DIR) --generator handoff-eco --eco --modes $(HANDOFF_MODES) \
+	    --out $(ECO_HANDOFF_DIR)

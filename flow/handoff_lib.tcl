@@ -9,6 +9,7 @@ set rules   $::env(HANDOFF_RULES)
 set scale   $::env(HANDOFF_CAP_SCALE)
 set spef    $::env(HANDOFF_SPEF)
 set view    $::env(HANDOFF_LIB)
+set library $::env(HANDOFF_LIBRARY)
 
 # The kit's SRAMs have no -40 C view, so the fast corner takes their -55 C one.
 set sram_corners [dict create \
@@ -47,4 +48,4 @@ puts [exec python3 [file dirname [info script]]/spef_corner.py $spef.nominal $sp
 file delete $spef.nominal
 read_spef -corner $corner $spef
 
-write_timing_model -scene $corner -library_name btr_$corner -cell_name btr $view
+write_timing_model -scene $corner -library_name $library -cell_name btr $view
