@@ -255,7 +255,7 @@ def read_changes(path):
             words = line.split()
             if not words or words[0].startswith("#") or words[0] == "instance":
                 continue
-            if len(words) != 4 or words[3] not in CHANGE_KINDS:
+            if len(words) != 4 or any(kind not in CHANGE_KINDS for kind in words[3].split(",")):
                 raise ValueError("%s:%d: unread line: %s" % (path, number, line.strip()))
             rows.append(words)
     if not rows:
