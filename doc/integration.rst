@@ -560,7 +560,93 @@ Static IR drop, VDD                 0.064 %             0.066 %
 DRC markers, router violations      0, 0                0, 0
 ==================================  ==================  ==================
 
-11 Checks not run
+11 Speed grade btr_150
+======================
+
+11.1 Block
+----------
+
+``btr_150`` is the 150 MHz grade of the block, signed off as ``btr_150``
+with core_clk at 6.666 ns. It is a drop-in for ``btr_eco``: the function,
+ports, outline, keep-out, SRAM places, signal pins and supply pins are those
+of release 1.0, so the chip's floorplan and its connection to the block do
+not change. The chip picks one of the two databases. The grade is built on
+the updated kit of Section 10 from synthesis on, so it holds no banned cell
+and its views rest on extraction with 10 % more capacitance on Metal2 to
+Metal5. The RTL is the frozen RTL without change.
+
+Sign-off's frozen check holds the grade's ports, pin shapes, pin order and
+outline to release 1.0's layout, rebuilt by the same make, and the
+project's footprint check also holds the keep-out, the SRAM places and the
+TopMetal1 supply pins to the released abstract and outline (run 14).
+
+11.2 Views
+----------
+
+The grade has the views of Section 2.1 but the change list, with Liberty
+views of both modes at each corner, and they are built by the targets below.
+The abstract and Liberty views are committed under ``views/btr_150/``.
+
+==============================  ===========================================================
+Target                          Result
+==============================  ===========================================================
+``make grade-final``            synthesis and layout to GDS in ``build/btr_150/``
+``make signoff-150``            the grade's views, its sign-off, its own checks and
+                                ``make grade-handoff``
+``make grade-handoff``          every view of the grade in ``build/btr_150/handoff/``, with
+                                sign-off's own extraction as the SPEF
+``make grade-views``            the copies to be committed in ``views/btr_150/``
+``make check-handoff-150``      the grade's views read as the chip reads them (Section 6.3)
+==============================  ===========================================================
+
+11.3 What differs for the chip
+------------------------------
+
+The figures in which the grade differs from ``btr_eco`` are listed below.
+Clock figures come from the project's clock report on the layout of run 13
+with the parasitics of run 14's sign-off, and view figures are the largest
+table values of the committed Liberty views of both databases.
+
+==========================================  ==================  ==================
+Item                                        ``btr_eco``         ``btr_150``
+==========================================  ==================  ==================
+core_clk period in ``func``                 8.70 ns             6.666 ns
+core_clk mean insertion delay, slow         2.16 ns             2.64 ns
+core_clk mean insertion delay, fast         0.91 ns             1.13 ns
+core_clk skew at the registers, slow        0.19 ns             0.19 ns
+SRAM clock advance, slow                    1.16 to 1.24 ns     1.53 to 1.59 ns
+SRAM clock advance, fast                    0.49 to 0.51 ns     0.64 to 0.67 ns
+Input hold at ``chn_data``, fast (view)     1.06 ns             1.33 ns
+Input hold at ``chn_data``, slow (view)     2.23 ns             2.89 ns
+Clock to ``dmd_data``, slow (view)          4.64 ns             5.16 ns
+Clock to ``dmd_data``, fast (view)          2.03 ns             2.25 ns
+Start utilization (plan's definition)       52.00 %             52.43 %
+Power on the workload                       54.5 mW (run 7)     see Section 11.4
+==========================================  ==================  ==================
+
+The port budgets of Section 6.2 keep their values in ns, so at the chip's
+side the channelizer still has 3.5 ns, the sample count 4.3 ns and the
+demodulators 3.9 ns, now out of a 6.666 ns period. The longer insertion
+delay moves the views' hold and clock-to-output figures by about 0.5 ns at
+the slow corner and 0.25 ns at the fast one, because they count from the
+clock pin. The chip's clock tree must allow for that latency, as
+Section 6.4 describes for the released block. The scan ports keep 40 % of
+their clock's period.
+
+The SRAMs see core_clk about 1.5 ns ahead of the registers at the slow
+corner, against 1.2 ns in release 1.0. This is inside the block, and the
+chip sees it only through the views.
+
+In ``shift`` mode each reset port reaches every register of its domain
+through a buffered tree within one core_clk period, 6.666 ns, so the chip
+may drive ``core_rst_n`` and ``cfg_rst_n`` as for release 1.0.
+
+11.4 Power
+----------
+
+POWER_PLACEHOLDER
+
+12 Checks not run
 =================
 
 What no run checked, or checked only in part, is listed below.
