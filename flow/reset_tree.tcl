@@ -28,7 +28,7 @@ proc reset_output {inst} {
     error "reset tree: [$inst getName] has no output"
 }
 
-proc reset_center {inst} {
+proc reset_centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
@@ -67,7 +67,7 @@ proc reset_bypass {prefix} {
     return [lindex $found 0]
 }
 
-# Every input pin below the net, through buffers; the buffers are removed
+# Every input pin below the net through buffers, which are removed
 proc reset_sinks {net} {
     set sinks {}
     set buffers {}
@@ -101,6 +101,18 @@ proc reset_sinks {net} {
     return [list $sinks [llength $buffers]]
 }
 
+proc reset_centroid {points} {
+    set count [llength $points]
+    list [expr {round([::tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double($count))}] \
+         [expr {round([::tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double($count))}]
+}
+
+proc reset_place {inst x y} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+}
+
 # Groups of at most reset_fanout points, halved along the wider side
 proc reset_clusters {points} {
     if {[llength $points] <= $::reset_fanout} {
@@ -117,7 +129,7 @@ proc reset_clusters {points} {
 
 proc reset_build {domain root_net sinks} {
     set block [ord::get_db_block]
-    set points [lmap iterm $sinks {list {*}[reset_center [$iterm getInst]] $iterm}]
+    set points [lmap iterm $sinks {list {*}[reset_centre [$iterm getInst]] $iterm}]
     set level 0
     set made 0
     while {[llength $points] > $::reset_fanout} {
@@ -125,13 +137,11 @@ proc reset_build {domain root_net sinks} {
         set next {}
         set index 0
         foreach cluster [reset_clusters $points] {
-            set x [expr {round([::tcl::mathop::+ {*}[lmap point $cluster {lindex $point 0}]] / double([llength $cluster]))}]
-            set y [expr {round([::tcl::mathop::+ {*}[lmap point $cluster {lindex $point 1}]] / double([llength $cluster]))}]
+            lassign [reset_centroid $cluster] x y
             set name reset_tree_${domain}_${level}_$index
             set buffer [odb::dbInst_create $block $master $name]
             set net [odb::dbNet_create $block ${name}_net]
-            $buffer setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
-            $buffer setPlacementStatus PLACED
+            reset_place $buffer $x $y
             [$buffer findITerm X] connect $net
             foreach point $cluster {
                 set iterm [lindex $point 2]
@@ -154,18 +164,6 @@ proc reset_build {domain root_net sinks} {
     return [list $made [reset_centroid $points]]
 }
 
-proc reset_centroid {points} {
-    set count [llength $points]
-    list [expr {round([::tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double($count))}] \
-         [expr {round([::tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double($count))}]
-}
-
-proc reset_place {inst x y} {
-    set master [$inst getMaster]
-    $inst setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y - [$master getHeight] / 2)}]
-    $inst setPlacementStatus PLACED
-}
-
 # A buffer of the given master takes over the loads of an output pin
 proc reset_drive {name master_name driver x y} {
     set block [ord::get_db_block]
@@ -186,7 +184,7 @@ proc reset_drive {name master_name driver x y} {
 proc reset_repeat {net from_x from_y sink name} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sg13g2_buf_16]
-    lassign [reset_center [$sink getInst]] to_x to_y
+    lassign [reset_centre [$sink getInst]] to_x to_y
     set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
     set steps [expr {max(1, int(ceil(double($length) / ($::reset_repeat_um * $::reset_dbu))))}]
     $sink disconnect
@@ -230,7 +228,7 @@ foreach {domain prefix} $reset_domains {
     if {$bypass_input eq "NULL"} {
         error "reset tree: [dict get $reset_ports $domain] does not reach [$bypass getName]"
     }
-    set pin_centre [reset_center [lindex [[lindex [$port_net getBTerms] 0] getBPins] 0]]
+    set pin_centre [reset_centre [lindex [[lindex [$port_net getBTerms] 0] getBPins] 0]]
     set port_buffer [odb::dbInst_create $reset_block [[ord::get_db] findMaster sg13g2_buf_8] reset_tree_${domain}_port_0]
     set input_net [odb::dbNet_create $reset_block reset_tree_${domain}_port_0_net]
     reset_place $port_buffer {*}$pin_centre
@@ -244,10 +242,5 @@ foreach {domain prefix} $reset_domains {
     puts "reset tree: $domain, [llength $sinks] loads of [$bypass getName], $removed repair buffers removed,\
         $made tree buffers; [dict get $reset_ports $domain] to the bypass over $repeaters repeaters,\
         $port_removed port buffers removed"
-}
-foreach inst [$reset_block getInsts] {
-    if {[string match reset_tree_* [$inst getName]]} {
-        lappend reset_tree_cells [$inst getName]
-    }
 }
 global_connect
