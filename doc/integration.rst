@@ -621,7 +621,7 @@ Input hold at ``chn_data``, slow (view)     2.23 ns             2.89 ns
 Clock to ``dmd_data``, slow (view)          4.64 ns             5.16 ns
 Clock to ``dmd_data``, fast (view)          2.03 ns             2.25 ns
 Start utilization (plan's definition)       52.00 %             52.43 %
-Power on the workload                       54.5 mW (run 7)     see Section 11.4
+Power on the workload                       54.5 mW (run 7)     69.9 mW (run 14)
 ==========================================  ==================  ==================
 
 The port budgets of Section 6.2 keep their values in ns, so at the chip's
@@ -644,7 +644,26 @@ may drive ``core_rst_n`` and ``cfg_rst_n`` as for release 1.0.
 11.4 Power
 ----------
 
-POWER_PLACEHOLDER
+The power of the grade is listed below from its sign-off in run 14, with
+the activity of the bench run ``workload`` in ``func`` mode at the typical
+corner, core_clk at 6.666 ns and cfg_clk at 20 ns. It rises with the clock
+from the 54.49 mW of ``btr_eco``, since the workload does the same work in
+less time.
+
+==================================  ======================
+Item                                Value
+==================================  ======================
+Total                               69.85 mW
+Internal, switching, leakage        52.66, 17.18, 0.014 mW
+Clock, sequential                   18.76, 38.35 mW
+Combinational, SRAM                 9.71, 3.04 mW
+Workload energy                     17,889 nJ
+Static drop, VDD                    0.086 % (1.04 mV)
+Static drop, VSS                    0.079 % (0.95 mV)
+==================================  ======================
+
+The drop stays far under the block's share of 3 % on each rail, with the
+grid of release 1.0 unchanged.
 
 12 Checks not run
 =================
