@@ -151,3 +151,23 @@ file ``signoff.csv`` beside this table is written by the sign-off command's
      - 0 (kit deck)
      - 957,729
      - ``2026-12-24_run12_signoff.rst``
+   * - 13
+     - ``btr_150``: frozen RTL on the updated kit, synthesis at 5.0 ns, commit 090e015
+     - final (flow's extraction with the updated rules)
+     - +0.390
+     - 0
+     - +0.030
+     - 0
+     - 0 (router)
+     - 979,575
+     - ``2026-12-24_grade_first_layout.rst``
+   * - 14
+     - ``btr_150``: layout of run 13
+     - sign-off of ``btr_150``, all but ``rebuilt`` and ``record`` passed
+     - +0.387 (func); +1.261 (shift)
+     - 0
+     - +0.035
+     - 0
+     - 0 (kit deck)
+     - 979,575
+     - ``2026-12-24_grade_signoff.rst``
