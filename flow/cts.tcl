@@ -11,7 +11,7 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # The planned advance is 1.2 ns. The extracted layout has read from 0.1 ns
 # below to 0.05 ns above the tree's estimate, so the window is kept narrow.
-set sram_advance      [dict get {btr 1.22 btr_150 1.50} $level]
+set sram_advance      [dict get {btr 1.22 btr_150 1.50} $flow_level]
 set advance_tolerance 0.08
 set hold_margin       0.05
 
@@ -108,7 +108,7 @@ read_constraints
 # ----------------------------------------------------------------------------
 # At 6.666 ns the shift-mode reset bound needs a balanced tree from each
 # reset port, which later repairs must leave as built.
-if {$level eq "btr_150"} {
+if {$flow_level eq "btr_150"} {
     source [file dirname [info script]]/reset_tree.tcl
     set_dont_touch [get_cells reset_tree_*]
     set_dont_touch [get_nets reset_tree_*]
@@ -144,7 +144,7 @@ report_figures cts
 
 # The flow holds scan_mode at 0, so the reset ports' shift-mode bound
 # through the bypass is reported here with scan_mode at 1.
-if {$level eq "btr_150"} {
+if {$flow_level eq "btr_150"} {
     set_case_analysis 1 [get_ports scan_mode]
     report_checks -from [get_ports {core_rst_n cfg_rst_n}] -path_delay max -group_path_count 2 \
         -format full -digits 3 > [report_file cts_shift_reset.txt]

@@ -13,7 +13,7 @@ set place_density 0.60
 # First placement for the scan order and the pin order
 # ----------------------------------------------------------------------------
 global_placement -skip_io -density $place_density
-if {$level eq "btr"} {
+if {$flow_level eq "btr"} {
     source [file dirname [info script]]/pins.tcl
 }
 
@@ -32,6 +32,38 @@ global_connect
 # Timing-driven placement at both corners
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -routability_driven -density $place_density
+
+# The grade's port buffers stand at their pins and are kept there, out of
+# reach of timing repair. Timing-driven placement has replaced some of them
+# by then, so every buffer on a port's net counts as its port buffer. The
+# reset ports get theirs with the reset tree. Placed by timing, some went over a millimetre into
+# the block, and a port that drives so long a wire is timed by the chip's
+# view up to 70 ps apart from the layout.
+if {$flow_level eq "btr_150"} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {core_rst_n cfg_rst_n}} {
+            continue
+        }
+        set pin [[lindex [$bterm getBPins] 0] getBBox]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set master [$inst getMaster]
+            set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+            set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+            $inst setLocation $x $y
+            set_dont_touch [get_cells [$inst getName]]
+            incr moved
+        }
+    }
+    puts "place: $moved port buffers at their pins"
+}
 
 estimate_parasitics -placement
 repair_design

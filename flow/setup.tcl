@@ -17,19 +17,19 @@ set_thread_count $::env(FLOW_THREADS)
 # is built on the updated kit of FLOW_KIT (flow/eco_kit.py), so its banned
 # cells are never used and its wire values and extraction rules hold in
 # every stage.
-set level   btr
+set flow_level btr
 set kit_dir ""
 if {[info exists ::env(BTR_LEVEL)] && $::env(BTR_LEVEL) ne ""} {
-    set level $::env(BTR_LEVEL)
+    set flow_level $::env(BTR_LEVEL)
 }
 if {[info exists ::env(FLOW_KIT)] && $::env(FLOW_KIT) ne ""} {
     set kit_dir $::env(FLOW_KIT)
 }
-if {$level ni {btr btr_150}} {
-    error "setup: the flow builds btr and btr_150, not $level"
+if {$flow_level ni {btr btr_150}} {
+    error "setup: the flow builds btr and btr_150, not $flow_level"
 }
-if {($level eq "btr_150") != ($kit_dir ne "")} {
-    error "setup: btr_150 and only btr_150 is built on the updated kit (BTR_LEVEL $level, FLOW_KIT '$kit_dir')"
+if {($flow_level eq "btr_150") != ($kit_dir ne "")} {
+    error "setup: btr_150 and only btr_150 is built on the updated kit (BTR_LEVEL $flow_level, FLOW_KIT '$kit_dir')"
 }
 
 # ----------------------------------------------------------------------------

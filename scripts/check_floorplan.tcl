@@ -47,7 +47,7 @@ proc overlaps {box lx ly ux uy} {
 # utilization of its own floorplan and reported against the 52 %.
 set released_utilization 52.0
 set start_utilization    {btr 52.0 btr_150 52.43}
-set target_utilization   [dict get $start_utilization $level]
+set target_utilization   [dict get $start_utilization $flow_level]
 set utilization_band     0.5
 
 set placed_ceiling     62.0
@@ -152,12 +152,12 @@ set core_area [expr {[um $core_width] * [um $core_height]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_area - $keepout_area)}]
 set sign_off_utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set level_note ""
-if {$level ne "btr" && $stage eq "floorplan"} {
+if {$flow_level ne "btr" && $stage eq "floorplan"} {
     set level_note [format ", %+.2f points on the released %.1f %%, %s set at %.2f %%" \
-        [expr {$utilization - $released_utilization}] $released_utilization $level $target_utilization]
+        [expr {$utilization - $released_utilization}] $released_utilization $flow_level $target_utilization]
 }
 if {$stage eq "floorplan" && abs($utilization - $target_utilization) > $utilization_band} {
-    if {$level eq "btr"} {
+    if {$flow_level eq "btr"} {
         finding [format "utilization %.2f %% at the floorplan, plan %.1f %%" $utilization $target_utilization]
     } else {
         finding [format "utilization %.2f %% at the floorplan%s" $utilization $level_note]
@@ -462,7 +462,7 @@ set layer_faults {}
 if {[lindex [split $signal_layers -] end] ne $signal_top || $route_top ne $signal_top} {
     lappend layer_faults "flow routes signals up to [lindex [split $signal_layers -] end] and $route_top, plan $signal_top"
 }
-set limits [file_text [file dirname [info script]]/../signoff/$level.limits.toml]
+set limits [file_text [file dirname [info script]]/../signoff/$flow_level.limits.toml]
 if {![regexp {top_layer\s*=\s*"([^"]+)"} $limits -> limit_top] || $limit_top ne $signal_top} {
     lappend layer_faults "signoff limits do not give top_layer $signal_top"
 }

@@ -40,11 +40,13 @@ ci-own-checks:
 	$(call ci_step,own-checks,$(MAKE) --no-print-directory check-scripts-fail)
 	$(call ci_step,mutant-proofs,$(MAKE) --no-print-directory check-mutant-proofs check-mutant-proofs-fail CHECKS_DIR=$(CI_DIR)/checks)
 
-# The 150 MHz grade: its bench at 6.666 ns, its flow through global
+# The 150 MHz grade: its bench at 6.666 ns (sign-off reads the updated
+# kit's extraction rules, so the kit is derived first), its flow through global
 # placement with the floorplan and footprint checks, the equivalence of its
 # placed netlist and the early sign-off of its placed layout
 ci-grade:
-	$(call ci_step,grade-function,signoff run signoff/btr_150.toml --only lock$(comma)design$(comma)bench --out $(CI_DIR)/function_150)
+	$(call ci_step,grade-function,$(MAKE) --no-print-directory grade-kit && \
+	    signoff run signoff/btr_150.toml --only lock$(comma)design$(comma)bench --out $(CI_DIR)/function_150)
 	$(call ci_step,grade-layout,$(MAKE) --no-print-directory check-floorplan-150 check-floorplan-150-selftest \
 	    check-footprint-fail check-cells-fail)
 	$(call ci_step,grade-equivalence,$(MAKE) --no-print-directory grade-equivalence)
