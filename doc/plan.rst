@@ -650,6 +650,8 @@ Synthesis           target period 5.0 ns on the updated kit's cell set, the same
 Floorplan           released outline, keep-out and SRAM places from the frozen
                     outline file, every signal pin with the shape and layer that
                     the released abstract gives it, released supply grid
+Placement           as released, then every port buffer moved to its pin and
+                    kept from repair (run 15)
 Clock tree          register trees as released, SRAM branch advanced by 1.50 ns
                     at the slow corner within 0.08 ns (released 1.22 ns)
 Reset distribution  balanced tree from each reset port through its bypass
@@ -915,10 +917,12 @@ of 52.56 % (run 13).
 12.8 Results
 ------------
 
-Run 13 built the grade's first layout, and run 14 ran sign-off's timing
-checks alone (slack, electrical, clocks, SDC, constrained and exceptions) on
-it. Their results are listed below. The full sign-off, the hand-off views and
-the release runs are to be recorded with release 1.1 (runs 15 and 16).
+Run 13 built the grade's first layout, and run 14 signed it off, first the
+timing checks alone and then every check. Every check passed but the two
+that wait on committed views and recorded figures. Their results are listed
+below. Run 15 then held the port buffers at their pins, because the views
+of run 14's layout missed flat timing at one port by 69.7 ps, and the
+release 1.1 runs sign off that layout (runs 16 and 17).
 
 =================================  ====================  ========================================  ======
 Target                             Limit                 Result                                    Run

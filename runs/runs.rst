@@ -171,3 +171,13 @@ file ``signoff.csv`` beside this table is written by the sign-off command's
      - 0 (kit deck)
      - 979,575
      - ``2026-12-24_grade_signoff.rst``
+   * - 15
+     - ``btr_150``: port buffers held at their pins, commit 838c228
+     - sign-off timing of ``btr_150`` and its hand-off check
+     - +0.371 (func)
+     - 0
+     - +0.066
+     - 0
+     - not run
+     - 982,641
+     - ``2026-12-24_grade_port_buffers.rst``
