@@ -603,9 +603,9 @@ Target                          Result
 ------------------------------
 
 The figures in which the grade differs from ``btr_eco`` are listed below.
-Clock figures come from the project's clock report on the layout of run 13
-with the parasitics of run 14's sign-off, and view figures are the largest
-table values of the committed Liberty views of both databases.
+Clock figures come from the project's clock report on the layout of run 15
+with the parasitics of its sign-off timing run, and view figures are the
+largest table values of the committed Liberty views of both databases.
 
 ==========================================  ==================  ==================
 Item                                        ``btr_eco``         ``btr_150``
@@ -613,13 +613,13 @@ Item                                        ``btr_eco``         ``btr_150``
 core_clk period in ``func``                 8.70 ns             6.666 ns
 core_clk mean insertion delay, slow         2.16 ns             2.64 ns
 core_clk mean insertion delay, fast         0.91 ns             1.13 ns
-core_clk skew at the registers, slow        0.19 ns             0.19 ns
-SRAM clock advance, slow                    1.16 to 1.24 ns     1.53 to 1.59 ns
-SRAM clock advance, fast                    0.49 to 0.51 ns     0.64 to 0.67 ns
-Input hold at ``chn_data``, fast (view)     1.06 ns             1.33 ns
-Input hold at ``chn_data``, slow (view)     2.23 ns             2.89 ns
-Clock to ``dmd_data``, slow (view)          4.64 ns             5.16 ns
-Clock to ``dmd_data``, fast (view)          2.03 ns             2.25 ns
+core_clk skew at the registers, slow        0.19 ns             0.16 ns
+SRAM clock advance, slow                    1.16 to 1.24 ns     1.50 to 1.56 ns
+SRAM clock advance, fast                    0.49 to 0.51 ns     0.64 to 0.66 ns
+Input hold at ``chn_data``, fast (view)     1.06 ns             1.28 ns
+Input hold at ``chn_data``, slow (view)     2.23 ns             2.71 ns
+Clock to ``dmd_data``, slow (view)          4.64 ns             5.15 ns
+Clock to ``dmd_data``, fast (view)          2.03 ns             2.26 ns
 Start utilization (plan's definition)       52.00 %             52.43 %
 Power on the workload                       54.5 mW (run 7)     69.9 mW (run 14)
 ==========================================  ==================  ==================
@@ -628,7 +628,7 @@ The port budgets of Section 6.2 keep their values in ns, so at the chip's
 side the channelizer still has 3.5 ns, the sample count 4.3 ns and the
 demodulators 3.9 ns, now out of a 6.666 ns period. The longer insertion
 delay moves the views' hold and clock-to-output figures by about 0.5 ns at
-the slow corner and 0.25 ns at the fast one, because they count from the
+the slow corner and 0.2 ns at the fast one, because they count from the
 clock pin. The chip's clock tree must allow for that latency, as
 Section 6.4 describes for the released block. The scan ports keep 40 % of
 their clock's period.
