@@ -167,7 +167,7 @@ reading's findings. No limit of the grade was eased.
        measured and reported with the growth by unit, and the floorplan
        check holds the grade to its own figure (Section 12.7 of the plan).
      - Floorplan check of ``btr_150`` in CI (``make check-floorplan-150``),
-       52.43 % in run 13.
+       52.43 % in runs 13 and 16.
    * - G2
      - The scan-enable to clock-gate path was projected at -0.45 ns. The
        scan ports keep 40 % of the period, so their input delay falls to
@@ -175,7 +175,7 @@ reading's findings. No limit of the grade was eased.
      - minor
      - Projection table corrected. The scan budgets stay at 40 %.
      - Placed timing of ``btr_150`` in the flow's mode (run 13), sign-off
-       slack in ``shift`` and ``func`` (run 14).
+       slack in ``shift`` and ``func`` (runs 14 and 16).
    * - G3
      - The projections started from figures of the installed kit. The
        updated kit cost the ECO 0.07 ns in ``func`` and 0.21 ns in
@@ -190,17 +190,19 @@ reading's findings. No limit of the grade was eased.
        about -0.50 ns at the new period.
      - minor
      - The projection table uses the worse figure.
-     - Path report of ``btr_150`` at the slow corner, +0.845 ns (run 14).
+     - Path report of ``btr_150`` at the slow corner, +0.845 ns (run 14),
+       and the project's path check at 6.666 ns, +0.573 ns (run 16).
    * - G5
      - Ingest capture data at +1.96 ns projects to about -0.07 ns and was
        missing from the failing classes.
      - minor
      - Added to the projection table.
-     - Path report at the slow corner, +0.353 ns (run 14). Sign-off's
-       worst ``func`` path, +0.387 ns, is the same time plan read.
+     - Path report at the slow corner, +0.353 ns (run 14), and the
+       project's path check, +0.336 ns (run 16). Sign-off's worst ``func``
+       path, +0.371 ns in run 16, is the same time plan read.
    * - G6
      - A period of 6.67 ns is 149.93 MHz, 3.3 ps longer than the period at
        150 MHz.
      - minor
      - core_clk is 6.666 ns in the locked limits and in the plan.
-     - Sign-off of ``btr_150`` with ``period_ns`` 6.666 (run 14).
+     - Sign-off of ``btr_150`` with ``period_ns`` 6.666 (runs 14 and 16).

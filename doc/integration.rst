@@ -27,6 +27,12 @@ a clean checkout of it, byte for byte the same netlist and DEFs as run 9,
 with SIGNOFF PASS on both levels, and run 11 passed the release bars of both
 (release 1.0 record, Sections 1 and 2).
 
+Release 1.1 is commit 838c228. Run 16 rebuilt all three databases from a
+clean checkout of it, ``btr`` and ``btr_eco`` byte for byte as in release
+1.0, and signed off ``btr``, ``btr_eco`` and the speed grade ``btr_150``
+(Section 11) with SIGNOFF PASS. The chip takes either ``btr_eco`` or
+``btr_150``, which share one footprint.
+
 2 Hand-off views
 ================
 
@@ -578,7 +584,7 @@ Metal5. The RTL is the frozen RTL without change.
 Sign-off's frozen check holds the grade's ports, pin shapes, pin order and
 outline to release 1.0's layout, rebuilt by the same make, and the
 project's footprint check also holds the keep-out, the SRAM places and the
-TopMetal1 supply pins to the released abstract and outline (run 14).
+TopMetal1 supply pins to the released abstract and outline (runs 14 and 16).
 
 11.2 Views
 ----------
@@ -621,7 +627,7 @@ Input hold at ``chn_data``, slow (view)     2.23 ns             2.71 ns
 Clock to ``dmd_data``, slow (view)          4.64 ns             5.15 ns
 Clock to ``dmd_data``, fast (view)          2.03 ns             2.26 ns
 Start utilization (plan's definition)       52.00 %             52.43 %
-Power on the workload                       54.5 mW (run 7)     69.9 mW (run 14)
+Power on the workload                       54.5 mW (run 7)     70.8 mW (run 16)
 ==========================================  ==================  ==================
 
 The port budgets of Section 6.2 keep their values in ns, so at the chip's
@@ -644,7 +650,7 @@ may drive ``core_rst_n`` and ``cfg_rst_n`` as for release 1.0.
 11.4 Power
 ----------
 
-The power of the grade is listed below from its sign-off in run 14, with
+The power of the grade is listed below from its sign-off in run 16, with
 the activity of the bench run ``workload`` in ``func`` mode at the typical
 corner, core_clk at 6.666 ns and cfg_clk at 20 ns. It rises with the clock
 from the 54.49 mW of ``btr_eco``, since the workload does the same work in
@@ -653,13 +659,13 @@ less time.
 ==================================  ======================
 Item                                Value
 ==================================  ======================
-Total                               69.85 mW
-Internal, switching, leakage        52.66, 17.18, 0.014 mW
-Clock, sequential                   18.76, 38.35 mW
-Combinational, SRAM                 9.71, 3.04 mW
-Workload energy                     17,889 nJ
-Static drop, VDD                    0.086 % (1.04 mV)
-Static drop, VSS                    0.079 % (0.95 mV)
+Total                               70.75 mW
+Internal, switching, leakage        53.18, 17.56, 0.014 mW
+Clock, sequential                   19.27, 38.42 mW
+Combinational, SRAM                 10.02, 3.04 mW
+Workload energy                     18,119 nJ
+Static drop, VDD                    0.104 % (1.24 mV)
+Static drop, VSS                    0.081 % (0.97 mV)
 ==================================  ======================
 
 The drop stays far under the block's share of 3 % on each rail, with the
@@ -707,5 +713,7 @@ Supply grid after the ECO             not compared by a run. Sign-off's frozen c
 Liberty against flat timing           ``func`` mode only, within 50 ps at every corner on run 7's
                                       database
                                       (Section 6.3). Reset and scan ports are not compared
-``--release`` bars                    ``signoff run --release`` was not run on either level
+``--release`` bars                    passed on ``btr`` and ``btr_eco`` in release 1.0 (run 11),
+                                      and on ``btr`` in release 1.1 (run 17); not completed on
+                                      ``btr_eco`` and ``btr_150`` for release 1.1
 ====================================  ===========================================================

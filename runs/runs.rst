@@ -15,7 +15,7 @@ the fast corner, both from the stage named. The flow's own figures rest on
 nominal extraction scaled for each corner, so they are estimates against
 sign-off's max and min RC. Area is standard-cell area without fill. The
 file ``signoff.csv`` beside this table is written by the sign-off command's
-``--record`` option from runs 6 and 7.
+``--record`` option, last in run 16 for all three levels.
 
 .. list-table::
    :header-rows: 1
@@ -181,3 +181,23 @@ file ``signoff.csv`` beside this table is written by the sign-off command's
      - not run
      - 982,641
      - ``2026-12-24_grade_port_buffers.rst``
+   * - 16
+     - clean checkout of 838c228 (release 1.1), ``make signoff`` in one call
+     - sign-off of ``btr``, ``btr_eco`` and ``btr_150``, SIGNOFF PASS on all three, every own check and the mutant proofs passed
+     - +1.628 (func); +0.374 (shift); ECO +0.160 (shift); grade +0.371 (func)
+     - 0
+     - +0.042; ECO +0.094; grade +0.066
+     - 0
+     - 0 (kit deck)
+     - 957,729; grade 982,641
+     - ``2026-12-24_release_1.1.rst``
+   * - 17
+     - build of run 16
+     - ``signoff run --release`` of ``btr``, SIGNOFF PASS; ``btr_eco`` and ``btr_150`` not completed
+     - as run 16
+     - 0
+     - as run 16
+     - 0
+     - 0 (kit deck without its extra rules)
+     - 957,729
+     - ``2026-12-24_release_1.1.rst``

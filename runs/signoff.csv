@@ -13,6 +13,20 @@ btr,setup_slack_ns,0.374325
 btr,synth_cells,46298
 btr,timed_endpoints,32306
 btr,wire_length_um,3.00925e+06
+btr_150,bench_burst_cycles,384
+btr_150,cell_area_um2,982641
+btr_150,core_area_um2,3.0752e+06
+btr_150,die_area_um2,3.15323e+06
+btr_150,excepted_endpoints,2840
+btr_150,exceptions,10
+btr_150,hold_slack_ns,0.06565
+btr_150,max_delays_ns,6.666
+btr_150,period_ns,6.666
+btr_150,power_mw,70.7509
+btr_150,setup_slack_ns,0.370897
+btr_150,synth_cells,46945
+btr_150,timed_endpoints,32306
+btr_150,wire_length_um,3.1946e+06
 btr_eco,bench_burst_cycles,384
 btr_eco,cell_area_um2,958600
 btr_eco,core_area_um2,3.0752e+06
