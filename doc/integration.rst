@@ -714,6 +714,6 @@ Liberty against flat timing           ``func`` mode only, within 50 ps at every 
                                       database
                                       (Section 6.3). Reset and scan ports are not compared
 ``--release`` bars                    passed on ``btr`` and ``btr_eco`` in release 1.0 (run 11),
-                                      and on ``btr`` in release 1.1 (run 17); not completed on
-                                      ``btr_eco`` and ``btr_150`` for release 1.1
+                                      and on both in release 1.1 (run 17); not completed on
+                                      ``btr_150``
 ====================================  ===========================================================

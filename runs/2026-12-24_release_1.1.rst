@@ -130,7 +130,12 @@ figures to the renewed ``runs/signoff.csv``:
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS btr: 31 passed; not applicable: frozen, levels, faults
 
-The release runs of ``btr_eco`` and ``btr_150`` had not finished when this
-record was written: ``btr_eco`` was running and ``btr_150`` had not
-started. Their release verdicts are therefore not recorded here, and
-release 1.1 rests for those two levels on the whole sign-off of run 16.
+``btr_eco`` passed in 16 minutes:
+
+::
+
+   SIGNOFF PASS btr_eco: 32 passed; not applicable: levels, faults
+
+The release run of ``btr_150`` had not finished when this record was
+written, so its release verdict is not recorded here, and release 1.1
+rests for that level on the whole sign-off of run 16.
