@@ -714,6 +714,5 @@ Liberty against flat timing           ``func`` mode only, within 50 ps at every 
                                       database
                                       (Section 6.3). Reset and scan ports are not compared
 ``--release`` bars                    passed on ``btr`` and ``btr_eco`` in release 1.0 (run 11),
-                                      and on both in release 1.1 (run 17); not completed on
-                                      ``btr_150``
+                                      and on all three levels in release 1.1 (run 17)
 ====================================  ===========================================================

@@ -136,6 +136,12 @@ figures to the renewed ``runs/signoff.csv``:
 
    SIGNOFF PASS btr_eco: 32 passed; not applicable: levels, faults
 
-The release run of ``btr_150`` had not finished when this record was
-written, so its release verdict is not recorded here, and release 1.1
-rests for that level on the whole sign-off of run 16.
+``btr_150`` passed in 17 minutes, with ``record`` holding its figures to
+the rows that run 16 recorded:
+
+::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS btr_150: 32 passed; not applicable: levels, faults
+
+Every level of release 1.1 passed the release bars on the build of run 16.

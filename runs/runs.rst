@@ -193,7 +193,7 @@ file ``signoff.csv`` beside this table is written by the sign-off command's
      - ``2026-12-24_release_1.1.rst``
    * - 17
      - build of run 16
-     - ``signoff run --release`` of ``btr`` and ``btr_eco``, SIGNOFF PASS on both; ``btr_150`` not completed
+     - ``signoff run --release`` of ``btr``, ``btr_eco`` and ``btr_150``, SIGNOFF PASS on all three
      - as run 16
      - 0
      - as run 16

@@ -55,9 +55,8 @@ the layout to GDS and the hand-off views of all three levels, the ECO
 included, in 123 minutes. It gave SIGNOFF PASS on `btr` (30 passed), on
 `btr_eco` (31 passed) and on `btr_150` (31 passed), and every project
 script passed. Run 17 then ran `signoff run --release` on that build:
-SIGNOFF PASS on `btr` (31 passed) and on `btr_eco` (32 passed). The release
-run of `btr_150` was not completed, so its release bars are not yet shown;
-it rests on run 16's whole sign-off. The record, with the closing report lines of
+SIGNOFF PASS on `btr` (31 passed), on `btr_eco` (32 passed) and on
+`btr_150` (32 passed), nothing open. The record, with the closing report lines of
 every run, is `runs/2026-12-24_release_1.1.rst`.
 
 Releases are named by commit. Release 1.0 is commit a30dd69 (runs 10 and
@@ -85,8 +84,6 @@ New in release 1.1:
 
 What is open or was not run:
 
-* `signoff run --release` of `btr_150` on run 16's build was not completed
-  (run 17 covers `btr` and `btr_eco`).
 * The directed run `rewrite` is an extra run of the bench, because the
   bench holds twelve runs at most. Sign-off runs it in its mutants and
   coverage checks, and these do not count it at a release.
