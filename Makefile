@@ -331,6 +331,12 @@ signoff: handoff-views
 # The 150 MHz speed grade builds in its own folder in flow/grade.mk.
 include flow/grade.mk
 
+# The power derivative builds from its patched RTL in flow/lp.mk, with its
+# lock-step comparison and power report.
+include flow/lp.mk
+-include scripts/lockstep.mk
+-include scripts/power.mk
+
 ifeq ($(wildcard flow/eco.mk),)
 signoff-eco:
 	@echo "signoff-eco: flow/eco.mk is missing, so the ECO levels are not defined"; exit 1
