@@ -8,6 +8,7 @@ SIM           ?= poppy sim --threads 4
 SIM_TOP       ?= --top
 SIM_LIB       ?= -v
 SIM_GATES     ?= -nospecify
+VERILATE      ?= poppy verilate
 TOOLS_DIR     := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 
 SYNTH_DIR     ?= build/syn
