@@ -201,3 +201,13 @@ file ``signoff.csv`` beside this table is written by the sign-off command's
      - 0 (kit deck without its extra rules)
      - 957,729
      - ``2026-12-24_release_1.1.rst``
+   * - 18
+     - reference build of 838c228 (release 1.1), ``make final`` and ``make eco``
+     - sign-off's power check of ``btr_eco`` (54.494 mW), power by unit and class, workload phases, gate duty
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as run 16
+     - ``2026-12-24_lp_baseline.rst``
