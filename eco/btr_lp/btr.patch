@@ -1,3 +1,6 @@
+# ==============================================================================
+# btr.patch : scan enable to the units with new clock gates
+# ==============================================================================
 --- a/rtl/btr.sv
 +++ b/rtl/btr.sv
 @@ -172,6 +172,7 @@
