@@ -312,12 +312,16 @@ signoff: handoff-views
 	    ECO_SIGNOFF_ARGS='$(SIGNOFF_ARGS)' || { status=1; echo "signoff: FAIL: signoff-eco"; }; \
 	$(MAKE) --no-print-directory signoff-150 GRADE_SIGNOFF_ARGS='$(SIGNOFF_ARGS)' \
 	    || { status=1; echo "signoff: FAIL: signoff-150"; }; \
+	$(MAKE) --no-print-directory signoff-lp LP_SIGNOFF_ARGS='$(SIGNOFF_ARGS)' \
+	    || { status=1; echo "signoff: FAIL: signoff-lp"; }; \
 	for step in own-checks-eco handoff handoff-eco check-abstract-selftest check-handoff check-handoff-selftest \
-	            check-lanes check-scripts-fail $(SIGNOFF_PROOFS); do \
+	            check-lanes check-scripts-fail check-lockstep check-lockstep-fail power-report power-report-lp power-report-fail \
+	            $(SIGNOFF_PROOFS); do \
 	    $(MAKE) --no-print-directory $$step FLOW_DIR=$(FLOW_DIR) SYNTH_DIR=$(SYNTH_DIR) CHECKS_DIR=$(LEVEL_DIR)/checks \
 	        || { status=1; echo "signoff: FAIL: $$step"; }; \
 	done; \
-	for report in $(SIGNOFF_DIR)/report.json $(ECO_SIGNOFF_OUT)/report.json $(GRADE_SIGNOFF_OUT)/report.json; do \
+	for report in $(SIGNOFF_DIR)/report.json $(ECO_SIGNOFF_OUT)/report.json $(GRADE_SIGNOFF_OUT)/report.json \
+	              $(LP_SIGNOFF_OUT)/report.json; do \
 	    python3 -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; \
 	        print("signoff: " + sys.argv[1] + " verdict " + verdict); sys.exit(verdict != "PASS")' $$report \
 	        || status=1; \

@@ -6,13 +6,14 @@
 # ------------------------------------------------------------------------------
 # Level values
 # ------------------------------------------------------------------------------
-# BTR_LEVEL names the database: btr and btr_eco at 115 MHz, the speed grade
-# btr_150 at 150 MHz. The crossing bound is one functional core_clk period.
+# BTR_LEVEL names the database: btr, btr_eco and the power derivative btr_lp
+# at 115 MHz, the speed grade btr_150 at 150 MHz. The crossing bound is one
+# functional core_clk period.
 set level btr
 if {[info exists ::env(BTR_LEVEL)] && $::env(BTR_LEVEL) ne ""} {
     set level $::env(BTR_LEVEL)
 }
-set level_periods {btr 8.70 btr_eco 8.70 btr_150 6.666}
+set level_periods {btr 8.70 btr_eco 8.70 btr_150 6.666 btr_lp 8.70}
 if {![dict exists $level_periods $level]} {
     error "btr_common.sdc: unknown level $level"
 }

@@ -11,7 +11,10 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # The planned advance is 1.2 ns. The extracted layout has read from 0.1 ns
 # below to 0.05 ns above the tree's estimate, so the window is kept narrow.
-set sram_advance      [dict get {btr 1.22 btr_150 1.50} $flow_level]
+# The power derivative's branch of buf_16 read 0.1 ns more after extraction
+# (1.19 ns here, 1.29 ns on sign-off's parasitics), so it aims that much
+# lower to stay at btr_eco's advance.
+set sram_advance      [dict get {btr 1.22 btr_150 1.50 btr_lp 1.12} $flow_level]
 set advance_tolerance 0.08
 set hold_margin       0.05
 
@@ -23,6 +26,44 @@ set tree_options [list \
     -buf_list             {sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_size 8 \
     -max_skew             0.15]
+
+# The power derivative drives each cluster of eight registers with buf_4
+# and keeps the released trunk. On a placement of the patched RTL, with its
+# clock gates at their registers, this took about 11 % off the tree's
+# estimated power at slow and gave 0.2 ns less insertion delay than the
+# released options. Leaves of buf_2 saved a few points more but made the
+# tree up to 0.37 ns slower, past btr_eco's insertion delay.
+#
+# Its register tree is held to btr_eco's insertion delay, so the advance
+# can only delay the SRAM branch. That branch is built of buf_16 alone with
+# a slew aim of 0.3 ns, about 1.0 ns, where the released options gave up
+# to 1.5 ns on some placements, past the advance.
+set register_tree_options $tree_options
+set sram_tree_options     $tree_options
+if {$flow_level eq "btr_lp"} {
+    set register_tree_options [list \
+        -root_buf               sg13g2_buf_16 \
+        -buf_list               {sg13g2_buf_8 sg13g2_buf_16} \
+        -sink_clustering_buffer sg13g2_buf_4 \
+        -sink_clustering_size   8 \
+        -max_skew               0.15]
+    set sram_tree_options [list \
+        -root_buf               sg13g2_buf_16 \
+        -buf_list               {sg13g2_buf_16} \
+        -sink_clustering_size   8 \
+        -max_skew               0.15 \
+        -max_slew               0.3]
+}
+
+# The chip's tree and the views' hold figures rest on btr_eco's insertion
+# delay, 2.159 ns at slow after extraction, so the derivative's register
+# tree is padded at its root up to the mean core_clk arrival below, in this
+# stage's estimate at slow. The released tree read 2.50 ns here and 2.11 ns
+# after extraction, so the aim is btr_eco's figure scaled alike. Each buf_4
+# ahead of the root adds about 0.12 ns.
+set register_latency  2.55
+set latency_step      0.12
+set latency_tolerance 0.08
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins off the register tree
@@ -47,7 +88,7 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Register trees of core_clk and cfg_clk
 # ----------------------------------------------------------------------------
-clock_tree_synthesis {*}$tree_options
+clock_tree_synthesis {*}$register_tree_options
 repair_clock_nets
 
 # ----------------------------------------------------------------------------
@@ -64,7 +105,7 @@ foreach pin $sram_clock_pins {
     $pin connect $sram_net
 }
 global_connect
-clock_tree_synthesis {*}$tree_options -clk_nets sram_clock
+clock_tree_synthesis {*}$sram_tree_options -clk_nets sram_clock
 
 # ----------------------------------------------------------------------------
 # Constraints on the built tree
@@ -74,6 +115,30 @@ clock_tree_synthesis {*}$tree_options -clk_nets sram_clock
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Register insertion delay
+# ----------------------------------------------------------------------------
+# A buffer goes ahead of the root while it brings the mean nearer the aim.
+if {$flow_level eq "btr_lp"} {
+    set latency [mean_clock_arrival core_clk slow]
+    for {set step 0} {$step < 8 && $register_latency - $latency > $latency_step / 2} {incr step} {
+        puts [format "cts: register insertion delay %.3f ns" $latency]
+        set root_pin [lindex [lmap iterm [$clock_port_net getITerms] \
+            {expr {[$iterm getInst] ne $sram_root ? $iterm : [continue]}}] 0]
+        insert_buffer -buffer_cell sg13g2_buf_4 \
+            -load_pins [get_pins "[[$root_pin getInst] getName]/[[$root_pin getMTerm] getName]"] \
+            -buffer_name clock_latency_$step -net_name clock_latency_net_$step
+        estimate_parasitics -placement
+        set before  $latency
+        set latency [mean_clock_arrival core_clk slow]
+        set latency_step [expr {$latency - $before}]
+    }
+    puts [format "cts: register insertion delay %.3f ns" $latency]
+    if {abs($latency - $register_latency) > $latency_tolerance} {
+        error [format "cts: register insertion delay %.3f ns, %.2f ns wanted" $latency $register_latency]
+    }
+}
 
 # ----------------------------------------------------------------------------
 # SRAM clock advance
@@ -101,14 +166,20 @@ set advance [sram_clock_advance]
 if {abs($advance - $sram_advance) > $advance_tolerance} {
     error [format "cts: SRAM clock advance %.3f ns, %.2f ns wanted" $advance $sram_advance]
 }
+if {$flow_level eq "btr_lp" && abs([mean_clock_arrival core_clk slow] - $register_latency) > $latency_tolerance} {
+    error [format "cts: the advance left the register insertion delay at %.3f ns, %.2f ns wanted" \
+        [mean_clock_arrival core_clk slow] $register_latency]
+}
 read_constraints
 
 # ----------------------------------------------------------------------------
 # Reset distribution
 # ----------------------------------------------------------------------------
 # At 6.666 ns the shift-mode reset bound needs a balanced tree from each
-# reset port, which later repairs must leave as built.
-if {$flow_level eq "btr_150"} {
+# reset port, which later repairs must leave as built. The power derivative
+# takes it too, because btr_eco kept only 0.16 ns of that bound in shift
+# mode at 8.70 ns with the released buffering.
+if {$flow_level in {btr_150 btr_lp}} {
     source [file dirname [info script]]/reset_tree.tcl
     set_dont_touch [get_cells reset_tree_*]
     set_dont_touch [get_nets reset_tree_*]
@@ -144,7 +215,7 @@ report_figures cts
 
 # The flow holds scan_mode at 0, so the reset ports' shift-mode bound
 # through the bypass is reported here with scan_mode at 1.
-if {$flow_level eq "btr_150"} {
+if {$flow_level in {btr_150 btr_lp}} {
     set_case_analysis 1 [get_ports scan_mode]
     report_checks -from [get_ports {core_rst_n cfg_rst_n}] -path_delay max -group_path_count 2 \
         -format full -digits 3 > [report_file cts_shift_reset.txt]

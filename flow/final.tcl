@@ -9,13 +9,25 @@ read_stage route
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
-# Plain fill only: the kit's decap cells break rule M1.b.
-filler_placement $fill_cells
+# The released levels keep plain fill. The power derivative fills with
+# decap cells first, since the kit's DRC found no M1.b marker on a routed
+# layout filled that way (run 19).
+set fill_list $fill_cells
+if {$flow_level eq "btr_lp"} {
+    set fill_list [concat {sg13g2_decap_8 sg13g2_decap_4} $fill_cells]
+}
+filler_placement $fill_list
 global_connect
 check_placement
 
 foreach net {VDD VSS} {
     check_power_grid -net $net
+}
+
+if {$flow_level eq "btr_lp"} {
+    set decaps [lmap inst [[ord::get_db_block] getInsts] \
+        {expr {[string match sg13g2_decap_* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+    puts "final: [llength $decaps] decap cells"
 }
 
 # ----------------------------------------------------------------------------

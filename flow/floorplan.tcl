@@ -243,7 +243,7 @@ source [file dirname [info script]]/scan_swap.tcl
 # The read path leaves little of the period after the SRAM access, so the
 # registers that take A_DOUT directly are held to a band in front of their
 # macro's pins, one halo away.
-set capture_depth [expr {8 * $row_height}]
+set capture_rows 8
 foreach macro [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}] {
     set flops {}
     foreach iterm [$macro getITerms] {
@@ -260,6 +260,20 @@ foreach macro [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? 
         continue
     }
     set box [$macro getBBox]
+
+    # The power derivative's gated registers take more SRAM outputs
+    # directly (the unique-word SRAM's 16 bits feed 144 of them), so its
+    # band is made deep enough to hold them at half of its rows.
+    set capture_depth [expr {$capture_rows * $row_height}]
+    if {$flow_level eq "btr_lp"} {
+        set flop_area 0.0
+        foreach flop [lsort -unique $flops] {
+            set master [$flop getMaster]
+            set flop_area [expr {$flop_area + double([$master getWidth]) * [$master getHeight]}]
+        }
+        set rows [expr {int(ceil($flop_area / 0.5 / [$box getDX] / $row_height))}]
+        set capture_depth [expr {max($capture_rows, $rows) * $row_height}]
+    }
     if {[$macro getOrient] eq "MX"} {
         set band_ly [expr {[$box yMax] + $halo}]
     } else {

@@ -33,13 +33,14 @@ global_connect
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -routability_driven -density $place_density
 
-# The grade's port buffers stand at their pins and are kept there, out of
-# reach of timing repair. Timing-driven placement has replaced some of them
-# by then, so every buffer on a port's net counts as its port buffer. The
-# reset ports get theirs with the reset tree. Placed by timing, some went over a millimetre into
-# the block, and a port that drives so long a wire is timed by the chip's
-# view up to 70 ps apart from the layout.
-if {$flow_level eq "btr_150"} {
+# The port buffers of the grade and the power derivative stand at their
+# pins and are kept there, out of reach of timing repair. Timing-driven
+# placement has replaced some of them by then, so every buffer on a port's
+# net counts as its port buffer. The reset ports get theirs with the reset
+# tree. Placed by timing, some went over a millimetre into the block, and a
+# port that drives so long a wire is timed by the chip's view up to 70 ps
+# apart from the layout.
+if {$flow_level in {btr_150 btr_lp}} {
     set block [ord::get_db_block]
     set core  [$block getCoreArea]
     set moved 0
@@ -63,6 +64,39 @@ if {$flow_level eq "btr_150"} {
         }
     }
     puts "place: $moved port buffers at their pins"
+}
+
+# ----------------------------------------------------------------------------
+# Clock gates of the power derivative
+# ----------------------------------------------------------------------------
+# Each gate goes to the centre of the registers that it clocks, so that its
+# branch of the tree stays short and its clock pin is reached at about the
+# time of its registers. The placer left some of them 1.2 mm from there.
+if {$flow_level eq "btr_lp"} {
+    set block [ord::get_db_block]
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+            continue
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        set sinks 0
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr sinks
+            }
+        }
+        if {!$sinks} {
+            error "place: clock gate [$inst getName] clocks nothing"
+        }
+        $inst setLocation [expr {round($sum_x / $sinks)}] [expr {round($sum_y / $sinks)}]
+        incr gates
+    }
+    puts "place: $gates clock gates at the centre of their registers"
 }
 
 estimate_parasitics -placement

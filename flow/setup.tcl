@@ -14,9 +14,9 @@ set_thread_count $::env(FLOW_THREADS)
 # Level
 # ----------------------------------------------------------------------------
 # btr is the frozen design on the kit as installed. The speed grade btr_150
-# is built on the updated kit of FLOW_KIT (flow/eco_kit.py), so its banned
-# cells are never used and its wire values and extraction rules hold in
-# every stage.
+# and the power derivative btr_lp are built on the updated kit of FLOW_KIT
+# (flow/eco_kit.py), so their banned cells are never used and their wire
+# values and extraction rules hold in every stage.
 set flow_level btr
 set kit_dir ""
 if {[info exists ::env(BTR_LEVEL)] && $::env(BTR_LEVEL) ne ""} {
@@ -25,11 +25,11 @@ if {[info exists ::env(BTR_LEVEL)] && $::env(BTR_LEVEL) ne ""} {
 if {[info exists ::env(FLOW_KIT)] && $::env(FLOW_KIT) ne ""} {
     set kit_dir $::env(FLOW_KIT)
 }
-if {$flow_level ni {btr btr_150}} {
-    error "setup: the flow builds btr and btr_150, not $flow_level"
+if {$flow_level ni {btr btr_150 btr_lp}} {
+    error "setup: the flow builds btr, btr_150 and btr_lp, not $flow_level"
 }
-if {($flow_level eq "btr_150") != ($kit_dir ne "")} {
-    error "setup: btr_150 and only btr_150 is built on the updated kit (BTR_LEVEL $flow_level, FLOW_KIT '$kit_dir')"
+if {($flow_level ne "btr") != ($kit_dir ne "")} {
+    error "setup: btr_150 and btr_lp, and only they, are built on the updated kit (BTR_LEVEL $flow_level, FLOW_KIT '$kit_dir')"
 }
 
 # ----------------------------------------------------------------------------
@@ -270,6 +270,31 @@ proc group_slacks {path_delay corner file} {
     return $figures
 }
 
+# Worst setup slack at the enable of every clock gate, slow corner
+proc gate_setup_slack {file} {
+    set enables {}
+    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]] {
+        if {[get_property $pin lib_pin_name] eq "GATE"} {
+            lappend enables $pin
+        }
+    }
+    if {![llength $enables]} {
+        error "figures: no clock gate enable found"
+    }
+    report_checks -to $enables -path_delay max -corner slow -format end -digits 3 \
+        -group_path_count 1000000 -endpoint_path_count 1 > $file
+    set slacks [dict create]
+    foreach line [split [file_text $file] \n] {
+        if {[regexp {^(\S+)/GATE .* (-?[0-9.]+) \((MET|VIOLATED)\)\s*$} $line -> gate slack]} {
+            dict set slacks $gate [expr {[dict exists $slacks $gate] ? min($slack, [dict get $slacks $gate]) : $slack}]
+        }
+    }
+    if {[dict size $slacks] != [llength $enables]} {
+        error "figures: [dict size $slacks] of [llength $enables] clock gate enables timed"
+    }
+    return [tcl::mathfunc::min {*}[dict values $slacks]]
+}
+
 proc report_figures {stage} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -306,6 +331,11 @@ proc report_figures {stage} {
 
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         lappend lines [format "%-28s %.3f" sram_clock_advance_ns [sram_clock_advance]]
+        if {$::flow_level eq "btr_lp"} {
+            foreach corner {slow fast} {
+                lappend lines [format "%-28s %.3f" core_clk_insertion_${corner}_ns [mean_clock_arrival core_clk $corner]]
+            }
+        }
     }
 
     foreach {path_delay corner kind} {max slow setup min fast hold} {
@@ -315,6 +345,24 @@ proc report_figures {stage} {
             lappend lines [format "%-28s %.3f" ${kind}_wns_${name}_$corner $worst]
             lappend lines [format "%-28s %.3f" ${kind}_tns_${name}_$corner $total]
             dict set values ${kind}_wns_$name $worst
+        }
+    }
+
+    # Enable setup of the power derivative's clock gates, worst at slow
+    if {$::flow_level eq "btr_lp"} {
+        set slack [gate_setup_slack [report_file ${stage}_gate_setup.txt]]
+        lappend lines [format "%-28s %.3f" setup_wns_clock_gates_slow $slack]
+        dict set values setup_wns_clock_gates $slack
+    }
+
+    # The power derivative follows its power from stage to stage, with
+    # Liberty's default activity at the slow corner.
+    if {$::flow_level eq "btr_lp"} {
+        report_power -corner slow > [report_file ${stage}_power_estimate.txt]
+        foreach line [split [file_text [report_file ${stage}_power_estimate.txt]] \n] {
+            if {[regexp {^(Sequential|Combinational|Clock|Macro|Total)\s+\S+\s+\S+\s+\S+\s+(\S+)} $line -> group watts]} {
+                lappend lines [format "%-28s %.2f" power_[string tolower $group]_slow_mw [expr {$watts * 1000.0}]]
+            }
         }
     }
 

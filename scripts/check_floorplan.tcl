@@ -44,9 +44,11 @@ proc overlaps {box lx ly ux uy} {
 # ----------------------------------------------------------------------------
 # The released outline was set from 52 % at the floorplan. The speed grade
 # keeps that outline with a netlist of its own, so it is held to the start
-# utilization of its own floorplan and reported against the 52 %.
+# utilization of its own floorplan and reported against the 52 %. The power
+# derivative sheds area as its clock gates replace hold multiplexers, so it
+# is reported against the 52 % and fails only above it.
 set released_utilization 52.0
-set start_utilization    {btr 52.0 btr_150 52.43}
+set start_utilization    {btr 52.0 btr_150 52.43 btr_lp 52.0}
 set target_utilization   [dict get $start_utilization $flow_level]
 set utilization_band     0.5
 
@@ -156,7 +158,11 @@ if {$flow_level ne "btr" && $stage eq "floorplan"} {
     set level_note [format ", %+.2f points on the released %.1f %%, %s set at %.2f %%" \
         [expr {$utilization - $released_utilization}] $released_utilization $flow_level $target_utilization]
 }
-if {$stage eq "floorplan" && abs($utilization - $target_utilization) > $utilization_band} {
+set utilization_miss [expr {$utilization - $target_utilization}]
+if {$flow_level ne "btr_lp"} {
+    set utilization_miss [expr {abs($utilization_miss)}]
+}
+if {$stage eq "floorplan" && $utilization_miss > $utilization_band} {
     if {$flow_level eq "btr"} {
         finding [format "utilization %.2f %% at the floorplan, plan %.1f %%" $utilization $target_utilization]
     } else {

@@ -17,11 +17,13 @@ define ci_step
 	 else echo "FAIL $(1)" >> $(CI_DIR)/results; fi
 endef
 
-.PHONY: ci ci-function ci-layout ci-equivalence ci-early ci-own-checks ci-grade ci-summary
+.PHONY: ci ci-function ci-layout ci-equivalence ci-early ci-own-checks ci-grade ci-lp ci-summary
 
+# The derivatives' floorplan checks compare with the frozen level's
+# netlist and floorplan, so the levels run in this order.
 ci:
 	@rm -rf $(CI_DIR)
-	@$(MAKE) --no-print-directory ci-function ci-layout ci-equivalence ci-early ci-own-checks ci-grade
+	@$(MAKE) --no-print-directory ci-function ci-layout ci-equivalence ci-early ci-own-checks ci-grade ci-lp
 	@$(MAKE) --no-print-directory ci-summary
 
 ci-function:
@@ -51,6 +53,20 @@ ci-grade:
 	    check-footprint-fail check-cells-fail)
 	$(call ci_step,grade-equivalence,$(MAKE) --no-print-directory grade-equivalence)
 	$(call ci_step,grade-early,signoff run signoff/btr_150.toml --early $(GRADE_FLOW_DIR)/place.def --out $(CI_DIR)/early_150)
+
+# The power derivative: its bench on the patched RTL (with the updated kit
+# derived first, as for the grade), its flow through global placement with
+# the floorplan, footprint and growth checks, the equivalence of its placed
+# netlist with the patched RTL, the early sign-off of its placed layout and
+# the lock-step comparison of the patched RTL with the released one
+ci-lp:
+	$(call ci_step,lp-function,$(MAKE) --no-print-directory lp-rtl lp-kit && \
+	    signoff run signoff/btr_lp.toml --only lock$(comma)design$(comma)bench --out $(CI_DIR)/function_lp)
+	$(call ci_step,lp-layout,$(MAKE) --no-print-directory check-floorplan-lp check-floorplan-lp-selftest \
+	    check-clock-branch-fail)
+	$(call ci_step,lp-equivalence,$(MAKE) --no-print-directory lp-equivalence)
+	$(call ci_step,lp-early,signoff run signoff/btr_lp.toml --early $(LP_FLOW_DIR)/place.def --out $(CI_DIR)/early_lp)
+	$(call ci_step,lp-lockstep,$(MAKE) --no-print-directory check-lockstep check-lockstep-fail)
 
 ci-summary:
 	@test -s $(CI_DIR)/results || { echo "ci: no step ran"; exit 1; }

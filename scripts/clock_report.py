@@ -20,6 +20,11 @@ WORKER = "scripts/clock_report.tcl"
 ADVANCE_NS = 1.20
 ADVANCE_TOLERANCE_NS = 0.15
 
+# A derivative that the chip takes in place of another level keeps that
+# level's core_clk insertion delay, skew and SRAM advance (--against).
+AGAINST_CORNERS = ["slow", "fast"]
+AGAINST_TOLERANCE_NS = 0.10
+
 
 class ClockError(Exception):
     pass
@@ -54,7 +59,7 @@ def run_corner(args, corner):
 def read_corner(corner, path):
     if not os.path.isfile(path):
         raise ClockError(f"{corner}: no arrivals written to {path}")
-    data = {"pins": {clock: {"register": {}, "sram": {}} for clock in CLOCKS}, "tree": {}, "end": False}
+    data = {"pins": {clock: {"register": {}, "sram": {}} for clock in CLOCKS}, "tree": {}, "branch": {}, "end": False}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
@@ -66,6 +71,8 @@ def read_corner(corner, path):
                     raise ClockError(f"{corner}: {fields[3]} has no arrival of {fields[1]} ({fields[4] or 'empty'})")
             elif kind == "tree" and len(fields) == 4 and fields[1] in CLOCKS and fields[2].isdigit():
                 data["tree"][fields[1]] = (int(fields[2]), fields[3])
+            elif kind == "branch" and len(fields) == 3:
+                data["branch"][fields[1]] = fields[2]
             elif kind in ("corner", "parasitics") and len(fields) == 2:
                 data[kind] = fields[1]
             elif kind == "srams" and len(fields) == 2 and fields[1].isdigit():
@@ -103,11 +110,72 @@ def figures(corner, data):
     if len(data["pins"]["core_clk"]["sram"]) != data["srams"] or len(sram_pins) != data["srams"]:
         problems.append(f"{corner}: {len(data['pins']['core_clk']['sram'])} of {data['srams']} SRAM clock pins "
                         "on core_clk alone")
+    for pin, cell in sorted(data["branch"].items()):
+        if cell != "-":
+            problems.append(f"{corner}: the clock of {pin} passes {cell}, not buffers alone")
+    if len(data["branch"]) != data["srams"]:
+        problems.append(f"{corner}: {len(data['branch'])} of {data['srams']} SRAM clock paths traced")
+
     advances = {}
     core_row = [row for row in rows if row[0] == "core_clk"]
     if core_row:
         advances = {pin: core_row[0][4] - arrival for pin, arrival in data["pins"]["core_clk"]["sram"].items()}
     return rows, advances, problems
+
+
+# ------------------------------------------------------------------------------
+# Reference level
+# ------------------------------------------------------------------------------
+def read_reference(path):
+    """core_clk mean and skew, and the mean SRAM advance, by corner, from a clock report"""
+    if not os.path.isfile(path):
+        raise ClockError(f"--against {path} is missing")
+    reference = {"mean": {}, "skew": {}, "advance": {}}
+    section = ""
+    columns = []
+    advances = {corner: [] for corner in CORNERS}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if line.startswith("Insertion delay and skew"):
+                section = "insertion"
+            elif line.startswith("SRAM clock advance"):
+                section = "advance"
+            elif section == "advance" and words[:2] == ["clock", "pin"]:
+                columns = words[2:]
+            elif section == "insertion" and len(words) == 7 and words[0] == "core_clk" and words[1] in CORNERS:
+                reference["mean"][words[1]] = float(words[4])
+                reference["skew"][words[1]] = float(words[6])
+            elif section == "advance" and columns and len(words) == len(columns) + 1 and "/" in words[0]:
+                for corner, value in zip(columns, words[1:]):
+                    if corner in advances and value != "-":
+                        advances[corner].append(float(value))
+    for corner in AGAINST_CORNERS:
+        if corner not in reference["mean"] or not advances.get(corner):
+            raise ClockError(f"--against {path}: no core_clk insertion delay or SRAM advance at {corner}")
+        reference["advance"][corner] = sum(advances[corner]) / len(advances[corner])
+    return reference
+
+
+def compare(rows, advances, reference, name, tolerance):
+    lines = ["", f"core_clk against {name} (ns)",
+             f"{'figure':<28}{'corner':<7}{'here':>8}{name[:10]:>11}{'change':>9}"]
+    problems = []
+    for corner in AGAINST_CORNERS:
+        row = [row for row in rows if row[0] == "core_clk" and row[1] == corner]
+        values = advances.get(corner, {}).values()
+        if not row or not values:
+            problems.append(f"{corner}: no core_clk figures to compare with {name}")
+            continue
+        figures = [("mean insertion delay", row[0][4], reference["mean"][corner]),
+                   ("skew", row[0][6], reference["skew"][corner]),
+                   ("mean SRAM advance", sum(values) / len(values), reference["advance"][corner])]
+        for label, here, there in figures:
+            lines.append(f"{label:<28}{corner:<7}{here:>8.3f}{there:>11.3f}{here - there:>+9.3f}")
+            if abs(here - there) > tolerance:
+                problems.append(f"{corner}: core_clk {label} {here:.3f} ns, {here - there:+.3f} ns off {name}'s "
+                                f"{there:.3f} ns, over {tolerance:.2f} ns")
+    return lines, problems
 
 
 def main():
@@ -122,6 +190,11 @@ def main():
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each corner")
     parser.add_argument("--advance", type=float, default=ADVANCE_NS,
                         help="planned SRAM clock advance at the slow corner in ns")
+    parser.add_argument("--against", metavar="REPORT",
+                        help="clock report of the level whose core_clk figures must be kept")
+    parser.add_argument("--against-name", default="reference", help="name of that level in the report")
+    parser.add_argument("--against-tolerance", type=float, default=AGAINST_TOLERANCE_NS,
+                        help="largest change in ns of each compared figure")
     args = parser.parse_args()
 
     try:
@@ -137,6 +210,7 @@ def main():
                 raise ClockError(f"--spef {entry}: corner must be one of {CORNERS} and the file must exist")
             spef[corner] = path
         args.spef = spef
+        reference = read_reference(args.against) if args.against else None
         os.makedirs(args.work, exist_ok=True)
 
         # The corners run in sessions of their own, because a pin's arrival
@@ -178,6 +252,11 @@ def main():
         elif not low <= slow <= high:
             problems.append(f"slow: {pin} is {slow:.3f} ns ahead of the registers, outside {low:.2f} to {high:.2f} ns")
     lines.append(f"slow-corner window {low:.2f} to {high:.2f} ns")
+
+    if reference:
+        compared, compare_problems = compare(rows, advances, reference, args.against_name, args.against_tolerance)
+        lines += compared
+        problems += compare_problems
 
     print("\n".join(lines))
     if args.report:

@@ -113,5 +113,33 @@ foreach clock $clocks {
     }
 }
 
+# ----------------------------------------------------------------------------
+# SRAM branch
+# ----------------------------------------------------------------------------
+# Each SRAM clock pin must reach its port through buffers and inverters
+# alone: no clock gate sits on the early branch.
+foreach name $sram_names {
+    set net [[[$block findInst $name] findITerm A_CLK] getNet]
+    set found open
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        if {[llength [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "INPUT" ? $bterm : [continue]}}]]} {
+            set found -
+            break
+        }
+        set driver [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+        if {[llength $driver] != 1} {
+            break
+        }
+        set master [[[[lindex $driver 0] getInst] getMaster] getName]
+        if {![regexp $tree_cells $master]} {
+            set found $master
+            break
+        }
+        set inputs [lmap iterm [[[lindex $driver 0] getInst] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        set net [[lindex $inputs 0] getNet]
+    }
+    puts $out "branch\t[string map {\\ {}} $name]/A_CLK\t$found"
+}
+
 puts $out "end"
 close $out

@@ -10,7 +10,7 @@ POWER_GROUPS   ?= 30
 POWER_CASES    ?= $(POWER_DIR)/cases
 POWER_UNITS     = python3 scripts/power_units.py
 
-.PHONY: power-report power-report-fail power-report-copy-fail gate-duty gate-duty-fail \
+.PHONY: power-report power-report-lp power-report-fail power-report-copy-fail gate-duty gate-duty-fail \
         workload-phases workload-phases-fail workload-phases-bench workload-phases-run
 
 # ------------------------------------------------------------------------------
@@ -21,6 +21,11 @@ POWER_UNITS     = python3 scripts/power_units.py
 power-report:
 	$(POWER_UNITS) report --signoff $(POWER_SIGNOFF) --netlist $(POWER_NETLIST) --out $(POWER_OUT) \
 	    --activity $(POWER_SIGNOFF)/activity/activity.tcl --groups $(POWER_GROUPS)
+
+# The same for the power derivative, beside btr_eco's
+power-report-lp:
+	@$(MAKE) --no-print-directory power-report POWER_SIGNOFF=$(LP_SIGNOFF_OUT) \
+	    POWER_NETLIST=$(LP_FLOW_DIR)/btr.v POWER_OUT=$(POWER_DIR)/units_lp
 
 # $(1) case, $(2) command, $(3) messages that its log must hold, separated
 # by '|'

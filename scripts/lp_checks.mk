@@ -1,0 +1,177 @@
+# ==============================================================================
+# lp_checks.mk : own checks of the power derivative btr_lp (make include)
+# ==============================================================================
+
+# Each check first builds the derivative up to the stage that it reads.
+# With LP_BUILD=no it takes the derivative's files as they stand, and a
+# missing one fails. SYNTH_DIR and FLOW_DIR hold the frozen level.
+LP_BUILD      ?= yes
+LP_CHECKS_DIR ?= $(LP_DIR)/checks
+LP_CHECK_ENV   = FLOW_DIR=$(LP_FLOW_DIR) FLOW_THREADS=4 FLOW_SDC=$(FLOW_SDC) BTR_LEVEL=btr_lp FLOW_KIT=$(LP_KIT)
+
+lp_stage = $(if $(filter yes,$(LP_BUILD)),lp-$(1))
+
+.PHONY: check-floorplan-lp check-floorplan-lp-selftest report-growth-lp check-footprint-lp check-cells-lp \
+        check-clocks-lp check-clocks-lp-fail check-clock-branch-fail check-paths-lp check-paths-lp-fail own-checks-lp
+
+# ------------------------------------------------------------------------------
+# Floorplan, footprint and growth
+# ------------------------------------------------------------------------------
+check-floorplan-lp: $(call lp_stage,place)
+	$(call need_files,$@,$(LP_FLOW_DIR)/floorplan.def $(LP_FLOW_DIR)/place.def \
+	    $(LP_FLOW_DIR)/scan_chains.tsv $(LP_KIT)/dont_use.txt,lp-place)
+	$(LP_CHECK_ENV) CHECK_DEF=$(LP_FLOW_DIR)/floorplan.def CHECK_STAGE=floorplan \
+	    $(OPENROAD) scripts/check_floorplan.tcl
+	$(LP_CHECK_ENV) CHECK_DEF=$(LP_FLOW_DIR)/place.def CHECK_STAGE=place \
+	    CHECK_CHAINS=$(LP_FLOW_DIR)/scan_chains.tsv $(OPENROAD) scripts/check_floorplan.tcl
+	$(FOOTPRINT_CHECK) $(LP_FLOW_DIR)/floorplan.def
+	$(FOOTPRINT_CHECK) $(LP_FLOW_DIR)/place.def
+	$(lp_growth_report)
+
+# The check must still reject the derivative's placed layout with its four
+# planted faults.
+check-floorplan-lp-selftest: $(call lp_stage,place)
+	$(call need_files,$@,$(LP_FLOW_DIR)/place.def $(LP_FLOW_DIR)/scan_chains.tsv,lp-place)
+	@mkdir -p $(LP_CHECKS_DIR)
+	@$(LP_CHECK_ENV) CHECK_DEF=$(LP_FLOW_DIR)/place.def CHECK_STAGE=place \
+	    CHECK_CHAINS=$(LP_FLOW_DIR)/scan_chains.tsv CHECK_BREAK=1 $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(LP_CHECKS_DIR)/check_selftest.log 2>&1; \
+	    status=$$?; grep -E '^(FAIL|check_floorplan)' $(LP_CHECKS_DIR)/check_selftest.log; \
+	    if [ $$status -eq 0 ]; then echo "check_floorplan: passed a broken layout"; exit 1; fi; \
+	    for fault in 'keep-out holds' 'is R0, the south strip' 'chn_valid on the east' 'supply pins'; do \
+	        grep -q "FAIL.*$$fault" $(LP_CHECKS_DIR)/check_selftest.log \
+	            || { echo "check_floorplan: missed the planted fault '$$fault'"; exit 1; }; \
+	    done; \
+	    echo "check_floorplan: broken layout rejected with every planted fault"
+
+# Cell area by unit of the derivative's netlist against the frozen one, with
+# the start utilization of both floorplans
+define lp_growth_report
+	@test "$$(realpath -m $(LP_SYNTH_DIR)/synth.v)" != "$$(realpath -m $(SYNTH_DIR)/synth.v)" \
+	    || { echo "growth: $(LP_SYNTH_DIR)/synth.v is compared with itself"; exit 1; }
+	@mkdir -p $(LP_CHECKS_DIR)
+	@python3 scripts/cell_count.py $(LP_SYNTH_DIR)/synth.v --against $(SYNTH_DIR)/synth.v \
+	    $(addprefix --lib ,$(SYNTH_STDCELL_LIB) $(SYNTH_MACRO_LIBS)) \
+	    --floorplan $(LP_FLOW_DIR)/reports/floorplan.txt --against-floorplan $(FLOW_DIR)/reports/floorplan.txt \
+	    > $(LP_CHECKS_DIR)/growth.txt || { rm -f $(LP_CHECKS_DIR)/growth.txt; echo "growth: no report written"; exit 1; }
+	@cat $(LP_CHECKS_DIR)/growth.txt
+endef
+
+report-growth-lp: $(call lp_stage,floorplan)
+	$(lp_growth_report)
+
+# ------------------------------------------------------------------------------
+# Final layout
+# ------------------------------------------------------------------------------
+check-footprint-lp: $(call lp_stage,final)
+	$(FOOTPRINT_CHECK) $(LP_FLOW_DIR)/final.def
+
+check-cells-lp: $(call lp_stage,final)
+	$(CELLS_CHECK) $(LP_FLOW_DIR)/final.def --cells $(LP_KIT)/cells.txt
+
+# ------------------------------------------------------------------------------
+# Clocks against btr_eco
+# ------------------------------------------------------------------------------
+# The chip takes the derivative in place of btr_eco, so its core_clk mean
+# insertion delay, skew and SRAM advance at slow and fast must stay within
+# 0.1 ns of btr_eco's, both measured by the clock report on sign-off's
+# parasitics, and the advance must stay in the released window at slow.
+# btr_eco's report is written beside the derivative's checks.
+LP_CLOCK_SPEF    ?= slow=$(LP_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+                    typ=$(LP_SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
+                    fast=$(LP_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+LP_ECO_DB        ?= $(ECO_DIR)/eco.odb
+LP_ECO_SPEF      ?= slow=$(ECO_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+                    typ=$(ECO_SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
+                    fast=$(ECO_SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+LP_CLOCK_AGAINST ?= $(LP_CHECKS_DIR)/btr_eco_clocks/report.txt
+LP_CLOCK_ARGS     = --against $(LP_CLOCK_AGAINST) --against-name btr_eco
+
+.PHONY: report-clocks-eco-lp
+report-clocks-eco-lp:
+	$(call need_files,$@,$(LP_ECO_DB) $(foreach entry,$(LP_ECO_SPEF),$(lastword $(subst =, ,$(entry)))),signoff-eco)
+	$(MAKE) --no-print-directory check-clocks CLOCK_DB=$(LP_ECO_DB) CLOCK_SPEF='$(LP_ECO_SPEF)' \
+	    CHECKS_DIR=$(LP_CHECKS_DIR)/btr_eco_clocks CLOCK_ARGS=
+	@mv $(LP_CHECKS_DIR)/btr_eco_clocks/clocks/report.txt $(LP_CLOCK_AGAINST)
+
+check-clocks-lp: $(call lp_stage,final)
+	$(call need_files,$@,$(LP_FLOW_DIR)/final.odb $(LP_SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef,signoff-lp)
+	@test -s $(LP_CLOCK_AGAINST) || $(MAKE) --no-print-directory report-clocks-eco-lp
+	$(MAKE) --no-print-directory check-clocks CLOCK_DB=$(LP_FLOW_DIR)/final.odb CLOCK_SPEF='$(LP_CLOCK_SPEF)' \
+	    CLOCK_ARGS='$(LP_CLOCK_ARGS)' CHECKS_DIR=$(LP_CHECKS_DIR)
+
+# The comparison must reject btr_eco's own layout against its report with
+# the slow insertion delay raised by 0.3 ns and the fast advances cut by
+# 0.2 ns.
+check-clocks-lp-fail: check-clock-branch-fail
+	@test -s $(LP_CLOCK_AGAINST) || $(MAKE) --no-print-directory report-clocks-eco-lp
+	@mkdir -p $(LP_CHECKS_DIR)/cases
+	@awk '/^Insertion delay/ { table = "delay" } /^SRAM clock advance/ { table = "advance" } \
+	    table == "delay" && $$1 == "core_clk" && $$2 == "slow" { $$5 = sprintf("%.3f", $$5 + 0.3) } \
+	    table == "advance" && $$1 ~ /\/A_CLK$$/ { $$4 = sprintf("%.3f", $$4 - 0.2) } { print }' \
+	    $(LP_CLOCK_AGAINST) > $(LP_CHECKS_DIR)/cases/clocks_shifted.txt
+	$(call expect_faults,clock_against,python3 scripts/clock_report.py $(LP_ECO_DB) --router '$(ROUTER)' \
+	    $(addprefix --spef ,$(LP_ECO_SPEF)) --against $(LP_CHECKS_DIR)/cases/clocks_shifted.txt \
+	    --against-name btr_eco --work $(LP_CHECKS_DIR)/cases/clocks,\
+	    'slow: core_clk mean insertion delay .* off btr_eco' 'fast: core_clk mean SRAM advance .* off btr_eco')
+
+# The clock report must reject an SRAM clocked through a clock gate.
+check-clock-branch-fail:
+	$(call expect_faults,clock_gated_sram,python3 scripts/clock_report.py tests/cases/clock_gated_sram.def \
+	    --sdc tests/cases/clock_no_tree.sdc --router '$(ROUTER)' --work $(CHECKS_DIR)/cases/clocks_gated,\
+	    'slow: the clock of u_coef.u_macro/A_CLK passes sg13g2_slgcp_1')
+
+# ------------------------------------------------------------------------------
+# SRAM and reset paths
+# ------------------------------------------------------------------------------
+# At 8.70 ns with sign-off's parasitics of each corner; the period comes
+# from BTR_LEVEL in the environment of every timing run.
+LP_PATHS_VARS = PATHS_NETLIST=$(LP_FLOW_DIR)/btr.v PATHS_SIGNOFF=$(LP_SIGNOFF_OUT) PATHS_SDC=constraints/btr_func.sdc \
+                CHECKS_DIR=$(LP_CHECKS_DIR)
+
+check-paths-lp: $(call lp_stage,final)
+	BTR_LEVEL=btr_lp $(MAKE) --no-print-directory check-paths BTR_LEVEL=btr_lp $(LP_PATHS_VARS) \
+	    PATHS_OUT=$(LP_CHECKS_DIR)/paths
+
+check-paths-lp-fail:
+	BTR_LEVEL=btr_lp $(MAKE) --no-print-directory check-paths-fail BTR_LEVEL=btr_lp $(LP_PATHS_VARS)
+
+# ------------------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------------------
+# designs/btr_lp.json with the patched RTL of LP_DIR, for the simulations
+lp_design = mkdir -p $(LP_CHECKS_DIR) && python3 -c 'import json, sys; design = json.load(open("designs/btr_lp.json")); \
+    design["files"] = sys.argv[2:]; json.dump(design, open(sys.argv[1], "w"), indent=2)' \
+    $(LP_CHECKS_DIR)/design.json $(LP_RTL_FILES)
+
+# Scan shift through every chain, four-state reset of the patched RTL and
+# of the final netlist, hold-buffer share, clocks against btr_eco, SRAM and
+# reset paths, footprint and banned cells. Every step runs, and any failure
+# fails the target.
+own-checks-lp: $(call lp_stage,final)
+	$(call need_files,$@,$(LP_FLOW_DIR)/final.def $(LP_FLOW_DIR)/final.odb $(LP_FLOW_DIR)/btr.v \
+	    $(LP_FLOW_DIR)/scan_chains.tsv $(LP_KIT)/cells.txt,lp-final)
+	@status=0; \
+	echo "==== scan"; \
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(LP_FLOW_DIR)/btr.v \
+	    SCAN_CHAINS=$(LP_FLOW_DIR)/scan_chains.tsv CHECKS_DIR=$(LP_CHECKS_DIR) \
+	    || { status=1; echo "own-checks-lp: FAIL: scan"; }; \
+	echo "==== four-state reset"; \
+	{ $(lp_design) && \
+	  python3 scripts/xprop.py --design $(LP_CHECKS_DIR)/design.json --work $(LP_CHECKS_DIR)/xprop_rtl $(SIM_ARGS) && \
+	  python3 scripts/xprop.py --design $(LP_CHECKS_DIR)/design.json --netlist $(LP_FLOW_DIR)/btr.v \
+	      --work $(LP_CHECKS_DIR)/xprop_netlist $(SIM_ARGS); } \
+	    || { status=1; echo "own-checks-lp: FAIL: four-state reset"; }; \
+	echo "==== hold buffers"; \
+	python3 scripts/hold_buffers.py $(LP_FLOW_DIR)/final.def || { status=1; echo "own-checks-lp: FAIL: hold buffers"; }; \
+	for step in check-clocks-lp check-paths-lp; do \
+	    echo "==== $$step"; \
+	    $(MAKE) --no-print-directory $$step LP_BUILD=no || { status=1; echo "own-checks-lp: FAIL: $$step"; }; \
+	done; \
+	echo "==== footprint"; \
+	$(FOOTPRINT_CHECK) $(LP_FLOW_DIR)/final.def || { status=1; echo "own-checks-lp: FAIL: footprint"; }; \
+	echo "==== banned cells"; \
+	$(CELLS_CHECK) $(LP_FLOW_DIR)/final.def --cells $(LP_KIT)/cells.txt \
+	    || { status=1; echo "own-checks-lp: FAIL: banned cells"; }; \
+	test $$status -eq 0 && echo "own-checks-lp: every check passed"; \
+	exit $$status
