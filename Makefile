@@ -341,6 +341,9 @@ include flow/lp.mk
 -include scripts/lockstep.mk
 -include scripts/power.mk
 
+# The decap cells' DRC run on copies of the released routed database
+include scripts/decap.mk
+
 ifeq ($(wildcard flow/eco.mk),)
 signoff-eco:
 	@echo "signoff-eco: flow/eco.mk is missing, so the ECO levels are not defined"; exit 1

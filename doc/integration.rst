@@ -684,8 +684,10 @@ SRAM internals                        black boxes for DRC and LVS in runs 6 and 
 Density                               not checked by the DRC of runs 6 and 7, and the block holds
                                       no metal fill, so the chip's fill and density check must
                                       cover the block
-Decoupling                            the block holds no decap cells, because the kit's decap
-                                      cells break rule M1.b, and no dynamic drop was analysed
+Decoupling                            the released levels hold no decap cells. Run 19 found the
+                                      kit's decap cells clean of rule M1.b when the router places
+                                      them as fill, so ``btr_lp`` holds them (Section 12). No
+                                      dynamic drop was analysed
 IR drop and electromigration          static drop only, with ideal supplies at the pins, and no
                                       electromigration check
 Reset clear arcs                      left out of sign-off's timing. The project's path check

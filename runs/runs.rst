@@ -211,3 +211,13 @@ file ``signoff.csv`` beside this table is written by the sign-off command's
      - not run
      - as run 16
      - ``2026-12-24_lp_baseline.rst``
+   * - 19
+     - copies of the routed database of 838c228 (release 1.1) with decap cells, placed four ways
+     - the kit's DRC on seven tables (all 590 rules on one layout): M1.b clean for decap cells as post-route fill and before detailed routing, 1,861 markers only where fill ignores the wires
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0 but as noted
+     - as run 16
+     - ``2026-12-24_decap_drc.rst``
