@@ -206,3 +206,79 @@ reading's findings. No limit of the grade was eased.
      - minor
      - core_clk is 6.666 ns in the locked limits and in the plan.
      - Sign-off of ``btr_150`` with ``period_ns`` 6.666 (runs 14 and 16).
+
+3 Power derivative findings
+===========================
+
+The plan of the power derivative ``btr_lp`` (Oujda-BTR burst timing
+estimator, Section 13) was reviewed once, against the released clock
+figures, the measured workload and the rules for moving an enable. Its
+findings P1 to P5 are listed below in the same form. No limit of the
+derivative was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - A clock tree rebuilt for power with fewer levels lowers the mean
+       insertion delay. The SRAM branch cannot follow, so the advance falls
+       short, or SRAM input hold needs the banned delay cells, and the chip's
+       tree and the views' hold figures no longer fit.
+     - serious
+     - The register tree is only re-sized and re-clustered, then padded at
+       its root to ``btr_eco``'s mean insertion delay, and the SRAM branch is
+       advanced within the released window. No gate sits on the SRAM branch.
+     - Clock report of ``btr_lp`` against ``btr_eco`` at slow and fast
+       (``make check-clocks-lp``), the hand-off check of its views, and
+       sign-off's hold at the SRAM inputs at the fast corner (run 20).
+   * - P2
+     - The projections did not reach 8.5 mW once operand isolation already
+       in the RTL, uncounted glitch power, double-counted leaf buffers and
+       the gates' own power were taken out.
+     - serious
+     - Projections net of each gate's power, counted once by class. Idle
+       gating of the waiting units comes first, and the budget rests on
+       measured figures.
+     - Power of ``btr_eco`` by unit and class from sign-off's instance power
+       (run 18), and the same for ``btr_lp`` in run 20, both from
+       ``scripts/power_units.py``.
+   * - P3
+     - The plan took the workload for one burst every 384 cycles with the
+       unit gates open most of the time, and left the idle third of the run
+       unaddressed.
+     - moderate
+     - Workload phases measured. The scheduler, buffer bank and unique-word
+       store get gates, and the unit gates of the peak unit and the
+       resampler close while their units wait.
+     - Phase shares and gate duty on the workload (run 18). Table loading
+       is 29.1 % of the run and correlation 65.8 %.
+   * - P4
+     - An enable moved a cycle early holds its reset value in reset and in
+       the first cycle after release, so a load that ``btr_eco`` makes then
+       is lost. An enable built from a same-cycle port input cannot move.
+     - moderate
+     - Every early enable resets to the released load condition, and gates
+       of registers with a non-zero reset value are open in reset. No enable
+       uses a port input of the same cycle. The resampler's output register
+       keeps its wider enable and hold multiplexer, because its exact enable
+       would need ``dmd_ready``.
+     - Lock-step check with resets of either domain at random cycles, four
+       random seeds in two-state and four-state simulation
+       (``make check-lockstep``), and the locked bench run ``resets``.
+   * - P5
+     - Neither the bench nor the equivalence check compares the derivative
+       with the released block, so a gate that misses a load outside valid
+       cycles or in a register-port collision passes.
+     - moderate
+     - Lock-step simulation of the released and patched RTL compares every
+       output in every cycle. No difference is allowed
+       (``tests/cases/lockstep_allowed.txt`` is empty).
+     - ``make check-lockstep`` in CI on all 13 bench runs and four random
+       seeds, and ``make check-lockstep-fail``, which fails on
+       ``tests/cases/lockstep_drop_load.patch``.

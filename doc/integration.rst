@@ -671,7 +671,135 @@ Static drop, VSS                    0.081 % (0.97 mV)
 The drop stays far under the block's share of 3 % on each rail, with the
 grid of release 1.0 unchanged.
 
-12 Checks not run
+12 Power derivative btr_lp
+==========================
+
+12.1 Block
+----------
+
+``btr_lp`` is the power derivative of ``btr_eco``, signed off as ``btr_lp``
+with core_clk at 8.70 ns. Its ports behave exactly as ``btr_eco``'s in every
+cycle, and its outline, keep-out, SRAM places, signal pins and TopMetal1
+supply pins are those of release 1.0, so the chip changes nothing but its
+power figure. The RTL is the frozen RTL with the patches of ``eco/btr_lp``,
+one a unit, which add clock gates. The derivative is built on the updated
+kit of Section 10 from synthesis on, like ``btr_150``.
+
+``scan_en`` must be held at 0 in functional operation, as for the released
+levels. This matters more here, because ``scan_en`` is the test enable of
+every clock gate. With ``scan_en`` at 1 outside shift, a register whose
+hold multiplexer a gate replaced loads its input in every cycle, where
+``btr_eco`` would hold it.
+
+12.2 Views
+----------
+
+The derivative has the views of Section 11.2, built by the targets below.
+The abstract and Liberty views are committed under ``views/btr_lp/``.
+
+==============================  ===========================================================
+Target                          Result
+==============================  ===========================================================
+``make lp-final``               patched RTL, synthesis and layout to GDS in
+                                ``build/btr_lp/``
+``make signoff-lp``             the views, sign-off, the own checks and ``make lp-handoff``
+``make lp-handoff``             every view in ``build/btr_lp/handoff/``, with sign-off's
+                                own extraction as the SPEF
+``make lp-views``               the copies to be committed in ``views/btr_lp/``
+``make check-handoff-lp``       the views read as the chip reads them (Section 6.3)
+==============================  ===========================================================
+
+12.3 Clock gating
+-----------------
+
+``btr_eco`` has 11 clock gates. ``btr_lp`` has 215, each an instance of
+``btr_clock_gate`` (``sg13g2_slgcp_1``) with ``scan_en`` as its test
+enable, so every gate is open in ``shift`` and every chain shifts as
+before. No gate sits on the SRAM clock branch. The gates by unit are listed
+below.
+
+=============  =====  ===========================================================
+Unit           Gates  Registers behind the new gates
+=============  =====  ===========================================================
+``u_corr``     81     each lane behind a gate on its reference terms, each group
+                      result and the readout
+``u_ingest``   29     plan address and data, entry, count and window fields, read
+                      tags, write buffer
+``u_peak``     25     unit gate closed while the pipeline is empty, 15 register
+                      groups, datapath stages on a change of their input
+``u_resamp``   24     unit gate closed while the datapath is idle, coefficients,
+                      taps, FIFO slots, job, products
+``u_bufbank``  15     SRAM pin, capture and read-tracking registers of each buffer
+``u_sched``    15     buffer information, queue, pass, burst and readout fields
+``u_uw``       15     next and current word, SRAM address and data, fetch counter
+``u_regs``     11     core-side table, threshold, staging and read registers
+=============  =====  ===========================================================
+
+The cfg_clk domain is left as released. The resampler's output register
+keeps its hold multiplexer behind a wider gate, because its exact enable
+would need ``dmd_ready`` in the same cycle.
+
+12.4 What differs for the chip
+------------------------------
+
+The clock figures below come from the project's clock report on the layout
+of run 20 with sign-off's parasitics, against ``btr_eco``'s layout with the
+parasitics of its own extraction. Sign-off's clock check read the mean
+core_clk insertion delay as 2.199 ns at slow and 0.934 ns at fast, against
+2.159 ns and 0.907 ns for ``btr_eco``.
+
+==========================================  ==================  ==================
+Item                                        ``btr_eco``         ``btr_lp``
+==========================================  ==================  ==================
+core_clk mean insertion delay, slow         2.183 ns            2.226 ns
+core_clk mean insertion delay, fast         0.921 ns            0.950 ns
+core_clk skew at the registers, slow        0.187 ns            0.309 ns
+core_clk skew at the registers, fast        0.076 ns            0.119 ns
+Mean SRAM clock advance, slow               1.193 ns            1.150 ns
+Mean SRAM clock advance, fast               0.499 ns            0.493 ns
+Decap cells                                 none                7,118
+Power on the workload                       54.49 mW            38.07 mW
+==========================================  ==================  ==================
+
+The insertion delay stays within 0.05 ns of ``btr_eco``'s at both corners,
+so the chip's clock tree and the hold figures of the views stand. The skew
+at the registers rose by 0.12 ns at slow, because the lane registers sit
+behind two gates in series and the ungated registers of the resampler and
+ingest arrive earliest. It is inside the block, where sign-off closed setup
+and hold. The project's clock check holds skew within 0.1 ns of
+``btr_eco``'s and fails on it at slow (Section 13).
+
+12.5 Power
+----------
+
+The power of ``btr_lp`` by unit and class is listed below against
+``btr_eco``'s, in mW, from sign-off's power check on the layout of run 20
+(``signoff run --only power``), split by ``scripts/power_units.py``. Both
+run the bench's ``workload`` in ``func`` at the typical corner with core_clk
+at 8.70 ns.
+
+===================  ============  ============  ============  ============
+Unit                 Sequential    Clock         Total         Total
+                     ``btr_lp``    ``btr_lp``    ``btr_lp``    ``btr_eco``
+===================  ============  ============  ============  ============
+``u_corr``           10.00         4.23          18.17         21.06
+``u_bufbank``        1.48          0.42          5.68          6.51
+``u_resamp``         3.19          0.81          4.96          6.87
+``u_peak``           1.67          0.73          2.84          6.16
+``u_ingest``         1.85          0.46          2.72          3.53
+``u_sched``          0.35          0.16          0.59          2.85
+``u_regs``           0.19          0.10          0.34          1.42
+``u_uw``             0.10          0.16          0.30          1.83
+clock trunk          0             2.10          2.10          4.04
+other                0.01          0.01          0.37          0.22
+total                18.84         9.18          38.07         54.49
+===================  ============  ============  ============  ============
+
+By class, sequential power fell from 30.07 to 18.84 mW, the clock network
+from 14.78 to 9.18 mW, while combinational power rose from 7.22 to 7.61 mW
+with the enable logic. The SRAMs draw 2.43 mW in both.
+
+13 Checks not run
 =================
 
 What no run checked, or checked only in part, is listed below.
@@ -686,7 +814,7 @@ Density                               not checked by the DRC of runs 6 and 7, an
                                       cover the block
 Decoupling                            the released levels hold no decap cells. Run 19 found the
                                       kit's decap cells clean of rule M1.b when the router places
-                                      them as fill, so ``btr_lp`` holds them (Section 12). No
+                                      them as fill, so ``btr_lp`` holds them (Section 12.4). No
                                       dynamic drop was analysed
 IR drop and electromigration          static drop only, with ideal supplies at the pins, and no
                                       electromigration check
@@ -717,4 +845,12 @@ Liberty against flat timing           ``func`` mode only, within 50 ps at every 
                                       (Section 6.3). Reset and scan ports are not compared
 ``--release`` bars                    passed on ``btr`` and ``btr_eco`` in release 1.0 (run 11),
                                       and on all three levels in release 1.1 (run 17)
+``btr_lp`` clock skew                 the project's clock check fails on it. Skew at slow is
+                                      0.309 ns against ``btr_eco``'s 0.187 ns, over the check's
+                                      0.1 ns, and stays a listed miss (Section 12.4)
+``btr_lp`` against ``btr_eco``        compared by the lock-step check with ``scan_en`` at 0 only.
+                                      With ``scan_en`` at 1 outside shift the two differ
+                                      (Section 12.1)
+``btr_lp`` decap layout               the kit's DRC ran seven tables on decap layouts of ``btr``
+                                      (run 19) and every rule on ``btr_lp`` in its sign-off
 ====================================  ===========================================================

@@ -22,7 +22,9 @@ The block is one flat level named ``btr`` on IHP SG13G2. The database after
 the kit update of Section 11 is signed off as ``btr_eco``. The block is flat,
 so no timing across a hierarchy of hardened levels exists and none is run.
 The 150 MHz speed grade ``btr_150`` is the same design on the updated kit,
-and Section 12 gives the figures in which it differs.
+and Section 12 gives the figures in which it differs. The power derivative
+``btr_lp`` is the block with clock gates added for power at 115 MHz, in the
+same footprint (Section 13).
 
 The main figures are listed below.
 
@@ -948,3 +950,144 @@ Remaining checks                   Section 12.1          not yet recorded: die a
                                                          DRC, LVS, footprint, power, hand-off
                                                          views, release checks
 =================================  ====================  ========================================  ======
+
+13 Power derivative btr_lp
+==========================
+
+``btr_lp`` is ``btr_eco`` with less power for the same chip. Its ports
+behave exactly as ``btr_eco``'s in every cycle, its footprint is release
+1.0's, and its mean core_clk insertion delay and SRAM clock advance are
+``btr_eco``'s, so the chip changes nothing but its power figure. The RTL is
+the frozen RTL with one patch a unit in ``eco/btr_lp``, applied by make to
+a copy. The derivative is built on the updated kit of Section 11 from
+synthesis on, as ``btr_150`` is.
+
+13.1 Limits
+-----------
+
+The sign-off configuration ``btr_lp`` holds the limits of ``btr_eco`` and
+one goal more.
+
+=====================================  ==============================================
+Limit                                  Value
+=====================================  ==============================================
+core_clk in ``func``                   8.70 ns, as released
+cfg_clk and ``shift`` clocks          20 ns, 40 ns, as released
+Port budgets, scan ports, crossings    as ``btr_eco``
+Static IR drop                         3 % on each rail
+Top routing layer                      Metal5
+Burst rate                             384 cycles a burst
+Die area and footprint                 release 1.0's
+Power on the workload                  at most 46.0 mW, 15.6 % under ``btr_eco``'s
+                                       54.49 mW
+Mean core_clk insertion delay          within 0.1 ns of ``btr_eco``'s 2.159 ns (slow)
+                                       and 0.907 ns (fast)
+SRAM clock advance                     the released window, 1.05 to 1.35 ns at slow
+=====================================  ==============================================
+
+13.2 Where the power goes
+-------------------------
+
+Run 18 split ``btr_eco``'s power by unit and class from sign-off's
+instance power, measured the phases of the workload and the duty of every
+released clock gate. The workload is 29.1 % table loading over the
+register port, 65.8 % correlation and 5 % capture, resampling, transfers
+and waiting. The correlator's eight group gates and the peak gate are open
+65.8 % of the cycles, the resampler's 44.3 % and the ingest's 0.4 %. A scan
+flop draws 3.5 to 3.7 uW when it is clocked in every cycle and almost never
+loads, so the clock edge is most of a flop's power. The 2,280 flops
+without a gate draw 11.4 mW, and 1,148 of them load in under 5 % of the
+cycles. The lane accumulators, behind the group gates, draw 8.5 mW and
+change only on a reference term, which is present in 43.8 % of the cycles.
+
+13.3 Power budget
+-----------------
+
+The measures were taken in the order that run 18 gave, and each was judged
+by sign-off's power check on a routed layout (run 20). The gating measures
+are carried by the same patches, one a unit, so they are judged together
+and split by unit. The budget is listed below in mW.
+
+==============================================  ==============  ===============
+Measure                                         Planned         Measured
+==============================================  ==============  ===============
+Idle gating of the scheduler, buffer bank,      5 to 8          16.10 together
+unique-word store, peak unit and resampler                      (54.49 to 38.39)
+Register-group gating in every core_clk unit    3 to 5
+Lane gates on the reference terms               none
+Clock tree with buf_4 leaves, padded to         0.5 to 1.5      0.33 (38.39 to
+``btr_eco``'s insertion delay                                   38.07)
+Synthesis aimed at 7.0 ns                       under 1         not measured
+Decap cells as fill                             none            leakage only
+Total                                           9 to 15         16.43, to 38.07
+==============================================  ==============  ===============
+
+The largest yields by unit are the correlator (2.89), the peak unit
+(3.32), the scheduler (2.27), the clock trunk (1.94), the resampler (1.91),
+the unique-word store (1.53) and the register interface (1.09). Synthesis
+was aimed at 7.0 ns, 1.7 ns under the period, because the lane accumulators
+close about 0.8 ns better after layout than in synthesis's estimate, and
+aims of 7.5 and 8.0 ns gave the same area within 0.1 %. The goal is met
+with 7.9 mW to spare, so no measure was extended.
+
+13.4 Enables
+------------
+
+Each gate's enable is the released load condition of its registers in the
+same cycle, so a gated register is clocked in every cycle where
+``btr_eco`` loads it. Where a register holds a value that its input would
+only restore (an accumulator adding zero, a result taking zero), the
+enable leaves out those cycles. An enable computed a cycle early resets to
+the released load condition, and gates of registers with a non-zero reset
+value are open in reset, so the first cycle after reset loads as in
+``btr_eco``. No enable uses a port input of the same cycle. Where it would
+(the resampler's output register on ``dmd_ready``), the gate takes a wider
+enable and the hold multiplexer stays. Every gate has ``scan_en`` as its
+test enable and its clock-gating setup at 8.70 ns is met at slow, with
++1.75 ns in the flow's estimate.
+
+13.5 Build
+----------
+
+The settings in which the derivative differs from ``btr_150``'s build are
+listed below by stage.
+
+==================  ==============================================================
+Stage               Setting
+==================  ==============================================================
+RTL                 ``make lp-rtl``: the frozen RTL copied to ``build/btr_lp/rtl``
+                    and every patch of ``eco/btr_lp`` applied without fuzz
+Synthesis           target period 7.0 ns on the updated kit's cell set, every
+                    ``btr_clock_gate`` kept under its RTL name
+Floorplan           released outline, keep-out, SRAM places and pins, the band
+                    of SRAM output registers made deeper for the unique-word
+                    store's 144 registers
+Placement           every clock gate moved to the centre of its registers, port
+                    buffers at their pins as for the grade
+Clock tree          buf_4 leaves of eight registers, released trunk, padded at the
+                    root to ``btr_eco``'s insertion delay, SRAM branch of buf_16
+                    advanced by 1.12 ns, reset trees as for the grade
+Fill                ``sg13g2_decap_8`` and ``sg13g2_decap_4`` ahead of plain fill
+                    (run 19)
+Own checks          floorplan check against 52 %, growth by unit, footprint,
+                    banned cells, scan shift, four-state reset, hold buffers,
+                    clocks against ``btr_eco``, SRAM and reset paths at 8.70 ns,
+                    power by unit, lock-step with the released RTL
+==================  ==============================================================
+
+The start utilization is 50.66 % by the plan's definition, 1.34 points
+under the released 52 %, because the gates replace hold multiplexers.
+Synthesis gave 40,946 cells and 1,332,141 um2, 2.9 % under the frozen
+netlist's area.
+
+13.6 Comparison with the released block
+---------------------------------------
+
+Neither the locked bench nor the equivalence check compares the derivative
+with ``btr_eco``. ``make check-lockstep`` simulates the released and the
+patched RTL side by side, on the 13 bench runs and on four random seeds
+with resets of either domain at random cycles, each in two-state and
+four-state simulation, and compares every output in every cycle. No
+difference is allowed. ``make check-lockstep-fail`` shows that it fails on
+a patch that drops a load, on a missing simulator and on runs cut short.
+The comparison holds ``scan_en`` at 0.

@@ -221,3 +221,13 @@ file ``signoff.csv`` beside this table is written by the sign-off command's
      - 0 but as noted
      - as run 16
      - ``2026-12-24_decap_drc.rst``
+   * - 20
+     - ``btr_lp`` from e9e4551, and a scratch variant with the released leaf buffers
+     - ``--only power,routing,frozen,rebuilt,lvs,clocks,slack``: all passed, 38.067 mW (38.393 with released leaves); the own clock check fails on skew at slow
+     - +1.440 (func)
+     - 0
+     - +0.062
+     - 0
+     - not run
+     - 941,285
+     - ``2026-12-24_lp_layout.rst``
