@@ -31,7 +31,7 @@ LP_VARS     = FLOW_DIR=$(LP_FLOW_DIR) SYNTH_DIR=$(LP_SYNTH_DIR) BTR_LEVEL=btr_lp
               RTL_FILES='$(LP_RTL_FILES)' SYNTH_TARGET_PERIOD=$(LP_SYNTH_PERIOD) SYNTH_DONT_USE='$(LP_DONT_USE)' \
               CHECKS_DIR=$(LP_DIR)/checks
 
-.PHONY: lp-rtl lp-kit lp-synth lp-floorplan lp-place lp-cts lp-route lp-final lp-equivalence
+.PHONY: lp-rtl lp-kit lp-synth lp-floorplan lp-place lp-cts lp-route lp-final lp-equivalence lp-equivalence-final
 
 # ------------------------------------------------------------------------------
 # Patched RTL
@@ -89,6 +89,10 @@ lp-floorplan lp-place lp-cts lp-route lp-final: lp-synth
 # The placed netlist against the patched RTL
 lp-equivalence: lp-place
 	@$(MAKE) --no-print-directory equivalence NETLIST=$(LP_FLOW_DIR)/place.v $(LP_VARS)
+
+# The final netlist, decap cells taken off, against the patched RTL
+lp-equivalence-final: lp-final
+	@$(MAKE) --no-print-directory equivalence NETLIST=$(LP_FLOW_DIR)/btr.v $(LP_VARS)
 
 # ------------------------------------------------------------------------------
 # Hand-off views
