@@ -147,7 +147,8 @@ signoff-lp: lp-handoff-views final
 	    -D syn=$(LP_SYNTH_DIR) -D flow=$(LP_FLOW_DIR) -D kit=$(LP_KIT) -D handoff=$(LP_HANDOFF_DIR) \
 	    -D release=$(FLOW_DIR) $(LP_SIGNOFF_ARGS) || status=1; \
 	for step in check-floorplan-lp check-floorplan-lp-selftest check-footprint-fail check-cells-fail \
-	            check-clocks-lp-fail check-paths-lp-fail own-checks-lp lp-handoff check-handoff-lp; do \
+	            check-clocks-lp-fail check-paths-lp-fail own-checks-lp lp-equivalence lp-equivalence-final \
+	            lp-handoff check-handoff-lp; do \
 	    $(MAKE) --no-print-directory $$step CHECKS_DIR=$(LP_CHECKS_DIR) || { status=1; echo "signoff-lp: FAIL: $$step"; }; \
 	done; \
 	exit $$status
