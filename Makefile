@@ -344,6 +344,9 @@ include flow/lp.mk
 # The decap cells' DRC run on copies of the released routed database
 include scripts/decap.mk
 
+# The released levels of this build compared with another build
+include scripts/compare.mk
+
 ifeq ($(wildcard flow/eco.mk),)
 signoff-eco:
 	@echo "signoff-eco: flow/eco.mk is missing, so the ECO levels are not defined"; exit 1
