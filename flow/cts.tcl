@@ -60,10 +60,12 @@ if {$flow_level eq "btr_lp"} {
 # tree is padded at its root up to the mean core_clk arrival below, in this
 # stage's estimate at slow. The released tree read 2.50 ns here and 2.11 ns
 # after extraction, so the aim is btr_eco's figure scaled alike. Each buf_4
-# ahead of the root adds about 0.12 ns.
+# ahead of the root adds about 0.12 ns. A tree that comes out above the aim
+# gets no padding; up to 0.12 ns over it stands, which is about 0.1 ns after
+# extraction, the bound that make check-clocks-lp holds the routed layout to.
 set register_latency  2.55
 set latency_step      0.12
-set latency_tolerance 0.08
+set latency_tolerance 0.12
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins off the register tree

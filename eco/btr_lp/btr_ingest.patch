@@ -3,7 +3,47 @@
 # ==============================================================================
 --- a/rtl/btr_ingest.sv
 +++ b/rtl/btr_ingest.sv
-@@ -189,7 +189,18 @@
+@@ -100,22 +100,26 @@
+   // ------------------------------------------------------------------
+   // Tracker state
+   // ------------------------------------------------------------------
++  // entry, word_count, buffer and first_tag are packed arrays, since each
++  // tracker writes them on gates of its own.
+   track_state_t state      [TRACKERS];
+-  logic [5:0]   entry      [TRACKERS];
++  logic [TRACKERS-1:0][5:0]        entry;
+   logic [1:0]   need_word  [TRACKERS];
+   logic [1:0]   got_word   [TRACKERS];
+-  logic [8:0]   word_count [TRACKERS];
+-  logic [2:0]   buffer     [TRACKERS];
+-  logic [3:0]   first_tag  [TRACKERS];
+-
+-  // Entry fields, on the gated clock
+-  logic [23:0]  field_start [TRACKERS];
+-  logic [7:0]   field_lags  [TRACKERS];
+-  logic [8:0]   field_len   [TRACKERS];
+-  logic [8:0]   field_blen  [TRACKERS];
+-  logic [4:0]   field_uwsel [TRACKERS];
+-  logic [5:0]   field_uwlen [TRACKERS];
+-  logic         field_valid [TRACKERS];
++  logic [TRACKERS-1:0][8:0]        word_count;
++  logic [TRACKERS-1:0][2:0]        buffer;
++  logic [TRACKERS-1:0][3:0]        first_tag;
++
++  // Entry fields, on the gated clock. Fields that each tracker writes on a
++  // gated clock of its own are packed arrays, so that they read as
++  // registers and not as one memory with a write port a clock.
++  logic [TRACKERS-1:0][23:0]       field_start;
++  logic [TRACKERS-1:0][7:0]        field_lags;
++  logic [TRACKERS-1:0][8:0]        field_len;
++  logic [TRACKERS-1:0][8:0]        field_blen;
++  logic [TRACKERS-1:0][4:0]        field_uwsel;
++  logic [TRACKERS-1:0][5:0]        field_uwlen;
++  logic [TRACKERS-1:0]             field_valid;
+ 
+   // ------------------------------------------------------------------
+   // Time plan port
+@@ -189,7 +193,18 @@
    assign grant_table   = table_pending & (~fetch_any | (table_wait == TABLE_PATIENCE));
    assign grant_fetch   = fetch_any & ~grant_table;
  
@@ -23,7 +63,7 @@
      if (!rst_n) begin
        table_busy <= 1'b0;
        table_wait <= 4'd0;
-@@ -213,7 +224,7 @@
+@@ -213,7 +228,7 @@
    end
  
    // SRAM pins
@@ -32,7 +72,7 @@
      if (!rst_n) begin
        plan_men <= 1'b0;
        plan_wen <= 1'b0;
-@@ -225,20 +236,33 @@
+@@ -225,20 +240,33 @@
      end
    end
  
@@ -76,7 +116,7 @@
      if (!rst_n) begin
        issue_func   <= 1'b0;
        issue_table  <= 1'b0;
-@@ -254,20 +278,80 @@
+@@ -254,20 +282,80 @@
      end
    end
  
@@ -167,7 +207,7 @@
    end
  
    assign tp_rdata = capture_data;
-@@ -300,20 +384,36 @@
+@@ -300,20 +388,36 @@
      .gclk        (gclk)
    );
  
@@ -218,7 +258,7 @@
      end
    end
  
-@@ -423,21 +523,44 @@
+@@ -423,21 +527,44 @@
      end
    end
  
@@ -278,7 +318,7 @@
      end
    end
  
-@@ -514,10 +637,34 @@
+@@ -514,10 +641,34 @@
      end
    end
  

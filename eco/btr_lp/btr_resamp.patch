@@ -329,7 +329,20 @@
      if (!rst_n) begin
        window_output  <= 1'b0;
        window_last    <= 1'b0;
-@@ -371,17 +486,24 @@
+@@ -363,25 +478,34 @@
+   // ------------------------------------------------------------------
+   // Output FIFO
+   // ------------------------------------------------------------------
+-  logic [11:0]           fifo_i    [FIFO_DEPTH];
+-  logic [11:0]           fifo_q    [FIFO_DEPTH];
+-  logic                  fifo_last [FIFO_DEPTH];
++  // Each slot is written on a gated clock of its own, so the slots are
++  // packed arrays, which read as registers and not as one memory.
++  logic [FIFO_DEPTH-1:0][11:0]   fifo_i;
++  logic [FIFO_DEPTH-1:0][11:0]   fifo_q;
++  logic [FIFO_DEPTH-1:0]         fifo_last;
+   logic [FIFO_DEPTH-1:0] write_slot;
+   logic [FIFO_DEPTH-1:0] read_slot;
    logic [3:0]            fifo_count;
    logic                  fifo_ready;
  
@@ -362,7 +375,7 @@
      if (!rst_n) begin
        write_slot <= FIFO_DEPTH'(1);
        read_slot  <= FIFO_DEPTH'(1);
-@@ -401,6 +523,9 @@
+@@ -401,6 +525,9 @@
  
    assign fifo_ready = fifo_count != 4'd0;
  
@@ -372,7 +385,7 @@
    // Head of the FIFO, AND-OR select
    logic [11:0] head_i;
    logic [11:0] head_q;
-@@ -429,7 +554,17 @@
+@@ -429,7 +556,17 @@
    assign send_descriptor = out_load & descriptor_pending & (~detected | fifo_ready);
    assign pop             = out_load & ~descriptor_pending & fifo_ready;
  
