@@ -236,7 +236,9 @@ derivative was eased.
        advanced within the released window. No gate sits on the SRAM branch.
      - Clock report of ``btr_lp`` against ``btr_eco`` at slow and fast
        (``make check-clocks-lp``), the hand-off check of its views, and
-       sign-off's hold at the SRAM inputs at the fast corner (run 20).
+       sign-off's hold at the SRAM inputs at the fast corner (runs 20 and
+       23; the clock check passed on run 23's layout, within 0.1 ns of
+       ``btr_eco`` in insertion delay, skew and SRAM advance).
    * - P2
      - The projections did not reach 8.5 mW once operand isolation already
        in the RTL, uncounted glitch power, double-counted leaf buffers and
@@ -246,7 +248,7 @@ derivative was eased.
        gating of the waiting units comes first, and the budget rests on
        measured figures.
      - Power of ``btr_eco`` by unit and class from sign-off's instance power
-       (run 18), and the same for ``btr_lp`` in run 20, both from
+       (run 18), and the same for ``btr_lp`` in runs 20 and 23, all from
        ``scripts/power_units.py``.
    * - P3
      - The plan took the workload for one burst every 384 cycles with the

@@ -743,38 +743,49 @@ would need ``dmd_ready`` in the same cycle.
 ------------------------------
 
 The clock figures below come from the project's clock report on the layout
-of run 20 with sign-off's parasitics, against ``btr_eco``'s layout with the
-parasitics of its own extraction. Sign-off's clock check read the mean
-core_clk insertion delay as 2.199 ns at slow and 0.934 ns at fast, against
-2.159 ns and 0.907 ns for ``btr_eco``.
+of run 23 (commit a294ab0) with sign-off's parasitics, against
+``btr_eco``'s layout with the parasitics of its sign-off in run 21.
+Sign-off's clock check read the mean core_clk insertion delay as 2.225 ns
+at slow and 0.933 ns at fast, against 2.159 ns and 0.907 ns for
+``btr_eco``.
 
 ==========================================  ==================  ==================
 Item                                        ``btr_eco``         ``btr_lp``
 ==========================================  ==================  ==================
-core_clk mean insertion delay, slow         2.183 ns            2.226 ns
-core_clk mean insertion delay, fast         0.921 ns            0.950 ns
-core_clk skew at the registers, slow        0.187 ns            0.309 ns
-core_clk skew at the registers, fast        0.076 ns            0.119 ns
-Mean SRAM clock advance, slow               1.193 ns            1.150 ns
-Mean SRAM clock advance, fast               0.499 ns            0.493 ns
-Decap cells                                 none                7,118
-Power on the workload                       54.49 mW            38.07 mW
+core_clk mean insertion delay, slow         2.183 ns            2.251 ns
+core_clk mean insertion delay, fast         0.921 ns            0.949 ns
+core_clk skew at the registers, slow        0.187 ns            0.259 ns
+core_clk skew at the registers, fast        0.076 ns            0.120 ns
+Mean SRAM clock advance, slow               1.193 ns            1.176 ns
+Mean SRAM clock advance, fast               0.499 ns            0.483 ns
+Decap cells                                 none                7,053
+Static drop, worst rail                     0.066 % (0.788 mV)  0.060 % (0.721 mV)
+Power on the workload                       54.49 mW            37.79 mW
 ==========================================  ==================  ==================
 
-The insertion delay stays within 0.05 ns of ``btr_eco``'s at both corners,
+The insertion delay stays within 0.07 ns of ``btr_eco``'s at both corners,
 so the chip's clock tree and the hold figures of the views stand. The skew
-at the registers rose by 0.12 ns at slow, because the lane registers sit
+at the registers rose by 0.07 ns at slow, because the lane registers sit
 behind two gates in series and the ungated registers of the resampler and
 ingest arrive earliest. It is inside the block, where sign-off closed setup
-and hold. The project's clock check holds skew within 0.1 ns of
-``btr_eco``'s and fails on it at slow (Section 13).
+and hold. The project's clock check holds insertion delay, skew and SRAM
+advance within 0.1 ns of ``btr_eco``'s and passed. On the layout of run 20,
+before the change of commit a294ab0 moved the placement, the skew at slow
+was 0.309 ns and the check failed on it.
+
+The static drop comes from sign-off's ``ir`` check of run 23, with ideal
+supplies at the TopMetal1 pins, as for the other levels (Section 9). The
+decap cells change no figure of the static drop; no dynamic drop was
+analysed (Section 13). The footprint (outline, keep-out, SRAM places,
+signal and supply pins) is that of release 1.0, held by sign-off's
+``frozen`` check and ``scripts/check_footprint.py``.
 
 12.5 Power
 ----------
 
 The power of ``btr_lp`` by unit and class is listed below against
-``btr_eco``'s, in mW, from sign-off's power check on the layout of run 20
-(``signoff run --only power``), split by ``scripts/power_units.py``. Both
+``btr_eco``'s, in mW, from sign-off's power check on the layout of run 23
+(``make signoff-lp``), split by ``scripts/power_units.py``. Both
 run the bench's ``workload`` in ``func`` at the typical corner with core_clk
 at 8.70 ns.
 
@@ -782,22 +793,23 @@ at 8.70 ns.
 Unit                 Sequential    Clock         Total         Total
                      ``btr_lp``    ``btr_lp``    ``btr_lp``    ``btr_eco``
 ===================  ============  ============  ============  ============
-``u_corr``           10.00         4.23          18.17         21.06
-``u_bufbank``        1.48          0.42          5.68          6.51
-``u_resamp``         3.19          0.81          4.96          6.87
-``u_peak``           1.67          0.73          2.84          6.16
-``u_ingest``         1.85          0.46          2.72          3.53
-``u_sched``          0.35          0.16          0.59          2.85
-``u_regs``           0.19          0.10          0.34          1.42
-``u_uw``             0.10          0.16          0.30          1.83
-clock trunk          0             2.10          2.10          4.04
-other                0.01          0.01          0.37          0.22
-total                18.84         9.18          38.07         54.49
+``u_corr``           10.03         4.46          18.42         21.06
+``u_bufbank``        1.51          0.40          5.53          6.51
+``u_resamp``         3.17          0.86          5.01          6.87
+``u_peak``           1.69          0.63          2.76          6.16
+``u_ingest``         1.86          0.47          2.65          3.53
+``u_sched``          0.36          0.12          0.55          2.85
+``u_regs``           0.20          0.08          0.30          1.42
+``u_uw``             0.10          0.09          0.22          1.83
+clock trunk          0             2.07          2.07          4.04
+other                0.01          0             0.29          0.22
+total                18.92         9.18          37.79         54.49
 ===================  ============  ============  ============  ============
 
-By class, sequential power fell from 30.07 to 18.84 mW, the clock network
-from 14.78 to 9.18 mW, while combinational power rose from 7.22 to 7.61 mW
-with the enable logic. The SRAMs draw 2.43 mW in both.
+By class, sequential power fell from 30.07 to 18.92 mW and the clock
+network from 14.78 to 9.18 mW, and combinational power rose from 7.22 to
+7.27 mW with the enable logic. The SRAMs draw 2.43 mW in both. Run 20's
+layout of the same logic before commit a294ab0 read 38.07 mW.
 
 13 Checks not run
 =================
@@ -844,10 +856,12 @@ Liberty against flat timing           ``func`` mode only, within 50 ps at every 
                                       database
                                       (Section 6.3). Reset and scan ports are not compared
 ``--release`` bars                    passed on ``btr`` and ``btr_eco`` in release 1.0 (run 11),
-                                      and on all three levels in release 1.1 (run 17)
-``btr_lp`` clock skew                 the project's clock check fails on it. Skew at slow is
-                                      0.309 ns against ``btr_eco``'s 0.187 ns, over the check's
-                                      0.1 ns, and stays a listed miss (Section 12.4)
+                                      on all three levels in release 1.1 (run 17), and on all four
+                                      in runs 22 and 24; release 1.2's call from one clean checkout
+                                      of all four levels is not run
+``btr_lp`` clock skew                 within the check's 0.1 ns of ``btr_eco``'s on run 23's
+                                      layout (0.259 ns against 0.187 ns at slow); on run 20's
+                                      layout it was 0.309 ns and the check failed (Section 12.4)
 ``btr_lp`` against ``btr_eco``        compared by the lock-step check with ``scan_en`` at 0 only.
                                       With ``scan_en`` at 1 outside shift the two differ
                                       (Section 12.1)

@@ -1030,6 +1030,13 @@ close about 0.8 ns better after layout than in synthesis's estimate, and
 aims of 7.5 and 8.0 ns gave the same area within 0.1 %. The goal is met
 with 7.9 mW to spare, so no measure was extended.
 
+Commit a294ab0 made the per-element arrays of the ingest and resampler
+patches packed, so that sign-off's RTL check reads them as registers
+(record of runs 21 to 24, Section 4). The logic is the same, but the
+register names and so the placement changed. The layout of run 23 from
+that commit reads 37.79 mW, 16.70 mW under ``btr_eco`` and 8.2 mW under
+the goal.
+
 13.4 Enables
 ------------
 

@@ -15,7 +15,8 @@ the fast corner, both from the stage named. The flow's own figures rest on
 nominal extraction scaled for each corner, so they are estimates against
 sign-off's max and min RC. Area is standard-cell area without fill. The
 file ``signoff.csv`` beside this table is written by the sign-off command's
-``--record`` option, last in run 16 for all three levels.
+``--record`` option: in run 21 for ``btr``, ``btr_eco`` and ``btr_150``
+(their rows unchanged since run 16) and in run 23 for ``btr_lp``.
 
 .. list-table::
    :header-rows: 1
@@ -231,3 +232,43 @@ file ``signoff.csv`` beside this table is written by the sign-off command's
      - not run
      - 941,285
      - ``2026-12-24_lp_layout.rst``
+   * - 21
+     - clean checkout of 1d70db6, ``make signoff`` (all four levels)
+     - whole sign-off: PASS on ``btr``, ``btr_eco``, ``btr_150``, netlists, DEFs and GDS equal to release 1.1's; FAIL on ``btr_lp`` (``rtl`` could not read its RTL, ``mutants`` 80 %)
+     - +1.628, +1.558, +0.371 (func)
+     - 0
+     - +0.042, +0.094, +0.066
+     - 0
+     - 0
+     - as run 16
+     - ``2026-12-24_release_1.2_runs.rst``
+   * - 22
+     - run 21's build
+     - ``signoff run --release`` of ``btr``, ``btr_eco``, ``btr_150``: SIGNOFF PASS on all three (31, 32 and 32 passed), ``record`` held
+     - as run 21
+     - 0
+     - as run 21
+     - 0
+     - 0
+     - as run 16
+     - ``2026-12-24_release_1.2_runs.rst``
+   * - 23
+     - ``btr_lp`` from a294ab0 (packed arrays), ``make signoff-lp``
+     - whole sign-off PASS (31 passed), 37.793 mW; every own check of the derivative passed, the clock check among them
+     - +1.689 (func)
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 937,403
+     - ``2026-12-24_release_1.2_runs.rst``
+   * - 24
+     - run 23's build
+     - ``signoff run --release`` of ``btr_lp``: SIGNOFF PASS (32 passed), ``record`` held
+     - as run 23
+     - 0
+     - as run 23
+     - 0
+     - 0
+     - 937,403
+     - ``2026-12-24_release_1.2_runs.rst``

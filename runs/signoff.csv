@@ -41,3 +41,17 @@ btr_eco,setup_slack_ns,0.159784
 btr_eco,synth_cells,46298
 btr_eco,timed_endpoints,32306
 btr_eco,wire_length_um,3.01106e+06
+btr_lp,bench_burst_cycles,384
+btr_lp,cell_area_um2,937403
+btr_lp,core_area_um2,3.0752e+06
+btr_lp,die_area_um2,3.15323e+06
+btr_lp,excepted_endpoints,2952
+btr_lp,exceptions,10
+btr_lp,hold_slack_ns,0.054207
+btr_lp,max_delays_ns,8.7
+btr_lp,period_ns,8.7
+btr_lp,power_mw,37.7932
+btr_lp,setup_slack_ns,1.68923
+btr_lp,synth_cells,40937
+btr_lp,timed_endpoints,32830
+btr_lp,wire_length_um,3.20592e+06
