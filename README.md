@@ -162,7 +162,7 @@ Other targets:
 | Target | Result |
 |---|---|
 | `make` | synthesis, layout to GDS and pictures in `build/` |
-| `make signoff` | everything from a clean checkout, the ECO and the grade included, then the whole sign-off of each level and the own checks |
+| `make signoff` | everything from a clean checkout, the ECO, the grade and the power derivative included, then the whole sign-off of each level and the own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the frozen database in `build/handoff/`, after `make signoff` |
 | `make eco` | the kit-update ECO on the frozen database |
 | `make handoff-eco` | the same views of the ECO database in `build/eco/handoff/`, with the list of changed cells, after the ECO's sign-off |
