@@ -33,6 +33,13 @@ clean checkout of it, ``btr`` and ``btr_eco`` byte for byte as in release
 (Section 11) with SIGNOFF PASS. The chip takes either ``btr_eco`` or
 ``btr_150``, which share one footprint.
 
+Release 1.2 is commit 2bcfeb7. Run 25 rebuilt all four databases from a
+clean checkout of it, ``btr``, ``btr_eco`` and ``btr_150`` byte for byte as
+in release 1.1 and the power derivative ``btr_lp`` (Section 12) as in run
+23, and signed off all four with SIGNOFF PASS; run 26 passed the release
+bars of all four (release 1.2 record, Sections 2 to 4). The chip may take
+``btr_lp`` in place of ``btr_eco``, in the same footprint and clock latency.
+
 2 Hand-off views
 ================
 
@@ -857,8 +864,9 @@ Liberty against flat timing           ``func`` mode only, within 50 ps at every 
                                       (Section 6.3). Reset and scan ports are not compared
 ``--release`` bars                    passed on ``btr`` and ``btr_eco`` in release 1.0 (run 11),
                                       on all three levels in release 1.1 (run 17), and on all four
-                                      in runs 22 and 24; release 1.2's call from one clean checkout
-                                      of all four levels is not run
+                                      in release 1.2 (run 26, on the build of run 25). These bars
+                                      run the kit's DRC deck without its extra rules, which run 25
+                                      ran on every level
 ``btr_lp`` clock skew                 within the check's 0.1 ns of ``btr_eco``'s on run 23's
                                       layout (0.259 ns against 0.187 ns at slow); on run 20's
                                       layout it was 0.309 ns and the check failed (Section 12.4)

@@ -15,8 +15,9 @@ the fast corner, both from the stage named. The flow's own figures rest on
 nominal extraction scaled for each corner, so they are estimates against
 sign-off's max and min RC. Area is standard-cell area without fill. The
 file ``signoff.csv`` beside this table is written by the sign-off command's
-``--record`` option: in run 21 for ``btr``, ``btr_eco`` and ``btr_150``
-(their rows unchanged since run 16) and in run 23 for ``btr_lp``.
+``--record`` option: last in run 25 for all four levels, which left every
+row unchanged (``btr``, ``btr_eco`` and ``btr_150`` as since run 16,
+``btr_lp`` as in run 23).
 
 .. list-table::
    :header-rows: 1
@@ -272,3 +273,23 @@ file ``signoff.csv`` beside this table is written by the sign-off command's
      - 0
      - 937,403
      - ``2026-12-24_release_1.2_runs.rst``
+   * - 25
+     - clean checkout of 2bcfeb7, ``make signoff`` (all four levels), release 1.2
+     - whole sign-off: PASS on ``btr``, ``btr_eco``, ``btr_150`` and ``btr_lp``, every project check passed; netlists, DEFs and GDS equal to release 1.1's and, for ``btr_lp``, to run 23's
+     - +1.628, +1.558, +0.371, +1.689 (func)
+     - 0
+     - +0.042, +0.094, +0.066, +0.054
+     - 0
+     - 0
+     - as runs 16 and 23
+     - ``2026-12-25_release_1.2.rst``
+   * - 26
+     - run 25's build
+     - ``signoff run --release`` of ``btr``, ``btr_eco``, ``btr_150``, ``btr_lp``: SIGNOFF PASS on all four (31, 32, 32 and 32 passed), ``record`` held
+     - as run 25
+     - 0
+     - as run 25
+     - 0
+     - 0
+     - as runs 16 and 23
+     - ``2026-12-25_release_1.2.rst``

@@ -18,15 +18,14 @@ The layouts of `btr_150` and `btr_lp` are `runs/btr_150_layout.png` and
 
 ## Targets and results
 
-The targets of the specification are listed below against measured results.
-For `btr`, `btr_eco` and `btr_150` they are those of run 21: one
-`make signoff` from a clean checkout of commit 1d70db6, whose netlists, DEFs
-and GDS of these levels are those of release 1.1 (commit 838c228), rebuilt
-beside it and compared by `make compare-build`. For `btr_lp` they are those
-of run 23, its whole sign-off from commit a294ab0, which mended the
-derivative's RTL after run 21 (record `runs/2026-12-24_release_1.2_runs.rst`).
-Sign-off means the installed `signoff` command. The other figures come from
-the project's own scripts, run in the same calls.
+The targets of the specification are listed below against measured results
+of release 1.2 (commit 2bcfeb7): run 25, one `make signoff` from a clean
+checkout of it that built and signed off all four levels, whose netlists,
+DEFs and GDS of `btr`, `btr_eco` and `btr_150` are those of release 1.1
+(commit 838c228) and of `btr_lp` those of run 23, compared by
+`make compare-build` (record `runs/2026-12-25_release_1.2.rst`). Sign-off
+means the installed `signoff` command. The other figures come from the
+project's own scripts, run in the same call.
 
 | Target | Specification | Frozen, `btr` | ECO, `btr_eco` | Grade, `btr_150` | Power derivative, `btr_lp` | Measured by |
 |---|---|---|---|---|---|---|
@@ -56,27 +55,21 @@ the project's own scripts, run in the same calls.
 
 ## Status
 
-**Release 1.1** (commit 838c228, runs 16 and 17, record
-`runs/2026-12-24_release_1.1.rst`) is the latest release. Release 1.0 is
-commit a30dd69 (runs 10 and 11, record `runs/2026-12-23_release_1.0.rst`).
-Releases are named by commit.
+**Release 1.2** (commit 2bcfeb7, runs 25 and 26, record
+`runs/2026-12-25_release_1.2.rst`) is the latest release. It holds `btr`,
+`btr_eco`, `btr_150` and the power derivative `btr_lp`, all four signed off.
+Run 25, one `make signoff` from a clean checkout of 2bcfeb7 beside the lock
+with an empty build folder and `HOME`, took 2 hours 19 minutes, exited 0
+and gave SIGNOFF PASS on `btr` (30 passed), `btr_eco` (31), `btr_150` (31)
+and `btr_lp` (31), with every project check passed. Run 26, `signoff run
+--release` of each level on that build, gave SIGNOFF PASS on all four
+(31, 32, 32 and 32 passed), with `record` holding every figure to `runs/signoff.csv`.
+Release 1.1 is commit 838c228 (runs 16 and 17, record
+`runs/2026-12-24_release_1.1.rst`), and release 1.0 commit a30dd69 (runs
+10 and 11, record `runs/2026-12-23_release_1.0.rst`). Releases are named by
+commit.
 
-**Release 1.2 is not cut.** Its release call, run 21, one `make signoff`
-from a clean checkout of 1d70db6 beside the lock with an empty build folder
-and `HOME`, took 2 hours 50 minutes. It gave SIGNOFF PASS on `btr` (30
-passed), `btr_eco` (31 passed) and `btr_150` (31 passed), but SIGNOFF FAIL
-on `btr_lp`: the `rtl` check could not read the patched RTL, whose
-gate-per-element arrays Yosys took for memories, and so `mutants` could not
-prove its power-only survivors (80 % against 85 %). Commit a294ab0 makes
-those arrays packed. On it, run 23 gave SIGNOFF PASS for `btr_lp` (31 passed), with every
-project check of the derivative passed, and run 24 SIGNOFF PASS with the
-release bars (32 passed); run 22 gave the release bars
-of the three released levels on run 21's build: SIGNOFF PASS on `btr` (31
-passed), `btr_eco` (32 passed) and `btr_150` (32 passed). What is
-still to run for release 1.2 is one `make signoff` from a clean checkout of
-a294ab0 or later and `signoff run --release` of each level on its build.
-
-New since release 1.1, for release 1.2:
+New in release 1.2, since release 1.1:
 
 * The power derivative `btr_lp`: `btr_eco`'s block, cycle for cycle at
   every port, with 215 clock gates where `btr_eco` has 11, in the released
@@ -99,9 +92,6 @@ New since release 1.1, for release 1.2:
 
 What is open or was not run:
 
-* Release 1.2's call: one `make signoff` from a clean checkout of a294ab0
-  or later, then `signoff run --release` of each level on its build (see
-  Status).
 * Eight mutants of `btr_lp` survive the locked bench (four of 30 in all
   logic, four of 20 in control logic), within sign-off's bars; no test was
   added, since the bench is locked for this job. They are listed in the
@@ -116,13 +106,14 @@ What is open or was not run:
   specification holds `scan_en` at 0 in functional operation, as the
   lock-step check does.
 * Sign-off's lock check applies only to a checkout that stands beside the
-  lock. Run 21 stood there; a clone elsewhere reports it as not applicable.
+  lock. Runs 21 and 25 stood there; a clone elsewhere reports it as not
+  applicable.
 * The directed run `rewrite` is an extra run of the bench, because the
   bench holds twelve runs at most. Sign-off runs it in its mutants and
   coverage checks, and these do not count it at a release.
 * A release of over 10,000 cells leaves out the kit's extra DRC rules.
-  Runs 21 and 23 ran all 862 rules on every level, clean; runs 22 and 24
-  ran the deck without them.
+  Run 25 ran all 862 rules on every level, clean; run 26 ran the deck
+  without them.
 * The rtl check rests 220 to 228 of 23,634 compare points of the peak unit's
   partial products on 20,000 random cycles (209 of 23,694 in `btr_lp`).
 * The correlator and peak unit are larger than planned, so the block has
@@ -197,7 +188,7 @@ The environment must give `PDK_ROOT` (the folder that holds
 platform's technology LEF and layer map) and `signoff` on the PATH, and
 KLayout's Python module for `make check-handoff`. The flow runs on
 `FLOW_THREADS` = 8 threads and sign-off on `SIGNOFF_CORES` = 6. From a
-clean checkout, `make signoff` took 170 minutes in run 21 for the four
+clean checkout, `make signoff` took 139 minutes in run 25 for the four
 levels with `SIGNOFF_CORES` = 12, most of it in the four sign-off runs; the
 layout of one level alone takes two to four minutes.
 
