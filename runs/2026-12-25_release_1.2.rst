@@ -205,7 +205,37 @@ bars do for a release of over 10,000 cells; run 25 had run all 862 rules
 on each, clean. ``rebuilt`` held the committed views of each level to those
 that run 25 rebuilt.
 
-5 What was not run
+5 CI
+====
+
+``.ci/run`` ran in a fresh clone of e015e5e (2bcfeb7 with this record's
+first version, documents only) beside the lock, with an empty ``HOME`` and
+an empty build folder, alone on the machine. It began at 03:34:32 and ended
+at 03:56:30, 21 minutes 58 seconds, exit code 0, with all 15 steps passed:
+
+::
+
+   PASS function
+   PASS layout
+   PASS equivalence
+   PASS early
+   PASS own-checks
+   PASS mutant-proofs
+   PASS grade-function
+   PASS grade-layout
+   PASS grade-equivalence
+   PASS grade-early
+   PASS lp-function
+   PASS lp-layout
+   PASS lp-equivalence
+   PASS lp-early
+   PASS lp-lockstep
+   15 passed, 0 failed
+
+It stays under the 30 minutes that CI is held to, and two minutes over the
+20 minutes it aims at.
+
+6 What was not run
 ==================
 
 * The mutants of ``btr_lp`` that survive the locked bench are those of run

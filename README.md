@@ -146,7 +146,8 @@ check and the early sign-off. For the power derivative it runs the bench on
 the patched RTL, the lock-step check with its bad input, the flow through
 global placement with the floorplan, footprint and growth checks, the
 equivalence check of the placed netlist and the early sign-off. In a fresh
-clone with an empty `HOME` it took 21 minutes (record of runs 21 to 24).
+clone of the release with an empty `HOME` it took 22 minutes (record of
+release 1.2, Section 5).
 
 Other targets:
 
