@@ -338,6 +338,9 @@ include flow/grade.mk
 # The power derivative builds from its patched RTL in flow/lp.mk, with its
 # lock-step comparison and power report.
 include flow/lp.mk
+
+# The functional ECO builds on the btr_eco database in flow/fe.mk.
+include flow/fe.mk
 -include scripts/lockstep.mk
 -include scripts/power.mk
 

@@ -508,6 +508,11 @@ ECO_CONTENTS = [("eco_changes.txt", "cells changed by the ECO: instance, cell be
 def manifest(args):
     rows = []
     contents = CONTENTS + (SHIFT_CONTENTS if "shift" in args.modes else []) + (ECO_CONTENTS if args.eco else [])
+    for item in args.extra:
+        name, _, description = item.partition("=")
+        if not description:
+            fail("--extra %s needs NAME=DESCRIPTION" % item)
+        contents.append((name, description))
     for name, description in contents:
         path = os.path.join(args.out, name)
         if not os.path.exists(path) or os.path.getsize(path) == 0:
@@ -561,6 +566,7 @@ def main():
     step.add_argument("--generator", required=True)
     step.add_argument("--eco", action="store_true")
     step.add_argument("--modes", nargs="+", default=["func"], help="modes of the timing views")
+    step.add_argument("--extra", action="append", default=[], help="NAME=DESCRIPTION of a further view")
     step.add_argument("--out", required=True)
     args = parser.parse_args()
     if args.step == "check-abstract":
