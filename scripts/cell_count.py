@@ -246,25 +246,29 @@ def leaf_cells(path, top=None):
     walk(top, "", 0)
     if not leaves:
         raise NetlistError(f"top module {top} holds no cell")
+    attribute_units(leaves)
+    return top, [(cell, name, unit) for cell, name, unit, _ in leaves]
 
+
+def attribute_units(leaves, is_output=lambda pin: pin in OUTPUT_PINS):
+    """Give each [cell, name, unit, {pin: [nets]}] named anew the unit of the cells that it feeds."""
     driver = {}
     for index, (_, _, _, connections) in enumerate(leaves):
         for pin, nets in connections.items():
-            if pin in OUTPUT_PINS:
+            if is_output(pin):
                 for net in nets:
                     driver[net] = index
     queue = deque(index for index, leaf in enumerate(leaves) if leaf[2] != "others")
     while queue:
         index = queue.popleft()
         for pin, nets in leaves[index][3].items():
-            if pin in OUTPUT_PINS:
+            if is_output(pin):
                 continue
             for net in nets:
                 source = driver.get(net)
                 if source is not None and leaves[source][2] == "others" and is_named_anew(leaves[source][1]):
                     leaves[source][2] = leaves[index][2]
                     queue.append(source)
-    return top, [(cell, name, unit) for cell, name, unit, _ in leaves]
 
 
 def unit_of(instance):

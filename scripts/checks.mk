@@ -16,6 +16,7 @@ XPROP_NETLIST ?= $(FLOW_DIR)/btr.v
 HOLD_DEF      ?= $(FLOW_DIR)/final.def
 CLOCK_DB      ?= $(FLOW_DIR)/final.odb
 CLOCK_ARGS    ?=
+SCAN_ARGS     ?=
 
 # The flow's extraction of the final layout serves every corner; without
 # it the arrivals rest on the placement estimate.
@@ -38,7 +39,7 @@ own-checks: check-scan check-xprop check-hold check-clocks
 check-scan:
 	$(call need_tool,SIM,check-scan)
 	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
-	    --work $(CHECKS_DIR)/scan --yosys '$(YOSYS)' $(SIM_ARGS)
+	    --work $(CHECKS_DIR)/scan --yosys '$(YOSYS)' $(SIM_ARGS) $(SCAN_ARGS)
 
 check-xprop:
 	$(call need_tool,SIM,check-xprop)

@@ -4,6 +4,7 @@
 # ==============================================================================
 
 import argparse
+import fnmatch
 import os
 import re
 import shlex
@@ -85,7 +86,7 @@ def netlist_instances(path):
     return masters
 
 
-def check_against_netlist(chains, masters):
+def check_against_netlist(chains, masters, spares=None):
     listed = set()
     for chain, entry in chains.items():
         for flop in entry["flops"]:
@@ -95,6 +96,11 @@ def check_against_netlist(chains, masters):
             if flop not in masters:
                 raise ScanError(f"chain {chain}: {flop} is not an instance of the netlist")
     scan_flops = {name for name, master in masters.items() if re.match(r"sg13g2_sdf", master)}
+    if spares:
+        chained = sorted(name for name in listed if fnmatch.fnmatchcase(name, spares))
+        if chained:
+            raise ScanError(f"spare flop {chained[0]} stands in a chain")
+        scan_flops = {name for name in scan_flops if not fnmatch.fnmatchcase(name, spares)}
     missing = sorted(scan_flops - listed)
     if missing:
         raise ScanError(f"{len(missing)} scan flops of the netlist are in no chain, {missing[0]} first")
@@ -210,6 +216,7 @@ def main():
     parser.add_argument("--yosys", default="yosys", help="Yosys command, for cell models from Liberty")
     parser.add_argument("--liberty", default=os.path.join(os.environ.get("PDK_ROOT", ""), STDCELL_LIB))
     parser.add_argument("--timeout", type=int, default=900, help="seconds")
+    parser.add_argument("--spares", metavar="PATTERN", help="instance names of spare flops, which stay out of chains")
     args = parser.parse_args()
 
     try:
@@ -218,7 +225,7 @@ def main():
                 raise ScanError(f"--{name.replace('_', '-')} is empty (tools/tools.mk)")
         chains = read_chains(args.chains)
         masters = netlist_instances(args.netlist)
-        check_against_netlist(chains, masters)
+        check_against_netlist(chains, masters, args.spares)
         flops = sum(len(entry["flops"]) for entry in chains.values())
         print(f"scan_shift: {len(chains)} chains, {flops} flops, netlist {args.netlist}")
         result, log_path = simulate(args, chains, masters)
