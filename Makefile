@@ -297,9 +297,10 @@ SIGNOFF_CORES  ?= 6
 SIGNOFF_ARGS   ?=
 SIGNOFF_PROOFS ?= check-mutant-proofs check-mutant-proofs-fail
 
-# The ECO level follows on the frozen database and the speed grade in its
-# own folder, whatever the frozen verdict, and the hand-off views of all
-# three are written again with sign-off's parasitics.
+# The ECO level follows on the frozen database, the speed grade and the
+# power derivative in their own folders and the functional ECO on the ECO
+# database, whatever the frozen verdict, and the hand-off views of every
+# level are written again with sign-off's parasitics.
 signoff: handoff-views
 	-signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) -D syn=$(SYNTH_DIR) -D flow=$(FLOW_DIR) \
 	    -D handoff=$(HANDOFF_DIR) $(SIGNOFF_ARGS)
@@ -314,6 +315,8 @@ signoff: handoff-views
 	    || { status=1; echo "signoff: FAIL: signoff-150"; }; \
 	$(MAKE) --no-print-directory signoff-lp LP_SIGNOFF_ARGS='$(SIGNOFF_ARGS)' \
 	    || { status=1; echo "signoff: FAIL: signoff-lp"; }; \
+	$(MAKE) --no-print-directory signoff-fe FE_SIGNOFF_ARGS='$(SIGNOFF_ARGS)' \
+	    || { status=1; echo "signoff: FAIL: signoff-fe"; }; \
 	for step in own-checks-eco handoff handoff-eco check-abstract-selftest check-handoff check-handoff-selftest \
 	            check-lanes check-scripts-fail check-lockstep check-lockstep-fail power-report power-report-lp power-report-fail \
 	            $(SIGNOFF_PROOFS); do \
@@ -321,7 +324,7 @@ signoff: handoff-views
 	        || { status=1; echo "signoff: FAIL: $$step"; }; \
 	done; \
 	for report in $(SIGNOFF_DIR)/report.json $(ECO_SIGNOFF_OUT)/report.json $(GRADE_SIGNOFF_OUT)/report.json \
-	              $(LP_SIGNOFF_OUT)/report.json; do \
+	              $(LP_SIGNOFF_OUT)/report.json $(FE_SIGNOFF_OUT)/report.json; do \
 	    python3 -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; \
 	        print("signoff: " + sys.argv[1] + " verdict " + verdict); sys.exit(verdict != "PASS")' $$report \
 	        || status=1; \
@@ -342,6 +345,7 @@ include flow/lp.mk
 # The functional ECO builds on the btr_eco database in flow/fe.mk.
 include flow/fe.mk
 -include scripts/lockstep.mk
+include scripts/lockstep_fe.mk
 -include scripts/power.mk
 
 # The decap cells' DRC run on copies of the released routed database

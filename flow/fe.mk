@@ -33,18 +33,21 @@ FE_VARS     = SYNTH_DIR=$(FE_SYNTH_DIR) BTR_LEVEL=btr_eco RTL_FILES='$(FE_RTL_FI
 # ------------------------------------------------------------------------------
 # Patched RTL and bench
 # ------------------------------------------------------------------------------
-# The frozen RTL and the locked bench stay as released. A copied file is
-# rewritten only when its content changes.
+# The frozen RTL and the locked bench stay as released. A bench patch
+# applies to the copy of the one file it names, since the bench files lie in
+# two folders. A copied file is rewritten only when its content changes.
 fe-rtl:
 	@test -n "$(FE_PATCHES)" || { echo "fe-rtl: no RTL patch in eco/btr_fe"; exit 1; }
-	@$(MAKE) --no-print-directory lp-rtl LP_DIR=$(FE_DIR) LP_PATCHES='$(FE_PATCHES)' | sed 's/^lp-rtl/fe-rtl/'
+	@$(MAKE) --no-print-directory lp-rtl LP_DIR=$(FE_DIR) LP_PATCHES='$(FE_PATCHES)'
 
 fe-bench:
 	@test -n "$(FE_BENCH_PATCHES)" || { echo "fe-bench: no bench patch in eco/btr_fe"; exit 1; }
 	@rm -rf $(FE_BENCH_DIR).new && mkdir -p $(FE_BENCH_DIR).new $(FE_BENCH_DIR)
 	@cp $(FE_BENCH_FILES) $(FE_BENCH_DIR).new/
 	@for patch in $(FE_BENCH_PATCHES); do \
-	    patch -s -p2 --fuzz=0 --no-backup-if-mismatch -d $(FE_BENCH_DIR).new < $$patch \
+	    file=$$(sed -n 's|^+++ b/.*/||p' $$patch | head -1); \
+	    test -s $(FE_BENCH_DIR).new/$$file || { echo "fe-bench: $$patch names no bench file"; exit 1; }; \
+	    patch -s --fuzz=0 --no-backup-if-mismatch $(FE_BENCH_DIR).new/$$file < $$patch \
 	        || { echo "fe-bench: $$patch does not apply"; exit 1; }; \
 	done
 	@for file in $(notdir $(FE_BENCH_FILES)); do \
@@ -188,7 +191,13 @@ check-handoff-fe:
 # ------------------------------------------------------------------------------
 # btr_eco's final layout, rebuilt by the same make, is the start that the
 # [frozen] table holds the ECO to.
-.PHONY: signoff-fe
+FE_SIGNOFF_STEPS = own-checks-fe check-changes-fe-placed check-fe-fail fe-equivalence-final fe-handoff \
+                   check-handoff-fe check-lockstep-fe check-lockstep-fe-fail
+
+.PHONY: signoff-fe check-changes-fe-placed
+check-changes-fe-placed:
+	@$(MAKE) --no-print-directory check-changes-fe FE_CHANGES_DEF=$(FE_ECO_DIR)/place.def
+
 signoff-fe: fe-handoff-views eco
 	@status=0; \
 	signoff run signoff/btr_fe.toml -j $(SIGNOFF_CORES) --out $(FE_SIGNOFF_OUT) \

@@ -16,18 +16,24 @@ LOCKSTEP_JOBS          ?= 4
 LOCKSTEP_BUILD_TIMEOUT ?= 900
 LOCKSTEP_TIMEOUT       ?= 600
 LOCKSTEP_INIT          ?= 0
+LOCKSTEP_DESIGN        ?= design.json
+LOCKSTEP_BENCH_DIR     ?= tb
+LOCKSTEP_CASES_DIR     ?= tests/cases
+LOCKSTEP_RANDOM_ARGS   ?=
+LOCKSTEP_ALLOWED_MIN   ?= 0
 
 LOCKSTEP_FAIL_DIR      ?= build/btr_lp/lockstep_fail
 LOCKSTEP_FAIL_PATCHES  ?= tests/cases/lockstep_drop_load.patch
 LOCKSTEP_FAIL_PORT     ?= reg_rdata
 
 LOCKSTEP_PORTS  := chn_ready dmd_valid dmd_data dmd_sob dmd_eob reg_ack reg_rdata scan_out
-LOCKSTEP_BENCH  := tb/btr_model.sv tb/btr_env.sv tb/btr_tb.sv tests/cases/btr_cases.svh
+LOCKSTEP_TB      = $(addprefix $(LOCKSTEP_BENCH_DIR)/,btr_model.sv btr_env.sv btr_tb.sv)
+LOCKSTEP_BENCH   = $(LOCKSTEP_TB) $(LOCKSTEP_CASES_DIR)/btr_cases.svh
 LOCKSTEP_OWN    := tb/btr_lockstep.sv tb/btr_lockstep_random_tb.sv
 LOCKSTEP_CELLS   = $(SRAM_MODELS) tb/sg13g2_slgcp_1.sv
 
 # Every run of the bench list and the coefficient rewrite, spaces as commas
-LOCKSTEP_RUNS := $(shell python3 -c 'import json; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+LOCKSTEP_RUNS := $(shell python3 -c 'import json; runs = json.load(open("$(LOCKSTEP_DESIGN)"))["bench"]["plusargs"]; \
                    print(" ".join(a.replace(" ", ",") for a in runs + ["+test=rewrite +seed=13"]))' 2>/dev/null)
 
 # The simulator's Verilator-compatible front end comes from tools/tools.mk;
@@ -54,7 +60,7 @@ LOCKSTEP_SIM_ARGS = +verilator+rand+reset+$(LOCKSTEP_INIT) +verilator+error+limi
 # a port. These runs take the simulator's own threads, so they go one at a
 # time.
 LOCKSTEP_FOUR ?= 1
-LOCKSTEP_FOUR_SIM = timeout $(LOCKSTEP_TIMEOUT) $(SIM) --timescale 1ns/1ps -DFUNCTIONAL -Itests/cases
+LOCKSTEP_FOUR_SIM = timeout $(LOCKSTEP_TIMEOUT) $(SIM) --timescale 1ns/1ps -DFUNCTIONAL -I$(LOCKSTEP_CASES_DIR)
 
 .PHONY: check-lockstep check-lockstep-fail
 
@@ -97,28 +103,38 @@ check-lockstep:
 	             $(LOCKSTEP_CELLS) $(RTL_FILES); do \
 	    test -s $$file || { echo "check-lockstep: FAIL: $$file is missing"; exit 1; }; \
 	done
-	@awk -v ports=' $(LOCKSTEP_PORTS) ' -v spec=$(LOCKSTEP_SPEC) ' \
+	@awk -v ports=' $(LOCKSTEP_PORTS) ' -v spec=$(LOCKSTEP_SPEC) -v access_file=$(LOCKSTEP_DIR)/allowed_access.txt ' \
 	    BEGIN { while ((getline line < spec) > 0) { \
 	                if (line ~ /^[-=]+$$/ && heading ~ /^[0-9]+(\.[0-9]+)* [A-Z]/) { split(heading, f, " "); known[f[1]] = 1 } \
 	                heading = line } } \
 	    /^[[:space:]]*(#|$$)/ { next } \
+	    $$2 == "read" || $$2 == "write" { \
+	      if (NF < 5 || index(ports, " " $$1 " ") == 0 || $$3 !~ /^0x[0-9A-Fa-f][0-9A-Fa-f]$$/ || !($$4 in known)) { \
+	          print "check-lockstep: FAIL: $(LOCKSTEP_ALLOWED) line " NR " needs a port, read or write, an address" \
+	                " 0xHH, a section of " spec " and a reason"; \
+	          bad = 1 } \
+	      else access = access (access == "" ? "" : ",") $$1 ":" $$2 ":" substr($$3, 3); \
+	      next } \
 	    { if (NF < 3 || index(ports, " " $$1 " ") == 0 || !($$2 in known)) { \
 	          print "check-lockstep: FAIL: $(LOCKSTEP_ALLOWED) line " NR " needs a port, a section of " spec " and a reason"; \
 	          bad = 1 } \
 	      else list = list (list == "" ? "" : ",") $$1 } \
-	    END { if (bad) exit 1; print list }' $(LOCKSTEP_ALLOWED) > $(LOCKSTEP_DIR)/allowed.txt \
+	    END { if (bad) exit 1; print list; printf "%s", access > access_file }' $(LOCKSTEP_ALLOWED) > $(LOCKSTEP_DIR)/allowed.txt \
 	    || { cat $(LOCKSTEP_DIR)/allowed.txt; exit 1; }
 	@echo "check-lockstep: allowed differences: $$(sed 's/^$$/none/' $(LOCKSTEP_DIR)/allowed.txt)"
+	@test ! -s $(LOCKSTEP_DIR)/allowed_access.txt || \
+	    echo "check-lockstep: allowed during acknowledges (port:access:address): $$(cat $(LOCKSTEP_DIR)/allowed_access.txt)"
 	@$(MAKE) --no-print-directory lp-rtl LP_DIR=$(LOCKSTEP_DIR) LP_PATCHES='$(LOCKSTEP_PATCHES)'
 	$(call lockstep_copy,rel_,rtl,$(LOCKSTEP_DIR)/released)
-	$(call lockstep_copy,lp_,$(LOCKSTEP_DIR)/rtl,$(LOCKSTEP_DIR)/patched)
+	$(call lockstep_copy,patched_,$(LOCKSTEP_DIR)/rtl,$(LOCKSTEP_DIR)/patched)
 
 	@designs="$(addprefix $(LOCKSTEP_DIR)/released/,$(notdir $(RTL_FILES))) \
 	          $(addprefix $(LOCKSTEP_DIR)/patched/,$(notdir $(RTL_FILES)))"; \
 	echo "check-lockstep: building the bench and the random testbench, logs in $(LOCKSTEP_DIR)"; \
 	rm -f $(LOCKSTEP_DIR)/bench/sim $(LOCKSTEP_DIR)/random/sim; \
-	$(LOCKSTEP_BUILD) --top-module btr_tb -Itests/cases --Mdir $(LOCKSTEP_DIR)/bench -o sim \
-	    $(LOCKSTEP_CELLS) tb/btr_model.sv $$designs tb/btr_lockstep.sv tb/btr_env.sv tb/btr_tb.sv \
+	$(LOCKSTEP_BUILD) --top-module btr_tb -I$(LOCKSTEP_CASES_DIR) --Mdir $(LOCKSTEP_DIR)/bench -o sim \
+	    $(LOCKSTEP_CELLS) $(LOCKSTEP_BENCH_DIR)/btr_model.sv $$designs tb/btr_lockstep.sv \
+	    $(LOCKSTEP_BENCH_DIR)/btr_env.sv $(LOCKSTEP_BENCH_DIR)/btr_tb.sv \
 	    > $(LOCKSTEP_DIR)/bench_build.log 2>&1 & bench=$$!; \
 	$(LOCKSTEP_BUILD) --top-module btr_lockstep_random_tb --Mdir $(LOCKSTEP_DIR)/random -o sim \
 	    $(LOCKSTEP_CELLS) $$designs tb/btr_lockstep.sv tb/btr_lockstep_random_tb.sv \
@@ -130,19 +146,22 @@ check-lockstep:
 	    test $$status -ne 0 || test -x $(LOCKSTEP_DIR)/$$top/sim \
 	        || { echo "check-lockstep: FAIL: the $$top build wrote no program"; status=1; }; \
 	done; \
-	printf '%s\n' $(LOCKSTEP_CELLS) tb/btr_model.sv $$designs tb/btr_lockstep.sv tb/btr_env.sv tb/btr_tb.sv \
+	printf '%s\n' $(LOCKSTEP_CELLS) $(LOCKSTEP_BENCH_DIR)/btr_model.sv $$designs tb/btr_lockstep.sv \
+	    $(LOCKSTEP_BENCH_DIR)/btr_env.sv $(LOCKSTEP_BENCH_DIR)/btr_tb.sv \
 	    > $(LOCKSTEP_DIR)/bench.f; \
 	printf '%s\n' $(LOCKSTEP_CELLS) $$designs tb/btr_lockstep.sv tb/btr_lockstep_random_tb.sv \
 	    > $(LOCKSTEP_DIR)/random.f; \
 	exit $$status
 
 	@allow=$$(cat $(LOCKSTEP_DIR)/allowed.txt); \
+	access=$$(cat $(LOCKSTEP_DIR)/allowed_access.txt); \
+	access=$${access:+ +lockstep_allow_access=$$access}; \
 	for run in $(LOCKSTEP_RUNS); do \
 	    name=bench_$$(echo $$run | sed 's/^+test=//; s/,+seed=/_/; s/[^A-Za-z0-9_]/_/g'); \
-	    echo "$$name bench $$(echo $$run | tr , ' ') +lockstep_allow=$$allow"; \
+	    echo "$$name bench $$(echo $$run | tr , ' ') +lockstep_allow=$$allow$$access"; \
 	done > $(LOCKSTEP_DIR)/runs.txt; \
 	for seed in $(LOCKSTEP_SEEDS); do \
-	    echo "random_$$seed random +seed=$$seed +run_us=$(LOCKSTEP_RUN_US) +lockstep_allow=$$allow"; \
+	    echo "random_$$seed random +seed=$$seed +run_us=$(LOCKSTEP_RUN_US) $(LOCKSTEP_RANDOM_ARGS) +lockstep_allow=$$allow$$access"; \
 	done >> $(LOCKSTEP_DIR)/runs.txt; \
 	if [ "$(LOCKSTEP_FOUR)" = 1 ]; then sed 's/^/four_/' $(LOCKSTEP_DIR)/runs.txt; fi > $(LOCKSTEP_DIR)/four.txt; \
 	echo "check-lockstep: $$(wc -l < $(LOCKSTEP_DIR)/runs.txt) runs in two states, $(LOCKSTEP_JOBS) at a time," \
@@ -158,7 +177,7 @@ check-lockstep:
 	    echo $$? > $(LOCKSTEP_DIR)/logs/$$name.status; \
 	done < $(LOCKSTEP_DIR)/four.txt
 
-	@failed=0; total=0; \
+	@failed=0; total=0; allowed_total=0; \
 	for name in $$(cut -d' ' -f1 $(LOCKSTEP_DIR)/runs.txt $(LOCKSTEP_DIR)/four.txt); do \
 	    log=$(LOCKSTEP_DIR)/logs/$$name.log; total=$$((total + 1)); \
 	    status=$$(cat $(LOCKSTEP_DIR)/logs/$$name.status 2>/dev/null); \
@@ -169,13 +188,16 @@ check-lockstep:
 	    summary=$$(sed -n 's/^LOCKSTEP SUMMARY samples=\([0-9]\{1,\}\) differences=\([0-9]\{1,\}\) allowed=\([0-9]\{1,\}\) from .*/\1 \2 \3/p' $$log); \
 	    samples=$$(echo $$summary | cut -d' ' -f1); \
 	    differences=$$(echo $$summary | cut -d' ' -f2); \
+	    allowed=$$(echo $$summary | cut -d' ' -f3); \
+	    allowed_total=$$((allowed_total + $${allowed:-0})); \
 	    errors=$$(grep -c -E '%Error|Assertion failed|RANDOM ERROR|lockstep: .* differs' $$log); \
 	    case $$status in 124) ending="timed out after $(LOCKSTEP_TIMEOUT) s" ;; *) ending="exit $${status:-none}" ;; esac; \
 	    echo "check-lockstep: $$name: $${verdict:-no verdict}, $${lockstep:-no lock-step verdict}," \
-	         "$${samples:-no} samples compared, $${differences:-unknown} differences, $$ending"; \
+	         "$${samples:-no} samples compared, $${differences:-unknown} differences, $${allowed:-unknown} allowed," \
+	         "$$ending"; \
 	    grep -m3 -E '%Error|RANDOM ERROR|lockstep: .* differs' $$log; \
-	    grep '^LOCKSTEP PORT' $$log | sed 's/^/    /'; \
-	    grep '^RANDOM SUMMARY' $$log | sed 's/^/    /'; \
+	    grep -E '^LOCKSTEP (PORT|ACCESS)' $$log | sed 's/^/    /'; \
+	    grep -E '^RANDOM (SUMMARY|FOCUS)' $$log | sed 's/^/    /'; \
 	    if [ "$$verdict" != "$$own PASS" ] || [ "$$lockstep" != "LOCKSTEP PASS" ] || [ "$$summaries" != 1 ] || \
 	       [ -z "$$summary" ] || [ "$$samples" -eq 0 ] || [ "$$differences" -ne 0 ] || \
 	       [ "$$status" != 0 ] || [ "$$errors" -ne 0 ]; then failed=$$((failed + 1)); fi; \
@@ -183,7 +205,12 @@ check-lockstep:
 	seconds=$$(( $$(date +%s) - $$(cat $(LOCKSTEP_DIR)/start) )); \
 	if [ $$total -eq 0 ]; then echo "check-lockstep: FAIL: no run"; exit 1; fi; \
 	if [ $$failed -ne 0 ]; then echo "check-lockstep: FAIL: $$failed of $$total runs failed ($$seconds s)"; exit 1; fi; \
-	echo "check-lockstep: PASS: $$total runs, released and patched outputs equal ($$seconds s)"
+	if [ $$allowed_total -lt $(LOCKSTEP_ALLOWED_MIN) ]; then \
+	    echo "check-lockstep: FAIL: $$allowed_total allowed samples, fewer than $(LOCKSTEP_ALLOWED_MIN), so the allowance went untested"; \
+	    exit 1; \
+	fi; \
+	echo "check-lockstep: PASS: $$total runs, released and patched outputs equal outside the allowances," \
+	     "$$allowed_total allowed samples ($$seconds s)"
 
 # ------------------------------------------------------------------------------
 # Bad inputs

@@ -114,7 +114,7 @@ module btr #(
   // ------------------------------------------------------------------
   // Patched design, whose outputs leave the wrapper
   // ------------------------------------------------------------------
-  lp_btr #(
+  patched_btr #(
     .LANES (LANES)
   ) u_patched (
     .core_clk   (core_clk),
@@ -159,26 +159,106 @@ module btr #(
   int      report_limit;
   int      stop_limit;
 
-  function automatic bit list_has(string list, string name);
+  // A narrower allowance holds one port during the acknowledge of one
+  // access kind at one address, given as PORT:KIND:ADDRESS
+  // (reg_rdata:read:0E).
+  typedef struct {
+    int         port;
+    bit         write;
+    logic [7:0] addr;
+    longint     count;
+    realtime    first;
+  } access_rule_t;
+
+  access_rule_t access_rules [$];
+
+  function automatic void split(string list, byte separator, ref string items [$]);
     string item = "";
+    items.delete();
     for (int i = 0; i <= list.len(); i++) begin
-      if (i == list.len() || list.getc(i) == ",") begin
-        if (item == name) return 1'b1;
+      if (i == list.len() || list.getc(i) == separator) begin
+        items.push_back(item);
         item = "";
       end else begin
         item = {item, string'(list.getc(i))};
       end
     end
+  endfunction
+
+  function automatic bit list_has(string list, string name);
+    string items [$];
+    split(list, ",", items);
+    foreach (items[i]) if (items[i] == name) return 1'b1;
     return 1'b0;
+  endfunction
+
+  function automatic int port_index(string name);
+    foreach (port_name[p]) if (port_name[p] == name) return p;
+    return -1;
+  endfunction
+
+  function automatic bit hex_byte(string text, output logic [7:0] value);
+    value = '0;
+    if (text.len() < 1 || text.len() > 2) return 1'b0;
+    for (int i = 0; i < text.len(); i++) begin
+      byte c = text.getc(i);
+      if      (c >= "0" && c <= "9") value = {value[3:0], 4'(c - "0")};
+      else if (c >= "a" && c <= "f") value = {value[3:0], 4'(c - "a" + 10)};
+      else if (c >= "A" && c <= "F") value = {value[3:0], 4'(c - "A" + 10)};
+      else return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // An allowance that does not read fails the run
+  function automatic void access_rules_read(string list);
+    string items [$];
+    string fields [$];
+    if (list == "") return;
+    split(list, ",", items);
+    foreach (items[i]) begin
+      access_rule_t rule;
+      split(items[i], ":", fields);
+      if (fields.size() != 3 || port_index(fields[0]) < 0 || !(fields[1] inside {"read", "write"}) ||
+          !hex_byte(fields[2], rule.addr)) begin
+        $error("lockstep: allowance '%s' is not PORT:read:ADDRESS or PORT:write:ADDRESS", items[i]);
+        continue;
+      end
+      rule.port  = port_index(fields[0]);
+      rule.write = fields[1] == "write";
+      rule.count = 0;
+      access_rules.push_back(rule);
+      $display("LOCKSTEP allowed difference at %s during %s acknowledges of address %h", fields[0], fields[1],
+               rule.addr);
+    end
   endfunction
 
   initial begin
     string allow;
+    string access;
     if (!$value$plusargs("lockstep_allow=%s", allow)) allow = "";
+    if (!$value$plusargs("lockstep_allow_access=%s", access)) access = "";
     if (!$value$plusargs("lockstep_report=%d", report_limit)) report_limit = 20;
     if (!$value$plusargs("lockstep_stop=%d", stop_limit)) stop_limit = 200;
     foreach (port_name[p]) port_allowed[p] = list_has(allow, port_name[p]);
     if (allow != "") $display("LOCKSTEP allowed differences at %s", allow);
+    access_rules_read(access);
+  end
+
+  // ------------------------------------------------------------------
+  // Request of the current acknowledge
+  // ------------------------------------------------------------------
+  // The master holds direction and address until reg_ack rises, so they
+  // are taken at every rising cfg_clk edge that sees a request and no
+  // acknowledge of the released design.
+  logic       request_wr;
+  logic [7:0] request_addr;
+
+  always @(posedge cfg_clk) begin
+    if (reg_req === 1'b1 && released_reg_ack !== 1'b1) begin
+      request_wr   <= reg_wr;
+      request_addr <= reg_addr;
+    end
   end
 
   // ------------------------------------------------------------------
@@ -207,15 +287,35 @@ module btr #(
       if (port_differences[p] > 0)
         $display("LOCKSTEP PORT %s %s=%0d first at %t", port_name[p], kind, port_differences[p], port_first[p]);
     end
+    foreach (access_rules[r]) begin
+      string kind  = access_rules[r].write ? "write" : "read";
+      string first = access_rules[r].count > 0 ? $sformatf(" first at %t", access_rules[r].first) : "";
+      $display("LOCKSTEP ACCESS %s %s %h allowed=%0d%s", port_name[access_rules[r].port], kind,
+               access_rules[r].addr, access_rules[r].count, first);
+    end
     $display("LOCKSTEP SUMMARY samples=%0d differences=%0d allowed=%0d from %t",
              samples, differences, allowed_differences, start_time);
     if (samples > 0 && differences == 0) $display("LOCKSTEP PASS");
     else                                 $display("LOCKSTEP FAIL");
   endfunction
 
+  // Index of the access rule that covers port p in this sample, or -1
+  function automatic int access_rule(int p, bit acknowledged, logic wr, logic [7:0] addr);
+    if (!acknowledged) return -1;
+    foreach (access_rules[r])
+      if (access_rules[r].port == p && wr === access_rules[r].write && addr === access_rules[r].addr) return r;
+    return -1;
+  endfunction
+
   function automatic void compare_port(int p, logic [63:0] released_value, logic [63:0] patched_value,
-                                       string where);
+                                       string where, int rule = -1);
     if (released_value === patched_value) return;
+    if (rule >= 0) begin
+      if (access_rules[rule].count == 0) access_rules[rule].first = $realtime;
+      access_rules[rule].count++;
+      allowed_differences++;
+      return;
+    end
     if (port_differences[p] == 0) port_first[p] = $realtime;
     port_differences[p]++;
     if (port_allowed[p]) begin
@@ -228,22 +328,35 @@ module btr #(
              port_name[p], where, $realtime, released_value, patched_value);
   endfunction
 
+  // A sample is taken in an acknowledge when both designs show reg_ack
+  // high; the request is the one that the released design acknowledges.
   function automatic void compare(outputs_t released_sample, outputs_t patched_sample,
-                                  logic core_rst_n_sample, logic cfg_rst_n_sample, string where);
+                                  logic core_rst_n_sample, logic cfg_rst_n_sample,
+                                  logic wr_sample, logic [7:0] addr_sample, string where);
+    bit acknowledged;
     if (!started) begin
       if (core_rst_n_sample !== 1'b0 && cfg_rst_n_sample !== 1'b0) return;
       started    = 1'b1;
       start_time = $realtime;
     end
     samples++;
-    compare_port(0, 64'(released_sample.chn_ready), 64'(patched_sample.chn_ready), where);
-    compare_port(1, 64'(released_sample.dmd_valid), 64'(patched_sample.dmd_valid), where);
-    compare_port(2, 64'(released_sample.dmd_data),  64'(patched_sample.dmd_data),  where);
-    compare_port(3, 64'(released_sample.dmd_sob),   64'(patched_sample.dmd_sob),   where);
-    compare_port(4, 64'(released_sample.dmd_eob),   64'(patched_sample.dmd_eob),   where);
-    compare_port(5, 64'(released_sample.reg_ack),   64'(patched_sample.reg_ack),   where);
-    compare_port(6, 64'(released_sample.reg_rdata), 64'(patched_sample.reg_rdata), where);
-    compare_port(7, 64'(released_sample.scan_out),  64'(patched_sample.scan_out),  where);
+    acknowledged = released_sample.reg_ack === 1'b1 && patched_sample.reg_ack === 1'b1;
+    compare_port(0, 64'(released_sample.chn_ready), 64'(patched_sample.chn_ready), where,
+                 access_rule(0, acknowledged, wr_sample, addr_sample));
+    compare_port(1, 64'(released_sample.dmd_valid), 64'(patched_sample.dmd_valid), where,
+                 access_rule(1, acknowledged, wr_sample, addr_sample));
+    compare_port(2, 64'(released_sample.dmd_data),  64'(patched_sample.dmd_data),  where,
+                 access_rule(2, acknowledged, wr_sample, addr_sample));
+    compare_port(3, 64'(released_sample.dmd_sob),   64'(patched_sample.dmd_sob),   where,
+                 access_rule(3, acknowledged, wr_sample, addr_sample));
+    compare_port(4, 64'(released_sample.dmd_eob),   64'(patched_sample.dmd_eob),   where,
+                 access_rule(4, acknowledged, wr_sample, addr_sample));
+    compare_port(5, 64'(released_sample.reg_ack),   64'(patched_sample.reg_ack),   where,
+                 access_rule(5, acknowledged, wr_sample, addr_sample));
+    compare_port(6, 64'(released_sample.reg_rdata), 64'(patched_sample.reg_rdata), where,
+                 access_rule(6, acknowledged, wr_sample, addr_sample));
+    compare_port(7, 64'(released_sample.scan_out),  64'(patched_sample.scan_out),  where,
+                 access_rule(7, acknowledged, wr_sample, addr_sample));
     if (differences >= stop_limit) begin
       $display("LOCKSTEP stopped after %0d differences", differences);
       report();
@@ -253,36 +366,36 @@ module btr #(
 
   // Sampling points, just before each edge of both clocks
   clocking core_rise @(posedge core_clk);
-    input released, patched, core_rst_n, cfg_rst_n;
+    input released, patched, core_rst_n, cfg_rst_n, request_wr, request_addr;
   endclocking
 
   clocking core_fall @(negedge core_clk);
-    input released, patched, core_rst_n, cfg_rst_n;
+    input released, patched, core_rst_n, cfg_rst_n, request_wr, request_addr;
   endclocking
 
   clocking cfg_rise @(posedge cfg_clk);
-    input released, patched, core_rst_n, cfg_rst_n;
+    input released, patched, core_rst_n, cfg_rst_n, request_wr, request_addr;
   endclocking
 
   clocking cfg_fall @(negedge cfg_clk);
-    input released, patched, core_rst_n, cfg_rst_n;
+    input released, patched, core_rst_n, cfg_rst_n, request_wr, request_addr;
   endclocking
 
   always @(core_rise)
     compare(core_rise.released, core_rise.patched, core_rise.core_rst_n, core_rise.cfg_rst_n,
-            "rising edge of core_clk");
+            core_rise.request_wr, core_rise.request_addr, "rising edge of core_clk");
 
   always @(core_fall)
     compare(core_fall.released, core_fall.patched, core_fall.core_rst_n, core_fall.cfg_rst_n,
-            "falling edge of core_clk");
+            core_fall.request_wr, core_fall.request_addr, "falling edge of core_clk");
 
   always @(cfg_rise)
     compare(cfg_rise.released, cfg_rise.patched, cfg_rise.core_rst_n, cfg_rise.cfg_rst_n,
-            "rising edge of cfg_clk");
+            cfg_rise.request_wr, cfg_rise.request_addr, "rising edge of cfg_clk");
 
   always @(cfg_fall)
     compare(cfg_fall.released, cfg_fall.patched, cfg_fall.core_rst_n, cfg_fall.cfg_rst_n,
-            "falling edge of cfg_clk");
+            cfg_fall.request_wr, cfg_fall.request_addr, "falling edge of cfg_clk");
 
   final report();
 

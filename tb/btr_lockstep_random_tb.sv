@@ -584,10 +584,34 @@ module btr_lockstep_random_tb;
     reg_write(R_CTRL, {31'd0, enable_wanted}, ok);
   endtask
 
+  // An address named by +focus_addr takes a fifth of the accesses, reads
+  // and writes in equal parts. Without it the stimulus is unchanged.
+  bit        focus;
+  bit [7:0]  focus_addr;
+  longint    focus_reads;
+  longint    focus_writes;
+
+  task automatic focus_step();
+    bit        ok;
+    bit [31:0] rdata;
+    if (rand_range(0, 1) == 0) begin
+      reg_read(focus_addr, rdata, ok);
+      if (ok) focus_reads++;
+    end else begin
+      reg_write(focus_addr, (rand_range(0, 3) == 0) ? 32'd0 : rand32(), ok);
+      if (ok) focus_writes++;
+    end
+  endtask
+
   task automatic traffic_step();
     bit        ok;
     bit [31:0] rdata;
-    int        pick = rand_range(0, 999);
+    int        pick;
+    if (focus && rand_range(0, 4) == 0) begin
+      focus_step();
+      return;
+    end
+    pick = rand_range(0, 999);
     if (pick < 300) begin
       // Any register or address
       reg_read((rand_range(0, 3) == 0) ? 8'(rand32()) : 8'(rand_range(0, 20)), rdata, ok);
@@ -658,6 +682,9 @@ module btr_lockstep_random_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.70;
     if (!$value$plusargs("run_us=%f", run_ns)) run_ns = 300.0;
+    focus = $value$plusargs("focus_addr=%h", focus_addr);
+    focus_reads  = 0;
+    focus_writes = 0;
     run_ns     = run_ns * 1000.0;
     cfg_period = 20.0;
     rng_state  = 64'hC2B2_AE3D_27D4_EB4F ^ (longint'(seed) * 64'h0000_0100_0000_01B3);
@@ -760,7 +787,10 @@ module btr_lockstep_random_tb;
     $display("RANDOM SUMMARY seed=%0d cycles=%0d superframes=%0d beats=%0d descriptors=%0d detected=%0d samples=%0d reads=%0d writes=%0d cut=%0d resets core=%0d cfg=%0d both=%0d errors=%0d",
              seed, core_cycle, superframes, beats_taken, descriptors, detected, samples_out, reads_done, writes_done,
              accesses_cut, resets_core, resets_cfg, resets_both, failures);
+    if (focus)
+      $display("RANDOM FOCUS address=%h reads=%0d writes=%0d", focus_addr, focus_reads, focus_writes);
     if (detected == 0 || samples_out == 0) fail("no burst was detected and resampled");
+    if (focus && (focus_reads == 0 || focus_writes == 0)) fail("the focus address was not both read and written");
     if (resets_core == 0 || resets_cfg == 0 || resets_both == 0) fail("a kind of reset was never applied");
     if (failures == 0) $display("RANDOM PASS");
     else               $display("RANDOM FAIL");
