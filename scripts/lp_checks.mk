@@ -175,3 +175,25 @@ own-checks-lp: $(call lp_stage,final)
 	    || { status=1; echo "own-checks-lp: FAIL: banned cells"; }; \
 	test $$status -eq 0 && echo "own-checks-lp: every check passed"; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Mutant proofs
+# ------------------------------------------------------------------------------
+# Sign-off's surviving btr_lp mutants that change no output, proved on the
+# patched RTL as check-mutant-proofs proves the released ones. The bad
+# input is the observable mutant of tests/mutants/lp_observable.txt, which
+# the side-by-side proof must find to differ.
+LP_MUTANT_LIST       ?= tests/mutants/lp_proofs.txt
+LP_MUTANT_OBSERVABLE ?= tests/mutants/lp_observable.txt
+LP_MUTANT_PROOF       = $(MUTANT_PROOF) --rtl $(LP_RTL_DIR) --design designs/btr_lp.json
+
+.PHONY: check-mutant-proofs-lp check-mutant-proofs-lp-fail
+
+check-mutant-proofs-lp: lp-rtl
+	$(LP_MUTANT_PROOF) --seconds $(MUTANT_SECONDS) --list $(LP_MUTANT_LIST) --work $(LP_CHECKS_DIR)/mutants
+
+check-mutant-proofs-lp-fail: CHECKS_DIR = $(LP_CHECKS_DIR)
+check-mutant-proofs-lp-fail: lp-rtl
+	$(call expect_fail,mutant_proof_lp,$(LP_MUTANT_PROOF) --seconds 60 --list $(LP_MUTANT_OBSERVABLE) \
+	    --work $(LP_CHECKS_DIR)/cases/mutants,lp_res_dirty_held: DIFFERS: outputs differ)
+

@@ -179,6 +179,19 @@ class Netlist:
                 raise ProofError(f"clock gate {name}: test enable is not held low")
             gates[pins["GCLK"][0]] = (pins["CLK"][0], pins["GATE"][0])
             del self.cells[name]
+
+        # A gate on a gated clock passes an edge where both enables are high
+        def resolve(gclk, seen=()):
+            clock, enable = gates[gclk]
+            if clock not in gates:
+                return clock, enable
+            if clock in seen:
+                raise ProofError("clock gates form a loop")
+            root, outer = resolve(clock, seen + (gclk,))
+            both = self.fresh()
+            self.cells[f"$gate_chain{both}"] = self.binary("$and", [enable], [outer], [both])
+            return root, both
+        gates = {gclk: resolve(gclk) for gclk in gates}
         for name, cell in list(self.cells.items()):
             pins = cell["connections"]
             for pin, bits in pins.items():
@@ -1050,7 +1063,7 @@ def prove_model(entry, args, files, list_dir, work):
     elab = {}
     for name, folder, extra, kept in (("gold", None, None, unit), ("mutant", mutant, None, unit),
                                       ("link_model", model_dir, choice, unit), ("model", model_dir, choice, keep)):
-        sources = [os.path.abspath(os.path.join(folder, f) if folder else f) for f in files]
+        sources = [os.path.abspath(os.path.join(folder or args.rtl_base, f)) for f in files]
         elab[name] = os.path.join(work, f"{name}_elab.json")
         elaborate(args.yosys, sources, kept, elab[name], os.path.join(work, f"{name}_elab.log"),
                   os.path.abspath(choice) if extra else None)
@@ -1120,7 +1133,8 @@ def prove(entry, args, files, list_dir):
     copy, changed = mutate(args.rtl, patch, work)
     mutant_files = [os.path.join(copy, f) for f in files]
 
-    elaborate(args.yosys, [os.path.abspath(f) for f in files], keep, os.path.join(work, "gold_elab.json"),
+    elaborate(args.yosys, [os.path.abspath(os.path.join(args.rtl_base, f)) for f in files], keep,
+              os.path.join(work, "gold_elab.json"),
               os.path.join(work, "gold_elab.log"))
     elaborate(args.yosys, [os.path.abspath(f) for f in mutant_files], keep, os.path.join(work, "mutant_elab.json"),
               os.path.join(work, "mutant_elab.log"))
@@ -1168,7 +1182,10 @@ def main():
         files = json.load(open(args.design))["files"]
         if not all(f.startswith(args.rtl.rstrip("/") + "/") for f in files):
             raise ProofError(f"design files lie outside {args.rtl}")
-        files = [os.path.relpath(f, os.path.dirname(args.rtl.rstrip("/")) or ".") for f in files]
+        # Paths below the folder that holds the RTL folder, which the
+        # mutated copies repeat; the gold design is read where it lies.
+        args.rtl_base = os.path.dirname(args.rtl.rstrip("/"))
+        files = [os.path.relpath(f, args.rtl_base or ".") for f in files]
         os.makedirs(args.work, exist_ok=True)
         args.work = os.path.abspath(args.work)
     except (ProofError, OSError, ValueError) as error:

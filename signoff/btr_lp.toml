@@ -127,6 +127,16 @@ inc       = ["tests/cases"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=rewrite +seed=13"]
 
+# Cases beyond the locked bench, on its env and model with a case file of
+# their own: a zero window after a core reset in a readout, which the
+# peak unit's first square stage must take from the zero result.
+[[extra_bench]]
+top       = "btr_lp_extra_tb"
+files     = ["tb/btr_model.sv", "tb/btr_env.sv", "tb/btr_lp_extra_tb.sv"]
+inc       = ["tests/cases/btr_lp_extra"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=stale_parts +seed=21"]
+
 # ----------------------------------------------------------------------
 # Committed hand-off views
 # ----------------------------------------------------------------------

@@ -1,0 +1,40 @@
+// ======================================================================
+// btr_lp_extra_tb.sv : further cases of btr on the locked env
+// ======================================================================
+
+`timescale 1ns/1ps
+
+module btr_lp_extra_tb;
+
+  logic        core_clk;
+  logic        core_rst_n;
+  logic        chn_valid;
+  logic        chn_ready;
+  logic [31:0] chn_data;
+  logic [5:0]  chn_tag;
+  logic        chn_sob;
+  logic        chn_eob;
+  logic [23:0] sfc_count;
+  logic        dmd_valid;
+  logic        dmd_ready;
+  logic [31:0] dmd_data;
+  logic        dmd_sob;
+  logic        dmd_eob;
+  logic        cfg_clk;
+  logic        cfg_rst_n;
+  logic        reg_req;
+  logic        reg_ack;
+  logic        reg_wr;
+  logic [7:0]  reg_addr;
+  logic [31:0] reg_wdata;
+  logic [31:0] reg_rdata;
+  logic        scan_en;
+  logic        scan_mode;
+  logic [8:0]  scan_in;
+  logic [8:0]  scan_out;
+
+  btr dut (.*);
+
+  btr_env env (.*);
+
+endmodule
