@@ -133,6 +133,10 @@ Addr     Name          Access  Core reset       Bits
                                                 stops at 0xFFFF; a write loads the value
 0x0D     ``BURSTS``    RW      0                [15:0] descriptors sent, wraps; a write
                                                 loads the value
+0x0E     ``MISSES``    RW      0                ``btr_fe`` only: undetected bursts of
+                                                carrier 0 in [7:0] to carrier 3 in
+                                                [31:24], each count stops at 0xFF; a
+                                                write loads all four
 0x10     ``TADDR``     RW      not reset        [10:9] table: 0 time plan, 1 unique words,
                                                 2 coefficients, 3 none; [8:0] word address
 0x11     ``TDATA``     RW      (table)          write: table word, see below; read: low
@@ -144,6 +148,13 @@ Addr     Name          Access  Core reset       Bits
 
 A counter event and a register write to the same counter in one cycle give
 the written value. Unused bits read as 0.
+
+``MISSES`` is present in the functional ECO ``btr_fe`` alone. In ``btr``,
+``btr_eco``, ``btr_150`` and ``btr_lp`` the address 0x0E is unlisted, so it
+reads 0 and ignores writes. A count of ``MISSES`` rises by one when the
+demodulator stream takes the beat of an undetected burst (``dmd_sob`` and
+``dmd_eob`` both set) whose descriptor carries that carrier in bits [31:30].
+It rises in the cycle in which ``BURSTS`` counts the same beat. Dropped and abandoned windows count in ``DROPS`` alone.
 
 3.4 Table access
 ----------------

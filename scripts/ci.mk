@@ -17,13 +17,13 @@ define ci_step
 	 else echo "FAIL $(1)" >> $(CI_DIR)/results; fi
 endef
 
-.PHONY: ci ci-function ci-layout ci-equivalence ci-early ci-own-checks ci-grade ci-lp ci-summary
+.PHONY: ci ci-function ci-layout ci-equivalence ci-early ci-own-checks ci-grade ci-lp ci-fe ci-summary
 
 # The derivatives' floorplan checks compare with the frozen level's
 # netlist and floorplan, so the levels run in this order.
 ci:
 	@rm -rf $(CI_DIR)
-	@$(MAKE) --no-print-directory ci-function ci-layout ci-equivalence ci-early ci-own-checks ci-grade ci-lp
+	@$(MAKE) --no-print-directory ci-function ci-layout ci-equivalence ci-early ci-own-checks ci-grade ci-lp ci-fe
 	@$(MAKE) --no-print-directory ci-summary
 
 ci-function:
@@ -67,6 +67,19 @@ ci-lp:
 	$(call ci_step,lp-equivalence,$(MAKE) --no-print-directory lp-equivalence)
 	$(call ci_step,lp-early,signoff run signoff/btr_lp.toml --early $(LP_FLOW_DIR)/place.def --out $(CI_DIR)/early_lp)
 	$(call ci_step,lp-lockstep,$(MAKE) --no-print-directory check-lockstep check-lockstep-fail)
+
+# The functional ECO: its patched bench on the patched RTL, the lock-step
+# comparison with the released RTL and its bad input, synthesis of the
+# patched RTL with the equivalence check of its netlist, the early sign-off
+# of that netlist, and the bad inputs of its own checks. Its layout needs
+# btr_eco's routed database, which only make signoff builds.
+ci-fe:
+	$(call ci_step,fe-function,$(MAKE) --no-print-directory fe-rtl fe-bench fe-kit && \
+	    signoff run signoff/btr_fe.toml --only lock$(comma)design$(comma)bench --out $(CI_DIR)/function_fe)
+	$(call ci_step,fe-lockstep,$(MAKE) --no-print-directory check-lockstep-fe check-lockstep-fe-fail)
+	$(call ci_step,fe-equivalence,$(MAKE) --no-print-directory fe-equivalence-synth)
+	$(call ci_step,fe-early,signoff run signoff/btr_fe.toml --early $(FE_SYNTH_DIR)/synth.v --out $(CI_DIR)/early_fe)
+	$(call ci_step,fe-own-checks,$(MAKE) --no-print-directory check-fe-fail CHECKS_DIR=$(CI_DIR)/checks_fe)
 
 ci-summary:
 	@test -s $(CI_DIR)/results || { echo "ci: no step ran"; exit 1; }

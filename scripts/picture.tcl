@@ -27,6 +27,16 @@ foreach net {VDD VSS} {
     }
 }
 
+# A change map keeps only the cells whose names match PICTURE_KEEP, beside
+# the macros, so that an ECO's cells show where they lie.
+if {[info exists ::env(PICTURE_KEEP)] && $::env(PICTURE_KEEP) ne ""} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock] && ![regexp $::env(PICTURE_KEEP) [string map {\\ {}} [$inst getName]]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Image
 # ----------------------------------------------------------------------------
@@ -34,7 +44,11 @@ set width 1600
 if {[info exists ::env(PICTURE_WIDTH)]} {
     set width $::env(PICTURE_WIDTH)
 }
-save_image -width $width $image_file
+set options {}
+if {[info exists ::env(PICTURE_KEEP)] && $::env(PICTURE_KEEP) ne ""} {
+    set options {-display_option {Layers/* false}}
+}
+save_image -width $width {*}$options $image_file
 
 if {![file exists $image_file] || [file size $image_file] == 0} {
     error "picture: no image written to $image_file"
