@@ -284,3 +284,88 @@ derivative was eased.
      - ``make check-lockstep`` in CI on all 13 bench runs and four random
        seeds, and ``make check-lockstep-fail``, which fails on
        ``tests/cases/lockstep_drop_load.patch``.
+
+4 Functional ECO findings
+=========================
+
+The plan of the functional ECO ``btr_fe`` (Oujda-BTR burst timing
+estimator, Section 14) was reviewed once, against the released RTL, bench,
+flow, sign-off configurations and documents. The counted event, its carrier
+and its timing were found right: the descriptor register still holds the
+carrier in the cycle after the beat, and the count is taken on valid and
+ready, so back-pressure cannot count twice. The findings F1 to F5 are
+listed below in the same form. No limit of the ECO was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - The released bench writes random data to every unlisted address
+       below 32, 0x0E among them, and expects 0 back, so it fails on
+       ``btr_fe``. A lock-step allowance on the whole ``reg_rdata`` port
+       would pass a broken read at any address in any cycle.
+     - serious
+     - The lock-step check of ``btr_fe`` is driven by the patched bench and
+       allows ``reg_rdata`` to differ only while ``reg_ack`` is high for a
+       read of 0x0E (``tests/cases/lockstep_allowed_fe.txt``).
+     - ``make check-lockstep-fe`` in CI and in ``make signoff``, and
+       ``make check-lockstep-fe-fail``, which fails when ``BURSTS`` reads
+       the counts, when read data stay on the port after the acknowledge
+       and when the allowance loses its address.
+   * - F2
+     - The new flops lengthen one core_clk chain, but the ECO flow copied
+       the frozen chain file and the integration notes gave the frozen
+       chain order, so the chip would test with a stale description. The
+       hand-off list left out the abstract.
+     - serious
+     - The chain description is traced from the ``btr_fe`` netlist, and the
+       abstract and every timing view are written again from the ECO
+       database and handed over. Chain 1 grows from 910 to 943 flops, in
+       ``shift`` only.
+     - ``make fe-chains`` (``scripts/scan_chains.py``, which reproduces the
+       released chain file from ``btr_eco``'s netlist), the scan shift
+       through every chain of the ``btr_fe`` netlist in
+       ``make own-checks-fe``, and ``make check-handoff-fe`` on the new
+       views (run 27).
+   * - F3
+     - Copying the changed read register's whole fan-in cone replaces
+       ``u_regs``' read select and counts it as removed and added, near the
+       budget. The budget's base was the frozen 54,167 instances, where
+       ``btr_eco`` has 54,317.
+     - moderate
+     - The released read select stays, and the counts enter through a term
+       of their own at the read register's input. Only gates that
+       ``btr_eco`` lacks are copied. The budget is 1,086 of 54,317, counted
+       before routing and at sign-off.
+     - ``make check-changes-fe-placed`` and ``make check-changes-fe``:
+       310 and 311 instances added, none removed, resized or moved
+       (0.57 %), 609 spare cells apart (run 27). Sign-off's ``frozen``
+       check found no released cell moved or removed.
+   * - F4
+     - Leaves are clustered at the fanout limit of eight, so new flops on
+       existing leaves fail the electrical check. A flop on a leaf behind
+       the resampler's busy gate keeps its value after the undetected beat,
+       and the count rises in every cycle until the next burst.
+     - serious
+     - Five new ungated leaf buffers on tree nets with room, each new flop
+       on the clock that its RTL register uses, and scan-enable and reset
+       twins where the nets were full.
+     - Sign-off's ``electrical`` and ``equiv`` checks on ``btr_fe`` (run
+       27), and the clock report against ``btr_eco``: mean insertion delay
+       +0.001 ns at slow and 0.000 ns at fast, SRAM advance unchanged.
+   * - F5
+     - The interface specification serves every level and says that
+       unlisted addresses read 0, so adding the register without naming its
+       level makes the released levels contradict their specification and
+       locked bench.
+     - moderate
+     - The register's row names ``btr_fe`` alone, and the other levels keep
+       the read-0 rule.
+     - The released bench on ``btr``, ``btr_eco``, ``btr_150`` and
+       ``btr_lp``, and the patched bench on ``btr_fe``, all in CI.

@@ -468,7 +468,8 @@ Chain  Clock     Input           Output           Flops
 =====  ========  ==============  ===============  ======
 
 The chains hold all 7,361 flops. The ECO added and resized buffers only, so
-the chain order is the frozen database's. The project's scan shift
+the chain order is the frozen database's. In ``btr_fe`` chain 1 holds 943
+flops (Section 13.3). The project's scan shift
 simulation of the netlist of run 7 shifted 128 bits through each chain with
 no bit wrong. The shift mode is set as listed below.
 
@@ -876,3 +877,124 @@ Liberty against flat timing           ``func`` mode only, within 50 ps at every 
 ``btr_lp`` decap layout               the kit's DRC ran seven tables on decap layouts of ``btr``
                                       (run 19) and every rule on ``btr_lp`` in its sign-off
 ====================================  ===========================================================
+
+13 Functional ECO btr_fe
+========================
+
+13.1 Block
+----------
+
+``btr_fe`` is ``btr_eco`` with the register ``MISSES`` at 0x0E (interface
+specification, Section 3.3), taken into ``btr_eco``'s routed database as an
+ECO and signed off as ``btr_fe`` with ``btr_eco``'s limits. Every released
+cell keeps its place, and the released clock tree, outline, keep-out, SRAM
+places and pins stay as ``btr_eco`` built them. 311 instances were added
+and none removed, resized or moved, 0.57 % of ``btr_eco``'s 54,317 against
+the budget of 2 %. 609 spare cells in 29 clusters came with the same ECO,
+so that a later change can be made in metal only. The method and budget
+are in the specification, Section 14.
+
+13.2 Views
+----------
+
+The ECO database has the views of Section 2.1, written from the ECO
+database by the targets below, and two lists of its own. The abstract,
+the Liberty views of both modes and the change list are committed under
+``views/btr_fe/``.
+
+==============================  ===========================================================
+Target                          Result
+==============================  ===========================================================
+``make fe-eco``                 patched RTL, its synthesis on the updated kit, the patch
+                                and the ECO of ``btr_eco``'s database to GDS in
+                                ``build/btr_fe/eco/``
+``make signoff-fe``             the views, sign-off, the own checks, the lock-step check
+                                and ``make fe-handoff``
+``make fe-handoff``             every view in ``build/btr_fe/handoff/``, with sign-off's
+                                own extraction as the SPEF
+``make fe-views``               the copies to be committed in ``views/btr_fe/``
+``make check-handoff-fe``       the views read as the chip reads them (Section 6.3)
+==============================  ===========================================================
+
+The two further files are listed below.
+
+===================  ====================================================================
+File                 Content
+===================  ====================================================================
+``fe_changes.txt``   every instance that the ECO changed against ``btr_eco``, once, with
+                     its cell before and after and each kind of change it had
+``fe_spares.txt``    every spare cell with its cell and place
+===================  ====================================================================
+
+13.3 What the chip changes
+--------------------------
+
+The chip takes the new netlist, GDS, SPEF, abstract, timing views and scan
+chain description. The abstract has the released pins and obstructions,
+and differs from ``btr_eco``'s only in the antenna areas of the pins whose
+nets were routed again. The scan chain description is traced from the
+``btr_fe`` netlist. Chain 1 takes the 33 new flops after
+``u_regs.core_rdata[6]`` and holds 943 flops, against 910 in ``btr_eco``,
+so its ``shift`` patterns grow by 33 bits. The other chains are unchanged.
+The spare flops are in no chain.
+
+13.4 What the chip keeps
+------------------------
+
+The clock figures below come from the project's clock report on the layout
+of run 27 with sign-off's parasitics, against ``btr_eco``'s layout with the
+parasitics of its sign-off in run 25.
+
+==========================================  ==================  ==================
+Item                                        ``btr_eco``         ``btr_fe``
+==========================================  ==================  ==================
+Mean core_clk insertion delay, slow         2.183 ns            2.184 ns
+Mean core_clk insertion delay, fast         0.921 ns            0.921 ns
+core_clk skew at the registers, slow        0.187 ns            0.187 ns
+Mean SRAM clock advance, slow               1.193 ns            1.193 ns
+Mean SRAM clock advance, fast               0.499 ns            0.499 ns
+==========================================  ==================  ==================
+
+The new flops hang on five new leaf buffers of their own on the ungated
+core_clk tree, so no released leaf gained a load. The worst port slack of
+each interface is listed below, read in one timing session of each
+netlist with the ``func`` constraints and sign-off's parasitics at slow.
+
+=============================  ===========================  ===========================
+Ports                          ``btr_eco`` setup, hold (ns)  ``btr_fe`` setup, hold (ns)
+=============================  ===========================  ===========================
+``chn_*`` inputs               +3.778, +0.277               +3.777, +0.278
+``chn_ready``                  +4.192, +0.560               +4.193, +0.559
+``sfc_count``                  +2.948, +0.274               +2.947, +0.275
+``dmd_ready``                  +1.403, +0.251               +1.357, +0.289
+``dmd_*`` outputs              +3.749, +0.474               +3.715, +0.486
+``reg_*`` inputs               +6.202, +0.393               +6.184, +0.392
+``reg_*`` outputs              +7.323, +0.537               +7.316, +0.542
+=============================  ===========================  ===========================
+
+``dmd_ready`` now also feeds the miss event, which takes 46 ps of its
+setup slack. No port moved by more than that.
+
+13.5 Sign-off figures
+---------------------
+
+Sign-off of run 27 gave the figures below against those of ``btr_eco``.
+
+==================================  ==================  ==================
+Figure                              ``btr_eco``         ``btr_fe``
+==================================  ==================  ==================
+Setup slack, ``func``, slow         +1.558 ns           +0.684 ns
+Setup slack, ``shift``, slow        +0.160 ns           +0.158 ns
+Hold slack, fast                    +0.094 ns           +0.094 ns
+Cells placed                        54,308              55,228
+Cell area                           958,600 um2         971,764 um2
+Power, workload                     54.49 mW            54.76 mW
+Static IR drop, VDD                 0.066 %             0.066 %
+DRC markers, router violations      0, 0                0, 0
+==================================  ==================  ==================
+
+The worst ``func`` setup path of ``btr_fe`` runs from the resampler's
+descriptor register across the block to a ``MISSES`` count, the longest
+wire of the change. It closes with 0.684 ns to spare. The cell count and
+area include the 609 spare cells.
+

@@ -1098,3 +1098,150 @@ four-state simulation, and compares every output in every cycle. No
 difference is allowed. ``make check-lockstep-fail`` shows that it fails on
 a patch that drops a load, on a missing simulator and on runs cut short.
 The comparison holds ``scan_en`` at 0.
+
+14 Functional ECO btr_fe
+========================
+
+``btr_fe`` is ``btr_eco`` with one register more, taken into the chip as an
+ECO of ``btr_eco``'s routed database. The chip keeps the block's footprint,
+clock latency and pin timing, and takes a new netlist, GDS, SPEF, abstract,
+timing views and scan chain description with the list of changed cells.
+The thresholds and minimum energy are set per carrier, but the hub
+controller sees only ``DROPS`` and ``BURSTS``, while undetected bursts show
+only on the demodulator stream. ``MISSES`` gives it the count of undetected
+bursts of each carrier. ``btr_150`` and ``btr_lp`` do not take the register.
+
+14.1 Register
+-------------
+
+``MISSES`` sits at 0x0E in ``u_regs`` on core_clk beside ``DROPS``
+(interface specification, Section 3.3). Each of its four 8-bit counts rises
+by one when the demodulator stream takes the beat of an undetected burst of
+its carrier, in the cycle in which ``BURSTS`` counts the same beat, and stops
+at 0xFF. A write loads all four, and a write wins over an event of the same
+cycle. The resampler registers the taken beat with ``dmd_sob`` and
+``dmd_eob`` both set as a miss event, one cycle after the beat as
+``BURSTS``' event, and gives the carrier from its descriptor register, which
+holds it until the next job is accepted in that cycle at the earliest.
+
+In ``shift`` the chain that takes the new flops is longer, and nothing else
+that the ports show in ``func`` changes in any cycle but ``reg_rdata`` in
+the acknowledge of a read of 0x0E.
+
+14.2 Limits
+-----------
+
+The sign-off configuration ``btr_fe`` includes the locked
+``btr_fe.limits.toml``, which holds ``btr_eco``'s limits, on the updated kit
+of Section 11 and without banned cells. What ``btr_eco`` built stays: the
+outline, keep-out, SRAM places, signal and TopMetal1 supply pins, the place
+of every released cell, and the clock tree of the released registers, whose
+mean insertion delay stays within 0.1 ns of ``btr_eco``'s at slow and fast,
+with the SRAM advance in its window. Sign-off's ``[frozen]`` table holds the
+layout to ``btr_eco``'s final database in ports, pins, pin order, outline,
+placement and clock tree, with the new leaf buffers, the flops on them and
+the spare flops listed as exceptions.
+
+14.3 Change budget
+------------------
+
+An instance added, removed, resized or moved counts once against
+``btr_eco``'s 54,317 instances (the 54,167 of the frozen database and the
+150 that the kit update added). The budget is 2 %, or 1,086 instances, and
+spare cells count apart. The projection from the RTL change and the counts
+of run 27 are listed below.
+
+==============================================  ==========  ==============
+Part                                            Projected   Run 27
+==============================================  ==========  ==============
+Count and event registers                       33          33
+Their logic, copied from the new netlist        about 250   189
+Joins at the read register's input              32          32
+Leaf buffers of the new flops                   5           5
+Reset and scan-enable buffers                   up to 10    10
+Repair buffers, antenna diodes                  up to 100   42
+Total                                           about 430   311 (0.57 %)
+==============================================  ==========  ==============
+
+Copying the read register's whole fan-in cone from the new netlist would
+replace ``u_regs``' read select, about 140 data terms, and count each of its
+gates twice, once removed and once added. The patch therefore keeps the
+released read select and brings the counts in through a term of their own,
+``misses_read``, which is ORed into the read register's input. Synthesis
+keeps that term as a wire, so the ECO finds it by name.
+
+14.4 Method
+-----------
+
+No tool computes a functional patch, so the ECO is a scripted stage of
+``flow/fe.tcl`` on ``btr_eco``'s routed database, with the patch computed by
+``flow/fe_patch.py``. The steps are listed below.
+
+==================  ==============================================================
+Step                Action
+==================  ==============================================================
+RTL                 ``make fe-rtl``: the frozen RTL copied to ``build/btr_fe/rtl``
+                    and the patches of ``eco/btr_fe`` applied, one a unit
+                    (``btr_resamp``, ``btr_regs``, ``btr``)
+Synthesis           the patched RTL on the updated kit at the released aim of
+                    6.5 ns; the netlist is also sign-off's equivalence reference
+Patch               registers that ``btr_eco`` lacks, found by name; their data
+                    cones traced back to registers and ports that both netlists
+                    share, a gate that ``btr_eco`` already has with the same
+                    inputs taken as it is; every released register that the new
+                    registers reach must take a named term at its input
+Insertion           new registers as scan flops, the copied gates, and an OR at
+                    each joined register's input; gates left without a load are
+                    swept (none in run 27)
+Placement           each new cell at the mean place of its neighbours, then
+                    legalized with every released cell locked
+Clock               the new flops in groups of eight, each group on a new leaf
+                    buffer, the twin of its reference register's leaf, on the
+                    nearest tree net one level above the leaves with room under
+                    the same root; ungated core_clk for every new flop
+Reset, scan enable  the reference register's nets, or a twin of their driver
+                    where the fanout of eight is full
+Scan                the new flops in nearest-neighbour order into chain 1, after
+                    the ``u_regs`` flop that lies nearest
+Spare cells         Section 14.5
+Repair              setup and hold with every released cell and untouched net
+                    held, on the placement estimate and again on extracted wires
+                    after the first route
+Routing             incremental global route, the touched nets' wires removed,
+                    detailed route, antenna repair, fill
+==================  ==============================================================
+
+The register that the new logic reaches is named in ``flow/fe.mk``
+(``u_regs.core_rdata`` with the term ``u_regs.misses_read``). Any other
+released register or output port that the new registers reach stops the
+patch.
+
+14.5 Spare cells
+----------------
+
+The base of ``btr_eco`` has no spare cells, so this change takes every
+layer. The same ECO adds spare cells, so that the next small change can be
+made in metal only. They stand in clusters on a grid of 250 um over the
+core, leaving out grid points inside a macro's halo or the keep-out, and
+each cluster holds the cells listed below. Their inputs are tied low through
+tie cells of their own, their outputs stay open, every spare is kept by
+dont_touch, and no spare flop is in a scan chain. Run 27 placed 609 of them
+in 29 clusters, 1.1 % of the instances. They are listed in
+``fe_spares.txt`` of the hand-off.
+
+=====================  =====
+Cell                   Count
+=====================  =====
+``sg13g2_sdfrbp_1``    1
+``sg13g2_nand2_2``     2
+``sg13g2_nor2_2``      2
+``sg13g2_xor2_1``      1
+``sg13g2_mux2_2``      2
+``sg13g2_a21oi_2``     2
+``sg13g2_o21ai_1``     2
+``sg13g2_inv_2``       2
+``sg13g2_buf_2``       2
+``sg13g2_tielo``       5
+=====================  =====
+
+The kit has no two-input OAI of drive 2, so that kind is the drive-1 cell.
