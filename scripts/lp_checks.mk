@@ -181,8 +181,9 @@ own-checks-lp: $(call lp_stage,final)
 # ------------------------------------------------------------------------------
 # Sign-off's surviving btr_lp mutants that change no output, proved on the
 # patched RTL as check-mutant-proofs proves the released ones. The bad
-# input is the observable mutant of tests/mutants/lp_observable.txt, which
-# the side-by-side proof must find to differ.
+# inputs are the observable mutants of tests/mutants/lp_observable.txt,
+# which the side-by-side proof must find to differ: one in the peak unit,
+# and one that differs only through the write-through of the SRAM model.
 LP_MUTANT_LIST       ?= tests/mutants/lp_proofs.txt
 LP_MUTANT_OBSERVABLE ?= tests/mutants/lp_observable.txt
 LP_MUTANT_PROOF       = $(MUTANT_PROOF) --rtl $(LP_RTL_DIR) --design designs/btr_lp.json
@@ -195,5 +196,7 @@ check-mutant-proofs-lp: lp-rtl
 check-mutant-proofs-lp-fail: CHECKS_DIR = $(LP_CHECKS_DIR)
 check-mutant-proofs-lp-fail: lp-rtl
 	$(call expect_fail,mutant_proof_lp,$(LP_MUTANT_PROOF) --seconds 60 --list $(LP_MUTANT_OBSERVABLE) \
-	    --work $(LP_CHECKS_DIR)/cases/mutants,lp_res_dirty_held: DIFFERS: outputs differ)
+	    --only lp_res_dirty_held --work $(LP_CHECKS_DIR)/cases/mutants,lp_res_dirty_held: DIFFERS: outputs differ)
+	$(call expect_fail,mutant_sram_lp,$(LP_MUTANT_PROOF) --seconds 60 --list $(LP_MUTANT_OBSERVABLE) \
+	    --only lp_sram_ren_through --work $(LP_CHECKS_DIR)/cases/mutants_sram,lp_sram_ren_through: DIFFERS: outputs differ)
 

@@ -21,7 +21,9 @@ LIBERTY = ["sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib",
 UNITS = ["btr_regs", "btr_ingest", "btr_bufbank", "btr_sched", "btr_uw", "btr_corr", "btr_peak", "btr_resamp"]
 GATE_CELL = "sg13g2_slgcp_1"
 TIED = ["scan_en", "scan_mode"]
-KEYS = {"patch", "keep", "clock", "reset", "cut", "observe", "free", "master", "expect", "depth", "model", "data", "lemmas", "induction"}
+KEYS = {"patch", "keep", "clock", "reset", "cut", "observe", "free", "master", "expect", "depth", "model", "data", "lemmas",
+        "induction", "sram"}
+SRAM_PREFIX = "RM_IHPSG13_1P_"
 CHOICE_CELL = "btr_proof_choice"
 CHOICE_PORT = "mutant_choice"
 CUT_CELL = "btr_proof_cut"
@@ -218,15 +220,17 @@ class Netlist:
         return len(gates)
 
     @staticmethod
-    def unary(kind, a, y):
+    def unary(kind, a, y, width=1):
+        size = format(width, "b")
         return {"hide_name": 1, "type": kind, "attributes": {},
-                "parameters": {"A_SIGNED": "0", "A_WIDTH": "1", "Y_WIDTH": "1"},
+                "parameters": {"A_SIGNED": "0", "A_WIDTH": size, "Y_WIDTH": size},
                 "port_directions": {"A": "input", "Y": "output"}, "connections": {"A": a, "Y": y}}
 
     @staticmethod
-    def binary(kind, a, b, y):
+    def binary(kind, a, b, y, width=1):
+        size = format(width, "b")
         return {"hide_name": 1, "type": kind, "attributes": {},
-                "parameters": {"A_SIGNED": "0", "B_SIGNED": "0", "A_WIDTH": "1", "B_WIDTH": "1", "Y_WIDTH": "1"},
+                "parameters": {"A_SIGNED": "0", "B_SIGNED": "0", "A_WIDTH": size, "B_WIDTH": size, "Y_WIDTH": size},
                 "port_directions": {"A": "input", "B": "input", "Y": "output"},
                 "connections": {"A": a, "B": b, "Y": y}}
 
@@ -240,6 +244,70 @@ class Netlist:
         self.ports[CHOICE_PORT] = {"direction": "input", "bits": bits}
         if value is not None:
             self.tie([CHOICE_PORT], value)
+
+    # SRAM macros of the kept units as the kit's behavioural model with its
+    # BIST port off: the read register loads on MEN & REN, the stored word
+    # or, with WEN, the word written through. The stored word is a free
+    # input shared by both designs, which holds while both write the same
+    # words to the same addresses and read the same address, so the pins
+    # compared are those that act: MEN, the address under MEN, the write
+    # under MEN, data and mask under a write, and REN under a read.
+    def model_srams(self):
+        count = 0
+        for name, cell in list(self.cells.items()):
+            if not cell["type"].startswith(SRAM_PREFIX):
+                continue
+            pins = cell["connections"]
+            if pins["A_BIST_EN"] != ["0"]:
+                raise ProofError(f"SRAM {name}: the BIST port is not held off")
+            width = len(pins["A_DOUT"])
+            men, wen, ren = pins["A_MEN"], pins["A_WEN"], pins["A_REN"]
+            write = [self.fresh()]
+            read = [self.fresh()]
+            no_write = [self.fresh()]
+            load = [self.fresh()]
+            self.cells[name + "$write"] = self.binary("$and", men, wen, write)
+            self.cells[name + "$no_write"] = self.unary("$not", wen, no_write)
+            self.cells[name + "$read"] = self.binary("$and", men, self.and_bits(name + "$read_only", ren, no_write), read)
+            self.cells[name + "$load"] = self.binary("$and", men, ren, load)
+
+            stored = [self.fresh() for _ in range(width)]
+            kept = [self.fresh() for _ in range(width)]
+            mask = [self.fresh() for _ in range(width)]
+            through = [self.fresh() for _ in range(width)]
+            written = [self.fresh() for _ in range(width)]
+            loaded = [self.fresh() for _ in range(width)]
+            self.cells[name + "$mask"] = self.unary("$not", pins["A_BM"], mask, width)
+            self.cells[name + "$kept"] = self.binary("$and", stored, mask, kept, width)
+            self.cells[name + "$through"] = self.binary("$and", pins["A_DIN"], pins["A_BM"], through, width)
+            self.cells[name + "$written"] = self.binary("$or", kept, through, written, width)
+            self.cells[name + "$loaded"] = self.mux(stored, written, wen, loaded)
+            self.cells[name + "$dout"] = {
+                "hide_name": 1, "type": "$dffe", "attributes": {},
+                "parameters": {"CLK_POLARITY": "1", "EN_POLARITY": "1", "WIDTH": format(width, "b")},
+                "port_directions": {"CLK": "input", "EN": "input", "D": "input", "Q": "output"},
+                "connections": {"CLK": pins["A_CLK"], "EN": load, "D": loaded, "Q": pins["A_DOUT"]}}
+
+            prefix = f"box__{label(name)}__"
+            self.ports[prefix + "stored"] = {"direction": "input", "bits": stored}
+            acting = {"A_MEN": men, "A_WEN": write, "A_REN": read, "A_CLK": pins["A_CLK"], "A_DLY": pins["A_DLY"]}
+            for pin, enable in (("A_ADDR", men), ("A_DIN", write), ("A_BM", write)):
+                bits = [self.fresh() for _ in pins[pin]]
+                self.cells[name + "$" + pin] = self.binary("$and", pins[pin], enable * len(bits), bits, len(bits))
+                acting[pin] = bits
+            for pin, bits in pins.items():
+                if pin.startswith("A_BIST"):
+                    acting[pin] = bits
+            for pin, bits in acting.items():
+                self.ports[prefix + pin] = {"direction": "output", "bits": bits}
+            del self.cells[name]
+            count += 1
+        return count
+
+    def and_bits(self, name, a, b):
+        y = [self.fresh()]
+        self.cells[name] = self.binary("$and", a, b, y)
+        return y
 
     # Outputs of a cut unit or SRAM become free inputs shared by both
     # designs, and its inputs become outputs that are compared.
@@ -472,6 +540,9 @@ def prepare(source, out, name, entry, free, changed, choice=False, cut_data=Fals
     if choice is not False:
         netlist.choice(choice)
     gates = netlist.gates_to_enables()
+    if entry.get("sram", "cut") not in ("cut", "model"):
+        raise ProofError("sram is cut or model")
+    srams = netlist.model_srams() if entry.get("sram") == "model" else 0
     boxes = netlist.cut_boxes()
     for net in split(entry, "cut"):
         netlist.cut_net(net, changed)
@@ -502,7 +573,7 @@ def prepare(source, out, name, entry, free, changed, choice=False, cut_data=Fals
     netlist.check()
     ports = {p: (v["direction"], len(v["bits"])) for p, v in netlist.ports.items()}
     netlist.write(out, name)
-    return ports, gates, boxes
+    return ports, gates, boxes, srams
 
 
 # ------------------------------------------------------------------------------
@@ -1041,6 +1112,10 @@ def solve_induction(abc, work, frames, seconds, log):
 # ------------------------------------------------------------------------------
 # One mutant
 # ------------------------------------------------------------------------------
+def modelled(srams):
+    return f"{srams} SRAMs modelled, " if srams else ""
+
+
 def prove_model(entry, args, files, list_dir, work):
     keep = split(entry, "keep")
     patches = {}
@@ -1071,9 +1146,9 @@ def prove_model(entry, args, files, list_dir, work):
     for link, reference, value in (("link_frozen", "gold", "0"), ("link_mutant", "mutant", "1")):
         folder = os.path.join(work, link)
         os.makedirs(folder)
-        ports_a, _, _ = prepare(elab[reference], os.path.join(folder, "gold.json"), "gold", link_entry, [],
+        ports_a, _, _, _ = prepare(elab[reference], os.path.join(folder, "gold.json"), "gold", link_entry, [],
                                 model_changed)
-        ports_b, _, _ = prepare(elab["link_model"], os.path.join(folder, "mutant.json"), "mutant", link_entry, [],
+        ports_b, _, _, _ = prepare(elab["link_model"], os.path.join(folder, "mutant.json"), "mutant", link_entry, [],
                                 model_changed, choice=value)
         if ports_a != ports_b:
             raise ProofError(f"{link}: the model and the {reference} RTL have different ports after the cut")
@@ -1099,7 +1174,7 @@ def prove_model(entry, args, files, list_dir, work):
                 raise ProofError(f"no lemma file {path}")
         inputs = json.load(open(elab["model"]))["modules"]["btr"]["ports"]
         watch = [n for n in lemma_ports(lemmas[0]) if n not in inputs]
-    ports, gates, boxes = prepare(elab["model"], os.path.join(folder, "model.json"), "model", entry, free,
+    ports, gates, boxes, srams = prepare(elab["model"], os.path.join(folder, "model.json"), "model", entry, free,
                                   model_changed, choice=None, cut_data=data == "free", watch=watch)
     reach, free_bits, compared, cuts = taint_proof(args.yosys, folder, ports, entry,
                                                    os.path.join(folder, "taint.log"), lemmas)
@@ -1115,7 +1190,7 @@ def prove_model(entry, args, files, list_dir, work):
     elif verdict == "equivalent":
         text = "no output tainted, " + text + "; the model is the frozen RTL at choice 0 and the mutant at 1"
     detail = (f"{', '.join(changed)}; units kept: {', '.join(keep)}; {gates} clock gates as enables, "
-              f"{boxes} instances cut, {compared} outputs watched; taint from the choice and {free_bits} "
+              f"{boxes} instances cut, {modelled(srams)}{compared} outputs watched; taint from the choice and {free_bits} "
               f"free register bits reaches {reach} nets; {cuts} data register bits free in every cycle")
     return verdict, text, detail
 
@@ -1140,9 +1215,9 @@ def prove(entry, args, files, list_dir):
               os.path.join(work, "mutant_elab.log"))
 
     free = split(entry, "free")
-    gold_ports, gates, boxes = prepare(os.path.join(work, "gold_elab.json"), os.path.join(work, "gold.json"),
+    gold_ports, gates, boxes, srams = prepare(os.path.join(work, "gold_elab.json"), os.path.join(work, "gold.json"),
                                        "gold", entry, [], changed)
-    mutant_ports, _, _ = prepare(os.path.join(work, "mutant_elab.json"), os.path.join(work, "mutant.json"),
+    mutant_ports, _, _, _ = prepare(os.path.join(work, "mutant_elab.json"), os.path.join(work, "mutant.json"),
                                  "mutant", entry, free, changed)
     if gold_ports != mutant_ports:
         raise ProofError("the two designs have different ports after the cut")
@@ -1153,7 +1228,7 @@ def prove(entry, args, files, list_dir):
     verdict, text = solve(args.abc, work, args.seconds, int(entry.get("depth", args.depth)),
                           os.path.join(work, "solve.log"))
     detail = (f"{', '.join(changed)}; units kept: {', '.join(keep)}; {gates} clock gates as enables, "
-              f"{boxes} instances cut, {compared} outputs compared")
+              f"{boxes} instances cut, {modelled(srams)}{compared} outputs compared")
     return verdict, text, detail
 
 
