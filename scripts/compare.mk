@@ -2,15 +2,16 @@
 #
 #   make compare-build REFERENCE_BUILD=/path/to/other/build [COMPARE_BUILD=build]
 #
-# compares the netlists and DEFs of btr, btr_eco and btr_150 byte for byte
+# compares the netlists and DEFs of btr, btr_eco, btr_150 and btr_lp byte for byte
 # (sha256) and their GDS files record by record with the merge dates cleared
 # (scripts/gds_compare.py). A file missing on either side fails.
 
 COMPARE_BUILD   ?= build
 REFERENCE_BUILD ?=
 COMPARE_BYTES = syn/synth.v flow/place.def flow/final.def flow/btr.v eco/eco.def eco/btr.v \
-                btr_150/syn/synth.v btr_150/flow/place.def btr_150/flow/final.def btr_150/flow/btr.v
-COMPARE_GDS   = flow/btr.gds eco/btr.gds btr_150/flow/btr.gds
+                btr_150/syn/synth.v btr_150/flow/place.def btr_150/flow/final.def btr_150/flow/btr.v \
+                btr_lp/syn/synth.v btr_lp/flow/place.def btr_lp/flow/final.def btr_lp/flow/btr.v
+COMPARE_GDS   = flow/btr.gds eco/btr.gds btr_150/flow/btr.gds btr_lp/flow/btr.gds
 
 .PHONY: compare-build
 compare-build:
