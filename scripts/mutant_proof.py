@@ -1147,9 +1147,9 @@ def prove_model(entry, args, files, list_dir, work):
         folder = os.path.join(work, link)
         os.makedirs(folder)
         ports_a, _, _, _ = prepare(elab[reference], os.path.join(folder, "gold.json"), "gold", link_entry, [],
-                                model_changed)
-        ports_b, _, _, _ = prepare(elab["link_model"], os.path.join(folder, "mutant.json"), "mutant", link_entry, [],
-                                model_changed, choice=value)
+                                   model_changed)
+        ports_b, _, _, _ = prepare(elab["link_model"], os.path.join(folder, "mutant.json"), "mutant", link_entry,
+                                   [], model_changed, choice=value)
         if ports_a != ports_b:
             raise ProofError(f"{link}: the model and the {reference} RTL have different ports after the cut")
         miter(ports_a, link_entry, os.path.join(folder, "miter.v"))
@@ -1175,7 +1175,7 @@ def prove_model(entry, args, files, list_dir, work):
         inputs = json.load(open(elab["model"]))["modules"]["btr"]["ports"]
         watch = [n for n in lemma_ports(lemmas[0]) if n not in inputs]
     ports, gates, boxes, srams = prepare(elab["model"], os.path.join(folder, "model.json"), "model", entry, free,
-                                  model_changed, choice=None, cut_data=data == "free", watch=watch)
+                                         model_changed, choice=None, cut_data=data == "free", watch=watch)
     reach, free_bits, compared, cuts = taint_proof(args.yosys, folder, ports, entry,
                                                    os.path.join(folder, "taint.log"), lemmas)
     if lemmas:
@@ -1190,8 +1190,8 @@ def prove_model(entry, args, files, list_dir, work):
     elif verdict == "equivalent":
         text = "no output tainted, " + text + "; the model is the frozen RTL at choice 0 and the mutant at 1"
     detail = (f"{', '.join(changed)}; units kept: {', '.join(keep)}; {gates} clock gates as enables, "
-              f"{boxes} instances cut, {modelled(srams)}{compared} outputs watched; taint from the choice and {free_bits} "
-              f"free register bits reaches {reach} nets; {cuts} data register bits free in every cycle")
+              f"{boxes} instances cut, {modelled(srams)}{compared} outputs watched; taint from the choice and "
+              f"{free_bits} free register bits reaches {reach} nets; {cuts} data register bits free in every cycle")
     return verdict, text, detail
 
 
@@ -1216,9 +1216,9 @@ def prove(entry, args, files, list_dir):
 
     free = split(entry, "free")
     gold_ports, gates, boxes, srams = prepare(os.path.join(work, "gold_elab.json"), os.path.join(work, "gold.json"),
-                                       "gold", entry, [], changed)
+                                              "gold", entry, [], changed)
     mutant_ports, _, _, _ = prepare(os.path.join(work, "mutant_elab.json"), os.path.join(work, "mutant.json"),
-                                 "mutant", entry, free, changed)
+                                    "mutant", entry, free, changed)
     if gold_ports != mutant_ports:
         raise ProofError("the two designs have different ports after the cut")
     compared = miter(gold_ports, entry, os.path.join(work, "miter.v"))
