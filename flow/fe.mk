@@ -198,7 +198,7 @@ FE_SIGNOFF_STEPS = own-checks-fe check-changes-fe-placed check-fe-fail fe-equiva
 check-changes-fe-placed:
 	@$(MAKE) --no-print-directory check-changes-fe FE_CHANGES_DEF=$(FE_ECO_DIR)/place.def
 
-signoff-fe: fe-handoff-views eco
+signoff-fe: fe-handoff-views fe-bench eco
 	@status=0; \
 	signoff run signoff/btr_fe.toml -j $(SIGNOFF_CORES) --out $(FE_SIGNOFF_OUT) \
 	    -D syn=$(FE_SYNTH_DIR) -D fe=$(FE_ECO_DIR) -D kit=$(FE_KIT) -D handoff=$(FE_HANDOFF_DIR) \
