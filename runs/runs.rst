@@ -293,3 +293,13 @@ row unchanged (``btr``, ``btr_eco`` and ``btr_150`` as since run 16,
      - 0
      - as runs 16 and 23
      - ``2026-12-25_release_1.2.rst``
+   * - 27
+     - 11b9828 and its two fixes, on run 25's ``btr_eco`` database
+     - functional ECO ``btr_fe`` to GDS and whole sign-off: 30 passed, ``gatesim`` failed on the bench patch's own timing check in ``registers`` and ``record`` on missing rows; every own check passed; 311 instances added, none moved
+     - +0.684 (func), +0.158 (shift)
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 971,764 (609 spare cells included)
+     - ``2026-12-25_fe_first_layout.rst``

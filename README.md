@@ -5,16 +5,20 @@ It captures the burst windows of up to four carriers into six SRAM buffers,
 correlates each against its QPSK unique word in 64 parallel lanes, refines the
 correlation peak to 1/64 sample and resamples the burst at symbol spacing for
 the demodulators. The block is one flat level on IHP SG13G2 with nine SRAM
-macros and about 55,000 placed cells, in four signed-off databases: `btr`
-at 115 MHz, `btr_eco` (the same block after the kit update), `btr_150`,
-a 150 MHz speed grade, and `btr_lp`, a power derivative of `btr_eco` with
-clock gating. The last two are built on the updated kit in the footprint
-of release 1.0.
+macros and about 55,000 placed cells, in five databases: `btr` at 115 MHz,
+`btr_eco` (the same block after the kit update), `btr_150`, a 150 MHz
+speed grade, `btr_lp`, a power derivative of `btr_eco` with clock gating,
+and `btr_fe`, a functional ECO of `btr_eco`'s routed database that adds the
+register `MISSES`. The grade and the derivative are built on the updated
+kit in the footprint of release 1.0.
 
 ![Layout of btr](runs/btr_layout.png)
 
-The layouts of `btr_150` and `btr_lp` are `runs/btr_150_layout.png` and
-`runs/btr_lp_layout.png`.
+The layouts of `btr_150`, `btr_lp` and `btr_fe` are
+`runs/btr_150_layout.png`, `runs/btr_lp_layout.png` and
+`runs/btr_fe_layout.png`. `runs/btr_fe_change.png` shows only the cells
+that the functional ECO added: its change beside the register port, the
+miss event at the resampler, and the spare clusters on a 250 um grid.
 
 ## Targets and results
 
@@ -145,16 +149,20 @@ footprint and banned-cell checks and their bad inputs, the equivalence
 check and the early sign-off. For the power derivative it runs the bench on
 the patched RTL, the lock-step check with its bad input, the flow through
 global placement with the floorplan, footprint and growth checks, the
-equivalence check of the placed netlist and the early sign-off. In a fresh
-clone of the release with an empty `HOME` it took 22 minutes (record of
-release 1.2, Section 5).
+equivalence check of the placed netlist and the early sign-off. For the
+functional ECO it runs the patched bench on the patched RTL, the lock-step
+check with its bad inputs, synthesis of the patched RTL with the
+equivalence check of its netlist, the early sign-off of that netlist and
+the bad inputs of its own checks. The ECO's layout needs `btr_eco`'s routed
+database, which only `make signoff` builds. In a fresh clone of release 1.2
+with an empty `HOME` CI took 22 minutes (record of release 1.2, Section 5).
 
 Other targets:
 
 | Target | Result |
 |---|---|
 | `make` | synthesis, layout to GDS and pictures in `build/` |
-| `make signoff` | everything from a clean checkout, the ECO, the grade and the power derivative included, then the whole sign-off of each level and the own checks |
+| `make signoff` | everything from a clean checkout, the ECO, the grade, the power derivative and the functional ECO included, then the whole sign-off of each level and the own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of the frozen database in `build/handoff/`, after `make signoff` |
 | `make eco` | the kit-update ECO on the frozen database |
 | `make handoff-eco` | the same views of the ECO database in `build/eco/handoff/`, with the list of changed cells, after the ECO's sign-off |
@@ -173,6 +181,12 @@ Other targets:
 | `make lp-views`, `make lp-handoff` | the derivative's committed views in `views/btr_lp/`, and every view in `build/btr_lp/handoff/` |
 | `make check-lockstep`, `make check-lockstep-fail` | released and patched RTL side by side on every bench run and random stimulus, and its bad input |
 | `make power-report`, `make power-report-lp` | power by unit and class from the sign-off folder of `btr_eco` or `btr_lp` |
+| `make fe-eco` | the patched RTL of `btr_fe`, its synthesis, the patch and the functional ECO of `btr_eco`'s database to GDS in `build/btr_fe/eco/` |
+| `make signoff-fe` | the functional ECO's views, sign-off, own checks, equivalence of its final netlist, lock-step check and hand-off views |
+| `make fe-views`, `make fe-handoff` | the functional ECO's committed views in `views/btr_fe/`, and every view with the chain description and the change and spare lists in `build/btr_fe/handoff/` |
+| `make check-lockstep-fe`, `make check-lockstep-fe-fail` | released and `btr_fe` RTL side by side, `reg_rdata` allowed to differ only in the acknowledge of a read of 0x0E, and its bad inputs |
+| `make own-checks-fe`, `make check-changes-fe` | the functional ECO's change count, chain description, scan shift, reset, hold, clocks against `btr_eco`, paths, footprint and banned cells |
+| `make check-mutant-proofs-lp` | proofs that the listed surviving mutants of `btr_lp` change no output |
 | `make check-clocks-lp`, `make own-checks-lp` | the derivative's clock report against `btr_eco`, and its own checks on the final database |
 | `make decap-drc` | the kit's DRC on the released layout filled with decap cells in four ways (run 19) |
 | `make compare-build REFERENCE_BUILD=DIR` | the released levels' netlists, DEFs and GDS against another build |
