@@ -926,6 +926,10 @@ File                 Content
 ``fe_spares.txt``    every spare cell with its cell and place
 ===================  ====================================================================
 
+``make check-handoff-fe`` read the views of run 27 against flat timing of
+the ECO's netlist with sign-off's parasitics, and the largest difference
+was 37.1 ps (slow corner, input setup), within the 50 ps of Section 6.3.
+
 13.3 What the chip changes
 --------------------------
 

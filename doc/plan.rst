@@ -1163,6 +1163,10 @@ Repair buffers, antenna diodes                  up to 100   42
 Total                                           about 430   311 (0.57 %)
 ==============================================  ==========  ==============
 
+By unit, the 311 added instances of run 27 are 296 in ``u_regs``, 8 in
+``u_resamp``, one buffer in ``u_sched``, the five leaf buffers of the clock
+tree and one antenna diode, counted by ``make check-changes-fe``.
+
 Copying the read register's whole fan-in cone from the new netlist would
 replace ``u_regs``' read select, about 140 data terms, and count each of its
 gates twice, once removed and once added. The patch therefore keeps the
