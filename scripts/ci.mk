@@ -79,7 +79,7 @@ ci-fe:
 	$(call ci_step,fe-lockstep,$(MAKE) --no-print-directory check-lockstep-fe check-lockstep-fe-fail)
 	$(call ci_step,fe-equivalence,$(MAKE) --no-print-directory fe-equivalence-synth)
 	$(call ci_step,fe-early,signoff run signoff/btr_fe.toml --early $(FE_SYNTH_DIR)/synth.v --out $(CI_DIR)/early_fe)
-	$(call ci_step,fe-own-checks,$(MAKE) --no-print-directory check-fe-fail CHECKS_DIR=$(CI_DIR)/checks_fe)
+	$(call ci_step,fe-own-checks,$(MAKE) --no-print-directory check-fe-fail FE_CHECKS_DIR=$(CI_DIR)/checks_fe)
 
 ci-summary:
 	@test -s $(CI_DIR)/results || { echo "ci: no step ran"; exit 1; }

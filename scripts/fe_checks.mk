@@ -62,7 +62,7 @@ check-changes-fe-fail: fe-kit
 	    'macro u_uw.u_sram.u_macro moved from .* to .*FN' '5 of 8 instances changed.* over 2.0%')
 	@for row in '^u_regs +1 +1 +0 +0 +2$$' '^clock tree +1 +0 +0 +0 +1$$' '^u_sched +0 +0 +1 +1 +1$$' \
 	            '^Spare cells spare_\*: 5 in the layout'; do \
-	    grep -Eq "$$row" $(FE_CHECKS_DIR)/cases/fe_changes.log \
+	    grep -Eq "$$row" $(CHECKS_DIR)/cases/fe_changes.log \
 	        || { echo "fe_changes: no line '$$row' in the report"; exit 1; }; \
 	done; \
 	echo "fe_changes: units and spare cells counted as planted"
@@ -208,3 +208,14 @@ own-checks-fe:
 # check-clocks-lp-fail, check-paths-fail, check-footprint-fail and
 # check-cells-fail.
 check-fe-fail: check-changes-fe-fail fe-chains-fail check-scan-spares-fail
+
+# ------------------------------------------------------------------------------
+# Mutant proofs
+# ------------------------------------------------------------------------------
+# Sign-off's surviving mutants of btr_fe lie in released logic, the six that
+# check-mutant-proofs proves on the frozen RTL. The same proofs run here on
+# the patched RTL.
+.PHONY: check-mutant-proofs-fe
+check-mutant-proofs-fe: fe-rtl
+	$(MUTANT_PROOF) --rtl $(FE_RTL_DIR) --design designs/btr_fe.json --seconds $(MUTANT_SECONDS) \
+	    --list $(MUTANT_LIST) --work $(FE_CHECKS_DIR)/mutants
