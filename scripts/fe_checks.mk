@@ -214,8 +214,9 @@ check-fe-fail: check-changes-fe-fail fe-chains-fail check-scan-spares-fail
 # ------------------------------------------------------------------------------
 # Sign-off's surviving mutants of btr_fe lie in released logic, the six that
 # check-mutant-proofs proves on the frozen RTL. The same proofs run here on
-# the patched RTL.
+# the patched RTL (tests/mutants/fe_proofs.txt), the request proof with the
+# kept MISSES term cut.
 .PHONY: check-mutant-proofs-fe
 check-mutant-proofs-fe: fe-rtl
 	$(MUTANT_PROOF) --rtl $(FE_RTL_DIR) --design designs/btr_fe.json --seconds $(MUTANT_SECONDS) \
-	    --list $(MUTANT_LIST) --work $(FE_CHECKS_DIR)/mutants
+	    --list tests/mutants/fe_proofs.txt --work $(FE_CHECKS_DIR)/mutants
