@@ -192,7 +192,7 @@ check-handoff-fe:
 # btr_eco's final layout, rebuilt by the same make, is the start that the
 # [frozen] table holds the ECO to.
 FE_SIGNOFF_STEPS = own-checks-fe check-changes-fe-placed check-fe-fail fe-equivalence-final fe-handoff \
-                   check-handoff-fe check-lockstep-fe check-lockstep-fe-fail
+                   check-handoff-fe check-lockstep-fe check-lockstep-fe-fail check-mutant-proofs-fe
 
 .PHONY: signoff-fe check-changes-fe-placed
 check-changes-fe-placed:
