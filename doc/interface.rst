@@ -188,5 +188,6 @@ In ``shift`` mode (``scan_mode`` = 1, ``scan_en`` = 1, both clocks at
 40 ns), ``scan_in[i]`` shifts through chain ``i`` to ``scan_out[i]`` one bit
 per rising edge of the chain's clock. Chains 0 to 7 are on ``core_clk`` and
 chain 8 on ``cfg_clk``. The chain lengths and order are written by the flow
-with each netlist. In ``func`` mode the scan ports have no effect, and
+with each netlist. In ``btr_fe`` the description is traced from the final
+netlist, and chain 1 holds the 33 flops of ``MISSES`` and its event. In ``func`` mode the scan ports have no effect, and
 ``scan_out`` follows the last flop of each chain.
