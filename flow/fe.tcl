@@ -5,6 +5,8 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/scan.tcl
 
+# The updated kit's wire values hold in every step, since the stage reads
+# them through kit_dir.
 set kit_dir     $::env(FE_KIT)
 set patch_file  $::env(FE_PATCH)
 set chain_file  $::env(FE_CHAINS)
@@ -28,22 +30,6 @@ set tie_high         sg13g2_tiehi
 # ----------------------------------------------------------------------------
 set banned_cells [kit_cells $kit_dir/dont_use.txt]
 set_dont_use $banned_cells
-
-proc set_fe_rc {} {
-    set lines [split [file_text $::kit_dir/setRC.tcl] \n]
-    dict for {corner scale} $::corner_cap_scale {
-        foreach line $lines {
-            if {![regexp {^\s*set_(layer|wire)_rc\s} $line]} {
-                continue
-            }
-            if {[regexp -- {-capacitance\s+(\S+)} $line -> cap]} {
-                regsub -- {-capacitance\s+\S+} $line "-capacitance [expr {$cap * $scale}]" line
-            }
-            eval "$line -corner $corner"
-        }
-    }
-}
-set_fe_rc
 
 set corner_rules {slow rcx_max.rules fast rcx_min.rules}
 proc extract_corners {name} {
