@@ -41,6 +41,20 @@ btr_eco,setup_slack_ns,0.159784
 btr_eco,synth_cells,46298
 btr_eco,timed_endpoints,32306
 btr_eco,wire_length_um,3.01106e+06
+btr_fe,bench_burst_cycles,384
+btr_fe,cell_area_um2,971764
+btr_fe,core_area_um2,3.0752e+06
+btr_fe,die_area_um2,3.15323e+06
+btr_fe,excepted_endpoints,3034
+btr_fe,exceptions,10
+btr_fe,hold_slack_ns,0.093649
+btr_fe,max_delays_ns,8.7
+btr_fe,period_ns,8.7
+btr_fe,power_mw,54.7567
+btr_fe,setup_slack_ns,0.157995
+btr_fe,synth_cells,46939
+btr_fe,timed_endpoints,32504
+btr_fe,wire_length_um,3.06276e+06
 btr_lp,bench_burst_cycles,384
 btr_lp,cell_area_um2,937403
 btr_lp,core_area_um2,3.0752e+06
