@@ -23,83 +23,99 @@ miss event at the resampler, and the spare clusters on a 250 um grid.
 ## Targets and results
 
 The targets of the specification are listed below against measured results
-of release 1.2 (commit 2bcfeb7): run 25, one `make signoff` from a clean
-checkout of it that built and signed off all four levels, whose netlists,
-DEFs and GDS of `btr`, `btr_eco` and `btr_150` are those of release 1.1
-(commit 838c228) and of `btr_lp` those of run 23, compared by
-`make compare-build` (record `runs/2026-12-25_release_1.2.rst`). Sign-off
-means the installed `signoff` command. The other figures come from the
-project's own scripts, run in the same call.
+of release 1.3 (commit 3e4f2c2): run 28, one `make signoff` from a clean
+checkout of it that built and signed off all five levels, whose netlists,
+DEFs and GDS of `btr`, `btr_eco`, `btr_150` and `btr_lp` are those of
+release 1.2, compared by `make compare-build` (record
+`runs/2026-12-25_release_1.3.rst`). Sign-off means the installed `signoff`
+command. The other figures come from the project's own scripts, run in the
+same call.
 
-| Target | Specification | Frozen, `btr` | ECO, `btr_eco` | Grade, `btr_150` | Power derivative, `btr_lp` | Measured by |
-|---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
-| core_clk period, func | 8.70 ns; grade 6.666 ns | 8.70 ns | 8.70 ns | 6.666 ns | 8.70 ns | sign-off |
-| core_clk setup, slow, 0.26 ns uncertainty, 5 % OCV | slack >= 0 | +1.628 ns | +1.558 ns | +0.371 ns | +1.689 ns | sign-off |
-| Setup, every mode and corner | slack >= 0 | +0.374 ns (shift, slow) | +0.160 ns (shift, slow) | +0.371 ns (func, slow) | +1.689 ns (func, slow) | sign-off |
-| Hold, 50 ps uncertainty, fast | slack >= 0 | +0.042 ns | +0.094 ns | +0.066 ns | +0.054 ns | sign-off |
-| Port budgets (3.5, 4.3, 3.9, 11 ns) | as specified | met | met | met | met | sign-off |
-| Crossings and reset ports, bound | one core_clk period | 8.70 ns, met | 8.70 ns, met | 6.666 ns, met (shift +1.272 ns) | 8.70 ns, met | sign-off |
-| Burst rate, sustained workload | <= 384 cycles a burst | 384 | 384 | 384 (390,600 bursts/s) | 384 | bench, `FIGURE burst_cycles` |
-| Broadcast latency | <= 4 cycles | 4, asserted every cycle | 4 | 4 | 4 | RTL assertions in the bench |
-| Ports cycle for cycle as `btr_eco` | `btr_lp`: every output, every cycle | - | - | - | 34 of 34 runs equal, no difference allowed | `make check-lockstep` |
-| Power, workload, typical | `btr_lp`: <= 46.0 mW | 53.8 mW | 54.5 mW | 70.8 mW | 37.8 mW | sign-off |
-| Mean core_clk insertion delay | `btr_lp`: within 0.1 ns of `btr_eco` | 2.111 / 0.890 ns (slow / fast) | 2.159 / 0.907 ns | 2.618 / 1.112 ns | 2.225 / 0.933 ns (+0.066 / +0.026) | sign-off `clocks` |
-| Die area, frozen at RTL freeze | 3,153,100 to 3,153,300 um2 | 3,153,228 um2 | 3,153,228 um2 | 3,153,228 um2 | 3,153,228 um2 | sign-off goal `die_area_um2` |
-| Start utilization, at the floorplan | 52 % | 52.00 % (plan's definition) | unchanged outline | 52.43 %, held to its own figure | 50.66 %, held to its own figure | `scripts/check_floorplan.tcl` |
-| Utilization, at sign-off | - | 51.8 % (`utilisation_pct`) | 51.9 % | 52.7 % | 51.2 % | sign-off |
-| Footprint of release 1.0 | unchanged | - | unchanged | unchanged | unchanged | sign-off `frozen`, `scripts/check_footprint.py` |
-| Static IR drop per rail | <= 3 % | 0.064 % | 0.066 % | 0.104 % | 0.060 % | sign-off |
-| Hold buffers | < 8 % of cell area | 0.039 % | 0.180 % | 0.086 % | 0.247 % | `scripts/hold_buffers.py` |
-| Instances changed by the ECO | <= 12 % | - | 0.46 % (251 of 54,167: 150 added, 101 resized, 3 of them also moved) | - | - | `scripts/eco_changes.py` |
-| Banned cells | 0 after the kit update | 101 | 0 | 0 | 0 | `scripts/eco_changes.py`, `scripts/check_cells.py` |
-| Macros, pins, outline after the ECO | unmoved | - | unmoved | unmoved | unmoved | sign-off `frozen`, `scripts/eco_changes.py` |
-| DRC, LVS | clean | clean | clean | clean | clean | sign-off |
-| Cells after synthesis | ceiling 93,000 | 46,298 | 46,298 | 46,945 | 40,937 | sign-off `size` |
+| Target | Specification | Frozen, `btr` | ECO, `btr_eco` | Grade, `btr_150` | Power derivative, `btr_lp` | Functional ECO, `btr_fe` | Measured by |
+|---|---|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
+| core_clk period, func | 8.70 ns; grade 6.666 ns | 8.70 ns | 8.70 ns | 6.666 ns | 8.70 ns | 8.70 ns | sign-off |
+| core_clk setup, slow, 0.26 ns uncertainty, 5 % OCV | slack >= 0 | +1.628 ns | +1.558 ns | +0.371 ns | +1.689 ns | +0.684 ns | sign-off |
+| Setup, every mode and corner | slack >= 0 | +0.374 ns (shift, slow) | +0.160 ns (shift, slow) | +0.371 ns (func, slow) | +1.689 ns (func, slow) | +0.158 ns (shift, slow) | sign-off |
+| Hold, 50 ps uncertainty, fast | slack >= 0 | +0.042 ns | +0.094 ns | +0.066 ns | +0.054 ns | +0.094 ns | sign-off |
+| Port budgets (3.5, 4.3, 3.9, 11 ns) | as specified | met | met | met | met | met | sign-off |
+| Crossings and reset ports, bound | one core_clk period | 8.70 ns, met | 8.70 ns, met | 6.666 ns, met (shift +1.272 ns) | 8.70 ns, met | 8.70 ns, met | sign-off |
+| Burst rate, sustained workload | <= 384 cycles a burst | 384 | 384 | 384 (390,600 bursts/s) | 384 | 384 | bench, `FIGURE burst_cycles` |
+| Broadcast latency | <= 4 cycles | 4, asserted every cycle | 4 | 4 | 4 | 4 | RTL assertions in the bench |
+| Ports cycle for cycle as `btr_eco` | `btr_lp`: every output, every cycle; `btr_fe`: all but `reg_rdata` in the acknowledge of a read of 0x0E | - | - | - | 34 of 34 runs equal, no difference allowed | 34 of 34 runs equal outside that allowance | `make check-lockstep`, `make check-lockstep-fe` |
+| Power, workload, typical | `btr_lp`: <= 46.0 mW | 53.8 mW | 54.5 mW | 70.8 mW | 37.8 mW | 54.8 mW | sign-off |
+| Mean core_clk insertion delay | `btr_lp`, `btr_fe`: within 0.1 ns of `btr_eco` | 2.111 / 0.890 ns (slow / fast) | 2.159 / 0.907 ns | 2.618 / 1.112 ns | 2.225 / 0.933 ns (+0.066 / +0.026) | 2.160 / 0.907 ns (+0.001 / 0.000) | sign-off `clocks` |
+| Die area, frozen at RTL freeze | 3,153,100 to 3,153,300 um2 | 3,153,228 um2 | 3,153,228 um2 | 3,153,228 um2 | 3,153,228 um2 | 3,153,228 um2 | sign-off goal `die_area_um2` |
+| Start utilization, at the floorplan | 52 % | 52.00 % (plan's definition) | unchanged outline | 52.43 %, held to its own figure | 50.66 %, held to its own figure | unchanged outline | `scripts/check_floorplan.tcl` |
+| Utilization, at sign-off | - | 51.8 % (`utilisation_pct`) | 51.9 % | 52.7 % | 51.2 % | 52.3 % | sign-off |
+| Footprint of release 1.0 | unchanged | - | unchanged | unchanged | unchanged | unchanged | sign-off `frozen`, `scripts/check_footprint.py` |
+| Static IR drop per rail | <= 3 % | 0.064 % | 0.066 % | 0.104 % | 0.060 % | 0.066 % | sign-off |
+| Hold buffers | < 8 % of cell area | 0.039 % | 0.180 % | 0.086 % | 0.247 % | 0.177 % | `scripts/hold_buffers.py` |
+| Instances changed by the ECO | <= 12 %; `btr_fe`: <= 2 % of `btr_eco`'s 54,317 | - | 0.46 % (251 of 54,167: 150 added, 101 resized, 3 of them also moved) | - | - | 0.57 % (311 of 54,317 added, none removed, resized or moved) | `scripts/eco_changes.py`, `make check-changes-fe` |
+| Spare cells | `btr_fe`: about 1 %, on a grid of about 250 um | - | - | - | - | 609 (1.12 %) in 29 clusters, 250 um grid | `make check-changes-fe` |
+| Cells and clock tree of `btr_eco` | `btr_fe`: every released cell in place, released tree kept | - | - | - | - | kept, 5 new leaf buffers for the new flops | sign-off `frozen` |
+| Banned cells | 0 after the kit update | 101 | 0 | 0 | 0 | 0 | `scripts/eco_changes.py`, `scripts/check_cells.py` |
+| Macros, pins, outline after the ECO | unmoved | - | unmoved | unmoved | unmoved | unmoved | sign-off `frozen`, `scripts/eco_changes.py` |
+| DRC, LVS | clean | clean | clean | clean | clean | clean | sign-off |
+| Cells after synthesis | ceiling 93,000 | 46,298 | 46,298 | 46,945 | 40,937 | 46,939 | sign-off `size` |
 
 ## Status
 
-**Release 1.2** (commit 2bcfeb7, runs 25 and 26, record
-`runs/2026-12-25_release_1.2.rst`) is the latest release. It holds `btr`,
-`btr_eco`, `btr_150` and the power derivative `btr_lp`, all four signed off.
-Run 25, one `make signoff` from a clean checkout of 2bcfeb7 beside the lock
-with an empty build folder and `HOME`, took 2 hours 19 minutes, exited 0
-and gave SIGNOFF PASS on `btr` (30 passed), `btr_eco` (31), `btr_150` (31)
-and `btr_lp` (31), with every project check passed. Run 26, `signoff run
---release` of each level on that build, gave SIGNOFF PASS on all four
-(31, 32, 32 and 32 passed), with `record` holding every figure to `runs/signoff.csv`.
-Release 1.1 is commit 838c228 (runs 16 and 17, record
-`runs/2026-12-24_release_1.1.rst`), and release 1.0 commit a30dd69 (runs
-10 and 11, record `runs/2026-12-23_release_1.0.rst`). Releases are named by
-commit.
+**Release 1.3** (commit 3e4f2c2, runs 28 and 29, record
+`runs/2026-12-25_release_1.3.rst`) is the latest release. It holds `btr`,
+`btr_eco`, `btr_150`, `btr_lp` and the functional ECO `btr_fe`, all five
+signed off. Run 28, one `make signoff` from a clean checkout of 3e4f2c2
+beside the lock with an empty build folder and `HOME`, took 2 hours 55
+minutes, exited 0 and gave SIGNOFF PASS on `btr` (30 passed), `btr_eco`
+(31), `btr_150` (31), `btr_lp` (31) and `btr_fe` (31), with every project
+check passed and `runs/signoff.csv` gaining the rows of `btr_fe`. `make
+compare-build` found the netlists, DEFs and GDS of the four released levels
+equal to release 1.2's. Run 29 runs `signoff run --release` of each level
+on that build: `btr_fe` passed the release bars (32 passed), and the
+record gives the other four. Release 1.2 is commit 2bcfeb7 (runs 25 and 26),
+release 1.1 commit 838c228 (runs 16 and 17) and release 1.0 commit a30dd69
+(runs 10 and 11). Releases are named by commit.
 
-New in release 1.2, since release 1.1:
+New in release 1.3, since release 1.2:
 
-* The power derivative `btr_lp`: `btr_eco`'s block, cycle for cycle at
-  every port, with 215 clock gates where `btr_eco` has 11, in the released
-  footprint and clock latency. It draws 37.79 mW on the workload against
-  `btr_eco`'s 54.49 mW and the goal of 46.0 mW (plan, Section 13;
-  integration notes, Section 12). The RTL is the frozen RTL with one patch
-  a unit in `eco/btr_lp/`, which make applies to a copy.
-* A lock-step check that simulates the released and the patched RTL side
-  by side on every bench run and on random stimulus with resets at random
-  cycles and compares every output in every cycle (`make check-lockstep`),
-  with its bad input, a patch that drops a load.
-* The power of a level by unit and class from sign-off's instance power
-  (`make power-report`, `make power-report-lp`), with its bad inputs.
-* A DRC run of the released layout filled with the kit's decap cells
-  (run 19, `make decap-drc`): rule M1.b stays clean when the cells are
-  placed as fill after routing, so `btr_lp` holds 7,053 of them. The
-  released levels keep their fill.
-* `make compare-build`, which compares the released levels of two builds,
-  the GDS with the merge dates cleared.
+* The functional ECO `btr_fe`: `btr_eco` with the register `MISSES` at
+  0x0E, four 8-bit counts of undetected bursts by carrier, taken into
+  `btr_eco`'s routed database by a scripted ECO (plan, Section 14;
+  integration notes, Section 13). The RTL change is a patch set in
+  `eco/btr_fe/`, one patch a unit, and the bench change a patch set on a
+  copy of the locked bench in the same folder. 311 instances were added and
+  none of `btr_eco`'s removed, resized or moved, with 609 spare cells for a
+  later change in metal. The mean core_clk insertion delay is within
+  0.001 ns of `btr_eco`'s at slow and fast, and the views agree with flat
+  timing within 37.1 ps.
+* The lock-step check of `btr_fe` against the released RTL, which allows
+  `reg_rdata` to differ only in the acknowledge of a read of 0x0E and fails
+  on a wrong read at another address (`make check-lockstep-fe`).
+* Own checks of the ECO: the change count by kind and unit with the spare
+  cells apart, before routing and at sign-off, the chain description traced
+  from the final netlist, scan shift through every chain, clocks against
+  `btr_eco`, footprint and banned cells, each new one with its bad input;
+  the six released mutant proofs on `btr_fe`'s RTL.
+* An extra bench beside the locked one that catches one surviving mutant of
+  `btr_lp`, and proofs that five more change no output
+  (`make check-mutant-proofs-lp`).
 
 What is open or was not run:
 
-* Eight mutants of `btr_lp` survive the locked bench (four of 30 in all
-  logic, four of 20 in control logic), within sign-off's bars; no test was
-  added, since the bench is locked for this job. They are listed in the
-  record of runs 21 to 24, Section 4.
+* Of the eight mutants of `btr_lp` that survive the locked bench, an extra
+  bench catches one and `make check-mutant-proofs-lp` proves five. Two stay
+  open, listed in `signoff/pending`: `u_uw.streaming` held (undecided
+  induction) and the read enable of buffer 5 stuck at 1, for which neither
+  a test nor a proof was found (record `runs/2026-12-25_lp_mutant_proofs.rst`).
+  `make check-mutant-proofs-lp` therefore fails with 5 of 6, and `make
+  signoff` does not run it. The extra bench does not count at a release, so
+  the release bars of `btr_lp` still read 26 of 30 and 16 of 20.
+* The worst `func` setup path of `btr_fe` runs from the resampler's
+  descriptor register to a `MISSES` count across the block, +0.684 ns
+  against `btr_eco`'s +1.558 ns.
+* Sign-off's mutant draw on `btr_fe` took none of its mutants from the new
+  logic. Thirteen hand mutants of it each failed the patched bench, and the
+  six survivors, all in released logic, are proved on `btr_fe`'s RTL.
 * On run 20's layout of `btr_lp`, the project's clock check failed on skew
   (0.309 ns at slow against `btr_eco`'s 0.187 ns). On run 23's layout it
   passed (0.259 ns); the lane registers behind two gates in series keep
@@ -110,13 +126,13 @@ What is open or was not run:
   specification holds `scan_en` at 0 in functional operation, as the
   lock-step check does.
 * Sign-off's lock check applies only to a checkout that stands beside the
-  lock. Runs 21 and 25 stood there; a clone elsewhere reports it as not
+  lock. Runs 25 and 28 stood there; a clone elsewhere reports it as not
   applicable.
 * The directed run `rewrite` is an extra run of the bench, because the
   bench holds twelve runs at most. Sign-off runs it in its mutants and
   coverage checks, and these do not count it at a release.
 * A release of over 10,000 cells leaves out the kit's extra DRC rules.
-  Run 25 ran all 862 rules on every level, clean; run 26 ran the deck
+  Run 28 ran all 862 rules on every level, clean; run 29 ran the deck
   without them.
 * The rtl check rests 220 to 228 of 23,634 compare points of the peak unit's
   partial products on 20,000 random cycles (209 of 23,694 in `btr_lp`).
@@ -126,7 +142,7 @@ What is open or was not run:
 * Density rules were not checked, and the SRAM macros are black boxes for
   DRC and LVS.
 * Sign-off's timing leaves out the reset clear arcs. The project's
-  `scripts/sram_paths.tcl` times them into the SRAM pins on all four
+  `scripts/sram_paths.tcl` times them into the SRAM pins on all five
   databases.
 * In the `shift` views, `scan_en` and `scan_mode` are constant by case
   analysis, so no view times their switching, and the `shift` views are not
