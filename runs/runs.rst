@@ -15,9 +15,9 @@ the fast corner, both from the stage named. The flow's own figures rest on
 nominal extraction scaled for each corner, so they are estimates against
 sign-off's max and min RC. Area is standard-cell area without fill. The
 file ``signoff.csv`` beside this table is written by the sign-off command's
-``--record`` option: last in run 25 for all four levels, which left every
-row unchanged (``btr``, ``btr_eco`` and ``btr_150`` as since run 16,
-``btr_lp`` as in run 23).
+``--record`` option: last in run 28 for all five levels, which added the
+rows of ``btr_fe`` and left every other row unchanged (``btr``,
+``btr_eco`` and ``btr_150`` as since run 16, ``btr_lp`` as in run 23).
 
 .. list-table::
    :header-rows: 1
@@ -303,3 +303,23 @@ row unchanged (``btr``, ``btr_eco`` and ``btr_150`` as since run 16,
      - 0
      - 971,764 (609 spare cells included)
      - ``2026-12-25_fe_first_layout.rst``
+   * - 28
+     - clean checkout of 3e4f2c2, ``make signoff`` (all five levels), release 1.3
+     - whole sign-off: PASS on ``btr``, ``btr_eco``, ``btr_150``, ``btr_lp`` and ``btr_fe``, every project check passed; the four released levels' netlists, DEFs and GDS equal to release 1.2's, ``btr_fe``'s equal to run 27's
+     - +1.627, +1.558, +0.371, +1.689, +0.684 (func)
+     - 0
+     - +0.042, +0.094, +0.066, +0.054, +0.094
+     - 0
+     - 0
+     - as runs 16, 23 and 27
+     - ``2026-12-25_release_1.3.rst``
+   * - 29
+     - run 28's build
+     - ``signoff run --release`` of each level, ``btr_fe`` first: SIGNOFF PASS (32 passed), ``record`` held
+     - as run 28
+     - 0
+     - as run 28
+     - 0
+     - 0
+     - as run 28
+     - ``2026-12-25_release_1.3.rst``
