@@ -108,8 +108,7 @@ What is open or was not run:
   induction) and the read enable of buffer 5 stuck at 1, for which neither
   a test nor a proof was found (record `runs/2026-12-25_lp_mutant_proofs.rst`).
   `make check-mutant-proofs-lp` therefore fails with 5 of 6, and `make
-  signoff` does not run it. The extra bench does not count at a release, so
-  the release bars of `btr_lp` still read 26 of 30 and 16 of 20.
+  signoff` does not run it. The extra bench does not count at a release.
 * The worst `func` setup path of `btr_fe` runs from the resampler's
   descriptor register to a `MISSES` count across the block, +0.684 ns
   against `btr_eco`'s +1.558 ns.
@@ -170,8 +169,14 @@ functional ECO it runs the patched bench on the patched RTL, the lock-step
 check with its bad inputs, synthesis of the patched RTL with the
 equivalence check of its netlist, the early sign-off of that netlist and
 the bad inputs of its own checks. The ECO's layout needs `btr_eco`'s routed
-database, which only `make signoff` builds. In a fresh clone of release 1.2
-with an empty `HOME` CI took 22 minutes (record of release 1.2, Section 5).
+database, which only `make signoff` builds. In a fresh clone of 2cc983a
+with an empty `HOME`, at the lowest priority beside the release runs of
+run 29, `.ci/run` passed 20 of 20 steps in 38 minutes; the steps of the
+functional ECO took 3.5 minutes alone. A first run on 3e4f2c2 beside run
+28 took 26 minutes and failed one step, the change count's bad input,
+which read its log from the wrong folder when CI gave the check a folder
+of its own (fixed in 3b735a1). On an idle machine release 1.2's CI took
+22 minutes.
 
 Other targets:
 
