@@ -135,6 +135,24 @@ The ``rtl`` check of ``btr_fe`` rests 231 of 23,733 compare points of the
 peak unit's partial products on 20,000 random cycles, as the released
 levels do.
 
+The four released levels followed and passed the release bars, each with
+``record`` holding every figure:
+
+=========  ========  ========  =========================================================
+Level      Began     Ended     Closing line
+=========  ========  ========  =========================================================
+btr_fe     09:59:15  10:14:30  SIGNOFF PASS btr_fe: 32 passed; not applicable: levels, faults
+btr        10:14:30  10:29:36  SIGNOFF PASS btr: 31 passed; not applicable: frozen, levels, faults
+btr_eco    10:29:36  10:45:31  SIGNOFF PASS btr_eco: 32 passed; not applicable: levels, faults
+btr_150    10:45:31  11:00:01  SIGNOFF PASS btr_150: 32 passed; not applicable: levels, faults
+btr_lp     11:00:01  11:16:19  SIGNOFF PASS btr_lp: 32 passed; not applicable: levels, faults
+=========  ========  ========  =========================================================
+
+At the release bars, which leave the extra benches out, the mutants check
+caught 93.3 % of the draw over all logic and 80 % in control logic on
+every level but ``btr_lp``, which caught 86.7 % and 80 %. Each ran the
+kit's DRC deck without its extra rules, which run 28 ran in full.
+
 5 Further checks
 ================
 
@@ -145,3 +163,17 @@ to ``check-mutant-proofs-lp-fail``, whose run in the record of the proofs
 stands. ``make check-mutant-proofs-fe``, which proves the six released
 survivors on ``btr_fe``'s RTL, was added after the release commit, in
 e64af38, and passed 6 of 6 on the same RTL.
+
+
+6 Continuous integration
+========================
+
+``.ci/run`` ran twice in a fresh clone with an empty ``HOME``, at the
+lowest priority beside the release runs. On 3e4f2c2, beside run 28, it took
+26 minutes and failed one of 20 steps: the bad input of the change count
+read its log from the check's default folder while CI had given the check
+a folder of its own. Commit 3b735a1 reads the log where the check writes
+it. On 2cc983a, beside run 29, all 20 steps passed in 38 minutes. The steps
+of the functional ECO took 3.5 minutes when run alone. No run was timed on
+an idle machine.
+

@@ -315,7 +315,7 @@ rows of ``btr_fe`` and left every other row unchanged (``btr``,
      - ``2026-12-25_release_1.3.rst``
    * - 29
      - run 28's build
-     - ``signoff run --release`` of each level, ``btr_fe`` first: SIGNOFF PASS (32 passed), ``record`` held
+     - ``signoff run --release`` of ``btr_fe``, ``btr``, ``btr_eco``, ``btr_150``, ``btr_lp``: SIGNOFF PASS on all five (32, 31, 32, 32 and 32 passed), ``record`` held
      - as run 28
      - 0
      - as run 28

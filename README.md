@@ -70,9 +70,10 @@ minutes, exited 0 and gave SIGNOFF PASS on `btr` (30 passed), `btr_eco`
 (31), `btr_150` (31), `btr_lp` (31) and `btr_fe` (31), with every project
 check passed and `runs/signoff.csv` gaining the rows of `btr_fe`. `make
 compare-build` found the netlists, DEFs and GDS of the four released levels
-equal to release 1.2's. Run 29 runs `signoff run --release` of each level
-on that build: `btr_fe` passed the release bars (32 passed), and the
-record gives the other four. Release 1.2 is commit 2bcfeb7 (runs 25 and 26),
+equal to release 1.2's. Run 29, `signoff run --release` of each level on
+that build, gave SIGNOFF PASS on all five (`btr_fe` 32 passed, `btr` 31,
+`btr_eco` 32, `btr_150` 32, `btr_lp` 32), with `record` holding every
+figure to `runs/signoff.csv`. Release 1.2 is commit 2bcfeb7 (runs 25 and 26),
 release 1.1 commit 838c228 (runs 16 and 17) and release 1.0 commit a30dd69
 (runs 10 and 11). Releases are named by commit.
 
