@@ -164,7 +164,6 @@ stands. ``make check-mutant-proofs-fe``, which proves the six released
 survivors on ``btr_fe``'s RTL, was added after the release commit, in
 e64af38, and passed 6 of 6 on the same RTL.
 
-
 6 Continuous integration
 ========================
 
