@@ -1,0 +1,117 @@
+.. ======================================================================
+.. releases.rst : releases of btr, CI runs and run times
+.. ======================================================================
+
+=====================
+Oujda-BTR releases
+=====================
+
+1 Releases
+==========
+
+A release of the block is a commit from which one ``make signoff`` in a
+clean checkout builds and signs off every level, followed by sign-off's
+release bars on that build. Releases are named by commit. Release 1.3 is
+the latest, and every release is listed below with the record of its runs.
+
+=======  =========  ===========  =========================================  ============================================
+Release  Commit     Runs         Levels                                     Record
+=======  =========  ===========  =========================================  ============================================
+1.3      3e4f2c2    28 and 29    ``btr``, ``btr_eco``, ``btr_150``,         Release 1.3: runs 28 and 29
+                                 ``btr_lp``, ``btr_fe``
+1.2      2bcfeb7    25 and 26    ``btr``, ``btr_eco``, ``btr_150``,         Release 1.2: runs 25 and 26
+                                 ``btr_lp``
+1.1      838c228    16 and 17    ``btr``, ``btr_eco``, ``btr_150``          Release 1.1: runs 16 and 17
+1.0      a30dd69    10 and 11    ``btr``, ``btr_eco``                       Release 1.0: runs 10 and 11 on commit a30dd69
+=======  =========  ===========  =========================================  ============================================
+
+2 Release 1.3
+=============
+
+2.1 Runs 28 and 29
+------------------
+
+Run 28 was one ``make signoff`` from a clean checkout of 3e4f2c2 beside the
+lock, with an empty build folder and an empty ``HOME``. It took 2 hours 55
+minutes and exited 0, with every project check passed, and ``--record``
+added the rows of ``btr_fe`` to ``runs/signoff.csv``. ``make compare-build``
+found the netlists, DEFs and GDS of ``btr``, ``btr_eco``, ``btr_150`` and
+``btr_lp`` equal to those of release 1.2. Run 29 ran ``signoff run
+--release`` of each level on that build, with ``record`` holding every
+figure to ``runs/signoff.csv``. Both runs gave SIGNOFF PASS on all five
+levels, with the counts of passed checks below.
+
+=========  ==============  ==============
+Level      Run 28 passed   Run 29 passed
+=========  ==============  ==============
+btr        30              31
+btr_eco    31              32
+btr_150    31              32
+btr_lp     31              32
+btr_fe     31              32
+=========  ==============  ==============
+
+The measured results of the release are in Oujda-BTR measured results of
+release 1.3, Section 2.
+
+2.2 New since release 1.2
+-------------------------
+
+Release 1.3 adds the following to release 1.2.
+
+* The functional ECO ``btr_fe``. It is ``btr_eco`` with the register
+  ``MISSES`` at 0x0E, which holds four 8-bit counts of undetected bursts by
+  carrier, taken into ``btr_eco``'s routed database by a scripted ECO
+  (Oujda-BTR burst timing estimator, Section 14, and Oujda-BTR integration
+  notes, Section 13, Functional ECO btr_fe). The RTL change is a patch set
+  in ``eco/btr_fe/``, one patch a unit, and the bench change is a patch set
+  on a copy of the locked bench in the same folder. 311 instances were
+  added and none of ``btr_eco``'s were removed, resized or moved, with 609
+  spare cells for a later change in metal. The mean core_clk insertion
+  delay is within 0.001 ns of that of ``btr_eco`` at slow and fast, and the
+  views agree with flat timing within 37.1 ps.
+* The lock-step check of ``btr_fe`` against the released RTL (``make
+  check-lockstep-fe``). It allows ``reg_rdata`` to differ only in the
+  acknowledge of a read of 0x0E, and fails on a wrong read at another
+  address.
+* Own checks of the ECO, each new one with its bad input. They count the
+  changes by kind and unit with the spare cells apart, before routing and
+  at sign-off, trace the chain description from the final netlist, shift
+  scan data through every chain, and check clocks against ``btr_eco``,
+  footprint and banned cells. The six released mutant proofs also run on
+  ``btr_fe``'s RTL.
+* An extra bench beside the locked one that catches one surviving mutant
+  of ``btr_lp``, and proofs that five more change no output (``make
+  check-mutant-proofs-lp``).
+
+3 Continuous integration
+========================
+
+CI runs ``.ci/run``, which installs what the checks need and calls
+``make ci`` (Oujda-BTR make targets, Section 1). Each run below was made in
+a fresh clone with an empty ``HOME``. The runs of release 1.3 ran at the
+lowest priority beside the release runs, and the run of release 1.2 ran
+alone on the machine.
+
+==========  ==================  ==========  ==================================
+Commit      Beside              Time        Outcome
+==========  ==================  ==========  ==================================
+e015e5e     nothing             22 min      15 of 15 steps passed
+3e4f2c2     run 28              26 min      19 of 20 steps passed
+2cc983a     run 29              38 min      20 of 20 steps passed
+==========  ==================  ==========  ==================================
+
+Commit e015e5e is release 1.2 with the first version of its record, which
+changed documents only. The step that failed on 3e4f2c2 was the bad input
+of the change count. It read its log from the wrong folder when CI gave the
+check a folder of its own, and commit 3b735a1 fixed it. The steps of the
+functional ECO took 3.5 minutes when run alone.
+
+4 Run times
+===========
+
+From a clean checkout, ``make signoff`` took 139 minutes in run 25 for the
+four levels of release 1.2 with ``SIGNOFF_CORES`` = 12, most of it in the
+four sign-off runs. With the fifth level it took 2 hours 55 minutes in
+run 28 (Section 2.1). The layout of one level alone takes two to four
+minutes.
