@@ -1053,6 +1053,11 @@ enable and the hold multiplexer stays. Every gate has ``scan_en`` as its
 test enable and its clock-gating setup at 8.70 ns is met at slow, with
 +1.75 ns in the flow's estimate.
 
+Every enabled SRAM cycle is exactly one read or one write, no SRAM is
+enabled, read or written in more cycles than in ``btr_eco`` on the same
+stimulus, and while the block is idle, with every descriptor sent and no
+register transfer open, no SRAM is enabled and no clock gate passes an edge.
+
 13.5 Build
 ----------
 
