@@ -112,3 +112,28 @@ eqcheck-mutant:
 	EQ_TOP=$(SYNTH_TOP) EQ_LANES=$(LANES) EQ_THREADS=$(SYNTH_THREADS) EQ_WALL=$(EQ_MUT_WALL) \
 	EQ_SOURCES="$(RTL_FILES)" EQ_LIBS="$(SYNTH_STDCELL_LIB) $(SYNTH_MACRO_LIBS)" \
 	$(TOOLS_DIR)/eqcheck/mutant.sh tests/mutants/$(MUTANT).patch $(EQ_MUT_DIR)
+
+# ------------------------------------------------------------------------------
+# Mapping onto spare cells
+# ------------------------------------------------------------------------------
+# Each module of SPARE_MAP_IN is mapped for area onto the cells of
+# SPARE_MAP_KINDS and the tie-low cell alone, into SPARE_MAP_DIR/MODULE.v.
+SPARE_MAP_LIB ?= $(SYNTH_STDCELL_LIB)
+
+.PHONY: spare-map
+spare-map:
+	@test -s "$(SPARE_MAP_IN)" || { echo "spare-map: no terms in '$(SPARE_MAP_IN)'"; exit 1; }
+	@modules=$$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' $(SPARE_MAP_IN)); \
+	test -n "$$modules" || { echo "spare-map: $(SPARE_MAP_IN) holds no module"; exit 1; }; \
+	mkdir -p $(SPARE_MAP_DIR); \
+	for module in $$modules; do \
+	    rm -f $(SPARE_MAP_DIR)/$$module.v; \
+	    SPARE_MAP_LIB=$(SPARE_MAP_LIB) SPARE_MAP_KINDS="$(SPARE_MAP_KINDS)" SPARE_MAP_TIE_LOW=$(SPARE_MAP_TIE_LOW) \
+	    SPARE_MAP_IN=$(SPARE_MAP_IN) SPARE_MAP_TOP=$$module SPARE_MAP_OUT=$(SPARE_MAP_DIR)/$$module.v \
+	    $(GATESYN) $(TOOLS_DIR)/spare_map.tcl > $(SPARE_MAP_DIR)/$$module.log 2>&1 \
+	        || { tail -20 $(SPARE_MAP_DIR)/$$module.log; echo "spare-map: $$module failed"; exit 1; }; \
+	    grep -q 'PROOF-001.*proved' $(SPARE_MAP_DIR)/$$module.log \
+	        || { echo "spare-map: $$module: no proof of the mapping in its log"; exit 1; }; \
+	    test -s $(SPARE_MAP_DIR)/$$module.v || { echo "spare-map: $$module: no netlist written"; exit 1; }; \
+	    echo "spare-map: $$module: $$(grep -c '^ *sg13g2_' $(SPARE_MAP_DIR)/$$module.v) cells"; \
+	done
