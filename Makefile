@@ -344,8 +344,12 @@ include flow/lp.mk
 
 # The functional ECO builds on the btr_eco database in flow/fe.mk.
 include flow/fe.mk
+
+# The metal-only ECO builds on the btr_fe database in flow/mo.mk.
+include flow/mo.mk
 -include scripts/lockstep.mk
 include scripts/lockstep_fe.mk
+include scripts/lockstep_mo.mk
 -include scripts/power.mk
 
 # The decap cells' DRC run on copies of the released routed database

@@ -1,0 +1,141 @@
+# ==============================================================================
+# mo.mk : metal-only ECO btr_mo on the btr_fe database (make include)
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+# The change is btr_fe's patched RTL with the patches of eco/btr_mo, taken
+# into btr_fe's routed database on its spare cells. Patches that name rtl/
+# change the RTL, those that name tb/ or tests/ the bench; both apply to
+# copies of btr_fe's patched files.
+MO_DIR          ?= build/btr_mo
+MO_RTL_DIR      := $(MO_DIR)/rtl
+MO_BENCH_DIR    := $(MO_DIR)/tb
+MO_ALL_PATCHES  := $(sort $(wildcard eco/btr_mo/*.patch))
+MO_PATCHES      := $(foreach patch,$(MO_ALL_PATCHES),$(if $(shell grep -l '^+++ b/rtl/' $(patch)),$(patch)))
+MO_BENCH_PATCHES = $(filter-out $(MO_PATCHES),$(MO_ALL_PATCHES))
+MO_RTL_FILES     = $(addprefix $(MO_RTL_DIR)/,$(notdir $(RTL_FILES)))
+MO_KIT          := $(MO_DIR)/kit
+MO_SYNTH_DIR    ?= $(MO_DIR)/syn
+MO_ECO_DIR      ?= $(MO_DIR)/eco
+MO_SIGNOFF_OUT  ?= $(MO_DIR)/signoff
+MO_SIGNOFF_ARGS ?=
+MO_CHECKS_DIR   ?= $(MO_DIR)/checks
+
+MO_DONT_USE = $(shell sed -n '/^[a-z]/p' $(MO_KIT)/dont_use.txt 2>/dev/null)
+MO_VARS     = SYNTH_DIR=$(MO_SYNTH_DIR) BTR_LEVEL=btr_eco RTL_FILES='$(MO_RTL_FILES)' \
+              SYNTH_DONT_USE='$(MO_DONT_USE)' CHECKS_DIR=$(MO_CHECKS_DIR)
+
+.PHONY: mo-rtl mo-bench mo-kit mo-synth mo-equivalence-synth
+
+# ------------------------------------------------------------------------------
+# Patched RTL and bench
+# ------------------------------------------------------------------------------
+# Both start from btr_fe's patched copies, so the frozen RTL and the locked
+# bench stay as released.
+mo-rtl: fe-rtl
+	@test -n "$(MO_PATCHES)" || { echo "mo-rtl: no RTL patch in eco/btr_mo"; exit 1; }
+	@$(MAKE) --no-print-directory lp-rtl LP_DIR=$(MO_DIR) LP_PATCHES='$(MO_PATCHES)' RTL_FILES='$(FE_RTL_FILES)'
+
+mo-bench: fe-bench
+	@test -n "$(MO_BENCH_PATCHES)" || { echo "mo-bench: no bench patch in eco/btr_mo"; exit 1; }
+	@rm -rf $(MO_BENCH_DIR).new && mkdir -p $(MO_BENCH_DIR).new $(MO_BENCH_DIR)
+	@cp $(addprefix $(FE_BENCH_DIR)/,$(notdir $(FE_BENCH_FILES))) $(MO_BENCH_DIR).new/
+	@for patch in $(MO_BENCH_PATCHES); do \
+	    file=$$(sed -n 's|^+++ b/.*/||p' $$patch | head -1); \
+	    test -s $(MO_BENCH_DIR).new/$$file || { echo "mo-bench: $$patch names no bench file"; exit 1; }; \
+	    patch -s --fuzz=0 --no-backup-if-mismatch $(MO_BENCH_DIR).new/$$file < $$patch \
+	        || { echo "mo-bench: $$patch does not apply"; exit 1; }; \
+	done
+	@for file in $(notdir $(FE_BENCH_FILES)); do \
+	    cmp -s $(MO_BENCH_DIR).new/$$file $(MO_BENCH_DIR)/$$file || cp $(MO_BENCH_DIR).new/$$file $(MO_BENCH_DIR)/$$file; \
+	done
+	@rm -rf $(MO_BENCH_DIR).new
+	@echo "mo-bench: $(words $(MO_BENCH_PATCHES)) patches applied in $(MO_BENCH_DIR)"
+
+# ------------------------------------------------------------------------------
+# Updated kit
+# ------------------------------------------------------------------------------
+mo-kit:
+	@mkdir -p $(MO_KIT)
+	@python3 flow/eco_kit.py $(MO_KIT) > $(MO_DIR)/kit.log 2>&1 \
+	    || { cat $(MO_DIR)/kit.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ------------------------------------------------------------------------------
+# On the updated kit, at the released aim. The netlist gives the cones of
+# the two kept terms and is sign-off's equivalence reference.
+mo-synth: mo-rtl mo-kit
+	@test -n "$(MO_DONT_USE)" || { echo "mo-synth: $(MO_KIT)/dont_use.txt lists no cell"; exit 1; }
+	@$(MAKE) --no-print-directory synth $(MO_VARS)
+
+mo-equivalence-synth: mo-synth
+	@$(MAKE) --no-print-directory equivalence NETLIST=$(MO_SYNTH_DIR)/synth.v $(MO_VARS)
+
+# ------------------------------------------------------------------------------
+# Spare patch
+# ------------------------------------------------------------------------------
+# BURSTS takes count_event at every load of burst_event, and the read
+# register's bit 0 takes rev_read beside its released input. The cones of
+# both terms are cut at nets that btr_fe already has, found by name or by
+# function, and what is left is mapped onto the kinds of spare cells.
+MO_REPLACES     := u_regs.count_event=u_resamp.burst_event
+MO_JOINS        := u_regs.core_rdata[0]=u_regs.rev_read
+MO_SPARE_KINDS  := sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_xor2_1 sg13g2_mux2_2 sg13g2_a21oi_2 sg13g2_o21ai_1 \
+                   sg13g2_inv_2 sg13g2_buf_2
+MO_TIE_LOW      := sg13g2_tielo
+MO_PATCH_LIBS    = $(STDCELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MO_BASE_DIR     ?= $(FE_ECO_DIR)
+
+.PHONY: mo-patch mo-eco
+
+mo-patch: mo-synth fe-eco
+	@mkdir -p $(MO_ECO_DIR)
+	python3 flow/mo_map.py cones --new $(MO_SYNTH_DIR)/synth.v --old $(MO_BASE_DIR)/btr.v \
+	    $(addprefix --lib ,$(MO_PATCH_LIBS)) $(addprefix --replace ,$(MO_REPLACES)) \
+	    $(addprefix --join ,$(MO_JOINS)) --verilog $(MO_ECO_DIR)/terms.v --table $(MO_ECO_DIR)/terms.tsv
+	@$(MAKE) --no-print-directory spare-map SPARE_MAP_IN=$(MO_ECO_DIR)/terms.v SPARE_MAP_DIR=$(MO_ECO_DIR)/mapped \
+	    SPARE_MAP_KINDS='$(MO_SPARE_KINDS)' SPARE_MAP_TIE_LOW=$(MO_TIE_LOW)
+	python3 flow/mo_map.py patch --table $(MO_ECO_DIR)/terms.tsv --mapped-dir $(MO_ECO_DIR)/mapped \
+	    $(addprefix --lib ,$(MO_PATCH_LIBS)) --kinds '$(MO_SPARE_KINDS)' --tie-low $(MO_TIE_LOW) \
+	    --out $(MO_ECO_DIR)/patch.tsv
+
+# ------------------------------------------------------------------------------
+# Metal-only change of the btr_fe database
+# ------------------------------------------------------------------------------
+MO_ECO_ENV    = FLOW_DIR=$(MO_ECO_DIR) FLOW_THREADS=$(FLOW_THREADS) FLOW_SDC=$(FLOW_SDC) MO_KIT=$(MO_KIT) \
+                MO_PATCH=$(MO_ECO_DIR)/patch.tsv
+MO_ECO_INPUTS = $(SETUP_TCL) flow/scan.tcl flow/mo.tcl $(MO_ECO_DIR)/patch.tsv $(MO_BASE_DIR)/fe.odb $(SDC_FILES) \
+                $(addprefix $(MO_KIT)/,dont_use.txt setRC.tcl rcx_max.rules rcx_min.rules)
+MO_GDS_INPUTS = flow/gds.py $(MO_ECO_DIR)/mo.def
+
+mo-eco: mo-patch
+	@test -n "$(ROUTER)" || { echo "mo-eco: ROUTER is not set (tools/tools.mk)"; exit 1; }
+	@sum=$$( { sha256sum $(MO_ECO_INPUTS); echo "$(ROUTER) $(MO_ECO_ENV)"; } | sha256sum | cut -c1-64 ); \
+	if [ -s $(MO_ECO_DIR)/mo.odb ] && [ "$$sum" = "$$(cat $(MO_ECO_DIR)/mo.sum 2>/dev/null)" ]; then \
+	    echo "mo-eco: inputs unchanged, $(MO_ECO_DIR)/mo.odb kept"; \
+	else \
+	    rm -f $(MO_ECO_DIR)/mo.sum $(MO_ECO_DIR)/mo.odb; \
+	    cp $(MO_BASE_DIR)/fe.odb $(MO_ECO_DIR)/start.odb; \
+	    echo "mo-eco: running on $(MO_BASE_DIR)/fe.odb, log in $(MO_ECO_DIR)/mo.log"; \
+	    $(MO_ECO_ENV) $(ROUTER) flow/mo.tcl > $(MO_ECO_DIR)/mo.log 2>&1 \
+	        || { tail -30 $(MO_ECO_DIR)/mo.log; echo "mo-eco: failed"; exit 1; }; \
+	    if awk '/^constraints: begin/,/^constraints: end/' $(MO_ECO_DIR)/mo.log | grep '\[WARNING STA-'; then \
+	        echo "mo-eco: the SDC names objects that do not exist"; exit 1; \
+	    fi; \
+	    test -s $(MO_ECO_DIR)/mo.odb || { echo "mo-eco: no database written"; exit 1; }; \
+	    echo "$$sum" > $(MO_ECO_DIR)/mo.sum; \
+	fi
+	@grep '^mo: ' $(MO_ECO_DIR)/mo.log
+	@sum=$$(sha256sum $(MO_GDS_INPUTS) | sha256sum | cut -c1-64); \
+	if [ -s $(MO_ECO_DIR)/btr.gds ] && [ "$$sum" = "$$(cat $(MO_ECO_DIR)/gds.sum 2>/dev/null)" ]; then \
+	    echo "mo-eco: GDS inputs unchanged, $(MO_ECO_DIR)/btr.gds kept"; \
+	else \
+	    rm -f $(MO_ECO_DIR)/gds.sum; \
+	    echo "mo-eco: merging the GDS, log in $(MO_ECO_DIR)/gds.log"; \
+	    $(KLAYOUT) -zz -r flow/gds.py -rd def_file=$(MO_ECO_DIR)/mo.def -rd gds_file=$(MO_ECO_DIR)/btr.gds \
+	        > $(MO_ECO_DIR)/gds.log 2>&1 || { tail -20 $(MO_ECO_DIR)/gds.log; echo "mo-eco: GDS merge failed"; exit 1; }; \
+	    echo "$$sum" > $(MO_ECO_DIR)/gds.sum; \
+	fi
