@@ -21,6 +21,12 @@ LOCKSTEP_BENCH_DIR     ?= tb
 LOCKSTEP_CASES_DIR     ?= tests/cases
 LOCKSTEP_RANDOM_ARGS   ?=
 LOCKSTEP_ALLOWED_MIN   ?= 0
+LOCKSTEP_DEFINES       ?=
+
+# The reference copy takes its RTL files, named as in RTL_FILES, from this
+# folder; the frozen RTL unless a level sets another.
+LOCKSTEP_REFERENCE_DIR ?= rtl
+LOCKSTEP_REFERENCE     = $(addprefix $(LOCKSTEP_REFERENCE_DIR)/,$(notdir $(RTL_FILES)))
 
 LOCKSTEP_FAIL_DIR      ?= build/btr_lp/lockstep_fail
 LOCKSTEP_FAIL_PATCHES  ?= tests/cases/lockstep_drop_load.patch
@@ -48,7 +54,7 @@ VERILATE ?= verilator
 # never written.
 LOCKSTEP_BUILD = timeout $(LOCKSTEP_BUILD_TIMEOUT) $(VERILATE) --binary --timing --assert --timescale 1ns/1ps \
                  -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --x-assign 0 --x-initial unique -j 2 \
-                 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0"
+                 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" $(LOCKSTEP_DEFINES)
 
 LOCKSTEP_SIM_ARGS = +verilator+rand+reset+$(LOCKSTEP_INIT) +verilator+error+limit+100000 \
                     +period_ns=$(LOCKSTEP_PERIOD_NS)
@@ -60,7 +66,8 @@ LOCKSTEP_SIM_ARGS = +verilator+rand+reset+$(LOCKSTEP_INIT) +verilator+error+limi
 # a port. These runs take the simulator's own threads, so they go one at a
 # time.
 LOCKSTEP_FOUR ?= 1
-LOCKSTEP_FOUR_SIM = timeout $(LOCKSTEP_TIMEOUT) $(SIM) --timescale 1ns/1ps -DFUNCTIONAL -I$(LOCKSTEP_CASES_DIR)
+LOCKSTEP_FOUR_SIM = timeout $(LOCKSTEP_TIMEOUT) $(SIM) --timescale 1ns/1ps -DFUNCTIONAL -I$(LOCKSTEP_CASES_DIR) \
+                    $(LOCKSTEP_DEFINES)
 
 .PHONY: check-lockstep check-lockstep-fail
 
@@ -92,15 +99,21 @@ endef
 # one. Each bench run and each random seed must exit 0 and end with its own
 # verdict, one lock-step summary with compared samples and no difference
 # outside the allowed ports, and the lock-step verdict, with no error line.
+#
+# An access line of the allowance file can hold the difference exactly, in
+# a column between address and section: the reference and patched values
+# in hex (0/1), or misses, where the reference's BURSTS reads higher by the
+# undetected bursts that it counted since BURSTS was last written or reset.
+# Each allowance must then be met LOCKSTEP_ALLOWED_MIN times over the runs.
 check-lockstep:
 	@rm -rf $(LOCKSTEP_DIR)/logs && mkdir -p $(LOCKSTEP_DIR)/logs && date +%s > $(LOCKSTEP_DIR)/start
-	@echo "check-lockstep: patches $(or $(LOCKSTEP_PATCHES),none)"
+	@echo "check-lockstep: reference $(LOCKSTEP_REFERENCE_DIR), patches $(or $(LOCKSTEP_PATCHES),none)"
 	@test -n "$(LOCKSTEP_PATCHES)" || { echo "check-lockstep: FAIL: no patch given"; exit 1; }
 	@test -n "$(LOCKSTEP_RUNS)" || { echo "check-lockstep: FAIL: no bench runs in design.json"; exit 1; }
 	@test -n "$(RTL_FILES)" || { echo "check-lockstep: FAIL: no RTL files in design.json"; exit 1; }
 	@test "$(LOCKSTEP_FOUR)" != 1 || test -n "$(SIM)" || { echo "check-lockstep: FAIL: SIM is not set (tools/tools.mk)"; exit 1; }
 	@for file in $(LOCKSTEP_PATCHES) $(LOCKSTEP_ALLOWED) $(LOCKSTEP_SPEC) $(LOCKSTEP_OWN) $(LOCKSTEP_BENCH) \
-	             $(LOCKSTEP_CELLS) $(RTL_FILES); do \
+	             $(LOCKSTEP_CELLS) $(RTL_FILES) $(LOCKSTEP_REFERENCE); do \
 	    test -s $$file || { echo "check-lockstep: FAIL: $$file is missing"; exit 1; }; \
 	done
 	@awk -v ports=' $(LOCKSTEP_PORTS) ' -v spec=$(LOCKSTEP_SPEC) -v access_file=$(LOCKSTEP_DIR)/allowed_access.txt ' \
@@ -109,11 +122,13 @@ check-lockstep:
 	                heading = line } } \
 	    /^[[:space:]]*(#|$$)/ { next } \
 	    $$2 == "read" || $$2 == "write" { \
-	      if (NF < 5 || index(ports, " " $$1 " ") == 0 || $$3 !~ /^0x[0-9A-Fa-f][0-9A-Fa-f]$$/ || !($$4 in known)) { \
+	      exact = ""; section = $$4; fields = 5; \
+	      if ($$4 ~ /^[0-9A-Fa-f]+\/[0-9A-Fa-f]+$$/ || $$4 == "misses") { exact = ":" $$4; section = $$5; fields = 6 } \
+	      if (NF < fields || index(ports, " " $$1 " ") == 0 || $$3 !~ /^0x[0-9A-Fa-f][0-9A-Fa-f]$$/ || !(section in known)) { \
 	          print "check-lockstep: FAIL: $(LOCKSTEP_ALLOWED) line " NR " needs a port, read or write, an address" \
-	                " 0xHH, a section of " spec " and a reason"; \
+	                " 0xHH, a section of " spec " and a reason, and can hold a difference before the section"; \
 	          bad = 1 } \
-	      else access = access (access == "" ? "" : ",") $$1 ":" $$2 ":" substr($$3, 3); \
+	      else access = access (access == "" ? "" : ",") $$1 ":" $$2 ":" substr($$3, 3) exact; \
 	      next } \
 	    { if (NF < 3 || index(ports, " " $$1 " ") == 0 || !($$2 in known)) { \
 	          print "check-lockstep: FAIL: $(LOCKSTEP_ALLOWED) line " NR " needs a port, a section of " spec " and a reason"; \
@@ -123,9 +138,10 @@ check-lockstep:
 	    || { cat $(LOCKSTEP_DIR)/allowed.txt; exit 1; }
 	@echo "check-lockstep: allowed differences: $$(sed 's/^$$/none/' $(LOCKSTEP_DIR)/allowed.txt)"
 	@test ! -s $(LOCKSTEP_DIR)/allowed_access.txt || \
-	    echo "check-lockstep: allowed during acknowledges (port:access:address): $$(cat $(LOCKSTEP_DIR)/allowed_access.txt)"
+	    echo "check-lockstep: allowed during acknowledges (port:access:address[:difference]):" \
+	         "$$(cat $(LOCKSTEP_DIR)/allowed_access.txt)"
 	@$(MAKE) --no-print-directory lp-rtl LP_DIR=$(LOCKSTEP_DIR) LP_PATCHES='$(LOCKSTEP_PATCHES)'
-	$(call lockstep_copy,rel_,rtl,$(LOCKSTEP_DIR)/released)
+	$(call lockstep_copy,rel_,$(LOCKSTEP_REFERENCE_DIR),$(LOCKSTEP_DIR)/released)
 	$(call lockstep_copy,patched_,$(LOCKSTEP_DIR)/rtl,$(LOCKSTEP_DIR)/patched)
 
 	@designs="$(addprefix $(LOCKSTEP_DIR)/released/,$(notdir $(RTL_FILES))) \
@@ -209,6 +225,23 @@ check-lockstep:
 	    echo "check-lockstep: FAIL: $$allowed_total allowed samples, fewer than $(LOCKSTEP_ALLOWED_MIN), so the allowance went untested"; \
 	    exit 1; \
 	fi; \
+	cat $(LOCKSTEP_DIR)/logs/*.log | awk -v least=$(LOCKSTEP_ALLOWED_MIN) \
+	    -v ports="$$(cat $(LOCKSTEP_DIR)/allowed.txt)" -v access="$$(cat $(LOCKSTEP_DIR)/allowed_access.txt)" ' \
+	    /^LOCKSTEP PORT .* allowed=/ { split($$4, f, "="); count[$$3] += f[2] } \
+	    /^LOCKSTEP ACCESS / { key = $$3; \
+	                          for (i = 4; i <= NF && $$i !~ /^allowed=/; i++) key = key " " $$i; \
+	                          split($$i, f, "="); count[key] += f[2] } \
+	    END { n = split(ports, list, ","); \
+	          for (i = 1; i <= n; i++) kinds[++total] = list[i]; \
+	          n = split(access, list, ","); \
+	          for (i = 1; i <= n; i++) { split(list[i], f, ":"); \
+	              kinds[++total] = f[1] " " f[2] " " tolower(f[3]) (f[4] == "" ? "" : " " f[4]) } \
+	          for (i = 1; i <= total; i++) { \
+	              printf "check-lockstep: allowed %s: %d samples\n", kinds[i], count[kinds[i]]; \
+	              if (count[kinds[i]] < least) { \
+	                  printf "check-lockstep: FAIL: allowance %s met %d times, fewer than %d, so it went untested\n", \
+	                         kinds[i], count[kinds[i]], least; bad = 1 } } \
+	          exit bad }' || exit 1; \
 	echo "check-lockstep: PASS: $$total runs, released and patched outputs equal outside the allowances," \
 	     "$$allowed_total allowed samples ($$seconds s)"
 

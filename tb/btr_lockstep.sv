@@ -161,14 +161,26 @@ module btr #(
 
   // A narrower allowance holds one port during the acknowledge of one
   // access kind at one address, given as PORT:KIND:ADDRESS
-  // (reg_rdata:read:0E).
+  // (reg_rdata:read:0E). A fourth field makes it exact: the released and
+  // patched values in hex (0/1), or misses, the released design's
+  // undetected bursts since its BURSTS was last cleared, by which its
+  // BURSTS must read higher. An exact allowance is checked in every sample
+  // of its acknowledges, so equal values that break it fail as well.
+  typedef enum {DIFFER_ANY, DIFFER_VALUES, DIFFER_MISSES} difference_t;
+
   typedef struct {
-    int         port;
-    bit         write;
-    logic [7:0] addr;
-    longint     count;
-    realtime    first;
+    int          port;
+    bit          write;
+    logic [7:0]  addr;
+    difference_t difference;
+    string       exact;
+    logic [63:0] released_value;
+    logic [63:0] patched_value;
+    longint      count;
+    realtime     first;
   } access_rule_t;
+
+  localparam logic [7:0] ADDR_BURSTS = 8'h0D;
 
   access_rule_t access_rules [$];
 
@@ -210,6 +222,38 @@ module btr #(
     return 1'b1;
   endfunction
 
+  function automatic bit hex_value(string text, output logic [63:0] value);
+    value = '0;
+    if (text.len() < 1 || text.len() > 16) return 1'b0;
+    for (int i = 0; i < text.len(); i++) begin
+      byte c = text.getc(i);
+      if      (c >= "0" && c <= "9") value = {value[59:0], 4'(c - "0")};
+      else if (c >= "a" && c <= "f") value = {value[59:0], 4'(c - "a" + 10)};
+      else if (c >= "A" && c <= "F") value = {value[59:0], 4'(c - "A" + 10)};
+      else return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit exact_read(string text, ref access_rule_t rule);
+    string values [$];
+    rule.difference = DIFFER_ANY;
+    rule.exact      = text;
+    if (text == "") return 1'b1;
+    if (text == "misses") begin
+`ifdef LOCKSTEP_MISSES
+      rule.difference = DIFFER_MISSES;
+      return !rule.write && rule.addr == ADDR_BURSTS;
+`else
+      return 1'b0;
+`endif
+    end
+    split(text, "/", values);
+    rule.difference = DIFFER_VALUES;
+    return values.size() == 2 && hex_value(values[0], rule.released_value) &&
+           hex_value(values[1], rule.patched_value);
+  endfunction
+
   // An allowance that does not read fails the run
   function automatic void access_rules_read(string list);
     string items [$];
@@ -219,7 +263,7 @@ module btr #(
     foreach (items[i]) begin
       access_rule_t rule;
       split(items[i], ":", fields);
-      if (fields.size() != 3 || port_index(fields[0]) < 0 || !(fields[1] inside {"read", "write"}) ||
+      if (!(fields.size() inside {3, 4}) || port_index(fields[0]) < 0 || !(fields[1] inside {"read", "write"}) ||
           !hex_byte(fields[2], rule.addr)) begin
         $error("lockstep: allowance '%s' is not PORT:read:ADDRESS or PORT:write:ADDRESS", items[i]);
         continue;
@@ -227,9 +271,13 @@ module btr #(
       rule.port  = port_index(fields[0]);
       rule.write = fields[1] == "write";
       rule.count = 0;
+      if (!exact_read(fields.size() == 4 ? fields[3] : "", rule)) begin
+        $error("lockstep: allowance '%s' names a difference that this build cannot check", items[i]);
+        continue;
+      end
       access_rules.push_back(rule);
-      $display("LOCKSTEP allowed difference at %s during %s acknowledges of address %h", fields[0], fields[1],
-               rule.addr);
+      $display("LOCKSTEP allowed difference at %s during %s acknowledges of address %h%s", fields[0], fields[1],
+               rule.addr, rule.exact == "" ? "" : $sformatf(", exactly %s", rule.exact));
     end
   endfunction
 
@@ -262,6 +310,40 @@ module btr #(
   end
 
   // ------------------------------------------------------------------
+  // Undetected bursts of the released design
+  // ------------------------------------------------------------------
+  // The count is taken inside the released design's register block, not
+  // at the ports. It clears where BURSTS clears, on a core reset and on a
+  // BURSTS write, which wins over an event in the same cycle, and it is
+  // latched where the read register loads for a read of BURSTS. A core
+  // reset during the acknowledge or a burst taken while the request
+  // crosses the synchronizer then leaves it in step with the read data.
+  logic [15:0] released_misses_read;
+  logic [15:0] misses_sample;
+
+`ifdef LOCKSTEP_MISSES
+  logic [15:0] released_misses;
+
+  always @(posedge u_released.u_regs.core_clk or negedge u_released.u_regs.core_rst_n) begin
+    if (!u_released.u_regs.core_rst_n) begin
+      released_misses <= '0;
+    end else if (u_released.u_regs.register_write && u_released.u_regs.hold_addr == ADDR_BURSTS) begin
+      released_misses <= '0;
+    end else if (u_released.u_regs.miss_event) begin
+      released_misses <= released_misses + 16'd1;
+    end
+  end
+
+  always @(posedge u_released.u_regs.core_clk) begin
+    if (u_released.u_regs.register_read && u_released.u_regs.hold_addr == ADDR_BURSTS) begin
+      released_misses_read <= released_misses;
+    end
+  end
+`else
+  assign released_misses_read = '0;
+`endif
+
+  // ------------------------------------------------------------------
   // Comparison
   // ------------------------------------------------------------------
   // Both copies start from the same initial values, which the simulator
@@ -290,8 +372,9 @@ module btr #(
     foreach (access_rules[r]) begin
       string kind  = access_rules[r].write ? "write" : "read";
       string first = access_rules[r].count > 0 ? $sformatf(" first at %t", access_rules[r].first) : "";
-      $display("LOCKSTEP ACCESS %s %s %h allowed=%0d%s", port_name[access_rules[r].port], kind,
-               access_rules[r].addr, access_rules[r].count, first);
+      string exact = access_rules[r].exact == "" ? "" : {" ", access_rules[r].exact};
+      $display("LOCKSTEP ACCESS %s %s %h%s allowed=%0d%s", port_name[access_rules[r].port], kind,
+               access_rules[r].addr, exact, access_rules[r].count, first);
     end
     $display("LOCKSTEP SUMMARY samples=%0d differences=%0d allowed=%0d from %t",
              samples, differences, allowed_differences, start_time);
@@ -307,8 +390,30 @@ module btr #(
     return -1;
   endfunction
 
+  function automatic bit exact_holds(int rule, logic [63:0] released_value, logic [63:0] patched_value);
+    case (access_rules[rule].difference)
+      DIFFER_VALUES: return released_value === access_rules[rule].released_value &&
+                            patched_value === access_rules[rule].patched_value;
+      DIFFER_MISSES: return released_value[63:16] === patched_value[63:16] &&
+                            16'(released_value[15:0] - patched_value[15:0]) === misses_sample;
+      default:       return 1'b1;
+    endcase
+  endfunction
+
   function automatic void compare_port(int p, logic [63:0] released_value, logic [63:0] patched_value,
                                        string where, int rule = -1);
+    if (rule >= 0 && !exact_holds(rule, released_value, patched_value)) begin
+      string kind  = access_rules[rule].write ? "write" : "read";
+      string count = access_rules[rule].difference == DIFFER_MISSES ?
+                     $sformatf(", %0d undetected bursts counted by the released design", misses_sample) : "";
+      if (port_differences[p] == 0) port_first[p] = $realtime;
+      port_differences[p]++;
+      differences++;
+      if (differences <= report_limit)
+        $error("lockstep: %s differs from its allowance at %s %h before the %s at %t: released %0h, patched %0h%s",
+               port_name[p], kind, access_rules[rule].addr, where, $realtime, released_value, patched_value, count);
+      return;
+    end
     if (released_value === patched_value) return;
     if (rule >= 0) begin
       if (access_rules[rule].count == 0) access_rules[rule].first = $realtime;
@@ -332,7 +437,8 @@ module btr #(
   // high; the request is the one that the released design acknowledges.
   function automatic void compare(outputs_t released_sample, outputs_t patched_sample,
                                   logic core_rst_n_sample, logic cfg_rst_n_sample,
-                                  logic wr_sample, logic [7:0] addr_sample, string where);
+                                  logic wr_sample, logic [7:0] addr_sample, logic [15:0] misses_read_sample,
+                                  string where);
     bit acknowledged;
     if (!started) begin
       if (core_rst_n_sample !== 1'b0 && cfg_rst_n_sample !== 1'b0) return;
@@ -340,6 +446,7 @@ module btr #(
       start_time = $realtime;
     end
     samples++;
+    misses_sample = misses_read_sample;
     acknowledged = released_sample.reg_ack === 1'b1 && patched_sample.reg_ack === 1'b1;
     compare_port(0, 64'(released_sample.chn_ready), 64'(patched_sample.chn_ready), where,
                  access_rule(0, acknowledged, wr_sample, addr_sample));
@@ -366,36 +473,40 @@ module btr #(
 
   // Sampling points, just before each edge of both clocks
   clocking core_rise @(posedge core_clk);
-    input released, patched, core_rst_n, cfg_rst_n, request_wr, request_addr;
+    input released, patched, core_rst_n, cfg_rst_n, request_wr, request_addr, released_misses_read;
   endclocking
 
   clocking core_fall @(negedge core_clk);
-    input released, patched, core_rst_n, cfg_rst_n, request_wr, request_addr;
+    input released, patched, core_rst_n, cfg_rst_n, request_wr, request_addr, released_misses_read;
   endclocking
 
   clocking cfg_rise @(posedge cfg_clk);
-    input released, patched, core_rst_n, cfg_rst_n, request_wr, request_addr;
+    input released, patched, core_rst_n, cfg_rst_n, request_wr, request_addr, released_misses_read;
   endclocking
 
   clocking cfg_fall @(negedge cfg_clk);
-    input released, patched, core_rst_n, cfg_rst_n, request_wr, request_addr;
+    input released, patched, core_rst_n, cfg_rst_n, request_wr, request_addr, released_misses_read;
   endclocking
 
   always @(core_rise)
     compare(core_rise.released, core_rise.patched, core_rise.core_rst_n, core_rise.cfg_rst_n,
-            core_rise.request_wr, core_rise.request_addr, "rising edge of core_clk");
+            core_rise.request_wr, core_rise.request_addr, core_rise.released_misses_read,
+            "rising edge of core_clk");
 
   always @(core_fall)
     compare(core_fall.released, core_fall.patched, core_fall.core_rst_n, core_fall.cfg_rst_n,
-            core_fall.request_wr, core_fall.request_addr, "falling edge of core_clk");
+            core_fall.request_wr, core_fall.request_addr, core_fall.released_misses_read,
+            "falling edge of core_clk");
 
   always @(cfg_rise)
     compare(cfg_rise.released, cfg_rise.patched, cfg_rise.core_rst_n, cfg_rise.cfg_rst_n,
-            cfg_rise.request_wr, cfg_rise.request_addr, "rising edge of cfg_clk");
+            cfg_rise.request_wr, cfg_rise.request_addr, cfg_rise.released_misses_read,
+            "rising edge of cfg_clk");
 
   always @(cfg_fall)
     compare(cfg_fall.released, cfg_fall.patched, cfg_fall.core_rst_n, cfg_fall.cfg_rst_n,
-            cfg_fall.request_wr, cfg_fall.request_addr, "falling edge of cfg_clk");
+            cfg_fall.request_wr, cfg_fall.request_addr, cfg_fall.released_misses_read,
+            "falling edge of cfg_clk");
 
   final report();
 

@@ -584,22 +584,52 @@ module btr_lockstep_random_tb;
     reg_write(R_CTRL, {31'd0, enable_wanted}, ok);
   endtask
 
-  // An address named by +focus_addr takes a fifth of the accesses, reads
-  // and writes in equal parts. Without it the stimulus is unchanged.
+  // The addresses named by +focus_addr (0E, or a list such as 0D,03) take
+  // a fifth of the accesses, reads and writes in equal parts. Picking one
+  // of several draws a random number, which a single address skips to keep
+  // its stimulus. Without the plusarg the stimulus is unchanged.
   bit        focus;
-  bit [7:0]  focus_addr;
-  longint    focus_reads;
-  longint    focus_writes;
+  bit [7:0]  focus_addr [];
+  longint    focus_reads [];
+  longint    focus_writes [];
+
+  function automatic bit focus_list(string text);
+    bit [7:0] addrs [$];
+    int       digits = 0;
+    bit [7:0] value  = '0;
+    for (int i = 0; i <= text.len(); i++) begin
+      byte c = (i < text.len()) ? text.getc(i) : ",";
+      if (c == ",") begin
+        if (digits == 0) return 1'b0;
+        addrs.push_back(value);
+        digits = 0;
+        value  = '0;
+      end else begin
+        if (++digits > 2) return 1'b0;
+        if      (c >= "0" && c <= "9") value = {value[3:0], 4'(c - "0")};
+        else if (c >= "a" && c <= "f") value = {value[3:0], 4'(c - "a" + 10)};
+        else if (c >= "A" && c <= "F") value = {value[3:0], 4'(c - "A" + 10)};
+        else return 1'b0;
+      end
+    end
+    focus_addr   = new[addrs.size()];
+    focus_reads  = new[addrs.size()];
+    focus_writes = new[addrs.size()];
+    foreach (addrs[i]) focus_addr[i] = addrs[i];
+    return 1'b1;
+  endfunction
 
   task automatic focus_step();
     bit        ok;
     bit [31:0] rdata;
+    int        pick = 0;
+    if (focus_addr.size() > 1) pick = rand_range(0, focus_addr.size() - 1);
     if (rand_range(0, 1) == 0) begin
-      reg_read(focus_addr, rdata, ok);
-      if (ok) focus_reads++;
+      reg_read(focus_addr[pick], rdata, ok);
+      if (ok) focus_reads[pick]++;
     end else begin
-      reg_write(focus_addr, (rand_range(0, 3) == 0) ? 32'd0 : rand32(), ok);
-      if (ok) focus_writes++;
+      reg_write(focus_addr[pick], (rand_range(0, 3) == 0) ? 32'd0 : rand32(), ok);
+      if (ok) focus_writes[pick]++;
     end
   endtask
 
@@ -677,14 +707,13 @@ module btr_lockstep_random_tb;
     bit        ok;
     bit [31:0] rdata;
     real       limit_ns;
+    string     focus_text;
 
     $timeformat(-9, 1, " ns", 12);
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.70;
     if (!$value$plusargs("run_us=%f", run_ns)) run_ns = 300.0;
-    focus = $value$plusargs("focus_addr=%h", focus_addr);
-    focus_reads  = 0;
-    focus_writes = 0;
+    focus = $value$plusargs("focus_addr=%s", focus_text);
     run_ns     = run_ns * 1000.0;
     cfg_period = 20.0;
     rng_state  = 64'hC2B2_AE3D_27D4_EB4F ^ (longint'(seed) * 64'h0000_0100_0000_01B3);
@@ -694,6 +723,10 @@ module btr_lockstep_random_tb;
     cfg_min    = int'($ceil(80.0 / cfg_period));
 
     failures     = 0;
+    if (focus && !focus_list(focus_text)) begin
+      fail($sformatf("+focus_addr=%s is not a list of addresses in hex", focus_text));
+      focus = 1'b0;
+    end
     stopping     = 1'b0;
     core_cycle   = 0;
     cfg_cycle    = 0;
@@ -787,10 +820,16 @@ module btr_lockstep_random_tb;
     $display("RANDOM SUMMARY seed=%0d cycles=%0d superframes=%0d beats=%0d descriptors=%0d detected=%0d samples=%0d reads=%0d writes=%0d cut=%0d resets core=%0d cfg=%0d both=%0d errors=%0d",
              seed, core_cycle, superframes, beats_taken, descriptors, detected, samples_out, reads_done, writes_done,
              accesses_cut, resets_core, resets_cfg, resets_both, failures);
-    if (focus)
-      $display("RANDOM FOCUS address=%h reads=%0d writes=%0d", focus_addr, focus_reads, focus_writes);
+    if (focus) begin
+      foreach (focus_addr[i])
+        $display("RANDOM FOCUS address=%h reads=%0d writes=%0d", focus_addr[i], focus_reads[i], focus_writes[i]);
+    end
     if (detected == 0 || samples_out == 0) fail("no burst was detected and resampled");
-    if (focus && (focus_reads == 0 || focus_writes == 0)) fail("the focus address was not both read and written");
+    if (focus) begin
+      foreach (focus_addr[i])
+        if (focus_reads[i] == 0 || focus_writes[i] == 0)
+          fail($sformatf("the focus address %h was not both read and written", focus_addr[i]));
+    end
     if (resets_core == 0 || resets_cfg == 0 || resets_both == 0) fail("a kind of reset was never applied");
     if (failures == 0) $display("RANDOM PASS");
     else               $display("RANDOM FAIL");
