@@ -298,8 +298,9 @@ SIGNOFF_ARGS   ?=
 SIGNOFF_PROOFS ?= check-mutant-proofs check-mutant-proofs-fail
 
 # The ECO level follows on the frozen database, the speed grade and the
-# power derivative in their own folders and the functional ECO on the ECO
-# database, whatever the frozen verdict, and the hand-off views of every
+# power derivative in their own folders, the functional ECO on the ECO
+# database and the metal-only ECO on the functional ECO's, whatever the
+# frozen verdict, and the hand-off views of every
 # level are written again with sign-off's parasitics.
 signoff: handoff-views
 	-signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) -D syn=$(SYNTH_DIR) -D flow=$(FLOW_DIR) \
@@ -317,6 +318,8 @@ signoff: handoff-views
 	    || { status=1; echo "signoff: FAIL: signoff-lp"; }; \
 	$(MAKE) --no-print-directory signoff-fe FE_SIGNOFF_ARGS='$(SIGNOFF_ARGS)' \
 	    || { status=1; echo "signoff: FAIL: signoff-fe"; }; \
+	$(MAKE) --no-print-directory signoff-mo MO_SIGNOFF_ARGS='$(SIGNOFF_ARGS)' \
+	    || { status=1; echo "signoff: FAIL: signoff-mo"; }; \
 	for step in own-checks-eco handoff handoff-eco check-abstract-selftest check-handoff check-handoff-selftest \
 	            check-lanes check-scripts-fail check-lockstep check-lockstep-fail power-report power-report-lp power-report-fail \
 	            $(SIGNOFF_PROOFS); do \
@@ -324,7 +327,7 @@ signoff: handoff-views
 	        || { status=1; echo "signoff: FAIL: $$step"; }; \
 	done; \
 	for report in $(SIGNOFF_DIR)/report.json $(ECO_SIGNOFF_OUT)/report.json $(GRADE_SIGNOFF_OUT)/report.json \
-	              $(LP_SIGNOFF_OUT)/report.json $(FE_SIGNOFF_OUT)/report.json; do \
+	              $(LP_SIGNOFF_OUT)/report.json $(FE_SIGNOFF_OUT)/report.json $(MO_SIGNOFF_OUT)/report.json; do \
 	    python3 -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; \
 	        print("signoff: " + sys.argv[1] + " verdict " + verdict); sys.exit(verdict != "PASS")' $$report \
 	        || status=1; \

@@ -2,7 +2,7 @@
 #
 #   make compare-build REFERENCE_BUILD=/path/to/other/build [COMPARE_BUILD=build]
 #
-# compares the netlists and DEFs of btr, btr_eco, btr_150 and btr_lp byte for byte
+# compares the netlists and DEFs of btr, btr_eco, btr_150, btr_lp and btr_fe byte for byte
 # (sha256) and their GDS files record by record with the merge dates cleared
 # (scripts/gds_compare.py). A file missing on either side fails.
 
@@ -10,8 +10,9 @@ COMPARE_BUILD   ?= build
 REFERENCE_BUILD ?=
 COMPARE_BYTES = syn/synth.v flow/place.def flow/final.def flow/btr.v eco/eco.def eco/btr.v \
                 btr_150/syn/synth.v btr_150/flow/place.def btr_150/flow/final.def btr_150/flow/btr.v \
-                btr_lp/syn/synth.v btr_lp/flow/place.def btr_lp/flow/final.def btr_lp/flow/btr.v
-COMPARE_GDS   = flow/btr.gds eco/btr.gds btr_150/flow/btr.gds btr_lp/flow/btr.gds
+                btr_lp/syn/synth.v btr_lp/flow/place.def btr_lp/flow/final.def btr_lp/flow/btr.v \
+                btr_fe/syn/synth.v btr_fe/eco/place.def btr_fe/eco/fe.def btr_fe/eco/btr.v
+COMPARE_GDS   = flow/btr.gds eco/btr.gds btr_150/flow/btr.gds btr_lp/flow/btr.gds btr_fe/eco/btr.gds
 
 .PHONY: compare-build
 compare-build:
