@@ -531,6 +531,7 @@ module btr_lockstep_random_tb;
     while (!stopping) begin
       core_cycles(rand_range(3000, 15000));
       if (stopping) break;
+      if (focus && focus_resets && rand_range(0, 1) == 0) focus_ack_wait();
       case (kind)
         0: begin
           core_reset(core_length());
@@ -618,6 +619,24 @@ module btr_lockstep_random_tb;
     foreach (addrs[i]) focus_addr[i] = addrs[i];
     return 1'b1;
   endfunction
+
+  // With +focus_resets, half of the resets wait for the acknowledge of a
+  // read of a focus address, so they land while its read data are on the
+  // port.
+  bit        focus_resets;
+  longint    focus_reset_acks;
+
+  task automatic focus_ack_wait();
+    for (int i = 0; i < 20000 && !stopping; i++) begin
+      bit focus_read = 1'b0;
+      foreach (focus_addr[a]) if (focus_addr[a] == active.addr) focus_read = 1'b1;
+      if (m_state != M_IDLE && !active.wr && focus_read && reg_ack === 1'b1) begin
+        focus_reset_acks++;
+        return;
+      end
+      @(core_tick);
+    end
+  endtask
 
   task automatic focus_step();
     bit        ok;
@@ -714,6 +733,7 @@ module btr_lockstep_random_tb;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.70;
     if (!$value$plusargs("run_us=%f", run_ns)) run_ns = 300.0;
     focus = $value$plusargs("focus_addr=%s", focus_text);
+    focus_resets = $test$plusargs("focus_resets");
     run_ns     = run_ns * 1000.0;
     cfg_period = 20.0;
     rng_state  = 64'hC2B2_AE3D_27D4_EB4F ^ (longint'(seed) * 64'h0000_0100_0000_01B3);
@@ -823,12 +843,14 @@ module btr_lockstep_random_tb;
     if (focus) begin
       foreach (focus_addr[i])
         $display("RANDOM FOCUS address=%h reads=%0d writes=%0d", focus_addr[i], focus_reads[i], focus_writes[i]);
+      if (focus_resets) $display("RANDOM FOCUS resets in acknowledges=%0d", focus_reset_acks);
     end
     if (detected == 0 || samples_out == 0) fail("no burst was detected and resampled");
     if (focus) begin
       foreach (focus_addr[i])
         if (focus_reads[i] == 0 || focus_writes[i] == 0)
           fail($sformatf("the focus address %h was not both read and written", focus_addr[i]));
+      if (focus_resets && focus_reset_acks == 0) fail("no reset landed in the acknowledge of a focus read");
     end
     if (resets_core == 0 || resets_cfg == 0 || resets_both == 0) fail("a kind of reset was never applied");
     if (failures == 0) $display("RANDOM PASS");
