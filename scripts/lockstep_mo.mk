@@ -8,7 +8,8 @@
 # The check of scripts/lockstep.mk with btr_fe's patched RTL as reference
 # and btr_mo's as the patched copy, run with the patched bench of mo-bench
 # and the runs of designs/btr_mo.json. The random testbench puts a fifth of
-# its accesses on BURSTS and REV, and each allowance must be met at least
+# its accesses on BURSTS and REV, and half of its resets wait for the
+# acknowledge of a read of either. Each allowance must be met at least
 # once, or it went untested. LOCKSTEP_MISSES builds the wrapper's count of
 # btr_fe's undetected bursts, which the BURSTS allowance reads.
 LOCKSTEP_MO_DIR       ?= build/btr_mo/lockstep
@@ -23,7 +24,7 @@ LOCKSTEP_MO_FAIL_UNCHANGED ?= tests/cases/lockstep_mo_bursts_unchanged.patch
 LOCKSTEP_MO_VARS = LOCKSTEP_ALLOWED=$(LOCKSTEP_MO_ALLOWED) LOCKSTEP_DESIGN=designs/btr_mo.json \
                    LOCKSTEP_BENCH_DIR=$(LOCKSTEP_MO_BENCH_DIR) LOCKSTEP_CASES_DIR=$(LOCKSTEP_MO_BENCH_DIR) \
                    LOCKSTEP_REFERENCE_DIR=$(FE_RTL_DIR) LOCKSTEP_DEFINES=-DLOCKSTEP_MISSES \
-                   LOCKSTEP_RANDOM_ARGS=+focus_addr=0D,03 LOCKSTEP_ALLOWED_MIN=1
+                   LOCKSTEP_RANDOM_ARGS='+focus_addr=0D,03 +focus_resets' LOCKSTEP_ALLOWED_MIN=1
 
 # The reference RTL is brought up to date, and the patched bench is rebuilt
 # unless another bench folder is given.
