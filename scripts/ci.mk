@@ -17,13 +17,13 @@ define ci_step
 	 else echo "FAIL $(1)" >> $(CI_DIR)/results; fi
 endef
 
-.PHONY: ci ci-function ci-layout ci-equivalence ci-early ci-own-checks ci-grade ci-lp ci-fe ci-summary
+.PHONY: ci ci-function ci-layout ci-equivalence ci-early ci-own-checks ci-grade ci-lp ci-fe ci-mo ci-summary
 
 # The derivatives' floorplan checks compare with the frozen level's
 # netlist and floorplan, so the levels run in this order.
 ci:
 	@rm -rf $(CI_DIR)
-	@$(MAKE) --no-print-directory ci-function ci-layout ci-equivalence ci-early ci-own-checks ci-grade ci-lp ci-fe
+	@$(MAKE) --no-print-directory ci-function ci-layout ci-equivalence ci-early ci-own-checks ci-grade ci-lp ci-fe ci-mo
 	@$(MAKE) --no-print-directory ci-summary
 
 ci-function:
@@ -80,6 +80,18 @@ ci-fe:
 	$(call ci_step,fe-equivalence,$(MAKE) --no-print-directory fe-equivalence-synth)
 	$(call ci_step,fe-early,signoff run signoff/btr_fe.toml --early $(FE_SYNTH_DIR)/synth.v --out $(CI_DIR)/early_fe)
 	$(call ci_step,fe-own-checks,$(MAKE) --no-print-directory check-fe-fail FE_CHECKS_DIR=$(CI_DIR)/checks_fe)
+
+# The metal-only ECO: its patched bench on the patched RTL, the lock-step
+# comparison with btr_fe's RTL and its bad inputs, synthesis of the patched
+# RTL with the equivalence check of its netlist and the early sign-off of
+# that netlist. Its layout needs btr_fe's routed database, which only make
+# signoff builds.
+ci-mo:
+	$(call ci_step,mo-function,$(MAKE) --no-print-directory mo-rtl mo-bench mo-kit && \
+	    signoff run signoff/btr_mo.toml --only lock$(comma)design$(comma)bench --out $(CI_DIR)/function_mo)
+	$(call ci_step,mo-lockstep,$(MAKE) --no-print-directory check-lockstep-mo check-lockstep-mo-fail)
+	$(call ci_step,mo-equivalence,$(MAKE) --no-print-directory mo-equivalence-synth)
+	$(call ci_step,mo-early,signoff run signoff/btr_mo.toml --early $(MO_SYNTH_DIR)/synth.v --out $(CI_DIR)/early_mo)
 
 ci-summary:
 	@test -s $(CI_DIR)/results || { echo "ci: no step ran"; exit 1; }
