@@ -784,7 +784,7 @@ was 0.309 ns and the check failed on it.
 The static drop comes from sign-off's ``ir`` check of run 23, with ideal
 supplies at the TopMetal1 pins, as for the other levels (Section 9). The
 decap cells change no figure of the static drop; no dynamic drop was
-analysed (Section 13). The footprint (outline, keep-out, SRAM places,
+analysed (Section 15). The footprint (outline, keep-out, SRAM places,
 signal and supply pins) is that of release 1.0, held by sign-off's
 ``frozen`` check and ``scripts/check_footprint.py``.
 
@@ -818,65 +818,6 @@ By class, sequential power fell from 30.07 to 18.92 mW and the clock
 network from 14.78 to 9.18 mW, and combinational power rose from 7.22 to
 7.27 mW with the enable logic. The SRAMs draw 2.43 mW in both. Run 20's
 layout of the same logic before commit a294ab0 read 38.07 mW.
-
-13 Checks not run
-=================
-
-What no run checked, or checked only in part, is listed below.
-
-====================================  ===========================================================
-Item                                  Extent and reason
-====================================  ===========================================================
-SRAM internals                        black boxes for DRC and LVS in runs 6 and 7, checked at
-                                      their edges only, because the layouts are the kit's
-Density                               not checked by the DRC of runs 6 and 7, and the block holds
-                                      no metal fill, so the chip's fill and density check must
-                                      cover the block
-Decoupling                            the released levels hold no decap cells. Run 19 found the
-                                      kit's decap cells clean of rule M1.b when the router places
-                                      them as fill, so ``btr_lp`` holds them (Section 12.4). No
-                                      dynamic drop was analysed
-IR drop and electromigration          static drop only, with ideal supplies at the pins, and no
-                                      electromigration check
-Reset clear arcs                      left out of sign-off's timing. The project's path check
-                                      times them into the SRAM pins on the databases of runs 6 and 7
-Scan enable and capture               ``scan_en`` and ``scan_mode`` are constant in both modes, so
-                                      their switching between shift and capture is not timed
-``shift`` crossings                   not searched by the crossing check, since the mode only
-                                      shifts chains
-Crossing data                         structure only in the crossing check, with the stability
-                                      of the held data left to the bench
-Equivalence                           with ``scan_en`` and ``scan_mode`` at 0 and the scan outputs
-                                      left out. Against the RTL, 228 of 23,634 compare points rest
-                                      on 20,000 random cycles
-Glitch power                          left out, since the activity has no cell delays
-Router's own rule check               skips some enclosure rules of the technology LEF. The kit's
-                                      DRC deck ran its 862 rules on the layout
-``shift`` timing views                not compared with flat timing, and they carry no bound
-                                      on the reset ports (Section 6.5)
-Keep-out after routing                the floorplan check covers the floorplan and placement
-                                      stages. On the ECO database, ``make check-handoff`` finds
-                                      the area that the abstract leaves open empty in the GDS
-                                      (database of run 7)
-Supply grid after the ECO             not compared by a run. Sign-off's frozen check covers
-                                      ports, pins, pin order, outline and logic
-Liberty against flat timing           ``func`` mode only, within 50 ps at every corner on run 7's
-                                      database
-                                      (Section 6.3). Reset and scan ports are not compared
-``--release`` bars                    passed on ``btr`` and ``btr_eco`` in release 1.0 (run 11),
-                                      on all three levels in release 1.1 (run 17), and on all four
-                                      in release 1.2 (run 26, on the build of run 25). These bars
-                                      run the kit's DRC deck without its extra rules, which run 25
-                                      ran on every level
-``btr_lp`` clock skew                 within the check's 0.1 ns of ``btr_eco``'s on run 23's
-                                      layout (0.259 ns against 0.187 ns at slow); on run 20's
-                                      layout it was 0.309 ns and the check failed (Section 12.4)
-``btr_lp`` against ``btr_eco``        compared by the lock-step check with ``scan_en`` at 0 only.
-                                      With ``scan_en`` at 1 outside shift the two differ
-                                      (Section 12.1)
-``btr_lp`` decap layout               the kit's DRC ran seven tables on decap layouts of ``btr``
-                                      (run 19) and every rule on ``btr_lp`` in its sign-off
-====================================  ===========================================================
 
 13 Functional ECO btr_fe
 ========================
@@ -964,17 +905,17 @@ core_clk tree, so no released leaf gained a load. The worst port slack of
 each interface is listed below, read in one timing session of each
 netlist with the ``func`` constraints and sign-off's parasitics at slow.
 
-=============================  ===========================  ===========================
+=============================  ============================  ============================
 Ports                          ``btr_eco`` setup, hold (ns)  ``btr_fe`` setup, hold (ns)
-=============================  ===========================  ===========================
-``chn_*`` inputs               +3.778, +0.277               +3.777, +0.278
-``chn_ready``                  +4.192, +0.560               +4.193, +0.559
-``sfc_count``                  +2.948, +0.274               +2.947, +0.275
-``dmd_ready``                  +1.403, +0.251               +1.357, +0.289
-``dmd_*`` outputs              +3.749, +0.474               +3.715, +0.486
-``reg_*`` inputs               +6.202, +0.393               +6.184, +0.392
-``reg_*`` outputs              +7.323, +0.537               +7.316, +0.542
-=============================  ===========================  ===========================
+=============================  ============================  ============================
+``chn_*`` inputs               +3.778, +0.277                +3.777, +0.278
+``chn_ready``                  +4.192, +0.560                +4.193, +0.559
+``sfc_count``                  +2.948, +0.274                +2.947, +0.275
+``dmd_ready``                  +1.403, +0.251                +1.357, +0.289
+``dmd_*`` outputs              +3.749, +0.474                +3.715, +0.486
+``reg_*`` inputs               +6.202, +0.393                +6.184, +0.392
+``reg_*`` outputs              +7.323, +0.537                +7.316, +0.542
+=============================  ============================  ============================
 
 ``dmd_ready`` now also feeds the miss event, which takes 46 ps of its
 setup slack. No port moved by more than that.
@@ -1002,3 +943,61 @@ descriptor register across the block to a ``MISSES`` count, the longest
 wire of the change. It closes with 0.684 ns to spare. The cell count and
 area include the 609 spare cells.
 
+15 Checks not run
+=================
+
+What no run checked, or checked only in part, is listed below.
+
+====================================  ===========================================================
+Item                                  Extent and reason
+====================================  ===========================================================
+SRAM internals                        black boxes for DRC and LVS in runs 6 and 7, checked at
+                                      their edges only, because the layouts are the kit's
+Density                               not checked by the DRC of runs 6 and 7, and the block holds
+                                      no metal fill, so the chip's fill and density check must
+                                      cover the block
+Decoupling                            the released levels hold no decap cells. Run 19 found the
+                                      kit's decap cells clean of rule M1.b when the router places
+                                      them as fill, so ``btr_lp`` holds them (Section 12.4). No
+                                      dynamic drop was analysed
+IR drop and electromigration          static drop only, with ideal supplies at the pins, and no
+                                      electromigration check
+Reset clear arcs                      left out of sign-off's timing. The project's path check
+                                      times them into the SRAM pins on the databases of runs 6 and 7
+Scan enable and capture               ``scan_en`` and ``scan_mode`` are constant in both modes, so
+                                      their switching between shift and capture is not timed
+``shift`` crossings                   not searched by the crossing check, since the mode only
+                                      shifts chains
+Crossing data                         structure only in the crossing check, with the stability
+                                      of the held data left to the bench
+Equivalence                           with ``scan_en`` and ``scan_mode`` at 0 and the scan outputs
+                                      left out. Against the RTL, 228 of 23,634 compare points rest
+                                      on 20,000 random cycles
+Glitch power                          left out, since the activity has no cell delays
+Router's own rule check               skips some enclosure rules of the technology LEF. The kit's
+                                      DRC deck ran its 862 rules on the layout
+``shift`` timing views                not compared with flat timing, and they carry no bound
+                                      on the reset ports (Section 6.5)
+Keep-out after routing                the floorplan check covers the floorplan and placement
+                                      stages. On the ECO database, ``make check-handoff`` finds
+                                      the area that the abstract leaves open empty in the GDS
+                                      (database of run 7)
+Supply grid after the ECO             not compared by a run. Sign-off's frozen check covers
+                                      ports, pins, pin order, outline and logic
+Liberty against flat timing           ``func`` mode only, within 50 ps at every corner on run 7's
+                                      database
+                                      (Section 6.3). Reset and scan ports are not compared
+``--release`` bars                    passed on ``btr`` and ``btr_eco`` in release 1.0 (run 11),
+                                      on all three levels in release 1.1 (run 17), and on all four
+                                      in release 1.2 (run 26, on the build of run 25). These bars
+                                      run the kit's DRC deck without its extra rules, which run 25
+                                      ran on every level
+``btr_lp`` clock skew                 within the check's 0.1 ns of ``btr_eco``'s on run 23's
+                                      layout (0.259 ns against 0.187 ns at slow); on run 20's
+                                      layout it was 0.309 ns and the check failed (Section 12.4)
+``btr_lp`` against ``btr_eco``        compared by the lock-step check with ``scan_en`` at 0 only.
+                                      With ``scan_en`` at 1 outside shift the two differ
+                                      (Section 12.1)
+``btr_lp`` decap layout               the kit's DRC ran seven tables on decap layouts of ``btr``
+                                      (run 19) and every rule on ``btr_lp`` in its sign-off
+====================================  ===========================================================

@@ -124,6 +124,8 @@ Addr     Name          Access  Core reset       Bits
 0x01     ``CTRL``      RW      0                [0] ``ENABLE``: window trackers run
 0x02     ``STATUS``    R       0                [5:0] buffer not free, [8] correlator busy,
                                                 [9] resampler busy
+0x03     ``REV``       R       0x00000001       ``btr_mo`` only: revision of the database,
+                                                writes are ignored
 0x04     ``THRESH0``   RW      0x80             [7:0] normalized threshold T of carrier 0
 0x05     ``THRESH1``   RW      0x80             carrier 1
 0x06     ``THRESH2``   RW      0x80             carrier 2
@@ -132,10 +134,11 @@ Addr     Name          Access  Core reset       Bits
 0x0C     ``DROPS``     RW      0                [15:0] windows dropped or abandoned,
                                                 stops at 0xFFFF; a write loads the value
 0x0D     ``BURSTS``    RW      0                [15:0] descriptors sent, wraps; a write
-                                                loads the value
-0x0E     ``MISSES``    RW      0                ``btr_fe`` only: undetected bursts of
-                                                carrier 0 in [7:0] to carrier 3 in
-                                                [31:24], each count stops at 0xFF; a
+                                                loads the value; in ``btr_mo`` detected
+                                                bursts only
+0x0E     ``MISSES``    RW      0                ``btr_fe`` and ``btr_mo``: undetected
+                                                bursts of carrier 0 in [7:0] to carrier 3
+                                                in [31:24], each count stops at 0xFF; a
                                                 write loads all four
 0x10     ``TADDR``     RW      not reset        [10:9] table: 0 time plan, 1 unique words,
                                                 2 coefficients, 3 none; [8:0] word address
@@ -149,12 +152,31 @@ Addr     Name          Access  Core reset       Bits
 A counter event and a register write to the same counter in one cycle give
 the written value. Unused bits read as 0.
 
-``MISSES`` is present in the functional ECO ``btr_fe`` alone. In ``btr``,
-``btr_eco``, ``btr_150`` and ``btr_lp`` the address 0x0E is unlisted, so it
-reads 0 and ignores writes. A count of ``MISSES`` rises by one when the
-demodulator stream takes the beat of an undetected burst (``dmd_sob`` and
-``dmd_eob`` both set) whose descriptor carries that carrier in bits [31:30].
-It rises in the cycle in which ``BURSTS`` counts the same beat. Dropped and abandoned windows count in ``DROPS`` alone.
+The counters take their events from the descriptor beats of the
+demodulator stream (``dmd_valid`` and ``dmd_ready`` high with ``dmd_sob``
+set). A beat with ``dmd_eob`` clear is a detected burst's descriptor, and a
+beat with ``dmd_eob`` also set is an undetected burst's only beat. A count
+rises at the rising edge of core_clk that follows the one at which the
+beat is taken, so a read executed in the core from that edge on sees it. Dropped and abandoned windows count in ``DROPS`` alone. Which beats
+each counter takes depends on the level, as listed below.
+
+=====================================  ===========================  ==========================
+Level                                  ``BURSTS``                   ``MISSES``
+=====================================  ===========================  ==========================
+``btr``, ``btr_eco``, ``btr_150``,     every descriptor beat        not present (0x0E reads 0)
+``btr_lp``
+``btr_fe``                             every descriptor beat        undetected bursts' beats
+``btr_mo``                             detected bursts' beats only  undetected bursts' beats
+=====================================  ===========================  ==========================
+
+A count of ``MISSES`` rises by one for an undetected burst whose descriptor
+carries that carrier in bits [31:30]. In ``btr_mo``, while no counter
+saturates, wraps or is written, ``BURSTS`` plus the four counts of
+``MISSES`` equals the number of descriptors sent.
+
+``MISSES`` is listed for ``btr_fe`` and ``btr_mo``, and ``REV`` for
+``btr_mo`` alone. In the other levels their addresses are unlisted, so they
+read 0 and ignore writes, and software takes a ``REV`` of 0 as revision 0.
 
 3.4 Table access
 ----------------
@@ -189,5 +211,7 @@ In ``shift`` mode (``scan_mode`` = 1, ``scan_en`` = 1, both clocks at
 per rising edge of the chain's clock. Chains 0 to 7 are on ``core_clk`` and
 chain 8 on ``cfg_clk``. The chain lengths and order are written by the flow
 with each netlist. In ``btr_fe`` the description is traced from the final
-netlist, and chain 1 holds the 33 flops of ``MISSES`` and its event. In ``func`` mode the scan ports have no effect, and
-``scan_out`` follows the last flop of each chain.
+netlist, and chain 1 holds the 33 flops of ``MISSES`` and its event.
+``btr_mo`` keeps ``btr_fe``'s chains and their description. In ``func``
+mode the scan ports have no effect, and ``scan_out`` follows the last flop
+of each chain.

@@ -972,7 +972,7 @@ one goal more.
 Limit                                  Value
 =====================================  ==============================================
 core_clk in ``func``                   8.70 ns, as released
-cfg_clk and ``shift`` clocks          20 ns, 40 ns, as released
+cfg_clk and ``shift`` clocks           20 ns, 40 ns, as released
 Port budgets, scan ports, crossings    as ``btr_eco``
 Static IR drop                         3 % on each rail
 Top routing layer                      Metal5
@@ -1254,3 +1254,132 @@ Cell                   Count
 =====================  =====
 
 The kit has no two-input OAI of drive 2, so that kind is the drive-1 cell.
+
+15 Metal-only ECO btr_mo
+========================
+
+``btr_mo`` is ``btr_fe`` with two register changes made in metal only. The
+chip takes ``btr_fe`` and holds its base layers as fixed, so every cell of
+``btr_fe`` keeps its master, place and orientation, fill and decap cells
+included, and only connections and the signal wires and vias on Metal1 to
+Metal5 change. The chip keeps the footprint, pins, abstract, clock tree,
+scan chains and every mask below Metal1, and takes new metal masks, GDS,
+netlist, SPEF, constraints and timing views with the lists of spare cells
+used, nets changed and mask layers that differ.
+
+15.1 Change
+-----------
+
+The hub controller adds ``BURSTS`` and the four ``MISSES`` counts to get the
+descriptors sent, and reads ``BURSTS`` as the count of detected bursts. In
+``btr_fe`` ``BURSTS`` counts every descriptor, so an undetected burst is
+counted twice. In ``btr_mo`` ``BURSTS`` counts the descriptors of detected
+bursts only, and an undetected burst's beat counts in ``MISSES`` alone. A
+read-only register ``REV`` at 0x03 reads 1, so that software can tell the
+database it runs on. Both rows are given in the interface specification,
+Section 3.3, for ``btr_mo`` alone. Nothing else that the ports show
+changes, in ``func`` or ``shift``, and the scan chains and their
+description stay as ``btr_fe``'s.
+
+15.2 Logic
+----------
+
+Both changes are named terms that synthesis keeps, as ``btr_fe`` kept
+``misses_read``, so the ECO maps only their cones. The terms are listed
+below.
+
+=================  ==================================================  ===============================
+Term               Function                                            Where it enters
+=================  ==================================================  ===============================
+``count_event``    ``burst_event`` and not ``miss_event``              every ``u_regs`` load of
+                                                                       ``burst_event`` (the BURSTS
+                                                                       increment)
+``rev_read``       ``register_read`` and address 0x03                  bit 0 of the read register,
+                                                                       ORed beside the read select
+                                                                       and the ``MISSES`` term
+=================  ==================================================  ===============================
+
+``burst_event`` and ``miss_event`` are registers of ``u_resamp``, set in the
+same cycle for the same taken beat, and both reach ``u_regs`` already. A
+diff of the ``BURSTS`` registers' whole cones would differ gate for gate,
+because ``btr_fe``'s were synthesized on the kit as installed, and would
+need an incrementer that the spare cells cannot give. No flop is needed.
+
+15.3 Limits
+-----------
+
+The sign-off configuration ``btr_mo`` includes the locked
+``btr_mo.limits.toml``, which holds ``btr_fe``'s limits. Sign-off's
+``[frozen]`` table holds the layout to ``btr_fe``'s final database in base
+layers, ports, pins, pin order, outline and clock tree, and holds the grid's
+TopMetal1 and TopVia1 as layers, with no exception. Its figures must show no
+cell added, removed, resized or moved.
+
+15.4 Method
+-----------
+
+No tool maps a change onto spare cells, so the ECO is a scripted stage,
+``flow/mo.tcl``, on ``btr_fe``'s routed database, with the mapping computed
+by ``flow/mo_map.py``. The steps are listed below.
+
+==================  ==============================================================
+Step                Action
+==================  ==============================================================
+RTL                 ``make mo-rtl``: ``btr_fe``'s patched RTL copied to
+                    ``build/btr_mo/rtl`` and the patch of ``eco/btr_mo`` applied
+                    (``btr_regs`` alone)
+Synthesis           the patched RTL on the updated kit at the released aim; the
+                    netlist is sign-off's equivalence reference
+Cut                 each term's cone traced back to registers and ports of the new
+                    netlist, at most 20 of them; every net of the cone is given
+                    its function over those registers by exhaustive simulation,
+                    and a net whose function, or its complement, ``btr_fe``'s
+                    netlist already has on a net with room under the fanout
+                    limit is a boundary of the cut
+Mapping             what lies between the term and its boundaries, with the
+                    released input of a joined register, mapped for area onto
+                    the spare kinds alone, with tie-low as the only constant;
+                    the mapping is proved by synthesis
+Assignment          each gate on the nearest free spare of its kind to the cells
+                    on the nets it joins, in three passes so that chained gates
+                    follow each other
+Connection          the spare inputs leave their tie nets for the boundary nets,
+                    new nets join chained gates, the loads of a replaced net
+                    move to the term, and a joined register's input moves to the
+                    term; a tie cell left without load stays
+Checks              every net that a spare input joins within the fanout limit
+                    of eight, and every cell as in ``btr_fe``
+Routing             incremental global route of the changed nets, their old wires
+                    removed and every other wire kept, then detailed route; a DRC
+                    or antenna fault stops the stage, and no diode is added
+==================  ==============================================================
+
+The global router's own antenna step may move a changed net to a higher
+layer (a jumper), which is a change of layer and adds no cell. Setup and
+hold are met by the choice of spare and the route. Should a change need a
+new or resized cell or a flop, the stage stops, and the change comes back to
+this plan first.
+
+15.5 Spare cells taken
+----------------------
+
+The first layout (run 30) took seven of the 464 spare logic cells of
+``btr_fe``. The gates and the nets they join are listed below.
+
+================  ==========  ===========  ===========================================
+Term              Cell        Cluster      Nets joined
+================  ==========  ===========  ===========================================
+``count_event``   INV2        8            ``burst_event``
+``count_event``   NOR2        8            ``miss_event``, the inverter
+``rev_read``      NAND2       6            two buffered copies of ``hold_addr[1:0]``
+``rev_read``      NOR2        6            two nets of the address decode
+``rev_read``      NAND2       1            the decode of ``register_read``, the NOR
+``rev_read``      INV2        7            the released input of ``core_rdata[0]``
+``rev_read``      OAI21       6            the three gates above
+================  ==========  ===========  ===========================================
+
+Twenty-two nets changed: the 10 nets of ``btr_fe`` that a spare input joined
+or a load left, 7 tie nets that lost loads, and 5 new nets. The largest
+fanout reached is 6, on ``hold_addr[1]``. The lists are ``mo_spares_used.txt``
+and ``mo_nets.txt`` of the hand-off, and the spares left are listed by
+cluster and kind in ``mo_spares_left.txt``.

@@ -145,21 +145,21 @@ the tolerance on the estimate is now 0.12 ns. The views of
 
 The surviving mutants of ``btr_lp`` in that run, with the locked bench:
 
-=========  ==========================================================================
-Draw       Survivor
-=========  ==========================================================================
-all 5      ``btr_bufbank.sv``: ``core_hit[b] | resamp_hit[b]`` stuck at 1 in
-           ``g_buf[5].sram_ren`` (a read enable on more cycles)
-all 16     ``btr_ingest.sv``: bit 4 of ``entry[fetch_tracker]`` stuck at 0 in
-           ``issue_change``
-all 24     ``btr_peak.sv``: ``gate_enable`` stuck at 1 in ``res_dirty``
-all 28     ``btr_peak.sv``: ``c_last`` never reset
-control 96 ``btr_uw.sv``: the value after ``symbols_left == 0`` stuck at 1 in
-           ``streaming``
-control 97 ``btr_peak.sv``: ``a_leave`` never reset
-control 101 ``btr_regs.sv``: ``cfg_request`` stuck at 0 in ``take_request``
-control 105 ``btr_bufbank.sv``: ``g_buf[0].sram_ren`` never reset
-=========  ==========================================================================
+===========  ==========================================================================
+Draw         Survivor
+===========  ==========================================================================
+all 5        ``btr_bufbank.sv``: ``core_hit[b] | resamp_hit[b]`` stuck at 1 in
+             ``g_buf[5].sram_ren`` (a read enable on more cycles)
+all 16       ``btr_ingest.sv``: bit 4 of ``entry[fetch_tracker]`` stuck at 0 in
+             ``issue_change``
+all 24       ``btr_peak.sv``: ``gate_enable`` stuck at 1 in ``res_dirty``
+all 28       ``btr_peak.sv``: ``c_last`` never reset
+control 96   ``btr_uw.sv``: the value after ``symbols_left == 0`` stuck at 1 in
+             ``streaming``
+control 97   ``btr_peak.sv``: ``a_leave`` never reset
+control 101  ``btr_regs.sv``: ``cfg_request`` stuck at 0 in ``take_request``
+control 105  ``btr_bufbank.sv``: ``g_buf[0].sram_ren`` never reset
+===========  ==========================================================================
 
 The bench is locked for this job, so no test was added for them. They are
 listed as open in the README.

@@ -308,7 +308,7 @@ The items below stay open in release 1.3.
 
 The checks below were not run on release 1.3, or ran only in part. The
 full list for the chip is in the integration notes (Oujda-BTR integration
-notes, Section 13, Checks not run).
+notes, Section 15, Checks not run).
 
 * Sign-off's lock check applies only to a checkout that stands beside the
   lock. Runs 25 and 28 stood there, and a clone elsewhere reports the check
