@@ -20,6 +20,7 @@ LOCKSTEP_MO_FAIL_DIR       ?= build/btr_mo/lockstep_fail
 LOCKSTEP_MO_FAIL_DROPS     ?= tests/cases/lockstep_mo_drops_busy.patch
 LOCKSTEP_MO_FAIL_CARRIER   ?= tests/cases/lockstep_mo_bursts_carrier.patch
 LOCKSTEP_MO_FAIL_UNCHANGED ?= tests/cases/lockstep_mo_bursts_unchanged.patch
+LOCKSTEP_MO_FAIL_REV       ?= tests/cases/lockstep_mo_rev_zero.patch
 
 LOCKSTEP_MO_VARS = LOCKSTEP_ALLOWED=$(LOCKSTEP_MO_ALLOWED) LOCKSTEP_DESIGN=designs/btr_mo.json \
                    LOCKSTEP_BENCH_DIR=$(LOCKSTEP_MO_BENCH_DIR) LOCKSTEP_CASES_DIR=$(LOCKSTEP_MO_BENCH_DIR) \
@@ -52,11 +53,11 @@ check-lockstep-mo:
 # ------------------------------------------------------------------------------
 # The check must fail at reg_rdata when DROPS reads 0 while the resampler
 # is busy, an address outside the allowances, and when BURSTS breaks its
-# exact allowance: by missing the detected bursts of carrier 3 as well,
-# and by counting undetected bursts as btr_fe does, which gives equal
-# values where a difference is due. The last case takes the two-state runs
-# alone. An allowance line without its address must stop the check before
-# anything is built.
+# exact allowance by missing the detected bursts of carrier 3 as well. It
+# must also fail where equal values break an exact allowance: BURSTS that
+# still counts undetected bursts, and REV that reads 0. These two take the
+# two-state runs alone. An allowance line without its address must stop
+# the check before anything is built.
 check-lockstep-mo-fail:
 	$(lockstep_mo_prepare)
 	@rm -rf $(LOCKSTEP_MO_FAIL_DIR) && mkdir -p $(LOCKSTEP_MO_FAIL_DIR)
@@ -71,6 +72,9 @@ check-lockstep-mo-fail:
 	$(call lockstep_mo_expect_fail,bursts_unchanged,LOCKSTEP_FOUR=0 \
 	    LOCKSTEP_PATCHES='$(FE_PATCHES) $(MO_PATCHES) $(LOCKSTEP_MO_FAIL_UNCHANGED)',\
 	    lockstep: reg_rdata differs from its allowance at read 0d)
+	$(call lockstep_mo_expect_fail,rev_zero,LOCKSTEP_FOUR=0 \
+	    LOCKSTEP_PATCHES='$(FE_PATCHES) $(MO_PATCHES) $(LOCKSTEP_MO_FAIL_REV)',\
+	    lockstep: reg_rdata differs from its allowance at read 03)
 	$(call lockstep_mo_expect_fail,allowance_no_address,LOCKSTEP_PATCHES='$(FE_PATCHES) $(MO_PATCHES)' \
 	    LOCKSTEP_ALLOWED=$(LOCKSTEP_MO_FAIL_DIR)/allowed_no_address.txt,line [0-9]+ needs a port. read or write. an address)
 
