@@ -236,3 +236,23 @@ signoff-mo: mo-handoff-views mo-bench fe-eco
 	    $(MAKE) --no-print-directory $$step CHECKS_DIR=$(MO_CHECKS_DIR) || { status=1; echo "signoff-mo: FAIL: $$step"; }; \
 	done; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+# The layout, and a change map with the wires of the changed nets, the
+# spares used and the registers they serve, shown alone.
+MO_PICTURE_CELLS = ^($(subst $(space),|,$(strip $(shell awk 'NR > 2 { print $$5 }' $(MO_ECO_DIR)/mo_spares_used.txt 2>/dev/null | sort -u))))$$|^u_regs\.bursts|^u_regs\.core_rdata\[0\]|burst_event|miss_event
+space := $(subst ,, )
+
+.PHONY: mo-pictures
+mo-pictures: mo-eco
+	@cp $(MO_ECO_DIR)/mo.def $(MO_ECO_DIR)/mo_change.def
+	@rm -f $(MO_ECO_DIR)/mo.png $(MO_ECO_DIR)/mo_change.png
+	PICTURE_WIDTH=720 $(MAKE) --no-print-directory FLOW_DIR=$(MO_ECO_DIR) $(MO_ECO_DIR)/mo.png
+	nets=$$(python3 -c 'import re, sys; names = [l.split("\t")[0] for l in open(sys.argv[1]) if not l.startswith("#")]; \
+	    print("^(" + "|".join(re.escape(n) for n in names if not n.startswith("spare_")) + ")$$")' $(MO_ECO_DIR)/mo_nets.txt); \
+	PICTURE_WIDTH=720 PICTURE_NETS="$$nets" PICTURE_KEEP='$(MO_PICTURE_CELLS)' \
+	    $(MAKE) --no-print-directory FLOW_DIR=$(MO_ECO_DIR) $(MO_ECO_DIR)/mo_change.png
+	cp $(MO_ECO_DIR)/mo.png runs/btr_mo_layout.png
+	cp $(MO_ECO_DIR)/mo_change.png runs/btr_mo_change.png

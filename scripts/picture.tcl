@@ -37,6 +37,19 @@ if {[info exists ::env(PICTURE_KEEP)] && $::env(PICTURE_KEEP) ne ""} {
     }
 }
 
+# A net map keeps the wires of the nets whose names match PICTURE_NETS
+# alone, with the supply grid taken out, so that a change in metal shows.
+if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) ne ""} {
+    foreach net [[ord::get_db_block] getNets] {
+        foreach wire [$net getSWires] {
+            odb::dbSWire_destroy $wire
+        }
+        if {![regexp $::env(PICTURE_NETS) [string map {\\ {}} [$net getName]]] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Image
 # ----------------------------------------------------------------------------
@@ -45,8 +58,12 @@ if {[info exists ::env(PICTURE_WIDTH)]} {
     set width $::env(PICTURE_WIDTH)
 }
 set options {}
-if {[info exists ::env(PICTURE_KEEP)] && $::env(PICTURE_KEEP) ne ""} {
+if {[info exists ::env(PICTURE_KEEP)] && $::env(PICTURE_KEEP) ne ""
+        && !([info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) ne "")} {
     set options {-display_option {Layers/* false}}
+}
+if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) ne ""} {
+    set options {-display_option {Layers/TopMetal1 false} -display_option {Layers/TopVia1 false}}
 }
 save_image -width $width {*}$options $image_file
 
