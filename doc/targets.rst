@@ -149,6 +149,10 @@ The targets of the power derivative are listed below.
        or ``btr_lp``
    * - ``make check-mutant-proofs-lp``
      - proofs that the listed surviving mutants of ``btr_lp`` change no output
+   * - ``make check-sram-enables-lp``, ``make check-sram-enables-lp-fail``
+     - every run of the extra bench on the released and patched RTL, with
+       no SRAM of ``btr_lp`` enabled, read or written in more cycles, and
+       its two mutant bad inputs
    * - ``make check-clocks-lp``, ``make own-checks-lp``
      - the derivative's clock report against ``btr_eco``, and its own
        checks on the final database

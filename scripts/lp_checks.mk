@@ -200,3 +200,46 @@ check-mutant-proofs-lp-fail: lp-rtl
 	$(call expect_fail,mutant_sram_lp,$(LP_MUTANT_PROOF) --seconds 60 --list $(LP_MUTANT_OBSERVABLE) \
 	    --only lp_sram_ren_through --work $(LP_CHECKS_DIR)/cases/mutants_sram,lp_sram_ren_through: DIFFERS: outputs differ)
 
+
+# ------------------------------------------------------------------------------
+# SRAM accesses
+# ------------------------------------------------------------------------------
+# The extra bench of signoff/btr_lp.toml runs every bench run and its own
+# cases on the released and on the patched RTL. Every run must pass on
+# both, and no SRAM of the derivative may be enabled, read or written in
+# more cycles than the released one in the same run.
+SRAM_ENABLES_DIR   ?= $(LP_CHECKS_DIR)/sram_enables
+SRAM_ENABLES_BUILD  = $(VERILATE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+                      -j 2 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0"
+SRAM_ENABLES        = python3 scripts/sram_enables.py --config signoff/btr_lp.toml --design designs/btr_lp.json \
+                      --cells $(SRAM_MODELS) tb/sg13g2_slgcp_1.sv --released $(RTL_FILES) --jobs 4
+
+.PHONY: check-sram-enables-lp check-sram-enables-lp-fail
+
+check-sram-enables-lp: lp-rtl
+	$(SRAM_ENABLES) --build '$(SRAM_ENABLES_BUILD) --assert' --patched $(LP_RTL_FILES) --work $(SRAM_ENABLES_DIR)
+
+# The two survivors of sign-off's draw that only cost power must fail: the
+# read enable of buffer 5 held high reads on every write to it (workload),
+# and the reference stream held on keeps its gate open while the block is
+# idle (quiet). They are built without the RTL's assertions, as sign-off's
+# mutant runs are, because a_swap_idle would otherwise stop the second one
+# before the bench can.
+sram_mutant_rtl = $(addprefix $(SRAM_ENABLES_DIR)_$(1)/rtl/,$(notdir $(RTL_FILES)))
+
+check-sram-enables-lp-fail: CHECKS_DIR = $(LP_CHECKS_DIR)
+check-sram-enables-lp-fail: lp-rtl
+	@for mutant in lp_sram_ren_held lp_streaming_held; do \
+	    rm -rf $(SRAM_ENABLES_DIR)_$$mutant && mkdir -p $(SRAM_ENABLES_DIR)_$$mutant/rtl && \
+	    cp $(LP_RTL_FILES) $(SRAM_ENABLES_DIR)_$$mutant/rtl/ && \
+	    patch -s -p2 --fuzz=0 --no-backup-if-mismatch -d $(SRAM_ENABLES_DIR)_$$mutant/rtl \
+	        < tests/mutants/$$mutant.patch || { echo "check-sram-enables-lp-fail: $$mutant.patch does not apply"; exit 1; }; \
+	done
+	$(call expect_fail,sram_ren_held,$(SRAM_ENABLES) --build '$(SRAM_ENABLES_BUILD) --no-assert' --only workload \
+	    --patched $(call sram_mutant_rtl,lp_sram_ren_held) --work $(SRAM_ENABLES_DIR)_lp_sram_ren_held/work,\
+	    u_bufbank.g_buf\[5\].u_sram reads [0-9]* cycles against)
+	@grep -q 'sram: u_bufbank.g_buf\[5\].u_sram enabled with REN 1 and WEN 1' $(LP_CHECKS_DIR)/cases/sram_ren_held.log \
+	    || { echo "sram_ren_held: the bench did not fail the write with REN high"; exit 1; }
+	$(call expect_fail,sram_streaming_held,$(SRAM_ENABLES) --build '$(SRAM_ENABLES_BUILD) --no-assert' --only quiet \
+	    --patched $(call sram_mutant_rtl,lp_streaming_held) --work $(SRAM_ENABLES_DIR)_lp_streaming_held/work,\
+	    quiet: gate u_uw.u_stream_gate passed)

@@ -129,13 +129,17 @@ plusargs  = ["+test=rewrite +seed=13"]
 
 # Cases beyond the locked bench, on its env and model with a case file of
 # their own: a zero window after a core reset in a readout, which the
-# peak unit's first square stage must take from the zero result.
+# peak unit's first square stage must take from the zero result, and
+# traffic through every buffer followed by an idle block, in which no SRAM
+# may be enabled and no clock gate open. Monitors bound to the SRAM macros
+# fail any enabled cycle that is not exactly one read or one write. Their
+# package comes ahead of the env, whose cases read it.
 [[extra_bench]]
 top       = "btr_lp_extra_tb"
-files     = ["tb/btr_model.sv", "tb/btr_env.sv", "tb/btr_lp_extra_tb.sv"]
+files     = ["tb/btr_lp_monitors.sv", "tb/btr_model.sv", "tb/btr_env.sv", "tb/btr_lp_extra_tb.sv"]
 inc       = ["tests/cases/btr_lp_extra"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=stale_parts +seed=21"]
+plusargs  = ["+test=stale_parts +seed=21", "+test=quiet +seed=22"]
 
 # ----------------------------------------------------------------------
 # Committed hand-off views

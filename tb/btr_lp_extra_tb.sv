@@ -37,4 +37,19 @@ module btr_lp_extra_tb;
 
   btr_env env (.*);
 
+  // ------------------------------------------------------------------
+  // SRAM accesses
+  // ------------------------------------------------------------------
+  // The monitors of btr_lp_monitors.sv count every macro's enabled
+  // cycles, and the first that is not exactly one read or one write fails
+  // the run.
+  bit sram_failed = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (btr_lp_monitor_pkg::sram_misses != 0 && !sram_failed) begin
+      sram_failed = 1'b1;
+      env.fail($sformatf("sram: %s", btr_lp_monitor_pkg::sram_first_miss));
+    end
+  end
+
 endmodule
