@@ -323,3 +323,13 @@ rows of ``btr_fe`` and left every other row unchanged (``btr``,
      - 0
      - as run 28
      - ``2026-12-25_release_1.3.rst``
+   * - 31
+     - ``btr_lp`` RTL of release 1.3 with the extra bench of afe2445
+     - ``--only mutants,coverage`` of ``btr_lp``: both passed, 28 of 30 and 17 of 20 mutants caught with the extra bench's new ``quiet`` case, survivors 16, 28, 97, 101 and 105, all proved
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``2026-12-25_lp_sram_enables.rst``
