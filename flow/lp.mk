@@ -148,7 +148,8 @@ signoff-lp: lp-handoff-views final
 	    -D release=$(FLOW_DIR) $(LP_SIGNOFF_ARGS) || status=1; \
 	for step in check-floorplan-lp check-floorplan-lp-selftest check-footprint-fail check-cells-fail \
 	            check-clocks-lp-fail check-paths-lp-fail own-checks-lp lp-equivalence lp-equivalence-final \
-	            lp-handoff check-handoff-lp; do \
+	            lp-handoff check-handoff-lp check-sram-enables-lp check-sram-enables-lp-fail \
+	            check-mutant-proofs-lp check-mutant-proofs-lp-fail; do \
 	    $(MAKE) --no-print-directory $$step CHECKS_DIR=$(LP_CHECKS_DIR) || { status=1; echo "signoff-lp: FAIL: $$step"; }; \
 	done; \
 	exit $$status
