@@ -141,8 +141,42 @@ proc worst_func_path {label file} {
     format "%-8s %-6s %-6s %-40s %8.3f  from %s" $label setup slow "worst: [plain_name $end]" $slack [plain_name $start]
 }
 
+# Nets of btr_fe that a spare input joins, whose other paths see the load
+proc joined_nets {} {
+    set names {}
+    foreach line [split [file_text $::patch_file] \n] {
+        set fields [split $line \t]
+        if {[lindex $fields 0] eq "pin" && [lindex $fields 4] eq "old"} {
+            lappend names [lindex $fields 5]
+        }
+    }
+    lsort -unique $names
+}
+
+proc net_slacks {label} {
+    set lines {}
+    foreach name [joined_nets] {
+        set net [get_nets [db_name $name]]
+        foreach {path_delay corner kind} {max slow setup min fast hold} {
+            set file [report_file mo_net_${kind}.rpt]
+            report_checks -through $net -path_delay $path_delay -corner $corner -digits 3 > $file
+            set text [file_text $file]
+            if {[regexp {(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $text -> slack]} {
+                regexp -line {^Endpoint: (\S+)} $text -> end
+                lappend lines [format "%-8s %-6s %-6s %-40s %8.3f  to %s" $label $kind $corner "net $name" $slack [plain_name $end]]
+            } elseif {$kind eq "hold" && [string match "*No paths found*" $text]} {
+                lappend lines [format "%-8s %-6s %-6s %-40s %8s" $label $kind $corner "net $name" "no path"]
+            } else {
+                error "mo: no $kind path through net $name, see $file"
+            }
+        }
+    }
+    return $lines
+}
+
 extract_corners start
 set path_lines [endpoint_slacks before [report_file mo_paths_before]]
+lappend path_lines {*}[net_slacks before]
 lappend path_lines [worst_func_path before [report_file mo_worst_before.rpt]]
 
 set_routing_layers -signal $signal_layers -clock $signal_layers
@@ -227,15 +261,16 @@ if {![dict size $terms] || ![dict size $gates]} {
     error "mo: $patch_file holds no term or no gate"
 }
 
-# Points that a gate should sit near: the cells on the btr_fe nets it
-# joins, the loads its term takes over, and the spares already chosen for
-# its neighbours in the term.
-proc gate_points {key choice} {
-    set points {}
+# Each gate's nets, as the points their other pins sit at: the cells on a
+# btr_fe net it joins, the loads or register its term takes over, and the
+# spares chosen so far for the other gates on a new net.
+proc gate_nets {key choice} {
+    set nets {}
     set module [lindex [split $key /] 0]
     lassign [dict get $::terms $module] term_kind term target
     foreach entry [dict get $::gates $key pins] {
         lassign $entry pin net_kind net_name
+        set points {}
         switch $net_kind {
             old {
                 foreach iterm [[find_net $net_name] getITerms] {
@@ -251,46 +286,61 @@ proc gate_points {key choice} {
                     }
                 }
             }
-            new {
-                dict for {other spare} $choice {
-                    if {$other eq $key} {
-                        continue
-                    }
-                    foreach other_entry [dict get $::gates $other pins] {
-                        if {[lindex $other_entry 2] eq $net_name} {
-                            lappend points [inst_center $spare]
-                        }
+            low {
+                continue
+            }
+        }
+        if {$net_kind in {new term}} {
+            dict for {other spare} $choice {
+                if {$other eq $key} {
+                    continue
+                }
+                foreach other_entry [dict get $::gates $other pins] {
+                    if {[lindex $other_entry 2] eq $net_name} {
+                        lappend points [inst_center $spare]
                     }
                 }
             }
         }
+        lappend nets $points
     }
-    return $points
+    return $nets
 }
 
-proc nearest_free {master points taken} {
+# Half-perimeter of every net of the gate with the gate at x, y
+proc wire_length {nets x y} {
+    set total 0.0
+    foreach points $nets {
+        set x0 $x
+        set x1 $x
+        set y0 $y
+        set y1 $y
+        foreach point $points {
+            lassign $point px py
+            set x0 [expr {min($x0, $px)}]
+            set x1 [expr {max($x1, $px)}]
+            set y0 [expr {min($y0, $py)}]
+            set y1 [expr {max($y1, $py)}]
+        }
+        set total [expr {$total + ($x1 - $x0) + ($y1 - $y0)}]
+    }
+    return $total
+}
+
+proc shortest_free {master nets taken} {
     if {![dict exists $::free_spares $master]} {
         error "mo: no free spare $master"
     }
-    set sx 0.0
-    set sy 0.0
-    foreach point $points {
-        set sx [expr {$sx + [lindex $point 0]}]
-        set sy [expr {$sy + [lindex $point 1]}]
-    }
-    set x [expr {$sx / max(1, [llength $points])}]
-    set y [expr {$sy / max(1, [llength $points])}]
     set best ""
-    set best_distance 1e12
+    set best_length 1e12
     foreach spare [dict get $::free_spares $master] {
         if {$spare in $taken} {
             continue
         }
-        lassign [inst_center $spare] sx sy
-        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-        if {$distance < $best_distance} {
+        set length [wire_length $nets {*}[inst_center $spare]]
+        if {$length < $best_length} {
             set best $spare
-            set best_distance $distance
+            set best_length $length
         }
     }
     if {$best eq ""} {
@@ -299,14 +349,28 @@ proc nearest_free {master points taken} {
     return $best
 }
 
-# Three passes, so that gates fed only by other new gates follow them
+# Each gate takes the free spare of its kind that gives its nets the
+# shortest wire, in passes until no choice changes, so that gates chained
+# through new nets settle beside each other.
 set choice [dict create]
-for {set pass 0} {$pass < 3} {incr pass} {
+for {set pass 0} {$pass < 10} {incr pass} {
+    set changed 0
     foreach key [dict keys $gates] {
         set taken [lmap {other spare} $choice {expr {$other eq $key ? [continue] : $spare}}]
-        dict set choice $key [nearest_free [dict get $gates $key master] [gate_points $key $choice] $taken]
+        set spare [shortest_free [dict get $gates $key master] [gate_nets $key $choice] $taken]
+        if {![dict exists $choice $key] || [dict get $choice $key] ne $spare} {
+            dict set choice $key $spare
+            set changed 1
+        }
+    }
+    if {!$changed} {
+        break
     }
 }
+if {$changed} {
+    error "mo: the choice of spares did not settle in $pass passes"
+}
+puts "mo: spares chosen in [expr {$pass + 1}] passes"
 
 # ----------------------------------------------------------------------------
 # Connections
@@ -540,6 +604,7 @@ puts "mo: [dict size $choice] spare cells used, [llength $changed_nets] nets cha
 # ----------------------------------------------------------------------------
 extract_corners mo
 lappend path_lines {*}[endpoint_slacks after [report_file mo_paths_after]]
+lappend path_lines {*}[net_slacks after]
 lappend path_lines [worst_func_path after [report_file mo_worst_after.rpt]]
 dict for {key spare} $choice {
     set output [lindex [lmap iterm [$spare getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
