@@ -943,6 +943,100 @@ descriptor register across the block to a ``MISSES`` count, the longest
 wire of the change. It closes with 0.684 ns to spare. The cell count and
 area include the 609 spare cells.
 
+14 Metal-only ECO btr_mo
+========================
+
+14.1 Block
+----------
+
+``btr_mo`` is ``btr_fe`` with ``BURSTS`` counting detected bursts only and
+the read-only register ``REV`` at 0x03 (interface specification, Section
+3.3), made in metal only on ``btr_fe``'s routed database and signed off as
+``btr_mo`` with ``btr_fe``'s limits. Seven of ``btr_fe``'s 464 spare logic
+cells take the change, and no cell is added, removed, resized or moved,
+fill and decap included. The method is in the specification, Section 15.
+
+14.2 Views
+----------
+
+The database has the views of Section 2.1, written from its final layout
+by the targets below, and lists of its own. The abstract, the Liberty views
+of both modes and the list of spares used and nets changed are committed
+under ``views/btr_mo/``.
+
+==============================  ===========================================================
+Target                          Result
+==============================  ===========================================================
+``make mo-eco``                 patched RTL, its synthesis on the updated kit, the
+                                mapping onto spare cells and the change of ``btr_fe``'s
+                                database to GDS in ``build/btr_mo/eco/``
+``make signoff-mo``             the views, sign-off, the own checks, the lock-step check
+                                and ``make mo-handoff``
+``make mo-handoff``             every view in ``build/btr_mo/handoff/``, with sign-off's
+                                own extraction as the SPEF
+``make mo-views``               the copies to be committed in ``views/btr_mo/``
+``make check-handoff-mo``       the views read as the chip reads them (Section 6.3)
+==============================  ===========================================================
+
+The lists of the hand-off are given below.
+
+======================  ==================================================================
+File                    Content
+======================  ==================================================================
+``mo_changes.txt``      the spares used and the nets changed, in one file
+``mo_spares_used.txt``  every spare used: cell, cluster, place, gate, and each pin with
+                        the net it joins and that net's fanout before and after
+``mo_spares_left.txt``  the free spares by cluster and cell
+``mo_nets.txt``         every net changed and routed again, with the pins it gained and
+                        lost
+``mo_mask_layers.txt``  every GDS layer, with the layers whose shapes differ from
+                        ``btr_fe``'s marked
+``mo_paths.txt``        slack before and after at the change's endpoints, through each
+                        spare and through each ``btr_fe`` net that a spare joined, at
+                        the flow's extraction
+======================  ==================================================================
+
+14.3 Masks
+----------
+
+The layer comparison of the GDS against ``btr_fe``'s finds the shapes of
+nine layers changed: Metal1 to Metal5 and Via1 to Via4. Every layer below
+Metal1 (Activ, GatPoly, Cont, the implants, NWell), the pins and texts, and
+TopVia1 and TopMetal1 are the same shape for shape, so the chip reorders
+only those nine masks. Sign-off's ``frozen`` check holds the base layers,
+TopMetal1 and TopVia1 itself, and the list is the hand-off's record of it.
+
+14.4 What the chip keeps
+------------------------
+
+The abstract equals ``btr_fe``'s outside its banner (``make
+mo-abstract-compare``), so the chip's floorplan and pin plan stand. The
+scan chains traced from the final netlist equal ``btr_fe``'s chain
+description line for line (``make mo-chains``), so the chip's test patterns
+stand. The clock tree is untouched, and the project's clock report on the
+layout with sign-off's parasitics gives the figures below.
+
+==========================================  ==================  ==================
+Item                                        ``btr_fe``          ``btr_mo``
+==========================================  ==================  ==================
+Mean core_clk insertion delay, slow         2.184 ns            2.184 ns
+Mean core_clk insertion delay, fast         0.921 ns            0.921 ns
+core_clk skew at the registers, slow        0.187 ns            0.187 ns
+Mean SRAM clock advance, slow               1.193 ns            1.193 ns
+Mean SRAM clock advance, fast               0.499 ns            0.499 ns
+==========================================  ==================  ==================
+
+14.5 Timing through the change
+------------------------------
+
+The cut of ``rev_read`` takes a net of the ``MISSES`` write decode
+(``fe__020592_``, the address decode that both registers share). Its
+driver lies near the register port on the south edge, 170 um from the
+nearest NAND2 spare, so the added wire slows the path from ``hold_addr``
+to the ``MISSES`` counts, which becomes the worst setup path of the block.
+The path report of the flow gives 0.806 ns before and 0.387 ns after on
+that net. Every other path through the change keeps more than 2 ns.
+
 15 Checks not run
 =================
 
