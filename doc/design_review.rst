@@ -369,3 +369,100 @@ listed below in the same form. No limit of the ECO was eased.
        the read-0 rule.
      - The released bench on ``btr``, ``btr_eco``, ``btr_150`` and
        ``btr_lp``, and the patched bench on ``btr_fe``, all in CI.
+
+5 Metal-only ECO findings
+=========================
+
+The plan of the metal-only ECO ``btr_mo`` (Oujda-BTR burst timing
+estimator, Section 15) was reviewed once, against the released RTL,
+patches, ECO flow, sign-off configurations and documents. The logic was
+found right: the registered ``burst_event`` and not ``miss_event`` is a
+taken beat with ``dmd_sob`` set and ``dmd_eob`` clear, the ``REV`` term has
+the structure of the ``MISSES`` term, and the spare clusters near ``u_regs``
+hold enough kinds for the decode. The findings M1 to M5 are listed below in
+the same form. No limit of the ECO was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - The ``BURSTS`` change has no register of its own, and ``btr_fe``'s
+       ``BURSTS`` cone was synthesized on the kit as installed, so a diff
+       of the registers' cones against the resynthesized netlist differs
+       gate for gate and asks for a 16-bit incrementer, for which the die
+       holds 29 XOR2 spares. ``btr_fe``'s patch script follows only new
+       registers and named joins, so it would drop the change silently.
+     - serious
+     - Both changes are named terms that synthesis keeps: ``count_event``
+       takes every ``u_regs`` load of ``burst_event``, and ``rev_read`` is
+       joined at bit 0 of the read register. Only their cones are mapped
+       onto spares, by ``flow/mo_map.py``, which stops on a term that the
+       netlist lacks.
+     - The ECO's lists of spares used and nets changed (run 30: seven
+       spares, 22 nets), sign-off's ``equiv`` against the resynthesized
+       netlist and ``rtl`` against the patched RTL, the equivalence check
+       of the final netlist with the patched RTL, and the patched bench on
+       the final netlist (sign-off's ``gatesim``).
+   * - M2
+     - The design holds a fanout limit of eight, which sign-off's
+       electrical check enforces, and a spare input on ``burst_event``,
+       ``miss_event``, ``hold_addr`` or ``register_read`` can take a full
+       net to nine, where no new buffer is allowed.
+     - serious
+     - A boundary of the cut is taken only from a net, or a buffered copy
+       of the same function, with room, and the stage stops when a joined
+       net passes eight. A full net would be split by a spare buffer.
+     - Sign-off's ``electrical`` check on ``btr_mo`` (run 30), and the
+       spare-use list, which gives each joined net's fanout before and
+       after (largest 6, on ``hold_addr[1]``). No net needed a split.
+   * - M3
+     - A lock-step allowance at 0x0D counted at the ports fails correct
+       RTL: a core reset during the acknowledge leaves ``btr_fe``'s
+       captured value on the cfg side against a count cleared to 0, and an
+       undetected beat before the read executes is not in the captured
+       value, which the ports cannot place behind the synchronizer.
+       Loosening the rule would pass wrong reads.
+     - serious
+     - The allowance is a count kept in the core domain from ``btr_fe``'s
+       ``miss_event``, cleared by its ``BURSTS`` write (which wins over a
+       same-cycle event) and by core reset, latched when its read register
+       loads for a read of 0x0D, and compared modulo 2^16.
+     - ``make check-lockstep-mo`` in CI and in ``make signoff``, with resets
+       at random cycles, and ``make check-lockstep-mo-fail``, which fails on
+       a wrong read at another address, on a ``BURSTS`` difference of the
+       wrong size and on an allowance line without its address.
+   * - M4
+     - A project script that fails on any GDS difference below Metal1
+       repeats sign-off's ``frozen`` check of ``base_layers``, and the
+       grid's TopMetal1 is left unheld.
+     - serious
+     - The GDS comparison (``scripts/mask_layers.py``) only writes the
+       hand-off list of mask layers that differ, and fails only when it
+       cannot read. Sign-off's ``[frozen]`` table holds TopMetal1 and
+       TopVia1 as layers.
+     - Sign-off's ``frozen`` check on ``btr_mo`` (run 30: base layers,
+       ports, pins, pin order, outline, clock tree and both layers held, no
+       cell added, removed, resized or moved), and the mask-layer list in
+       the hand-off views and the integration notes, Section 14.
+   * - M5
+     - The interface specification timed ``MISSES`` in the cycle in which
+       ``BURSTS`` counts the same beat, which ``btr_mo`` no longer does. The
+       hand-off list left out the abstract and the constraints, CI already
+       ran 38 minutes under load against its 20-minute aim, and the plan
+       named no CI steps for the new level.
+     - moderate
+     - Both counters are timed from the taken beat by themselves
+       (interface specification, Section 3.3). The abstract and the
+       constraints of both modes are handed over. CI runs the patched
+       bench, the lock-step check, synthesis with the equivalence check and
+       the early sign-off of ``btr_mo``, and its time is taken on an idle
+       machine.
+     - The patched bench's ``MISSES`` and ``BURSTS`` cases on ``btr_mo``,
+       ``make check-handoff-mo`` on the new views, and the CI run time in
+       the runs table.
