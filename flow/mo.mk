@@ -182,6 +182,7 @@ mo-handoff-views: mo-eco mo-kit
 # The abstract must match btr_fe's, since pins, outline and obstructions
 # stay.
 mo-abstract-compare: mo-handoff-views
+	@mkdir -p $(MO_CHECKS_DIR)
 	@grep -v '^#' $(MO_HANDOFF_DIR)/btr.lef > $(MO_CHECKS_DIR)/btr_mo.lef.body
 	@grep -v '^#' $(FE_VIEWS_DIR)/btr.lef > $(MO_CHECKS_DIR)/btr_fe.lef.body
 	@cmp -s $(MO_CHECKS_DIR)/btr_mo.lef.body $(MO_CHECKS_DIR)/btr_fe.lef.body \
@@ -224,7 +225,7 @@ check-handoff-mo:
 # btr_fe's final layout, rebuilt by the same make, is the start that the
 # [frozen] table holds the change to.
 MO_SIGNOFF_STEPS = own-checks-mo check-mo-fail mo-equivalence-final mo-abstract-compare mo-handoff \
-                   check-handoff-mo check-lockstep-mo check-lockstep-mo-fail
+                   check-handoff-mo check-lockstep-mo check-lockstep-mo-fail check-mutant-proofs-mo
 
 .PHONY: signoff-mo
 signoff-mo: mo-handoff-views mo-bench fe-eco

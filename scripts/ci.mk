@@ -8,13 +8,14 @@ comma  := ,
 # ------------------------------------------------------------------------------
 # Steps
 # ------------------------------------------------------------------------------
-# Each step records PASS or FAIL in CI_DIR/results; ci-summary prints the
-# count and fails when any step failed or none ran.
+# Each step records PASS or FAIL and its seconds in CI_DIR/results;
+# ci-summary prints the count and fails when any step failed or none ran.
 define ci_step
 	@mkdir -p $(CI_DIR)
 	@echo "==== $(1)"
-	@if $(2); then echo "PASS $(1)" >> $(CI_DIR)/results; \
-	 else echo "FAIL $(1)" >> $(CI_DIR)/results; fi
+	@start=$$(date +%s); \
+	 if $(2); then verdict=PASS; else verdict=FAIL; fi; \
+	 echo "$$verdict $(1) $$(( $$(date +%s) - start )) s" >> $(CI_DIR)/results
 endef
 
 .PHONY: ci ci-function ci-layout ci-equivalence ci-early ci-own-checks ci-grade ci-lp ci-fe ci-mo ci-summary

@@ -161,3 +161,14 @@ check-mo-map-fail:
 	    is a sg13g2_and2_1. which no spare is)
 
 check-mo-fail: check-mo-map-fail mo-chains-fail mo-mask-layers-fail
+
+# ------------------------------------------------------------------------------
+# Mutant proofs
+# ------------------------------------------------------------------------------
+# Sign-off's surviving mutants of btr_mo are the six released ones, proved
+# here on the patched RTL (tests/mutants/mo_proofs.txt), the request proof
+# with both kept terms of u_regs cut.
+.PHONY: check-mutant-proofs-mo
+check-mutant-proofs-mo: mo-rtl
+	$(MUTANT_PROOF) --rtl $(MO_RTL_DIR) --design designs/btr_mo.json --seconds $(MUTANT_SECONDS) \
+	    --list tests/mutants/mo_proofs.txt --work $(MO_CHECKS_DIR)/mutants
