@@ -11,7 +11,7 @@ MO_CHAIN_FILE ?= $(FE_ECO_DIR)/scan_chains.tsv
 MO_LAYER_NAMES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 MO_LEVEL      ?= btr_eco
 
-.PHONY: mo-chains mo-chains-fail mo-mask-layers mo-mask-layers-fail report-clocks-fe-mo check-clocks-mo \
+.PHONY: mo-chains mo-chains-fail mo-mask-layers mo-mask-layers-fail mo-paths-fail report-clocks-fe-mo check-clocks-mo \
         check-paths-mo own-checks-mo check-mo-map-fail check-mo-fail
 
 # ------------------------------------------------------------------------------
@@ -99,6 +99,26 @@ check-paths-mo:
 	    PATHS_OUT=$(MO_CHECKS_DIR)/paths CHECKS_DIR=$(MO_CHECKS_DIR)
 
 # ------------------------------------------------------------------------------
+# Paths through the change
+# ------------------------------------------------------------------------------
+# Every line of the ECO's path report must give a slack, or no path for a
+# hold check that starts in the cfg_clk domain, and no slack may be
+# negative.
+MO_PATHS_CHECK = awk '/^\#/ || /^stage / { next } \
+    { slack = ""; for (i = 4; i <= NF; i++) if ($$i ~ /^-?[0-9]+\.[0-9]+$$/ || $$i == "no") { slack = $$i; break } } \
+    slack == "" { print "mo_paths: FAIL: no slack in: " $$0; bad++; next } \
+    slack == "no" && $$2 != "hold" { print "mo_paths: FAIL: no " $$2 " path in: " $$0; bad++; next } \
+    slack != "no" && slack + 0 < 0 { print "mo_paths: FAIL: negative slack in: " $$0; bad++ } \
+    slack != "" { lines++ } \
+    END { if (!lines) { print "mo_paths: FAIL: no path read"; bad++ } \
+          if (!bad) print "mo_paths: PASS, " lines " lines"; exit bad > 0 }'
+
+# A report with a negative slack must fail.
+mo-paths-fail: CHECKS_DIR = $(MO_CHECKS_DIR)
+mo-paths-fail:
+	$(call expect_fail,mo_paths,$(MO_PATHS_CHECK) tests/cases/mo_paths_negative.txt,negative slack in)
+
+# ------------------------------------------------------------------------------
 # Own checks
 # ------------------------------------------------------------------------------
 # Chains against btr_fe's description, scan shift through every chain with
@@ -130,8 +150,7 @@ own-checks-mo:
 	echo "==== banned cells"; \
 	$(CELLS_CHECK) $(MO_DEF) --cells $(MO_KIT)/cells.txt || { status=1; echo "own-checks-mo: FAIL: banned cells"; }; \
 	echo "==== paths through the change"; \
-	grep -v '^#' $(MO_ECO_DIR)/mo_paths.txt | awk '$$5 ~ /^-/ { bad++; print "negative:", $$0 } \
-	    END { exit bad > 0 }' || { status=1; echo "own-checks-mo: FAIL: a path through the change"; }; \
+	$(MO_PATHS_CHECK) $(MO_ECO_DIR)/mo_paths.txt || { status=1; echo "own-checks-mo: FAIL: a path through the change"; }; \
 	test $$status -eq 0 && echo "own-checks-mo: every check passed"; \
 	exit $$status
 
@@ -160,7 +179,7 @@ check-mo-map-fail:
 	    --kinds '$(MO_SPARE_KINDS)' --tie-low $(MO_TIE_LOW) --out $(MO_CHECKS_DIR)/cases/patch.tsv,\
 	    is a sg13g2_and2_1. which no spare is)
 
-check-mo-fail: check-mo-map-fail mo-chains-fail mo-mask-layers-fail
+check-mo-fail: check-mo-map-fail mo-chains-fail mo-mask-layers-fail mo-paths-fail
 
 # ------------------------------------------------------------------------------
 # Mutant proofs
