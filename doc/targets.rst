@@ -10,10 +10,11 @@ Oujda-BTR make targets
 ==============
 
 ``make ci`` is the project's test command, and CI runs it. It checks
-``btr``, the grade, the power derivative and the functional ECO up to the
-early sign-off, with the steps listed below. The layout of the functional
-ECO is left out, because it needs the routed database of ``btr_eco``, which
-only ``make signoff`` builds.
+``btr``, the grade, the power derivative and both ECOs of ``btr_eco`` up
+to the early sign-off, with the steps listed below. The layouts of the
+functional and the metal-only ECO are left out, because they need the
+routed databases of ``btr_eco`` and ``btr_fe``, which only ``make signoff``
+builds.
 
 .. list-table::
    :header-rows: 1
@@ -41,6 +42,11 @@ only ``make signoff`` builds.
        bad inputs, synthesis of the patched RTL with the equivalence check
        of its netlist, the early sign-off of that netlist and the bad
        inputs of its own checks
+   * - Metal-only ECO, ``btr_mo``
+     - the patched bench on the patched RTL, the lock-step check against
+       ``btr_fe``'s RTL with its bad inputs, synthesis of the patched RTL
+       with the equivalence check of its netlist, and the early sign-off
+       of that netlist
 
 2 Every level
 =============
@@ -55,8 +61,8 @@ The targets below build, sign off or compare every level at once.
      - Result
    * - ``make signoff``
      - everything from a clean checkout, the ECO, the grade, the power
-       derivative and the functional ECO included, then the whole
-       sign-off of each level and the own checks
+       derivative, the functional and the metal-only ECO included, then
+       the whole sign-off of each level and the own checks
    * - ``make compare-build REFERENCE_BUILD=DIR``
      - the released levels' netlists, DEFs and GDS against another build
 
@@ -192,3 +198,44 @@ The targets of the functional ECO are listed below.
    * - ``make check-mutant-proofs-fe``
      - proofs that the six surviving mutants of the released logic
        change no output on ``btr_fe``'s RTL
+
+7 Metal-only ECO btr_mo
+=======================
+
+The targets below build and check the metal-only ECO on ``btr_fe``'s
+routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Target
+     - Result
+   * - ``make mo-eco``
+     - the patched RTL of ``btr_mo``, its synthesis, the cut and mapping
+       of its two terms onto spare kinds, and the change of ``btr_fe``'s
+       database in metal to GDS in ``build/btr_mo/eco/``
+   * - ``make signoff-mo``
+     - the metal-only ECO's views, sign-off, own checks, equivalence of
+       its final netlist, lock-step check, mutant proofs and hand-off
+       views
+   * - ``make mo-views``, ``make mo-handoff``
+     - the committed views in ``views/btr_mo/``, and every view with the
+       spare, net, mask-layer and path lists in ``build/btr_mo/handoff/``
+   * - ``make check-handoff-mo``, ``make mo-abstract-compare``
+     - the views read as the chip reads them, and the abstract against
+       ``btr_fe``'s
+   * - ``make check-lockstep-mo``, ``make check-lockstep-mo-fail``
+     - ``btr_fe`` and ``btr_mo`` RTL side by side, ``reg_rdata`` allowed
+       to differ only by the exact allowances at 0x03 and 0x0D, and its
+       bad inputs
+   * - ``make own-checks-mo``, ``make check-mo-fail``
+     - chains against ``btr_fe``'s description, scan shift, reset, hold,
+       clocks against ``btr_fe``, paths, footprint, banned cells, mask
+       layers and the slack through the change, and the bad inputs of the
+       new checks
+   * - ``make check-mutant-proofs-mo``
+     - proofs that sign-off's six surviving mutants change no output on
+       ``btr_mo``'s RTL
+   * - ``make mo-pictures``
+     - the layout picture and the change map in ``runs/``
