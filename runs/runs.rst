@@ -323,6 +323,16 @@ rows of ``btr_fe`` and left every other row unchanged (``btr``,
      - 0
      - as run 28
      - ``2026-12-25_release_1.3.rst``
+   * - 30
+     - a2a198c on a copy of run 28's ``btr_fe`` database
+     - metal-only ECO ``btr_mo`` to GDS (7 spares, 22 nets), sign-off ``--only`` its layout and logic checks: 19 passed, ``ir`` and ``goals`` failed for want of the bench patches
+     - +0.446 (func), +0.158 (shift)
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - as run 28's ``btr_fe``, no cell changed
+     - ``2026-12-25_mo_first_layout.rst``
    * - 31
      - ``btr_lp`` RTL of release 1.3 with the extra bench of afe2445
      - ``--only mutants,coverage`` of ``btr_lp``: both passed, 28 of 30 and 17 of 20 mutants caught with the extra bench's new ``quiet`` case, survivors 16, 28, 97, 101 and 105, all proved
@@ -333,3 +343,13 @@ rows of ``btr_fe`` and left every other row unchanged (``btr``,
      - not run
      - not run
      - ``2026-12-25_lp_sram_enables.rst``
+   * - 32
+     - b58cd84 with the bench patches of 16e7202, on run 28's ``btr_fe`` database
+     - ``btr_mo`` with the spare choice by shortest wire (7 spares, 23 nets), sign-off ``--only`` slack and the function, power and frozen checks: every one passed, 384 cycles a burst, 54.71 mW, 0 cells changed and 29 nets rerouted by sign-off's count
+     - +0.401 (func), +0.158 (shift)
+     - 0
+     - +0.093
+     - 0
+     - not run
+     - as run 28's ``btr_fe``, no cell changed
+     - ``2026-12-25_mo_first_layout.rst``
