@@ -167,8 +167,8 @@
      head    = model.pending[0];
      carrier = head.desc[31:30];
 -    if (head.beats() != 1) fail($sformatf("registers: %s is detected; the case is mis-built", burst_name(head)));
-+    if (head.detected != detected)
-+      fail($sformatf("registers: %s is %s; the case is mis-built", burst_name(head), head.detected ? "detected" : "undetected"));
++    if (head.detected && !detected) fail($sformatf("registers: %s is detected; the case is mis-built", burst_name(head)));
++    if (!head.detected && detected) fail($sformatf("registers: %s is undetected; the case is mis-built", burst_name(head)));
      if (addr == R_MISSES) reg_write(R_MISSES, start);
  
      // Phase from a falling edge seen here, because a clock that starts
@@ -239,7 +239,7 @@
      int        carrier;
  
      for (int c = 0; c < CARRIERS; c++) begin
-@@ -390,48 +454,68 @@
+@@ -390,48 +454,72 @@
      ready_pct     = 0;
      timing_checks = 1'b0;
  
@@ -291,12 +291,17 @@
 +      for (int k = 0; k < CARRIERS && point < points; k++) begin
 +        int    offset;
 +        int    event_turn;
-+        string order;
++        string order = "same cycle";
++        string kind = "an undetected";
++        string other_name = "BURSTS";
 +
 +        race_point(point, write, addr, detected, sweep);
 +        event_turn = turn[detected];
 +        offset     = sweep ? offsets[point % 6] : event_turn;
-+        order      = (offset < event_turn) ? "event first" : (offset > event_turn) ? "write first" : "same cycle";
++        if (offset < event_turn) order = "event first";
++        if (offset > event_turn) order = "write first";
++        if (detected) kind = "a detected";
++        if (addr == R_BURSTS) other_name = "MISSES";
 +        start      = rand32() & 32'hFEFE_FEFE;
 +        data       = rand32() & ((addr == R_MISSES) ? 32'hFEFE_FEFE : 32'hFFFF_FFFF);
 +
@@ -325,7 +330,7 @@
 +          else                  want = (offset > event_turn && detected) ? 32'((data + 1) & 16'hFFFF) : data & 32'hFFFF;
 +          if (result !== want)
 +            fail($sformatf("%s write of %h against %s burst of carrier %0d at offset %0d (%s): expected %h, seen %h",
-+                           reg_name(addr), data, detected ? "a detected" : "an undetected", carrier, offset, order, want, result));
++                           reg_name(addr), data, kind, carrier, offset, order, want, result));
 +          if (addr == R_MISSES) model.set_misses(cyc, want);
 +          else                  model.set_bursts(cyc, want);
 +          model.sum_restart();
@@ -336,13 +341,12 @@
 +          raw_read((addr == R_MISSES) ? R_BURSTS : R_MISSES, result);
 +          if (result !== other)
 +            fail($sformatf("%s after a %s write against %s burst of carrier %0d at offset %0d (%s): expected %h, seen %h",
-+                           (addr == R_MISSES) ? "BURSTS" : "MISSES", reg_name(addr), detected ? "a detected" : "an undetected",
-+                           carrier, offset, order, other, result));
++                           other_name, reg_name(addr), kind, carrier, offset, order, other, result));
 +        end
          point++;
  
          // The event is seen up to one offset and never after
-@@ -443,23 +527,32 @@
+@@ -443,23 +531,32 @@
                             r ? "BURSTS" : "MISSES", offsets[i], turn[r]));
            if (turn[r] == 99 || turn[r] == offsets[0])
              fail("registers: the race offsets do not span the execute cycle; the case is mis-built");
@@ -381,7 +385,7 @@
    endtask
  
    // ====================================================================
-@@ -747,6 +840,7 @@
+@@ -747,6 +844,7 @@
        drain();
      end
      final_counters();
@@ -389,7 +393,7 @@
      check_truth(48, "backpressure");
      note($sformatf("backpressure: %0d bursts, %0d windows dropped", bursts_seen, model.drops));
    endtask
-@@ -781,6 +875,7 @@
+@@ -781,6 +879,7 @@
      reg_expect(R_DROPS, 32'd0);
      reg_expect(R_BURSTS, 32'd0);
      reg_expect(R_MISSES, 32'd0);
@@ -397,7 +401,7 @@
      reg_expect(R_EMIN, 32'd1);
      for (int c = 0; c < CARRIERS; c++) reg_expect(8'(8'h04 + c), 32'h80);
      reg_expect(R_TADDR, {21'd0, taddr});
-@@ -832,7 +927,9 @@
+@@ -832,7 +931,9 @@
      // Core reset alone in mid-traffic, then a read in the first cfg cycle after release
      core_cycles(2200);
      reg_check(R_MISSES);
@@ -407,7 +411,7 @@
      note("core reset in traffic");
      @(core_tick);
      core_drive = 1'b0;
-@@ -845,6 +942,10 @@
+@@ -845,6 +946,10 @@
  
      // cfg reset alone in mid-traffic: core untouched
      core_cycles(1500);
@@ -418,7 +422,7 @@
      note("cfg reset in traffic");
      fork
        begin
-@@ -872,10 +973,12 @@
+@@ -872,10 +977,12 @@
      end
      reg_check(R_BURSTS);
      reg_check(R_MISSES);
@@ -431,7 +435,7 @@
  
      // Shortest resets, alone and together, from random states
      for (int n = 0; n < 9; n++) begin
-@@ -1816,6 +1919,7 @@
+@@ -1816,6 +1923,7 @@
      ready_pct = 100;
      drain();
      final_counters();
