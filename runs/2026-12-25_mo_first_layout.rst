@@ -84,3 +84,49 @@ four-state reset, the SRAM and reset paths, and the clocks against
 thousandth).
 
 The whole sign-off of ``btr_mo`` in one call is part of the release run.
+
+4 Bench of the change
+=====================
+
+The bench change is three patches on a copy of ``btr_fe``'s patched bench
+(``eco/btr_mo``). Its new cases sit in existing runs: REV read after reset
+and after each reset, and written with four values (``registers``,
+``resets``); detected and undetected bursts on every carrier with
+``BURSTS`` and ``MISSES`` read about every 40 cycles in traffic; ``BURSTS``
+written to 0xFFFE and wrapping between undetected beats; 44 race points of
+reads and writes of both counters against both kinds of beat, the
+same-cycle writes among them; and the counts held through a cfg reset and
+cleared by a core reset. The sum of ``BURSTS`` and the four ``MISSES``
+counts is checked against the descriptors sent in ``registers``,
+``resets``, ``workload``, ``backpressure`` and ``random``.
+
+On ``btr_mo``'s RTL sign-off's bench passed 16 of 16, and the rewrite run
+passed in a compiled build and in four states. Fourteen hand mutants of
+the change, each a copy of the patched RTL that was never committed, were
+run in both simulators. Each failed at least one run, as listed below.
+
+=================================================  ===============================================
+Mutant                                             Runs that fail
+=================================================  ===============================================
+``count_event`` = ``burst_event``                  abandon, backpressure, lags, random, registers,
+                                                   resets, uwlen, workload
+``count_event`` = ``miss_event``                   all but resets and transfer
+REV at 0x0F, REV at 0x0B                           registers, resets
+REV reads 0                                        registers, resets
+REV a writable register                            registers
+REV drives all 32 bits                             registers, resets
+event wins over a same-cycle ``BURSTS`` write      registers
+``BURSTS`` write lost on any event                 registers
+``MISSES`` event lost on a ``BURSTS`` write        registers
+``MISSES`` one cycle late                          registers
+``BURSTS`` one cycle late                          registers
+``BURSTS`` stops at 0xFFFF                         abandon, registers
+miss event one cycle late in the resampler         as the first mutant
+=================================================  ===============================================
+
+``btr_fe``'s RTL fails 8 of the 13 runs on this bench, first on REV
+reading 0 and then on ``BURSTS`` counting undetected bursts. The race
+checks run in ``registers`` on one seed. The counters' timing is taken
+from the read request at 8.70 ns, and the sum check skips a stretch with a
+wrap, a saturation or a write, so the races leave it nothing to check in
+``registers``.
