@@ -99,6 +99,7 @@ Commit      Beside              Time        Outcome
 e015e5e     nothing             22 min      15 of 15 steps passed
 3e4f2c2     run 28              26 min      19 of 20 steps passed
 2cc983a     run 29              38 min      20 of 20 steps passed
+b9ddbfd     run 33              38 min      24 of 24 steps passed
 ==========  ==================  ==========  ==================================
 
 Commit e015e5e is release 1.2 with the first version of its record, which
@@ -106,6 +107,14 @@ changed documents only. The step that failed on 3e4f2c2 was the bad input
 of the change count. It read its log from the wrong folder when CI gave the
 check a folder of its own, and commit 3b735a1 fixed it. The steps of the
 functional ECO took 3.5 minutes when run alone.
+
+The run on b9ddbfd, the commit of release run 33, ran at the lowest
+priority while run 33 used 12 cores, and it gives each step's seconds. The
+longest steps were the mutant proofs of ``btr`` (559 s), its function
+checks (290 s) and the lock-step check of ``btr_mo`` with its bad inputs
+(239 s). The four steps of ``btr_mo`` took 7.1 minutes. CI has not been
+timed on an idle machine since release 1.2, so whether it stays within 30
+minutes there is not measured.
 
 4 Run times
 ===========

@@ -272,14 +272,16 @@ Picture                  Content
 
 The items below stay open in release 1.3.
 
-* Eight mutants of ``btr_lp`` survive the locked bench. An extra bench
-  catches one and ``make check-mutant-proofs-lp`` proves five. The other
-  two are listed in ``signoff/pending``: ``u_uw.streaming`` held, on which
-  the induction stays undecided, and the read enable of buffer 5 stuck
-  at 1, for which neither a test nor a proof was found. ``make
-  check-mutant-proofs-lp`` therefore fails with 5 of 6, and ``make signoff``
-  does not run it. The extra bench does not count at a release (Surviving
-  mutants of btr_lp: two more proved, Section 4).
+* The cut of ``REV`` in ``btr_mo`` loads a net of the ``MISSES`` write
+  decode with a wire to its NAND2 spare, 170 um from the net's drive-1
+  driver. The path from ``hold_addr`` to the ``MISSES`` counts becomes the
+  worst setup path of the block, +0.401 ns against ``btr_fe``'s worst of
+  +0.684 ns (Metal-only ECO btr_mo, first layouts, Section 2).
+* Sign-off's mutant draw on ``btr_mo`` took none of its mutants from the
+  change. Fourteen hand mutants of it each failed the patched bench, and
+  the six survivors, all in released logic, are proved on ``btr_mo``'s RTL
+  by ``make check-mutant-proofs-mo`` (Metal-only ECO btr_mo, first
+  layouts, Section 4).
 * The worst ``func`` setup path of ``btr_fe`` runs from the resampler's
   descriptor register across the block to a ``MISSES`` count. Its slack is
   +0.684 ns, against +1.558 ns in ``btr_eco`` (Oujda-BTR integration notes,
