@@ -1363,23 +1363,26 @@ this plan first.
 15.5 Spare cells taken
 ----------------------
 
-The first layout (run 30) took seven of the 464 spare logic cells of
+The layout of run 32 took seven of the 464 spare logic cells of
 ``btr_fe``. The gates and the nets they join are listed below.
 
 ================  ==========  ===========  ===========================================
 Term              Cell        Cluster      Nets joined
 ================  ==========  ===========  ===========================================
-``count_event``   INV2        8            ``burst_event``
-``count_event``   NOR2        8            ``miss_event``, the inverter
+``count_event``   INV2        14           ``burst_event``
+``count_event``   NOR2        14           ``miss_event``, the inverter
 ``rev_read``      NAND2       6            two buffered copies of ``hold_addr[1:0]``
-``rev_read``      NOR2        6            two nets of the address decode
-``rev_read``      NAND2       1            the decode of ``register_read``, the NOR
-``rev_read``      INV2        7            the released input of ``core_rdata[0]``
+``rev_read``      NOR2        1            two nets of the address decode
+``rev_read``      NAND2       1            the decode that ``MISSES`` also uses, the NOR
+``rev_read``      INV2        6            the released input of ``core_rdata[0]``
 ``rev_read``      OAI21       6            the three gates above
 ================  ==========  ===========  ===========================================
 
-Twenty-two nets changed: the 10 nets of ``btr_fe`` that a spare input joined
-or a load left, 7 tie nets that lost loads, and 5 new nets. The largest
-fanout reached is 6, on ``hold_addr[1]``. The lists are ``mo_spares_used.txt``
-and ``mo_nets.txt`` of the hand-off, and the spares left are listed by
-cluster and kind in ``mo_spares_left.txt``.
+Each gate takes the free spare of its kind that gives its nets the
+shortest wire, so the two gates on the address decode sit in cluster 1
+beside the register port and the rest in cluster 6 beside ``u_regs``.
+Twenty-three nets changed: the 8 nets of ``btr_fe`` that a spare input
+joined or a load left, 8 tie nets that lost loads, and 7 new nets. The
+largest fanout reached is 6, on ``hold_addr[1]``. The lists are
+``mo_spares_used.txt`` and ``mo_nets.txt`` of the hand-off, and the
+spares left are listed by cluster and kind in ``mo_spares_left.txt``.
