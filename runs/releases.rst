@@ -11,12 +11,16 @@ Oujda-BTR releases
 
 A release of the block is a commit from which one ``make signoff`` in a
 clean checkout builds and signs off every level, followed by sign-off's
-release bars on that build. Releases are named by commit. Release 1.3 is
+release bars on that build. Releases are named by commit. Release 1.4 is
 the latest, and every release is listed below with the record of its runs.
+The release bars were not run on release 1.4's build (its record, Section
+4).
 
 =======  =========  ===========  =========================================  ============================================
 Release  Commit     Runs         Levels                                     Record
 =======  =========  ===========  =========================================  ============================================
+1.4      b9ddbfd    33           ``btr``, ``btr_eco``, ``btr_150``,         Release 1.4: run 33
+                                 ``btr_lp``, ``btr_fe``, ``btr_mo``
 1.3      3e4f2c2    28 and 29    ``btr``, ``btr_eco``, ``btr_150``,         Release 1.3: runs 28 and 29
                                  ``btr_lp``, ``btr_fe``
 1.2      2bcfeb7    25 and 26    ``btr``, ``btr_eco``, ``btr_150``,         Release 1.2: runs 25 and 26

@@ -1,22 +1,24 @@
 .. ======================================================================
-.. results.rst : measured results of release 1.3
+.. results.rst : measured results of release 1.4
 .. ======================================================================
 
 ==============================================
-Oujda-BTR measured results of release 1.3
+Oujda-BTR measured results of release 1.4
 ==============================================
 
 1 Release
 =========
 
-Release 1.3 is commit 3e4f2c2. It holds five levels of the block, all
+Release 1.4 is commit b9ddbfd. It holds six levels of the block, all
 signed off: the frozen ``btr``, ``btr_eco`` after the kit update, the
-150 MHz speed grade ``btr_150``, the power derivative ``btr_lp`` and the
-functional ECO ``btr_fe``. The results of Section 2 were measured in
-run 28, one ``make signoff`` from a clean checkout of 3e4f2c2 that built
-and signed off all five levels. ``make compare-build`` found the netlists,
-DEFs and GDS of ``btr``, ``btr_eco``, ``btr_150`` and ``btr_lp`` equal to
-those of release 1.2 (Release 1.3: runs 28 and 29, Sections 2 and 3).
+150 MHz speed grade ``btr_150``, the power derivative ``btr_lp``, the
+functional ECO ``btr_fe`` and the metal-only ECO ``btr_mo``. Run 33, one
+``make signoff`` from a clean checkout of b9ddbfd, built and signed off all
+six levels, and ``make compare-build`` found the netlists, DEFs and GDS of
+the five levels of release 1.3 equal to those of run 28 (Release 1.4: run
+33, Sections 2 and 3). The figures of those five levels in Section 2 are
+therefore run 28's, and those of ``btr_mo`` are listed in the README and in
+the record of run 33, Section 2.
 
 Sign-off means the installed ``signoff`` command. The other figures come
 from the project's own scripts, run in the same call.
@@ -270,7 +272,7 @@ Picture                  Content
 4.1 Open items
 --------------
 
-The items below stay open in release 1.3.
+The items below stay open in release 1.4.
 
 * The cut of ``REV`` in ``btr_mo`` loads a net of the ``MISSES`` write
   decode with a wire to its NAND2 spare, 170 um from the net's drive-1
@@ -308,7 +310,7 @@ The items below stay open in release 1.3.
 4.2 Checks not run or run in part
 ---------------------------------
 
-The checks below were not run on release 1.3, or ran only in part. The
+The checks below were not run on release 1.4, or ran only in part. The
 full list for the chip is in the integration notes (Oujda-BTR integration
 notes, Section 15, Checks not run).
 

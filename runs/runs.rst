@@ -15,9 +15,10 @@ the fast corner, both from the stage named. The flow's own figures rest on
 nominal extraction scaled for each corner, so they are estimates against
 sign-off's max and min RC. Area is standard-cell area without fill. The
 file ``signoff.csv`` beside this table is written by the sign-off command's
-``--record`` option: last in run 28 for all five levels, which added the
-rows of ``btr_fe`` and left every other row unchanged (``btr``,
-``btr_eco`` and ``btr_150`` as since run 16, ``btr_lp`` as in run 23).
+``--record`` option: last in run 33 for all six levels, which added the
+rows of ``btr_mo`` and left every other row unchanged (``btr``,
+``btr_eco`` and ``btr_150`` as since run 16, ``btr_lp`` as in run 23,
+``btr_fe`` as in run 28).
 
 .. list-table::
    :header-rows: 1
@@ -353,3 +354,13 @@ rows of ``btr_fe`` and left every other row unchanged (``btr``,
      - not run
      - as run 28's ``btr_fe``, no cell changed
      - ``2026-12-25_mo_first_layout.rst``
+   * - 33
+     - clean checkout of b9ddbfd, ``make signoff`` (all six levels), release 1.4
+     - whole sign-off: PASS on ``btr``, ``btr_eco``, ``btr_150``, ``btr_lp``, ``btr_fe`` and ``btr_mo``, every project check passed; the five released levels' netlists, DEFs and GDS equal to release 1.3's, ``btr_mo``'s equal to run 32's
+     - +1.628, +1.558, +0.371, +1.689, +0.684, +0.401 (func)
+     - 0
+     - +0.042, +0.094, +0.066, +0.054, +0.094, +0.093
+     - 0
+     - 0
+     - as runs 28 and 32
+     - ``2026-12-25_release_1.4.rst``

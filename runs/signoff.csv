@@ -69,3 +69,17 @@ btr_lp,setup_slack_ns,1.68923
 btr_lp,synth_cells,40937
 btr_lp,timed_endpoints,32830
 btr_lp,wire_length_um,3.20592e+06
+btr_mo,bench_burst_cycles,384
+btr_mo,cell_area_um2,971764
+btr_mo,core_area_um2,3.0752e+06
+btr_mo,die_area_um2,3.15323e+06
+btr_mo,excepted_endpoints,3034
+btr_mo,exceptions,10
+btr_mo,hold_slack_ns,0.093378
+btr_mo,max_delays_ns,8.7
+btr_mo,period_ns,8.7
+btr_mo,power_mw,54.7127
+btr_mo,setup_slack_ns,0.157912
+btr_mo,synth_cells,46524
+btr_mo,timed_endpoints,32504
+btr_mo,wire_length_um,3.06441e+06

@@ -19,18 +19,16 @@ of release 1.0.
 ## Targets and results
 
 The main targets of the specification are listed below against the measured
-results. The five released levels' figures are those of release 1.3 (commit
-3e4f2c2, run 28, one `make signoff` from a clean checkout, record
-`runs/2026-12-25_release_1.3.rst`); those of `btr_mo` come from runs 30 and
-32 on a copy of run 28's `btr_fe` database (record
-`runs/2026-12-25_mo_first_layout.rst`), whose sign-off ran in parts.
-Sign-off means the installed `signoff` command; the other figures come from
-the project's own scripts. [runs/results.rst](runs/results.rst) holds every
+results of release 1.4 (commit b9ddbfd) from run 33, one `make signoff`
+from a clean checkout of it that built and signed off all six levels
+(record `runs/2026-12-25_release_1.4.rst`). Sign-off means the installed
+`signoff` command; the other figures come from the project's own scripts,
+run in the same call. [runs/results.rst](runs/results.rst) holds every
 target.
 
 | Target | Specification | Frozen, `btr` | ECO, `btr_eco` | Grade, `btr_150` | Power derivative, `btr_lp` | Functional ECO, `btr_fe` | Metal-only ECO, `btr_mo` | Measured by |
 |---|---|---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | every check passed, in parts | sign-off |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
 | core_clk period, func | 8.70 ns; grade 6.666 ns | 8.70 ns | 8.70 ns | 6.666 ns | 8.70 ns | 8.70 ns | 8.70 ns | sign-off |
 | core_clk setup, slow, 0.26 ns uncertainty, 5 % OCV | slack >= 0 | +1.628 ns | +1.558 ns | +0.371 ns | +1.689 ns | +0.684 ns | +0.401 ns | sign-off |
 | Setup, every mode and corner | slack >= 0 | +0.374 ns (shift, slow) | +0.160 ns (shift, slow) | +0.371 ns (func, slow) | +1.689 ns (func, slow) | +0.158 ns (shift, slow) | +0.158 ns (shift, slow) | sign-off |
@@ -49,11 +47,12 @@ target.
 
 ## Status
 
-Release 1.3, commit 3e4f2c2, is the latest release, signed off on five
-levels in runs 28 and 29 (record `runs/2026-12-25_release_1.3.rst`). The
-metal-only ECO `btr_mo` passed every sign-off check in the parts of runs 30
-and 32 and every own check run on it; its whole sign-off in one call is
-part of the release run of release 1.4. What stays open is listed below.
+Release 1.4, commit b9ddbfd, is the latest release. Run 33, one `make
+signoff` from a clean checkout beside the lock, gave SIGNOFF PASS on all
+six levels with every project check, and the five released levels came out
+equal, file for file, to release 1.3's (record
+`runs/2026-12-25_release_1.4.rst`). `signoff run --release` was not run on
+this build. What stays open is listed below.
 
 * The `btr_mo` cut of `REV` loads a `MISSES` write decode net, whose path falls from +0.684 to +0.401 ns (integration notes, 14.5).
 * The worst `func` setup path of `btr_fe` crosses the block (measured results, 4.1).
@@ -63,7 +62,7 @@ part of the release run of release 1.4. What stays open is listed below.
 * Synthesis gives 46,298 cells against 31,000 planned (measured results, 4.1).
 * CI was timed only beside the release run, 24 of 24 steps in 38 minutes (releases, Section 3).
 * The lock check applies only beside the lock (measured results, 4.2).
-* Release bars leave out the run `rewrite`, the extra benches and the extra DRC rules (measured results, 4.2).
+* `signoff run --release` was not run on release 1.4's build; release 1.3's levels passed it in run 29 (release 1.4 record, Section 4).
 * Density, SRAM internals, dynamic drop, some arcs and compare points are unchecked (measured results, 4.2).
 
 ## Use
