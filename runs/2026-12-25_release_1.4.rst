@@ -21,7 +21,8 @@ settle every survivor. The RTL, flow and constraints of the released
 levels build the same netlists, DEFs and GDS as release 1.3 (Section 3).
 
 Run 33 was the release call: one ``make signoff`` that built and signed
-off all six levels from a clean checkout, with every project script.
+off all six levels from a clean checkout, with every project script, and
+``signoff run --release`` of ``btr_mo`` on that build.
 
 2 Run 33: make signoff from a clean checkout of b9ddbfd
 =======================================================
@@ -127,16 +128,31 @@ equal, and the command exited 0:
 The netlist, DEF and synthesized netlist of ``btr_mo`` equal those of run
 32 by sha256.
 
-4 What was not run
+4 Release bars
+==============
+
+Run 34, ``signoff run --release -j 12`` of ``btr_mo`` on run 33's build,
+with its own ``--out`` and the ``-D`` settings of ``make signoff-mo``, ran
+from 18:40:42 to 18:53:01 and passed the release bars, with ``record``
+holding every figure to the rows that run 33 wrote:
+
+::
+
+   PASS  gatesim      24 of 24 items passed, 672 s
+   PASS  mutants      2 of 2 items passed, 734 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS btr_mo: 32 passed; not applicable: levels, faults
+
+The release run of ``btr_fe`` that followed was stopped after four minutes,
+and those of ``btr``, ``btr_eco``, ``btr_150`` and ``btr_lp`` were not
+started, because the session had no time left for them (about 15 minutes
+each). These five levels are equal, file for file, to release 1.3's, whose
+release bars all passed in run 29 on the same netlists, DEFs and GDS.
+
+5 What was not run
 ==================
 
-``signoff run --release`` was not run on this build: the release call
-ended too late in the session for the six release runs (about 15 minutes
-each). The five released levels are equal, file for file, to release
-1.3's, whose release bars all passed in run 29. ``btr_mo``'s whole sign-off
-passed in this run, but it has not been held to the release bars, which
-leave out its extra bench run and the kit's extra DRC rules.
-
-CI ran on b9ddbfd beside this run at the lowest priority and passed 24 of
-24 steps in 38 minutes (Oujda-BTR releases, Section 3). It was not timed on
-an idle machine.
+CI ran on b9ddbfd beside run 33 at the lowest priority and passed 24 of 24
+steps in 38 minutes (Oujda-BTR releases, Section 3). It was not timed on
+an idle machine. ``make check-lanes`` and the released levels' mutant
+proofs ran in run 33 as in release 1.3.

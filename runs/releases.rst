@@ -13,8 +13,8 @@ A release of the block is a commit from which one ``make signoff`` in a
 clean checkout builds and signs off every level, followed by sign-off's
 release bars on that build. Releases are named by commit. Release 1.4 is
 the latest, and every release is listed below with the record of its runs.
-The release bars were not run on release 1.4's build (its record, Section
-4).
+On release 1.4's build the release bars ran on ``btr_mo`` alone (its
+record, Section 4).
 
 =======  =========  ===========  =========================================  ============================================
 Release  Commit     Runs         Levels                                     Record

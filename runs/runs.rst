@@ -364,3 +364,13 @@ rows of ``btr_mo`` and left every other row unchanged (``btr``,
      - 0
      - as runs 28 and 32
      - ``2026-12-25_release_1.4.rst``
+   * - 34
+     - run 33's build
+     - ``signoff run --release`` of ``btr_mo``: SIGNOFF PASS (32 passed), ``record`` held; the run of ``btr_fe`` stopped, the other four not started
+     - as run 33
+     - 0
+     - as run 33
+     - 0
+     - 0
+     - as run 33
+     - ``2026-12-25_release_1.4.rst``

@@ -51,8 +51,9 @@ Release 1.4, commit b9ddbfd, is the latest release. Run 33, one `make
 signoff` from a clean checkout beside the lock, gave SIGNOFF PASS on all
 six levels with every project check, and the five released levels came out
 equal, file for file, to release 1.3's (record
-`runs/2026-12-25_release_1.4.rst`). `signoff run --release` was not run on
-this build. What stays open is listed below.
+`runs/2026-12-25_release_1.4.rst`). `signoff run --release` passed on
+`btr_mo` (32 passed); the five released levels were not run through it
+again. What stays open is listed below.
 
 * The `btr_mo` cut of `REV` loads a `MISSES` write decode net, whose path falls from +0.684 to +0.401 ns (integration notes, 14.5).
 * The worst `func` setup path of `btr_fe` crosses the block (measured results, 4.1).
@@ -62,7 +63,7 @@ this build. What stays open is listed below.
 * Synthesis gives 46,298 cells against 31,000 planned (measured results, 4.1).
 * CI was timed only beside the release run, 24 of 24 steps in 38 minutes (releases, Section 3).
 * The lock check applies only beside the lock (measured results, 4.2).
-* `signoff run --release` was not run on release 1.4's build; release 1.3's levels passed it in run 29 (release 1.4 record, Section 4).
+* The release bars ran on `btr_mo` alone; the other five levels, equal to release 1.3's, passed them in run 29 (release 1.4 record, Section 4).
 * Density, SRAM internals, dynamic drop, some arcs and compare points are unchecked (measured results, 4.2).
 
 ## Use
