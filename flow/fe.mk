@@ -7,13 +7,14 @@
 # ------------------------------------------------------------------------------
 # The ECO is the frozen RTL with the patches of eco/btr_fe, taken into the
 # routed database of btr_eco. Patches that name rtl/ change the RTL, those
-# that name tb/ or tests/ the bench; both apply to copies.
+# that name tb/ or tests/ the bench; both apply to copies. The bench then
+# takes the ingest cases of tests/ingest.
 FE_DIR          ?= build/btr_fe
 FE_RTL_DIR      := $(FE_DIR)/rtl
 FE_BENCH_DIR    := $(FE_DIR)/tb
 FE_ALL_PATCHES  := $(sort $(wildcard eco/btr_fe/*.patch))
 FE_PATCHES      := $(foreach patch,$(FE_ALL_PATCHES),$(if $(shell grep -l '^+++ b/rtl/' $(patch)),$(patch)))
-FE_BENCH_PATCHES = $(filter-out $(FE_PATCHES),$(FE_ALL_PATCHES))
+FE_BENCH_PATCHES = $(filter-out $(FE_PATCHES),$(FE_ALL_PATCHES)) $(sort $(wildcard tests/ingest/*.patch))
 FE_BENCH_FILES  := tb/btr_model.sv tb/btr_env.sv tb/btr_tb.sv tests/cases/btr_cases.svh
 FE_RTL_FILES     = $(addprefix $(FE_RTL_DIR)/,$(notdir $(RTL_FILES)))
 FE_KIT          := $(FE_DIR)/kit
