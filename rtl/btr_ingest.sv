@@ -321,7 +321,9 @@ module btr_ingest #(
   // Free buffer choice
   // ------------------------------------------------------------------
   // The scheduler shows an allocation as busy only from the next cycle.
-  // The buffer claimed in this cycle is masked here.
+  // The buffer claimed in this cycle is masked here. It shows a buffer
+  // freed by an abandon only from the cycle after abandon_mask, so the
+  // mask is taken here too and the buffer is free on the next beat.
   logic [5:0] claimed;
   logic [5:0] free_now;
   logic       have_free;
@@ -334,7 +336,7 @@ module btr_ingest #(
     end
   end
 
-  assign free_now  = buf_free & ~claimed;
+  assign free_now  = (buf_free | abandon_mask) & ~claimed;
   assign have_free = |free_now;
 
   always_comb begin
@@ -377,7 +379,8 @@ module btr_ingest #(
 
       complete[t]  = (allocate[t] && field_len[t] == 9'd0) || (in_window[t] && last_word[t]);
       advance[t]   = complete[t] || drop[t];
-      frame_end[t] = beat_hit[t] && !beat_sob && beat_eob;
+      // A beat with both flags restarts the tracker and then stops it.
+      frame_end[t] = beat_hit[t] && beat_eob;
       abandon[t]   = state[t] == TRACK_OPEN &&
                      (!ctrl_enable || restart[t] || (frame_end[t] && !complete[t]));
     end
