@@ -226,11 +226,7 @@ foreach row [$block getRows] {
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-if {$flow_level eq "btr"} {
-    source [file dirname [info script]]/pins.tcl
-} else {
-    source [file dirname [info script]]/pins_release.tcl
-}
+source [file dirname [info script]]/pins_release.tcl
 
 # ----------------------------------------------------------------------------
 # Scan flops

@@ -2,7 +2,7 @@
 # pins_release.tcl : signal pins at the released abstract's places
 # ============================================================================
 
-# The speed grade is a drop-in for the chip, so every signal pin takes the
+# Every level is a drop-in for the chip, so every signal pin takes the
 # shape and layer that the released abstract gives it, and none is placed
 # anew. Supply pins come from the grid, which is the released one.
 set release_lef  [file normalize [file dirname [info script]]/../views/btr/btr.lef]

@@ -10,12 +10,9 @@ read_stage floorplan
 set place_density 0.60
 
 # ----------------------------------------------------------------------------
-# First placement for the scan order and the pin order
+# First placement for the scan order
 # ----------------------------------------------------------------------------
 global_placement -skip_io -density $place_density
-if {$flow_level eq "btr"} {
-    source [file dirname [info script]]/pins.tcl
-}
 
 # ----------------------------------------------------------------------------
 # Scan chains
