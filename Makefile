@@ -71,11 +71,11 @@ endef
 # Layout stages
 # ------------------------------------------------------------------------------
 floorplan: synth
-	$(call run_stage,floorplan,$(SETUP_TCL) flow/scan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pins_release.tcl \
+	$(call run_stage,floorplan,$(SETUP_TCL) flow/scan.tcl flow/scan_swap.tcl flow/pins_release.tcl \
 	    views/btr/btr.lef flow/pdn.tcl flow/floorplan.tcl $(OUTLINE_FILE) $(FLOW_NETLIST) $(SDC_FILES) $(KIT_FILES))
 
 place: floorplan
-	$(call run_stage,place,$(SETUP_TCL) flow/scan.tcl flow/scan_stitch.tcl flow/pins.tcl flow/place.tcl \
+	$(call run_stage,place,$(SETUP_TCL) flow/scan.tcl flow/scan_stitch.tcl flow/place.tcl \
 	    $(FLOW_DIR)/floorplan.odb $(SDC_FILES) $(KIT_FILES))
 
 cts: place
@@ -302,7 +302,7 @@ SIGNOFF_PROOFS ?= check-mutant-proofs check-mutant-proofs-fail
 # database and the metal-only ECO on the functional ECO's, whatever the
 # frozen verdict, and the hand-off views of every
 # level are written again with sign-off's parasitics.
-signoff: handoff-views
+signoff: handoff-views ingest-bench
 	-signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) -D syn=$(SYNTH_DIR) -D flow=$(FLOW_DIR) \
 	    -D handoff=$(HANDOFF_DIR) $(SIGNOFF_ARGS)
 	@status=0; \
@@ -321,7 +321,8 @@ signoff: handoff-views
 	$(MAKE) --no-print-directory signoff-mo MO_SIGNOFF_ARGS='$(SIGNOFF_ARGS)' \
 	    || { status=1; echo "signoff: FAIL: signoff-mo"; }; \
 	for step in own-checks-eco handoff handoff-eco check-abstract-selftest check-handoff check-handoff-selftest \
-	            check-lanes check-scripts-fail check-lockstep check-lockstep-fail power-report power-report-lp power-report-fail \
+	            check-lanes check-scripts-fail check-lockstep check-lockstep-fail check-ingest-cases check-ingest-cases-fail \
+	            power-report power-report-lp power-report-fail \
 	            $(SIGNOFF_PROOFS); do \
 	    $(MAKE) --no-print-directory $$step FLOW_DIR=$(FLOW_DIR) SYNTH_DIR=$(SYNTH_DIR) CHECKS_DIR=$(LEVEL_DIR)/checks \
 	        || { status=1; echo "signoff: FAIL: $$step"; }; \
@@ -353,6 +354,7 @@ include flow/mo.mk
 -include scripts/lockstep.mk
 include scripts/lockstep_fe.mk
 include scripts/lockstep_mo.mk
+include scripts/ingest_cases.mk
 -include scripts/power.mk
 
 # The decap cells' DRC run on copies of the released routed database

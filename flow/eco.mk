@@ -122,7 +122,7 @@ own-checks-eco: eco
 # Sign-off
 # ------------------------------------------------------------------------------
 # Sign-off and the own checks both run, and either failing fails the target.
-signoff-eco: eco handoff-eco-views
+signoff-eco: eco handoff-eco-views ingest-bench
 	@status=0; \
 	signoff run signoff/btr_eco.toml -j $(ECO_SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) \
 	    -D syn=$(SYNTH_DIR) -D flow=$(FLOW_DIR) -D eco=$(ECO_DIR) -D kit=$(ECO_KIT) \

@@ -100,7 +100,7 @@ include scripts/grade_checks.mk
 # The released level's final layout, rebuilt by the same make, is the
 # footprint that the grade's [frozen] table holds it to.
 .PHONY: signoff-150
-signoff-150: grade-handoff-views final
+signoff-150: grade-handoff-views final ingest-bench
 	@status=0; \
 	signoff run signoff/btr_150.toml -j $(SIGNOFF_CORES) --out $(GRADE_SIGNOFF_OUT) \
 	    -D syn=$(GRADE_SYNTH_DIR) -D flow=$(GRADE_FLOW_DIR) -D kit=$(GRADE_KIT) -D handoff=$(GRADE_HANDOFF_DIR) \

@@ -141,7 +141,7 @@ include scripts/lp_checks.mk
 # The released level's final layout, rebuilt by the same make, is the
 # footprint that the derivative's [frozen] table holds it to.
 .PHONY: signoff-lp
-signoff-lp: lp-handoff-views final
+signoff-lp: lp-handoff-views final ingest-bench
 	@status=0; \
 	signoff run signoff/btr_lp.toml -j $(SIGNOFF_CORES) --out $(LP_SIGNOFF_OUT) \
 	    -D syn=$(LP_SYNTH_DIR) -D flow=$(LP_FLOW_DIR) -D kit=$(LP_KIT) -D handoff=$(LP_HANDOFF_DIR) \

@@ -28,7 +28,7 @@ ci:
 	@$(MAKE) --no-print-directory ci-summary
 
 ci-function:
-	$(call ci_step,function,signoff run signoff/btr.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(CI_DIR)/function)
+	$(call ci_step,function,$(MAKE) --no-print-directory ingest-bench && signoff run signoff/btr.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(CI_DIR)/function)
 
 ci-layout:
 	$(call ci_step,layout,$(MAKE) --no-print-directory ci-flow)
@@ -41,6 +41,7 @@ ci-early:
 
 ci-own-checks:
 	$(call ci_step,own-checks,$(MAKE) --no-print-directory check-scripts-fail)
+	$(call ci_step,ingest-cases,$(MAKE) --no-print-directory check-ingest-cases-fail)
 	$(call ci_step,mutant-proofs,$(MAKE) --no-print-directory check-mutant-proofs check-mutant-proofs-fail CHECKS_DIR=$(CI_DIR)/checks)
 
 # The 150 MHz grade: its bench at 6.666 ns (sign-off reads the updated
@@ -48,7 +49,7 @@ ci-own-checks:
 # placement with the floorplan and footprint checks, the equivalence of its
 # placed netlist and the early sign-off of its placed layout
 ci-grade:
-	$(call ci_step,grade-function,$(MAKE) --no-print-directory grade-kit && \
+	$(call ci_step,grade-function,$(MAKE) --no-print-directory grade-kit ingest-bench && \
 	    signoff run signoff/btr_150.toml --only lock$(comma)design$(comma)bench --out $(CI_DIR)/function_150)
 	$(call ci_step,grade-layout,$(MAKE) --no-print-directory check-floorplan-150 check-floorplan-150-selftest \
 	    check-footprint-fail check-cells-fail)
@@ -61,7 +62,7 @@ ci-grade:
 # netlist with the patched RTL, the early sign-off of its placed layout and
 # the lock-step comparison of the patched RTL with the released one
 ci-lp:
-	$(call ci_step,lp-function,$(MAKE) --no-print-directory lp-rtl lp-kit && \
+	$(call ci_step,lp-function,$(MAKE) --no-print-directory lp-rtl lp-kit ingest-bench && \
 	    signoff run signoff/btr_lp.toml --only lock$(comma)design$(comma)bench --out $(CI_DIR)/function_lp)
 	$(call ci_step,lp-layout,$(MAKE) --no-print-directory check-floorplan-lp check-floorplan-lp-selftest \
 	    check-clock-branch-fail)

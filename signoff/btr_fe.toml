@@ -123,13 +123,15 @@ reason = "address, data and direction are held while the request is high and use
 # Directed bench run
 # ----------------------------------------------------------------------
 # The main bench holds its twelve runs, so the coefficient rewrite around
-# the resampler's read runs as a further run of the same bench.
+# the resampler's read and the two ingest cases, a window opening on the
+# beat after an abandon and a superframe of one beat, run as further runs
+# of the same bench.
 [[extra_bench]]
 top       = "btr_tb"
 files     = ["build/btr_fe/tb/btr_model.sv", "build/btr_fe/tb/btr_env.sv", "build/btr_fe/tb/btr_tb.sv"]
 inc       = ["build/btr_fe/tb"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=rewrite +seed=13"]
+plusargs  = ["+test=rewrite +seed=13", "+test=abandon_free +seed=41", "+test=single_beat_frame +seed=42"]
 
 # ----------------------------------------------------------------------
 # Committed hand-off views

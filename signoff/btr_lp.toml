@@ -141,6 +141,16 @@ inc       = ["tests/cases/btr_lp_extra"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=stale_parts +seed=21", "+test=quiet +seed=22"]
 
+# Ingest cases beyond the locked bench, on a copy of it patched by make:
+# a window opening on the beat after an abandon takes the abandoned
+# buffer, and a superframe of one beat stops its tracker.
+[[extra_bench]]
+top       = "btr_tb"
+files     = ["build/ingest/tb/btr_model.sv", "build/ingest/tb/btr_env.sv", "build/ingest/tb/btr_tb.sv"]
+inc       = ["build/ingest/tb"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=abandon_free +seed=41", "+test=single_beat_frame +seed=42"]
+
 # ----------------------------------------------------------------------
 # Committed hand-off views
 # ----------------------------------------------------------------------
