@@ -61,6 +61,10 @@ It falls when the core enters reset, two edges after ``core_rst_n`` falls, and
 rises on the first edge after the core leaves reset, three edges after
 ``core_rst_n`` rises.
 
+A superframe of one beat carries ``chn_sob`` and ``chn_eob`` on the same beat.
+That beat restarts the carrier's time plan and then stops it, so the carrier's
+later beats are not captured until its next ``chn_sob``.
+
 The demodulator stream holds ``dmd_valid`` and the beat's data stable until
 ``dmd_ready`` takes it. A burst leaves as one descriptor beat (``dmd_sob`` =
 1) and ``L`` sample beats, with ``dmd_eob`` on the last. An undetected burst is

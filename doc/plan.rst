@@ -226,8 +226,12 @@ and beats are discarded.
   after it is abandoned and counted in ``DROPS``, and a window that would open
   on the eob beat itself is dropped and counted. A ``chn_sob`` or a clear of
   ``CTRL.ENABLE`` during an open window abandons it the same way.
+* A beat with both ``chn_sob`` and ``chn_eob`` set restarts the tracker and
+  then stops it, so nothing of the carrier is captured until its next
+  ``chn_sob``.
 
-A buffer of an abandoned window is free again at once.
+A buffer of an abandoned window is free again at once, so a window that opens
+on the next beat of any carrier can take it.
 
 4.2 Scheduling
 --------------
@@ -471,9 +475,11 @@ The plan estimated 630,000 um2 of cells, which gave a core of
 ``(630,000 + 636,700) / 0.52 / 0.95 = 2.56 mm2``, since the keep-out covers a
 fifth of the width and a quarter of the height, 1/20 of the core.
 
-The RTL was frozen at commit 84eaf1f. Its scan netlist holds 882,285 um2 of
-standard cells, each flop counted at its scan twin's size, beside
-636,656 um2 of SRAM, so the outline was set as follows.
+The RTL was frozen at commit 84eaf1f. Its one change since, the ingest mend
+of commit 278b08f (Section 4.1), keeps the outline and every pin place. The
+frozen scan netlist holds 882,285 um2 of standard cells, each flop counted
+at its scan twin's size, beside 636,656 um2 of SRAM, so the outline was set
+as follows.
 
 ==============================  =====================================================
 Item                            Value
@@ -527,6 +533,10 @@ the west edge. The demodulator stream is on the east edge below the keep-out.
 The register port, ``cfg_clk``, ``cfg_rst_n`` and the scan ports are on the
 south edge, in the gap of the south strip.
 
+Release 1.0 placed the pins by the first placement's order. Since the ingest
+mend every level, ``btr`` included, takes each signal pin's shape and layer
+from the released abstract in ``views/btr``, so the chip's pin places stay.
+
 10.4 Power grid
 ---------------
 
@@ -577,7 +587,7 @@ needs no ECO.
 ``btr_150`` is a faster derivative of the released block for a hub whose
 channelizer runs at 150 MHz. It replaces release 1.0 in the same chip, so its
 function, ports, outline, keep-out, macro places and pin places are those of
-release 1.0. The RTL is the frozen RTL of commit 84eaf1f without change. The
+release 1.0. The RTL is the frozen RTL (Section 10.1) without change. The
 grade is built on the updated kit of Section 11 from synthesis on, so no
 banned cell is ever used, and both the flow's wire values and sign-off's
 extraction carry 10 % more capacitance on Metal2 to Metal5.

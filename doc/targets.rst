@@ -27,7 +27,8 @@ builds.
        and mutants, the flow through global placement with the floorplan
        and scan check, the equivalence check of the placed netlist against
        the RTL, the early sign-off of the placed layout, the own checks'
-       bad-input tests, and the mutant proofs with their bad-input test
+       bad-input tests, the ingest cases on their bad inputs, and the mutant
+       proofs with their bad-input test
    * - Grade, ``btr_150``
      - the bench at 6.666 ns, the flow through global placement with the
        floorplan, footprint and banned-cell checks and their bad inputs,
@@ -65,6 +66,16 @@ The targets below build, sign off or compare every level at once.
        the whole sign-off of each level and the own checks
    * - ``make compare-build REFERENCE_BUILD=DIR``
      - the released levels' netlists, DEFs and GDS against another build
+   * - ``make ingest-bench``
+     - the locked bench copied to ``build/ingest/tb`` with the ingest cases
+       of ``tests/ingest`` patched in, for the sign-off runs of ``btr``,
+       ``btr_eco``, ``btr_150`` and ``btr_lp``
+   * - ``make check-ingest-cases``
+     - the cases ``abandon_free`` and ``single_beat_frame`` on every level's
+       RTL at four seeds each
+   * - ``make check-ingest-cases-fail``
+     - each case on the RTL with its fault put back (``tests/cases``), which
+       must fail, on the base RTL and the three patched copies
 
 3 Frozen block and kit-update ECO
 =================================
