@@ -15,30 +15,27 @@ its west edge and sends the demodulator stream from its east edge below the
 north-east keep-out, which is left free for the chip's process monitor. The
 register port and the scan ports are on the south edge.
 
-The chip takes the database after the kit update, signed off as ``btr_eco``
-in run 7 with SIGNOFF PASS and 30 checks passed. It was made from the frozen
-database, signed off as ``btr`` in run 6 with SIGNOFF PASS and 29 checks
-passed, and keeps that database's outline, pins and SRAM places. Every
-figure below names the run that gave it, as listed in the runs table
-(Oujda-BTR runs, Section 1). Run 8 rebuilt both databases from a clean
-checkout, cell for cell the same as those of runs 6 and 7, and signed both
-off again. Release 1.0 is commit a30dd69: run 10 rebuilt both databases from
-a clean checkout of it, byte for byte the same netlist and DEFs as run 9,
-with SIGNOFF PASS on both levels, and run 11 passed the release bars of both
-(release 1.0 record, Sections 1 and 2).
+The block comes in the six levels listed below. The chip takes ``btr_eco``, or in its place ``btr_150``, ``btr_lp``,
+``btr_fe`` or ``btr_mo``, all in one footprint. Every figure below names
+the run that gave it, as listed in the runs table (Oujda-BTR runs,
+Section 1), and the releases are listed in Oujda-BTR releases, Section 1.
 
-Release 1.1 is commit 838c228. Run 16 rebuilt all three databases from a
-clean checkout of it, ``btr`` and ``btr_eco`` byte for byte as in release
-1.0, and signed off ``btr``, ``btr_eco`` and the speed grade ``btr_150``
-(Section 11) with SIGNOFF PASS. The chip takes either ``btr_eco`` or
-``btr_150``, which share one footprint.
+============  ==========================================================  ==========  =======
+Level         Database                                                    core_clk    Section
+============  ==========================================================  ==========  =======
+``btr``       frozen database, a run of the flow                          8.70 ns     2.1
+``btr_eco``   kit-update ECO of ``btr``'s routed database                 8.70 ns     10
+``btr_150``   150 MHz grade, a run of the flow on the updated kit         6.666 ns    11
+``btr_lp``    power derivative with clock gates, a run of the flow on     8.70 ns     12
+              the updated kit
+``btr_fe``    functional ECO of ``btr_eco``'s routed database, adding     8.70 ns     13
+              the register ``MISSES``
+``btr_mo``    metal-only ECO of ``btr_fe`` on its spare cells             8.70 ns     14
+============  ==========================================================  ==========  =======
 
-Release 1.2 is commit 2bcfeb7. Run 25 rebuilt all four databases from a
-clean checkout of it, ``btr``, ``btr_eco`` and ``btr_150`` byte for byte as
-in release 1.1 and the power derivative ``btr_lp`` (Section 12) as in run
-23, and signed off all four with SIGNOFF PASS; run 26 passed the release
-bars of all four (release 1.2 record, Sections 2 to 4). The chip may take
-``btr_lp`` in place of ``btr_eco``, in the same footprint and clock latency.
+The views of all six levels come from layouts of the RTL whose ingest unit
+was mended after release 1.4, built in run 35. Their pins, outline and
+keep-out are those of release 1.4.
 
 2 Hand-off views
 ================
@@ -69,7 +66,7 @@ Netlist             ``btr.v``                         Verilog of the layout with
                                                       fill cells left out
 Scan chains         ``scan_chains.tsv``               chain, clock, ports and shift position of
                                                       each scan flop
-SPEF                ``spef/btr_CORNER.spef``          sign-off extraction of run 7 with the updated
+SPEF                ``spef/btr_CORNER.spef``          sign-off extraction of run 35 with the updated
                                                       rules, max RC at slow, nominal at typical,
                                                       min RC at fast
 SDC                 ``sdc/btr_func.sdc``,             constraints of the modes ``func`` and
@@ -120,7 +117,7 @@ on TopMetal2.
 The outline, core and keep-out are listed below in the block's coordinates,
 with the origin at the lower-left corner of the die. They are the frozen
 outline of the specification (Oujda-BTR burst timing estimator,
-Section 10.1), which runs 6 and 7 share.
+Section 10.1), which every level of run 35 shares.
 
 =====================  ======================  ======================  ==================
 Area                   Lower left (um)         Upper right (um)        Size (um)
@@ -166,8 +163,9 @@ by it.
 The 201 signal pins are listed below by edge, with the external delay of
 each group in ``func`` mode from the constraints. Each pin shape is 0.20 um
 wide and 0.72 um deep. The position is the range of pin centres, in y on the
-west and east edges and in x on the south edge, read from the ECO layout of
-run 7, whose pins match the frozen layout's. No pin lies on the north edge.
+west and east edges and in x on the south edge, read from the ECO abstract of
+run 35. The pin shapes of every level equal those of release 1.4. No pin lies
+on the north edge.
 
 =====  ==============  ===  ====  ======================  =====================  =========  ===========
 Edge   Pin             Dir  Bits  Layer                   Position (um)          Clock      Delay (ns)
@@ -215,7 +213,8 @@ the other inputs with ``sg13g2_buf_4``, and loaded every port with 15 fF.
 ---------------
 
 The supply pins are the vertical TopMetal1 straps of the block's grid,
-listed below from the ECO layout of run 7. The chip's TopMetal2 grid
+listed below from the ECO abstract of run 35, equal to release 1.4's at every
+level. The chip's TopMetal2 grid
 connects to them where it crosses.
 
 =====  =========  ==========  ==========  ===================  ======  ==========================
@@ -347,18 +346,22 @@ resets from the SDC.
 
 The views give the figures above only when they are read as follows:
 
-* Clocks are propagated at the chip. With ideal clocks the view moves by
-  about 1 ns (``chn_valid`` setup 5.19 against 6.18 ns at slow).
+* Clocks are propagated at the chip. On the views of run 7, ideal clocks
+  moved the view by about 1 ns (``chn_valid`` setup 5.19 against 6.18 ns
+  at slow).
 * The block's derates of 0.95 and 1.05 apply to the view's instance too.
-  At 1.0 the outputs read up to 0.14 ns optimistic.
+  At 1.0 the outputs of run 7's views read up to 0.14 ns optimistic.
 * The ``current_design btr`` line of the hand-off SDC is dropped when the
   SDC is read onto a wrapper.
 * Each output has two clock-to-output arcs. The one with
   ``sdf_cond "1'b1"`` holds the early times for hold.
-* The inputs need hold, against the clock at the pin, of about 1.75 ns at
-  slow, 1.11 ns at typical and 0.76 ns at fast.
+* The inputs need hold, against the clock at the pin, of up to 1.79 ns at
+  slow, 1.11 ns at typical and 0.75 ns at fast (largest hold arc at the
+  smallest slews, views of run 35).
 * The ECO database has its own abstract, which differs from the frozen one
   in the antenna figures of its port pins.
+
+The first two figures were not measured again on the views of run 35.
 
 6.5 Shift-mode views
 --------------------
@@ -389,22 +392,23 @@ Other ports                 arcs of Section 6.1           the same arcs and figu
 
 A view holds no clock period, so the chip times shift at 40 ns from its own
 constraints, with ``sdc/btr_shift.sdc`` as the reference. The figures in
-which the modes differ are listed below from the views of the ECO database.
+which the modes differ are listed below from the views of the ECO database
+of run 35.
 The reset figures are the setup times of the release (the rising edge) at
 the smallest slews.
 
 ===================================  ======  ========  =========
 Figure (ns)                          Corner  ``func``  ``shift``
 ===================================  ======  ========  =========
-``core_rst_n`` release to core_clk   slow    -0.059    4.253
-``cfg_rst_n`` release to cfg_clk     slow    0.087     1.689
-core_clk minimum period              slow    7.049     7.384
-``core_rst_n`` release to core_clk   typ     -0.072    2.517
-``cfg_rst_n`` release to cfg_clk     typ     0.035     0.998
-core_clk minimum period              typ     4.476     4.814
-``core_rst_n`` release to core_clk   fast    -0.063    1.569
-``cfg_rst_n`` release to cfg_clk     fast    0.014     0.626
-core_clk minimum period              fast    2.974     3.312
+``core_rst_n`` release to core_clk   slow    -0.926    2.398
+``cfg_rst_n`` release to cfg_clk     slow    0.103     1.028
+core_clk minimum period              slow    6.796     7.136
+``core_rst_n`` release to core_clk   typ     -0.601    1.414
+``cfg_rst_n`` release to cfg_clk     typ     0.045     0.604
+core_clk minimum period              typ     4.281     4.620
+``core_rst_n`` release to core_clk   fast    -0.413    0.871
+``cfg_rst_n`` release to cfg_clk     fast    0.021     0.377
+core_clk minimum period              fast    2.871     3.211
 ===================================  ======  ========  =========
 
 The minimum period of core_clk is 0.34 ns longer in ``shift`` because that
@@ -451,7 +455,7 @@ smallest slack of any mode.
 ======
 
 Nine chains are stitched in placement order, eight on core_clk and one on
-cfg_clk. They are listed below with their lengths in the netlist of run 7.
+cfg_clk. They are listed below with their lengths in the netlist of run 35.
 
 =====  ========  ==============  ===============  ======
 Chain  Clock     Input           Output           Flops
@@ -467,9 +471,10 @@ Chain  Clock     Input           Output           Flops
 8      cfg_clk   ``scan_in[8]``  ``scan_out[8]``  79
 =====  ========  ==============  ===============  ======
 
-The chains hold all 7,361 flops. The ECO added and resized buffers only, so
-the chain order is the frozen database's. In ``btr_fe`` chain 1 holds 943
-flops (Section 13.3). The project's scan shift
+The chains hold all 7,361 flops. The ECO added buffers and antenna diodes
+and resized buffers, and took no flop, so the chain order is the frozen
+database's. In ``btr_fe`` and ``btr_mo`` chain 6 holds 943 flops (Section
+13.3). The project's scan shift
 simulation of the netlist of run 7 shifted 128 bits through each chain with
 no bit wrong. The shift mode is set as listed below.
 
@@ -530,30 +535,28 @@ covers its grid down to those pins.
 =================
 
 The ECO replaced every cell that the kit update bans and closed setup and
-hold again on the frozen layout of run 6, with RC of 10 % more capacitance
-on Metal2 to Metal5 (the specification, Section 11). The changes of run 7
+hold again on the frozen layout of run 35, with RC of 10 % more capacitance
+on Metal2 to Metal5 (the specification, Section 11). The changes of run 35
 are listed below, each instance once with every kind of change it had.
 
-=================  ========================  ==================  =========
-Change             Before                    After               Instances
-=================  ========================  ==================  =========
-resized            ``sg13g2_buf_1``          ``sg13g2_buf_2``            6
-resized, moved     ``sg13g2_buf_1``          ``sg13g2_buf_2``            3
-resized            ``sg13g2_dlygate4sd1_1``  ``sg13g2_buf_2``           82
-resized            ``sg13g2_dlygate4sd2_1``  ``sg13g2_buf_2``            7
-resized            ``sg13g2_dlygate4sd3_1``  ``sg13g2_buf_2``            3
-added              hold buffer               ``sg13g2_buf_2``          150
-removed                                                                  0
-total              of 54,167 instances                                 251
-=================  ========================  ==================  =========
+=================  ========================  ======================  =========
+Change             Before                    After                   Instances
+=================  ========================  ======================  =========
+resized            ``sg13g2_buf_1``          ``sg13g2_buf_2``                9
+resized            ``sg13g2_dlygate4sd1_1``  ``sg13g2_buf_2``               62
+resized            ``sg13g2_dlygate4sd2_1``  ``sg13g2_buf_2``                2
+added              hold buffer               ``sg13g2_buf_2``               94
+added              antenna diode             ``sg13g2_antennanp``            2
+moved                                                                        0
+removed                                                                      0
+total              of 54,183 instances                                     169
+=================  ========================  ======================  =========
 
-Legalization moved three of the resized buffers (``_078169_``, ``_078173_``
-and ``_078174_``) by one row or two sites, so 150 instances were added, 101
-resized and 3 moved, and none removed. Sign-off's frozen check counts the
-same kinds, with 519 nets rerouted, and the change list
-(``eco_changes.txt``) and the project's change check give the same counts.
-Each instance counts once against the ECO budget of 12 %, so the 251
-changed instances are 0.46 % of the frozen ones. No banned cell is left.
+In all, 96 instances were added and 73 resized, and none was moved or
+removed. Sign-off's frozen check counts the same kinds, with 519 nets
+rerouted, and the change list (``eco_changes.txt``) and the project's change
+check give the same counts. Each instance counts once against the ECO budget
+of 12 %, so the 169 changed instances are 0.31 % of the frozen ones. No banned cell is left.
 Sign-off found no change to the ports, pins, pin order, outline or logic,
 and the project's change check found the nine macros and the 203 pins
 unmoved. The figures before and after the ECO are listed below, both from
@@ -587,7 +590,7 @@ of release 1.0, so the chip's floorplan and its connection to the block do
 not change. The chip picks one of the two databases. The grade is built on
 the updated kit of Section 10 from synthesis on, so it holds no banned cell
 and its views rest on extraction with 10 % more capacitance on Metal2 to
-Metal5. The RTL is the frozen RTL without change.
+Metal5. The RTL is that of ``btr`` without change.
 
 Sign-off's frozen check holds the grade's ports, pin shapes, pin order and
 outline to release 1.0's layout, rebuilt by the same make, and the
@@ -630,11 +633,11 @@ core_clk mean insertion delay, fast         0.91 ns             1.13 ns
 core_clk skew at the registers, slow        0.19 ns             0.16 ns
 SRAM clock advance, slow                    1.16 to 1.24 ns     1.50 to 1.56 ns
 SRAM clock advance, fast                    0.49 to 0.51 ns     0.64 to 0.66 ns
-Input hold at ``chn_data``, fast (view)     1.06 ns             1.28 ns
-Input hold at ``chn_data``, slow (view)     2.23 ns             2.71 ns
-Clock to ``dmd_data``, slow (view)          4.64 ns             5.15 ns
-Clock to ``dmd_data``, fast (view)          2.03 ns             2.26 ns
-Start utilization (plan's definition)       52.00 %             52.43 %
+Input hold at ``chn_data``, fast (view)     1.10 ns             1.29 ns
+Input hold at ``chn_data``, slow (view)     2.36 ns             2.71 ns
+Clock to ``dmd_data``, slow (view)          4.77 ns             5.26 ns
+Clock to ``dmd_data``, fast (view)          2.08 ns             2.26 ns
+Start utilization (plan's definition)       51.94 %             52.58 %
 Power on the workload                       54.5 mW (run 7)     70.8 mW (run 16)
 ==========================================  ==================  ==================
 
@@ -689,7 +692,7 @@ grid of release 1.0 unchanged.
 with core_clk at 8.70 ns. Its ports behave exactly as ``btr_eco``'s in every
 cycle, and its outline, keep-out, SRAM places, signal pins and TopMetal1
 supply pins are those of release 1.0, so the chip changes nothing but its
-power figure. The RTL is the frozen RTL with the patches of ``eco/btr_lp``,
+power figure. The RTL is that of ``btr`` with the patches of ``eco/btr_lp``,
 one a unit, which add clock gates. The derivative is built on the updated
 kit of Section 10 from synthesis on, like ``btr_150``.
 
@@ -720,10 +723,10 @@ Target                          Result
 12.3 Clock gating
 -----------------
 
-``btr_eco`` has 11 clock gates. ``btr_lp`` has 215, each an instance of
-``btr_clock_gate`` (``sg13g2_slgcp_1``) with ``scan_en`` as its test
-enable, so every gate is open in ``shift`` and every chain shifts as
-before. No gate sits on the SRAM clock branch. The gates by unit are listed
+In the netlists of run 35, ``btr_eco`` has 11 clock gates and ``btr_lp``
+has 215, each an instance of ``btr_clock_gate`` (``sg13g2_slgcp_1``) with
+``scan_en`` as its test enable, so every gate is open in ``shift`` and every
+chain shifts as before. No gate sits on the SRAM clock branch. The gates by unit are listed
 below.
 
 =============  =====  ===========================================================
@@ -766,7 +769,7 @@ core_clk skew at the registers, slow        0.187 ns            0.259 ns
 core_clk skew at the registers, fast        0.076 ns            0.120 ns
 Mean SRAM clock advance, slow               1.193 ns            1.176 ns
 Mean SRAM clock advance, fast               0.499 ns            0.483 ns
-Decap cells                                 none                7,053
+Decap cells                                 none                6,534
 Static drop, worst rail                     0.066 % (0.788 mV)  0.060 % (0.721 mV)
 Power on the workload                       54.49 mW            37.79 mW
 ==========================================  ==================  ==================
@@ -829,9 +832,10 @@ layout of the same logic before commit a294ab0 read 38.07 mW.
 specification, Section 3.3), taken into ``btr_eco``'s routed database as an
 ECO and signed off as ``btr_fe`` with ``btr_eco``'s limits. Every released
 cell keeps its place, and the released clock tree, outline, keep-out, SRAM
-places and pins stay as ``btr_eco`` built them. 311 instances were added
-and none removed, resized or moved, 0.57 % of ``btr_eco``'s 54,317 against
-the budget of 2 %. 609 spare cells in 29 clusters came with the same ECO,
+places and pins stay as ``btr_eco`` built them. In run 35, 309 instances
+were added and none removed, resized or moved, 0.57 % of ``btr_eco``'s
+54,279 against the budget of 2 %. 609 spare cells in 29 clusters came with
+the same ECO,
 so that a later change can be made in metal only. The method and budget
 are in the specification, Section 14.
 
@@ -878,9 +882,9 @@ The chip takes the new netlist, GDS, SPEF, abstract, timing views and scan
 chain description. The abstract has the released pins and obstructions,
 and differs from ``btr_eco``'s only in the antenna areas of the pins whose
 nets were routed again. The scan chain description is traced from the
-``btr_fe`` netlist. Chain 1 takes the 33 new flops after
-``u_regs.core_rdata[6]`` and holds 943 flops, against 910 in ``btr_eco``,
-so its ``shift`` patterns grow by 33 bits. The other chains are unchanged.
+``btr_fe`` netlist. In run 35, chain 6 takes the 33 new flops after
+``u_regs.thresh_carrier[1][3]`` and holds 943 flops, against 910 in
+``btr_eco``, so its ``shift`` patterns grow by 33 bits. The other chains are unchanged.
 The spare flops are in no chain.
 
 13.4 What the chip keeps
@@ -952,9 +956,9 @@ area include the 609 spare cells.
 ``btr_mo`` is ``btr_fe`` with ``BURSTS`` counting detected bursts only and
 the read-only register ``REV`` at 0x03 (interface specification, Section
 3.3), made in metal only on ``btr_fe``'s routed database and signed off as
-``btr_mo`` with ``btr_fe``'s limits. Seven of ``btr_fe``'s 464 spare logic
-cells take the change, and no cell is added, removed, resized or moved,
-fill and decap included. The method is in the specification, Section 15.
+``btr_mo`` with ``btr_fe``'s limits. In run 35, seven of ``btr_fe``'s 464
+spare logic cells take the change and 21 nets are changed. No cell is
+added, removed, resized or moved, fill and decap included. The method is in the specification, Section 15.
 
 14.2 Views
 ----------
@@ -1029,13 +1033,34 @@ Mean SRAM clock advance, fast               0.499 ns            0.499 ns
 14.5 Timing through the change
 ------------------------------
 
-The cut of ``rev_read`` takes a net of the ``MISSES`` write decode
-(``fe__020592_``, the address decode that both registers share). Its
-driver lies near the register port on the south edge, 170 um from the
-nearest NAND2 spare, so the added wire slows the path from ``hold_addr``
-to the ``MISSES`` counts, which becomes the worst setup path of the block.
-The path report of the flow gives 0.806 ns before and 0.387 ns after on
-that net. Every other path through the change keeps more than 2 ns.
+The change of run 35 has two terms. The count enable of ``BURSTS``
+(``u_regs.count_event``) is the resampler's burst event without its miss
+event, on an inverter and a NOR2 spare of cluster 14 beside the resampler.
+The read decode of ``REV`` joins ``hold_addr[0]`` (``net3989``),
+``hold_addr[1]``, ``net6470`` and two nets of ``btr_fe``'s address decode
+(``fe__003031_`` and ``fe__004303_``) on five spares of cluster 7. Its last
+two gates, an A21OI and an inverter, take ``btr_fe``'s read data of bit 0
+(``fe_join_net_1``) and drive the D input of ``u_regs.core_rdata[0]``.
+
+The slacks of the flow's path report on the layouts of run 35 are listed
+below, setup at slow and hold at fast, before and after the change.
+
+=================================================  ==========  ==========
+Path                                               Before      After
+=================================================  ==========  ==========
+Setup into ``u_regs.core_rdata[0]``, core_clk      +1.993 ns   +1.595 ns
+Setup through a joined ``btr_fe`` net, lowest      +2.413 ns   +2.155 ns
+Setup into a ``BURSTS`` count, lowest              +2.942 ns   +2.944 ns
+Hold through a joined net, lowest                  +0.211 ns   +0.216 ns
+Setup of the block in core_clk, lowest             +1.518 ns   +1.514 ns
+=================================================  ==========  ==========
+
+The read data of bit 0 loses 0.40 ns, from ``u_regs.u_request_sync.q``
+through the two spares, and stays above the block's worst core_clk path,
+which ends at ``u_regs.core_rdata[9]``. The lowest setup slack through a
+joined net is that of ``net3989`` and ``net6470`` into
+``u_regs.core_rdata[14]``. The lowest hold slack after the change is through
+the burst event into ``u_resamp.tag_output[1]``.
 
 15 Checks not run
 =================
@@ -1050,7 +1075,7 @@ SRAM internals                        black boxes for DRC and LVS in runs 6 and 
 Density                               not checked by the DRC of runs 6 and 7, and the block holds
                                       no metal fill, so the chip's fill and density check must
                                       cover the block
-Decoupling                            the released levels hold no decap cells. Run 19 found the
+Decoupling                            no level but ``btr_lp`` holds decap cells. Run 19 found the
                                       kit's decap cells clean of rule M1.b when the router places
                                       them as fill, so ``btr_lp`` holds them (Section 12.4). No
                                       dynamic drop was analysed
