@@ -1,27 +1,45 @@
 .. ======================================================================
-.. results.rst : measured results of release 1.4
+.. results.rst : measured results of the layouts of the mended RTL, run 37
 .. ======================================================================
 
-==============================================
-Oujda-BTR measured results of release 1.4
-==============================================
+==================================================================
+Oujda-BTR measured results of the mended RTL's layouts, run 37
+==================================================================
 
-1 Release
-=========
+1 Scope
+=======
 
-Release 1.4 is commit b9ddbfd. It holds six levels of the block, all
-signed off: the frozen ``btr``, ``btr_eco`` after the kit update, the
-150 MHz speed grade ``btr_150``, the power derivative ``btr_lp``, the
-functional ECO ``btr_fe`` and the metal-only ECO ``btr_mo``. Run 33, one
-``make signoff`` from a clean checkout of b9ddbfd, built and signed off all
-six levels, and ``make compare-build`` found the netlists, DEFs and GDS of
-the five levels of release 1.3 equal to those of run 28 (Release 1.4: run
-33, Sections 2 and 3). The figures of those five levels in Section 2 are
-therefore run 28's, and those of ``btr_mo`` are listed in the README and in
-the record of run 33, Section 2.
+This document gives the measured results of the layouts of the mended RTL,
+signed off in run 37 at commit eeac3ab. These layouts are not a release.
+The latest release remains release 1.4 at commit b9ddbfd, and its results
+are given in its record (Release 1.4: run 33).
 
-Sign-off means the installed ``signoff`` command. The other figures come
-from the project's own scripts, run in the same call.
+Commit 278b08f mended two faults of the ingest unit. A buffer abandoned on
+one beat is now offered to a window on the next beat, and a beat with both
+``chn_sob`` and ``chn_eob`` restarts its tracker and then stops it. The
+mend lies in the RTL that every level shares, so every level was laid out
+again. ``btr`` was built by a new run of the flow, ``btr_eco`` by the
+kit-update ECO on it, ``btr_150`` and ``btr_lp`` by new runs, ``btr_fe`` by
+the functional ECO on the new ``btr_eco``, and ``btr_mo`` by the
+metal-only ECO on the new ``btr_fe``. Since commit 5c2454a ``btr`` takes
+every signal pin from the released abstract, and the outline, keep-out and
+SRAM places are unchanged. Run 35, a first layout of ``btr`` whose pins
+had moved, was replaced and gives no figure here.
+
+Run 37 was one ``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12``
+from a clean worktree of eeac3ab, the commit that holds the views of these
+layouts. It began at 03:31:55 UTC. Every figure below is run 37's unless
+marked. Sign-off means the installed ``signoff`` command, and the other
+figures come from the project's own checks, run in the same call. Figures
+that only the flow gives, such as the ECO change lists, the spare cells and
+the paths through the metal-only change, are read from run 37's build.
+Where run 37 had not yet built a level, they are read from the work build
+of run 36 and marked "run 36". The netlists and DEFs of run 36 are equal
+to run 37's by sha256 for every level that run 37 had built.
+
+At the time of this version, sign-off of ``btr`` had finished and that of
+the other levels was still running. Their sign-off figures are marked
+pending.
 
 2 Targets and results
 =====================
@@ -31,7 +49,7 @@ results of each level.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 11 11 11 11 11 15
+   :widths: 14 13 9 9 9 9 9 9 19
 
    * - Target
      - Specification
@@ -40,226 +58,293 @@ results of each level.
      - Grade, ``btr_150``
      - Power derivative, ``btr_lp``
      - Functional ECO, ``btr_fe``
+     - Metal-only ECO, ``btr_mo``
      - Measured by
    * - Sign-off verdict
      - SIGNOFF PASS
      - SIGNOFF PASS
-     - SIGNOFF PASS
-     - SIGNOFF PASS
-     - SIGNOFF PASS
-     - SIGNOFF PASS
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
      - sign-off
    * - core_clk period, func
      - 8.70 ns; grade 6.666 ns
      - 8.70 ns
-     - 8.70 ns
-     - 6.666 ns
-     - 8.70 ns
-     - 8.70 ns
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
      - sign-off
    * - core_clk setup, slow, 0.26 ns uncertainty, 5 % OCV
      - slack >= 0
-     - +1.628 ns
-     - +1.558 ns
-     - +0.371 ns
-     - +1.689 ns
-     - +0.684 ns
+     - +1.896 ns
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
      - sign-off
    * - Setup, every mode and corner
      - slack >= 0
-     - +0.374 ns (shift, slow)
-     - +0.160 ns (shift, slow)
-     - +0.371 ns (func, slow)
-     - +1.689 ns (func, slow)
-     - +0.158 ns (shift, slow)
+     - +1.896 ns (func, slow)
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
      - sign-off
    * - Hold, 50 ps uncertainty, fast
      - slack >= 0
-     - +0.042 ns
-     - +0.094 ns
-     - +0.066 ns
-     - +0.054 ns
-     - +0.094 ns
+     - +0.057 ns
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
      - sign-off
    * - Port budgets (3.5, 4.3, 3.9, 11 ns)
      - as specified
      - met
-     - met
-     - met
-     - met
-     - met
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
      - sign-off
    * - Crossings and reset ports, bound
      - one core_clk period
      - 8.70 ns, met
-     - 8.70 ns, met
-     - 6.666 ns, met (shift +1.272 ns)
-     - 8.70 ns, met
-     - 8.70 ns, met
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
      - sign-off
    * - Burst rate, sustained workload
      - <= 384 cycles a burst
      - 384
-     - 384
-     - 384 (390,600 bursts/s)
-     - 384
-     - 384
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
      - bench, ``FIGURE burst_cycles``
    * - Broadcast latency
      - <= 4 cycles
      - 4, asserted every cycle
-     - 4
-     - 4
-     - 4
-     - 4
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
      - RTL assertions in the bench
-   * - Ports cycle for cycle as ``btr_eco``
-     - ``btr_lp``: every output, every cycle; ``btr_fe``: all but
-       ``reg_rdata`` in the acknowledge of a read of 0x0E
+   * - Ingest cases ``abandon_free`` and ``single_beat_frame``
+     - pass on every level
+     - passed
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+     - further runs of sign-off's bench
+   * - Ports cycle for cycle as the base
+     - ``btr_lp``: every output, every cycle, as ``btr_eco``;
+       ``btr_fe``: all but ``reg_rdata`` in the acknowledge of a read of
+       0x0E; ``btr_mo``: as ``btr_fe`` but for the allowances at 0x03
+       and 0x0D
      - \-
      - \-
      - \-
-     - 34 of 34 runs equal, no difference allowed
-     - 34 of 34 runs equal outside that allowance
-     - ``make check-lockstep``, ``make check-lockstep-fe``
+     - pending
+     - pending
+     - pending
+     - ``make check-lockstep``, ``check-lockstep-fe``,
+       ``check-lockstep-mo``
    * - Power, workload, typical
      - ``btr_lp``: <= 46.0 mW
-     - 53.8 mW
      - 54.5 mW
-     - 70.8 mW
-     - 37.8 mW
-     - 54.8 mW
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
      - sign-off
-   * - Mean core_clk insertion delay
-     - ``btr_lp``, ``btr_fe``: within 0.1 ns of ``btr_eco``
-     - 2.111 / 0.890 ns (slow / fast)
-     - 2.159 / 0.907 ns
-     - 2.618 / 1.112 ns
-     - 2.225 / 0.933 ns (+0.066 / +0.026)
-     - 2.160 / 0.907 ns (+0.001 / 0.000)
+   * - Mean core_clk insertion delay, slow / fast
+     - ``btr_lp``, ``btr_fe``: within 0.1 ns of ``btr_eco``;
+       ``btr_mo``: within 0.1 ns of ``btr_fe``
+     - 2.178 / 0.917 ns
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
      - sign-off ``clocks``
    * - Die area, frozen at RTL freeze
      - 3,153,100 to 3,153,300 um2
      - 3,153,228 um2
-     - 3,153,228 um2
-     - 3,153,228 um2
-     - 3,153,228 um2
-     - 3,153,228 um2
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
      - sign-off goal ``die_area_um2``
    * - Start utilization, at the floorplan
      - 52 %
-     - 52.00 % (plan's definition)
+     - 51.94 % (plan's definition), within 0.5 points
      - unchanged outline
-     - 52.43 %, held to its own figure
-     - 50.66 %, held to its own figure
+     - pending
+     - pending
+     - unchanged outline
      - unchanged outline
      - ``scripts/check_floorplan.tcl``
    * - Utilization, at sign-off
      - \-
-     - 51.8 % (``utilisation_pct``)
-     - 51.9 %
-     - 52.7 %
-     - 51.2 %
-     - 52.3 %
+     - 51.9 % (``utilisation_pct``)
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
      - sign-off
    * - Footprint of release 1.0
      - unchanged
-     - \-
-     - unchanged
-     - unchanged
-     - unchanged
-     - unchanged
-     - sign-off ``frozen``, ``scripts/check_footprint.py``
+     - signal pins from the released abstract, 203 of 203 pin shapes
+       equal to release 1.4's
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
+     - sign-off ``frozen``, ``scripts/check_footprint.py``, abstract
+       compared pin by pin
    * - Static IR drop per rail
      - <= 3 %
-     - 0.064 %
-     - 0.066 %
-     - 0.104 %
      - 0.060 %
-     - 0.066 %
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
      - sign-off
    * - Hold buffers
      - < 8 % of cell area
-     - 0.039 %
-     - 0.180 %
-     - 0.086 %
-     - 0.247 %
-     - 0.177 %
+     - 0.002 %
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
      - ``scripts/hold_buffers.py``
    * - Instances changed by the ECO
-     - <= 12 %; ``btr_fe``: <= 2 % of ``btr_eco``'s 54,317
+     - ``btr_eco``: <= 12 %; ``btr_fe``: <= 2 % of ``btr_eco``'s
+       instances; ``btr_mo``: none
      - \-
-     - 0.46 % (251 of 54,167: 150 added, 101 resized, 3 of them also moved)
+     - 0.31 % (169 of 54,183: 96 added, 73 resized, none moved)
      - \-
      - \-
-     - 0.57 % (311 of 54,317 added, none removed, resized or moved)
-     - ``scripts/eco_changes.py``, ``make check-changes-fe``
+     - 0.57 % (309 of 54,279 added, none removed, resized or moved),
+       run 36
+     - pending
+     - ``scripts/eco_changes.py``, ``make check-changes-fe``, sign-off
+       ``frozen``
    * - Spare cells
-     - ``btr_fe``: about 1 %, on a grid of about 250 um
+     - ``btr_fe``: about 1 %, on a grid of about 250 um; ``btr_mo``:
+       spare cells only
      - \-
      - \-
      - \-
      - \-
-     - 609 (1.12 %) in 29 clusters, 250 um grid
-     - ``make check-changes-fe``
-   * - Cells and clock tree of ``btr_eco``
-     - ``btr_fe``: every released cell in place, released tree kept
+     - 609 (1.12 %) in 29 clusters, 250 um grid, run 36
+     - 7 of the 464 spare logic cells, 21 nets changed, run 36
+     - ``make check-changes-fe``, ``mo_spares_used.txt``,
+       ``mo_nets.txt``
+   * - Mask layers changed
+     - ``btr_mo``: metal only
      - \-
      - \-
      - \-
      - \-
-     - kept, 5 new leaf buffers for the new flops
+     - \-
+     - pending
+     - ``scripts/mask_layers.py``
+   * - Cells and clock tree of the base
+     - ``btr_fe``: every cell of ``btr_eco`` in place, its tree kept;
+       ``btr_mo``: every cell of ``btr_fe`` in place
+     - \-
+     - \-
+     - \-
+     - \-
+     - pending
+     - pending
      - sign-off ``frozen``
    * - Banned cells
      - 0 after the kit update
-     - 101
-     - 0
-     - 0
-     - 0
-     - 0
+     - 73
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
      - ``scripts/eco_changes.py``, ``scripts/check_cells.py``
    * - Macros, pins, outline after the ECO
      - unmoved
      - \-
-     - unmoved
-     - unmoved
-     - unmoved
-     - unmoved
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
      - sign-off ``frozen``, ``scripts/eco_changes.py``
    * - DRC, LVS
      - clean
      - clean
-     - clean
-     - clean
-     - clean
-     - clean
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
      - sign-off
    * - Cells after synthesis
      - ceiling 93,000
-     - 46,298
-     - 46,298
-     - 46,945
-     - 40,937
-     - 46,939
+     - 46,172
+     - pending
+     - pending
+     - pending
+     - pending
+     - pending
      - sign-off ``size``
+
+Sign-off of ``btr`` passed 30 checks, with ``frozen``, ``levels``,
+``faults`` and ``record`` not applicable. Its worst setup slack is now in
+``func`` at the slow corner. The ``shift`` setup figure at slow is
++2.073 ns, against +0.374 ns in release 1.4. The two ingest cases ran as
+further runs of the bench in sign-off's ``coverage`` and ``mutants``
+checks and passed there, and ``make check-ingest-cases`` runs them on the
+RTL of every level. Cells after synthesis leave out the nine SRAMs.
 
 3 Layouts
 =========
 
 The layouts are pictured in the files below, which stand beside this
-document.
+document. They were drawn from the work build of run 36.
 
-=======================  ==============================================================
-Picture                  Content
-=======================  ==============================================================
-``btr_layout.png``       layout of ``btr``
-``btr_150_layout.png``   layout of ``btr_150``
-``btr_lp_layout.png``    layout of ``btr_lp``
-``btr_fe_layout.png``    layout of ``btr_fe``
-``btr_fe_change.png``    only the cells that the functional ECO added: its change beside
-                         the register port, the miss event at the resampler, and the
-                         spare clusters on a 250 um grid
-=======================  ==============================================================
+=========================  ==============================================================
+Picture                    Content
+=========================  ==============================================================
+``btr_layout.png``         layout of ``btr``
+``btr_150_layout.png``     layout of ``btr_150``
+``btr_lp_layout.png``      layout of ``btr_lp``
+``btr_fe_layout.png``      layout of ``btr_fe``
+``btr_fe_change.png``      only the cells that the functional ECO added: its change beside
+                           the register port, the miss event at the resampler, and the
+                           spare clusters on a 250 um grid
+``btr_mo_layout.png``      layout of ``btr_mo``
+``btr_mo_change.png``      the wires of the nets that the metal-only ECO changed, with the
+                           spares used and the registers they serve
+=========================  ==============================================================
 
 .. figure:: btr_fe_change.png
    :width: 60 %
@@ -272,65 +357,67 @@ Picture                  Content
 4.1 Open items
 --------------
 
-The items below stay open in release 1.4.
+The items below are open on the layouts of run 37. Items of a level whose
+sign-off was still running carry release 1.4's figures and are marked so.
 
-* The cut of ``REV`` in ``btr_mo`` loads a net of the ``MISSES`` write
-  decode with a wire to its NAND2 spare, 170 um from the net's drive-1
-  driver. The path from ``hold_addr`` to the ``MISSES`` counts becomes the
-  worst setup path of the block, +0.401 ns against ``btr_fe``'s worst of
-  +0.684 ns (Metal-only ECO btr_mo, first layouts, Section 2).
-* Sign-off's mutant draw on ``btr_mo`` took none of its mutants from the
-  change. Fourteen hand mutants of it each failed the patched bench, and
-  the six survivors, all in released logic, are proved on ``btr_mo``'s RTL
-  by ``make check-mutant-proofs-mo`` (Metal-only ECO btr_mo, first
-  layouts, Section 4).
-* The worst ``func`` setup path of ``btr_fe`` runs from the resampler's
-  descriptor register across the block to a ``MISSES`` count. Its slack is
-  +0.684 ns, against +1.558 ns in ``btr_eco`` (Oujda-BTR integration notes,
-  Section 13.5).
-* Sign-off's mutant draw on ``btr_fe`` took none of its mutants from the
-  new logic. Thirteen hand mutants of that logic each failed the patched
-  bench, and the six survivors, all in released logic, are proved on
-  ``btr_fe``'s RTL (Release 1.3: runs 28 and 29, Section 5).
-* On run 20's layout of ``btr_lp`` the project's clock check failed on
-  skew, 0.309 ns at slow against 0.187 ns in ``btr_eco``. On run 23's
-  layout it passed with 0.259 ns. The lane registers behind two gates in
-  series keep the skew 0.07 ns above that of ``btr_eco`` (Oujda-BTR
-  integration notes, Section 12.4).
+* The locked model of the bench (``tb/btr_model.sv``) takes a beat with
+  both ``chn_sob`` and ``chn_eob`` as a restart alone, where the mended RTL
+  restarts the tracker and then stops it. The released bench never sends
+  such a beat, so its twelve runs pass on the mended RTL. The patched copy
+  of the bench in ``tests/ingest``, which ``make ingest-bench`` applies,
+  carries the mended rule, and the case ``single_beat_frame`` runs only on
+  that copy.
+* The release bars (``signoff run --release``) were not run on these
+  layouts, since they are not a release. They bind at a release, and the
+  further bench runs, the two ingest cases among them, do not count there.
+* CI of eeac3ab ran in a fresh clone with an empty ``HOME`` at the lowest
+  priority beside run 37 and passed 25 of 25 steps in 42 minutes. It was
+  not timed on an idle machine.
+* The cut of ``REV`` in ``btr_mo`` and the worst paths of ``btr_fe`` and
+  ``btr_mo`` are pending run 37's sign-off of those levels. In release 1.4
+  the cut loaded a net of the ``MISSES`` write decode and the path from
+  ``hold_addr`` to the ``MISSES`` counts was the worst setup path of
+  ``btr_mo`` (+0.401 ns), and the worst ``func`` path of ``btr_fe`` ran
+  from the resampler's descriptor register to a ``MISSES`` count
+  (+0.684 ns). The cut of run 36 takes other spares and nets.
+* Sign-off's mutant draws on ``btr_fe`` and ``btr_mo`` took none of their
+  mutants from the new logic in release 1.4. Run 37's draws on these levels
+  are pending.
+* The core_clk skew of ``btr_lp`` stood 0.07 ns above that of ``btr_eco``
+  in release 1.4, because the lane registers sit behind two gates in
+  series. Run 37's clock report of ``btr_lp`` is pending.
 * In ``btr_lp``, ``scan_en`` is the test enable of every clock gate. With
   ``scan_en`` at 1 outside shift, a register whose hold multiplexer a gate
   replaced loads in every cycle, where ``btr_eco`` holds it. The
   specification holds ``scan_en`` at 0 in functional operation, and so
   does the lock-step check (Oujda-BTR integration notes, Section 12.1).
-* The correlator and peak unit are larger than planned. The block has
-  46,298 cells after synthesis (46,945 in the grade) against the planned
-  31,000, within the sign-off ceiling (Oujda-BTR burst timing estimator,
-  Section 2).
+* The correlator and peak unit are larger than planned. ``btr`` has
+  46,172 cells after synthesis against the planned 31,000, within the
+  sign-off ceiling (Oujda-BTR burst timing estimator, Section 2).
 
 4.2 Checks not run or run in part
 ---------------------------------
 
-The checks below were not run on release 1.4, or ran only in part. The
-full list for the chip is in the integration notes (Oujda-BTR integration
-notes, Section 15, Checks not run).
+The checks below were not run on the layouts of run 37, or ran only in
+part. The full list for the chip is in the integration notes (Oujda-BTR
+integration notes, Section 15).
 
+* The lock-step checks run the twelve bench runs and the rewrite run,
+  without the two ingest cases.
+* ``--record`` wrote run 37's figures to ``runs/signoff.csv`` in the run's
+  own worktree. The committed file still holds release 1.4's rows.
 * Sign-off's lock check applies only to a checkout that stands beside the
-  lock. Runs 25 and 28 stood there, and a clone elsewhere reports the check
-  as not applicable.
-* The directed run ``rewrite`` is an extra run of the bench, because the
-  bench holds twelve runs at most. Sign-off runs it in its mutants and
-  coverage checks, which do not count it at a release.
-* A release of over 10,000 cells leaves out the kit's extra DRC rules.
-  Run 28 ran all 862 rules on every level, clean, and run 29 ran the deck
-  without them (Release 1.3: runs 28 and 29, Sections 2 and 4).
-* The rtl check rests 220 to 228 of 23,634 compare points of the peak
-  unit's partial products on 20,000 random cycles (209 of 23,694 in
-  ``btr_lp``).
+  lock. Run 37's worktree stood there, and its lock check passed.
+* The directed run ``rewrite`` and the two ingest cases are further runs of
+  the bench, because the bench holds twelve runs at most. Sign-off runs
+  them in its ``coverage`` and ``mutants`` checks, and the coverage and
+  mutant figures count the design's own bench alone.
+* The rtl check rests 230 of 23,634 compare points of the peak unit's
+  partial products on 20,000 random cycles in ``btr``.
 * Density rules were not checked, and the SRAM macros are black boxes for
-  DRC and LVS.
+  DRC and LVS. The DRC of ``btr`` ran all 862 rules of the kit's deck.
 * Sign-off's timing leaves out the reset clear arcs. The project's path
-  script ``scripts/sram_paths.tcl`` times them into the SRAM pins on all
-  five databases.
+  script ``scripts/sram_paths.tcl`` times them into the SRAM pins.
 * In the ``shift`` views, ``scan_en`` and ``scan_mode`` are constant by
   case analysis, so no view times their switching. The ``shift`` views are
   not compared with flat timing (Oujda-BTR integration notes, Section 6.5).
