@@ -2,6 +2,10 @@
 # pins.tcl : port sides and pin placement
 # ============================================================================
 
+# No stage sources this file. It placed the pins of release 1.0, and it
+# runs as such at commit b9ddbfd (release 1.4). Every level now takes its
+# pins from the released abstract (pins_release.tcl).
+
 set pin_block   [ord::get_db_block]
 set pin_dbu     [$pin_block getDbUnitsPerMicron]
 set pin_halo    [expr {int($macro_halo * $pin_dbu)}]
