@@ -37,6 +37,9 @@ The views of all six levels come from layouts of the RTL whose ingest unit
 was mended after release 1.4, built in run 35. Their pins, outline and
 keep-out are those of release 1.4.
 
+Sign-off of run 35 gave SIGNOFF PASS on ``btr`` with 30 checks passed and
+on ``btr_eco`` with 31.
+
 2 Hand-off views
 ================
 
@@ -302,7 +305,7 @@ Other mode                  ``shift`` in ``lib/btr_shift_CORNER.lib``
 
 The port budgets of Section 4.1 count from the mean clock arrival at the
 block's registers, which is the clock edge at the pin plus the mean
-insertion delay of Section 5. Sign-off met them there in runs 6 and 7. The
+insertion delay of Section 5. Sign-off met them there in run 35. The
 chip's tree must therefore reach the block's clock pins early by that
 insertion delay, so that the block's registers and the chip's registers see
 the same edge. A chip that balances its tree to the block's pins instead
@@ -448,8 +451,8 @@ SRAM contents                 kept through both resets
 ============================  ===============================================
 
 In ``shift`` mode the bound of 8.70 ns applies from the reset pins to every
-register's reset, and run 7 met it with +0.160 ns at the slow corner, the
-smallest slack of any mode.
+register's reset, and the ECO database of run 35 met it with +1.922 ns at
+the slow corner, the smallest slack of that mode.
 
 8 Scan
 ======
@@ -495,19 +498,19 @@ follows the last flop of each chain.
 9 Power and IR drop
 ===================
 
-The power of the ECO database is listed below from the sign-off of run 7.
+The power of the ECO database is listed below from the sign-off of run 35.
 The activity comes from the bench run ``workload`` in ``func`` mode at the
 typical corner, with core_clk at 8.70 ns and cfg_clk at 20 ns.
 
 ==================================  ======================
 Item                                Value
 ==================================  ======================
-Total                               54.49 mW
-Internal, switching, leakage        41.36, 13.12, 0.014 mW
-Clock, sequential                   14.78, 30.06 mW
-Combinational, SRAM                 7.22, 2.43 mW
-Workload length, energy             325.13 us, 17,718 nJ
-Mean supply current at 1.20 V       45.4 mA
+Total                               55.22 mW
+Internal, switching, leakage        41.52, 13.69, 0.014 mW
+Clock, sequential                   15.06, 30.20 mW
+Combinational, SRAM                 7.53, 2.43 mW
+Workload length, energy             325.13 us, 17,955 nJ
+Mean supply current at 1.20 V       46.0 mA
 ==================================  ======================
 
 The activity was simulated without cell delays, so glitch power is left out.
@@ -520,8 +523,8 @@ rest to the chip.
 Item                              VDD                          VSS
 ================================  ===========================  ===========================
 Block share (specification)       3 %                          3 %
-Static drop, run 7                0.066 % (0.788 mV)           0.063 % (0.759 mV)
-Worst place (um)                  164.60, 377.55               589.55, 276.19
+Static drop, run 35               0.052 % (0.625 mV)           0.063 % (0.758 mV)
+Worst place (um)                  1,522.80, 401.19             513.65, 276.12
 Supply pins held ideal            28 TopMetal1 straps          29 TopMetal1 straps
 Chip share                        the chip's drop down to the  the chip's drop down to the
                                   block's TopMetal1 pins       block's TopMetal1 pins
@@ -553,9 +556,10 @@ total              of 54,183 instances                                     169
 =================  ========================  ======================  =========
 
 In all, 96 instances were added and 73 resized, and none was moved or
-removed. Sign-off's frozen check counts the same kinds, with 519 nets
-rerouted, and the change list (``eco_changes.txt``) and the project's change
-check give the same counts. Each instance counts once against the ECO budget
+removed. The change list (``eco_changes.txt``) and the project's change check
+give these counts. Sign-off's frozen check counts 94 cells added, the hold
+buffers without the two antenna diodes, 73 resized and none moved or
+removed, with 430 nets rerouted. Each instance counts once against the ECO budget
 of 12 %, so the 169 changed instances are 0.31 % of the frozen ones. No banned cell is left.
 Sign-off found no change to the ports, pins, pin order, outline or logic,
 and the project's change check found the nine macros and the 203 pins
@@ -563,17 +567,17 @@ unmoved. The figures before and after the ECO are listed below, both from
 sign-off.
 
 ==================================  ==================  ==================
-Figure                              Frozen (run 6)      ECO (run 7)
+Figure                              Frozen (run 35)     ECO (run 35)
 ==================================  ==================  ==================
-Setup slack, ``func``, slow         +1.628 ns           +1.558 ns
-Setup slack, ``shift``, slow        +0.374 ns           +0.160 ns
-Hold slack, fast                    +0.042 ns           +0.094 ns
-Wire capacitance, slow              474.0 pF            520.7 pF
-core_clk insertion delay, slow      2.111 ns            2.159 ns
-Cells placed                        54,158              54,308
-Cell area                           957,729 um2         958,600 um2
-Power, workload                     53.81 mW            54.49 mW
-Static IR drop, VDD                 0.064 %             0.066 %
+Setup slack, ``func``, slow         +1.896 ns           +1.855 ns
+Setup slack, ``shift``, slow        +2.073 ns           +1.922 ns
+Hold slack, fast                    +0.057 ns           +0.091 ns
+Wire capacitance, slow              524.8 pF            576.2 pF
+core_clk insertion delay, slow      2.178 ns            2.223 ns
+Cells placed                        54,174              54,270
+Cell area                           958,101 um2         958,633 um2
+Power, workload                     54.50 mW            55.22 mW
+Static IR drop, VDD                 0.051 %             0.052 %
 DRC markers, router violations      0, 0                0, 0
 ==================================  ==================  ==================
 
@@ -1070,9 +1074,9 @@ What no run checked, or checked only in part, is listed below.
 ====================================  ===========================================================
 Item                                  Extent and reason
 ====================================  ===========================================================
-SRAM internals                        black boxes for DRC and LVS in runs 6 and 7, checked at
-                                      their edges only, because the layouts are the kit's
-Density                               not checked by the DRC of runs 6 and 7, and the block holds
+SRAM internals                        black boxes for DRC and LVS in run 35, checked at their
+                                      edges only, because the layouts are the kit's
+Density                               not checked by the DRC of run 35, and the block holds
                                       no metal fill, so the chip's fill and density check must
                                       cover the block
 Decoupling                            no level but ``btr_lp`` holds decap cells. Run 19 found the
@@ -1090,8 +1094,9 @@ Scan enable and capture               ``scan_en`` and ``scan_mode`` are constant
 Crossing data                         structure only in the crossing check, with the stability
                                       of the held data left to the bench
 Equivalence                           with ``scan_en`` and ``scan_mode`` at 0 and the scan outputs
-                                      left out. Against the RTL, 228 of 23,634 compare points rest
-                                      on 20,000 random cycles
+                                      left out. Against the RTL, 230 of 23,634 compare points of
+                                      ``btr`` and ``btr_eco`` rest on 20,000 random cycles
+                                      (run 35)
 Glitch power                          left out, since the activity has no cell delays
 Router's own rule check               skips some enclosure rules of the technology LEF. The kit's
                                       DRC deck ran its 862 rules on the layout
@@ -1106,11 +1111,10 @@ Supply grid after the ECO             not compared by a run. Sign-off's frozen c
 Liberty against flat timing           ``func`` mode only, within 50 ps at every corner on run 7's
                                       database
                                       (Section 6.3). Reset and scan ports are not compared
-``--release`` bars                    passed on ``btr`` and ``btr_eco`` in release 1.0 (run 11),
-                                      on all three levels in release 1.1 (run 17), and on all four
-                                      in release 1.2 (run 26, on the build of run 25). These bars
-                                      run the kit's DRC deck without its extra rules, which run 25
-                                      ran on every level
+``--release`` bars                    not run on the databases of run 35, whose sign-off ran
+                                      without them. The bars of earlier releases are listed in
+                                      Oujda-BTR releases, Section 1. These bars run the kit's DRC
+                                      deck without its extra rules
 ``btr_lp`` clock skew                 within the check's 0.1 ns of ``btr_eco``'s on run 23's
                                       layout (0.259 ns against 0.187 ns at slow); on run 20's
                                       layout it was 0.309 ns and the check failed (Section 12.4)
