@@ -37,9 +37,9 @@ Where run 37 had not yet built a level, they are read from the work build
 of run 36 and marked "run 36". The netlists and DEFs of run 36 are equal
 to run 37's by sha256 for every level that run 37 had built.
 
-At the time of this version, sign-off of ``btr`` had finished and that of
-the other levels was still running. Their sign-off figures are marked
-pending.
+At the time of this version, sign-off of ``btr`` and ``btr_eco`` had
+finished and that of the other levels was still running. Their sign-off
+figures are marked pending.
 
 2 Targets and results
 =====================
@@ -63,7 +63,7 @@ results of each level.
    * - Sign-off verdict
      - SIGNOFF PASS
      - SIGNOFF PASS
-     - pending
+     - SIGNOFF PASS
      - pending
      - pending
      - pending
@@ -72,7 +72,7 @@ results of each level.
    * - core_clk period, func
      - 8.70 ns; grade 6.666 ns
      - 8.70 ns
-     - pending
+     - 8.70 ns
      - pending
      - pending
      - pending
@@ -81,7 +81,7 @@ results of each level.
    * - core_clk setup, slow, 0.26 ns uncertainty, 5 % OCV
      - slack >= 0
      - +1.896 ns
-     - pending
+     - +1.855 ns
      - pending
      - pending
      - pending
@@ -90,7 +90,7 @@ results of each level.
    * - Setup, every mode and corner
      - slack >= 0
      - +1.896 ns (func, slow)
-     - pending
+     - +1.855 ns (func, slow)
      - pending
      - pending
      - pending
@@ -99,7 +99,7 @@ results of each level.
    * - Hold, 50 ps uncertainty, fast
      - slack >= 0
      - +0.057 ns
-     - pending
+     - +0.091 ns
      - pending
      - pending
      - pending
@@ -108,7 +108,7 @@ results of each level.
    * - Port budgets (3.5, 4.3, 3.9, 11 ns)
      - as specified
      - met
-     - pending
+     - met
      - pending
      - pending
      - pending
@@ -117,7 +117,7 @@ results of each level.
    * - Crossings and reset ports, bound
      - one core_clk period
      - 8.70 ns, met
-     - pending
+     - 8.70 ns, met
      - pending
      - pending
      - pending
@@ -126,7 +126,7 @@ results of each level.
    * - Burst rate, sustained workload
      - <= 384 cycles a burst
      - 384
-     - pending
+     - 384
      - pending
      - pending
      - pending
@@ -135,7 +135,7 @@ results of each level.
    * - Broadcast latency
      - <= 4 cycles
      - 4, asserted every cycle
-     - pending
+     - 4
      - pending
      - pending
      - pending
@@ -144,17 +144,16 @@ results of each level.
    * - Ingest cases ``abandon_free`` and ``single_beat_frame``
      - pass on every level
      - passed
+     - passed
      - pending
      - pending
      - pending
      - pending
-     - pending
-     - further runs of sign-off's bench
+     - further runs of sign-off's bench, ``make check-ingest-cases``
    * - Ports cycle for cycle as the base
-     - ``btr_lp``: every output, every cycle, as ``btr_eco``;
-       ``btr_fe``: all but ``reg_rdata`` in the acknowledge of a read of
-       0x0E; ``btr_mo``: as ``btr_fe`` but for the allowances at 0x03
-       and 0x0D
+     - ``btr_lp``: every output, every cycle, as ``btr_eco``; ``btr_fe``:
+       all but ``reg_rdata`` in the acknowledge of a read of 0x0E;
+       ``btr_mo``: as ``btr_fe`` but for the allowances at 0x03 and 0x0D
      - \-
      - \-
      - \-
@@ -166,17 +165,17 @@ results of each level.
    * - Power, workload, typical
      - ``btr_lp``: <= 46.0 mW
      - 54.5 mW
-     - pending
+     - 55.2 mW
      - pending
      - pending
      - pending
      - pending
      - sign-off
    * - Mean core_clk insertion delay, slow / fast
-     - ``btr_lp``, ``btr_fe``: within 0.1 ns of ``btr_eco``;
-       ``btr_mo``: within 0.1 ns of ``btr_fe``
+     - ``btr_lp``, ``btr_fe``: within 0.1 ns of ``btr_eco``; ``btr_mo``:
+       within 0.1 ns of ``btr_fe``
      - 2.178 / 0.917 ns
-     - pending
+     - 2.223 / 0.932 ns
      - pending
      - pending
      - pending
@@ -185,7 +184,7 @@ results of each level.
    * - Die area, frozen at RTL freeze
      - 3,153,100 to 3,153,300 um2
      - 3,153,228 um2
-     - pending
+     - 3,153,228 um2
      - pending
      - pending
      - pending
@@ -203,7 +202,7 @@ results of each level.
    * - Utilization, at sign-off
      - \-
      - 51.9 % (``utilisation_pct``)
-     - pending
+     - 51.9 %
      - pending
      - pending
      - pending
@@ -213,7 +212,7 @@ results of each level.
      - unchanged
      - signal pins from the released abstract, 203 of 203 pin shapes
        equal to release 1.4's
-     - pending
+     - unchanged
      - pending
      - pending
      - pending
@@ -223,7 +222,7 @@ results of each level.
    * - Static IR drop per rail
      - <= 3 %
      - 0.060 %
-     - pending
+     - 0.063 %
      - pending
      - pending
      - pending
@@ -245,8 +244,8 @@ results of each level.
      - 0.31 % (169 of 54,183: 96 added, 73 resized, none moved)
      - \-
      - \-
-     - 0.57 % (309 of 54,279 added, none removed, resized or moved),
-       run 36
+     - 0.57 % (309 of 54,279 added, none removed, resized or moved), run
+       36
      - pending
      - ``scripts/eco_changes.py``, ``make check-changes-fe``, sign-off
        ``frozen``
@@ -259,8 +258,7 @@ results of each level.
      - \-
      - 609 (1.12 %) in 29 clusters, 250 um grid, run 36
      - 7 of the 464 spare logic cells, 21 nets changed, run 36
-     - ``make check-changes-fe``, ``mo_spares_used.txt``,
-       ``mo_nets.txt``
+     - ``make check-changes-fe``, ``mo_spares_used.txt``, ``mo_nets.txt``
    * - Mask layers changed
      - ``btr_mo``: metal only
      - \-
@@ -283,7 +281,7 @@ results of each level.
    * - Banned cells
      - 0 after the kit update
      - 73
-     - pending
+     - 0
      - pending
      - pending
      - pending
@@ -292,7 +290,7 @@ results of each level.
    * - Macros, pins, outline after the ECO
      - unmoved
      - \-
-     - pending
+     - unmoved
      - pending
      - pending
      - pending
@@ -301,7 +299,7 @@ results of each level.
    * - DRC, LVS
      - clean
      - clean
-     - pending
+     - clean
      - pending
      - pending
      - pending
@@ -310,7 +308,7 @@ results of each level.
    * - Cells after synthesis
      - ceiling 93,000
      - 46,172
-     - pending
+     - 46,172
      - pending
      - pending
      - pending
@@ -318,12 +316,17 @@ results of each level.
      - sign-off ``size``
 
 Sign-off of ``btr`` passed 30 checks, with ``frozen``, ``levels``,
-``faults`` and ``record`` not applicable. Its worst setup slack is now in
-``func`` at the slow corner. The ``shift`` setup figure at slow is
-+2.073 ns, against +0.374 ns in release 1.4. The two ingest cases ran as
-further runs of the bench in sign-off's ``coverage`` and ``mutants``
-checks and passed there, and ``make check-ingest-cases`` runs them on the
-RTL of every level. Cells after synthesis leave out the nine SRAMs.
+``faults`` and ``record`` not applicable, and that of ``btr_eco`` passed 31
+checks. The ``frozen`` check of ``btr_eco`` found no change of ports, pins,
+pin order, outline or logic against run 37's ``btr``. On both levels the
+worst setup slack lies in ``func`` at the slow corner, on the path from
+``dmd_ready`` into the resampler. The ``shift`` setup figures at slow are
++2.073 ns and +1.922 ns, against +0.374 ns and +0.160 ns in release 1.4.
+
+The two ingest cases ran as further runs of the bench in sign-off's
+``coverage`` and ``mutants`` checks and passed there. ``make
+check-ingest-cases`` runs them on the RTL of every level after the last
+sign-off. Cells after synthesis leave out the nine SRAMs.
 
 3 Layouts
 =========
