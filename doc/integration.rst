@@ -37,8 +37,8 @@ The views of all six levels come from layouts of the RTL whose ingest unit
 was mended after release 1.4, built in run 35. Their pins, outline and
 keep-out are those of release 1.4.
 
-Sign-off of run 35 gave SIGNOFF PASS on ``btr`` with 30 checks passed and
-on ``btr_eco`` with 31.
+Sign-off of run 35 gave SIGNOFF PASS on ``btr`` with 30 checks passed, and
+on ``btr_eco`` and ``btr_150`` with 31 each.
 
 2 Hand-off views
 ================
@@ -599,7 +599,7 @@ Metal5. The RTL is that of ``btr`` without change.
 Sign-off's frozen check holds the grade's ports, pin shapes, pin order and
 outline to release 1.0's layout, rebuilt by the same make, and the
 project's footprint check also holds the keep-out, the SRAM places and the
-TopMetal1 supply pins to the released abstract and outline (runs 14 and 16).
+TopMetal1 supply pins to the released abstract and outline (run 35).
 
 11.2 Views
 ----------
@@ -624,33 +624,35 @@ Target                          Result
 ------------------------------
 
 The figures in which the grade differs from ``btr_eco`` are listed below.
-Clock figures come from the project's clock report on the layout of run 15
-with the parasitics of its sign-off timing run, and view figures are the
-largest table values of the committed Liberty views of both databases.
+The grade's clock figures come from the project's clock report on its
+layout of run 35 with the parasitics of its sign-off, and those of
+``btr_eco`` are those of Section 5. View figures are the largest table
+values of the committed Liberty views of both databases of run 35, and the
+power comes from the sign-off of run 35.
 
 ==========================================  ==================  ==================
 Item                                        ``btr_eco``         ``btr_150``
 ==========================================  ==================  ==================
 core_clk period in ``func``                 8.70 ns             6.666 ns
-core_clk mean insertion delay, slow         2.16 ns             2.64 ns
-core_clk mean insertion delay, fast         0.91 ns             1.13 ns
-core_clk skew at the registers, slow        0.19 ns             0.16 ns
-SRAM clock advance, slow                    1.16 to 1.24 ns     1.50 to 1.56 ns
-SRAM clock advance, fast                    0.49 to 0.51 ns     0.64 to 0.66 ns
+core_clk mean insertion delay, slow         2.16 ns             2.62 ns
+core_clk mean insertion delay, fast         0.91 ns             1.11 ns
+core_clk skew at the registers, slow        0.19 ns             0.18 ns
+SRAM clock advance, slow                    1.16 to 1.24 ns     1.51 to 1.56 ns
+SRAM clock advance, fast                    0.49 to 0.51 ns     0.62 to 0.66 ns
 Input hold at ``chn_data``, fast (view)     1.10 ns             1.29 ns
 Input hold at ``chn_data``, slow (view)     2.36 ns             2.71 ns
 Clock to ``dmd_data``, slow (view)          4.77 ns             5.26 ns
 Clock to ``dmd_data``, fast (view)          2.08 ns             2.26 ns
 Start utilization (plan's definition)       51.94 %             52.58 %
-Power on the workload                       54.5 mW (run 7)     70.8 mW (run 16)
+Power on the workload                       55.2 mW             71.2 mW
 ==========================================  ==================  ==================
 
 The port budgets of Section 6.2 keep their values in ns, so at the chip's
 side the channelizer still has 3.5 ns, the sample count 4.3 ns and the
 demodulators 3.9 ns, now out of a 6.666 ns period. The longer insertion
-delay moves the views' hold and clock-to-output figures by about 0.5 ns at
-the slow corner and 0.2 ns at the fast one, because they count from the
-clock pin. The chip's clock tree must allow for that latency, as
+delay moves the views' hold and clock-to-output figures by 0.35 to 0.49 ns
+at the slow corner and about 0.2 ns at the fast one, because they count from
+the clock pin. The chip's clock tree must allow for that latency, as
 Section 6.4 describes for the released block. The scan ports keep 40 % of
 their clock's period.
 
@@ -665,22 +667,22 @@ may drive ``core_rst_n`` and ``cfg_rst_n`` as for release 1.0.
 11.4 Power
 ----------
 
-The power of the grade is listed below from its sign-off in run 16, with
+The power of the grade is listed below from its sign-off in run 35, with
 the activity of the bench run ``workload`` in ``func`` mode at the typical
 corner, core_clk at 6.666 ns and cfg_clk at 20 ns. It rises with the clock
-from the 54.49 mW of ``btr_eco``, since the workload does the same work in
+from the 55.22 mW of ``btr_eco``, since the workload does the same work in
 less time.
 
 ==================================  ======================
 Item                                Value
 ==================================  ======================
-Total                               70.75 mW
-Internal, switching, leakage        53.18, 17.56, 0.014 mW
-Clock, sequential                   19.27, 38.42 mW
-Combinational, SRAM                 10.02, 3.04 mW
-Workload energy                     18,119 nJ
-Static drop, VDD                    0.104 % (1.24 mV)
-Static drop, VSS                    0.081 % (0.97 mV)
+Total                               71.22 mW
+Internal, switching, leakage        53.48, 17.73, 0.014 mW
+Clock, sequential                   19.62, 38.33 mW
+Combinational, SRAM                 10.23, 3.04 mW
+Workload energy                     18,240 nJ
+Static drop, VDD                    0.085 % (1.02 mV)
+Static drop, VSS                    0.082 % (0.99 mV)
 ==================================  ======================
 
 The drop stays far under the block's share of 3 % on each rail, with the
