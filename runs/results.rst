@@ -37,9 +37,9 @@ Where run 37 had not yet built a level, they are read from the work build
 of run 36 and marked "run 36". The netlists and DEFs of run 36 are equal
 to run 37's by sha256 for every level that run 37 had built.
 
-At the time of this version, sign-off of ``btr`` and ``btr_eco`` had
-finished and that of the other levels was still running. Their sign-off
-figures are marked pending.
+At the time of this version, sign-off of ``btr``, ``btr_eco`` and
+``btr_150`` had finished and that of the other levels was still running.
+Their sign-off figures are marked pending.
 
 2 Targets and results
 =====================
@@ -64,7 +64,7 @@ results of each level.
      - SIGNOFF PASS
      - SIGNOFF PASS
      - SIGNOFF PASS
-     - pending
+     - SIGNOFF PASS
      - pending
      - pending
      - pending
@@ -73,7 +73,7 @@ results of each level.
      - 8.70 ns; grade 6.666 ns
      - 8.70 ns
      - 8.70 ns
-     - pending
+     - 6.666 ns
      - pending
      - pending
      - pending
@@ -82,7 +82,7 @@ results of each level.
      - slack >= 0
      - +1.896 ns
      - +1.855 ns
-     - pending
+     - +0.378 ns
      - pending
      - pending
      - pending
@@ -91,7 +91,7 @@ results of each level.
      - slack >= 0
      - +1.896 ns (func, slow)
      - +1.855 ns (func, slow)
-     - pending
+     - +0.378 ns (func, slow)
      - pending
      - pending
      - pending
@@ -100,7 +100,7 @@ results of each level.
      - slack >= 0
      - +0.057 ns
      - +0.091 ns
-     - pending
+     - +0.032 ns
      - pending
      - pending
      - pending
@@ -109,7 +109,7 @@ results of each level.
      - as specified
      - met
      - met
-     - pending
+     - met
      - pending
      - pending
      - pending
@@ -118,7 +118,7 @@ results of each level.
      - one core_clk period
      - 8.70 ns, met
      - 8.70 ns, met
-     - pending
+     - 6.666 ns, met (shift +1.208 ns)
      - pending
      - pending
      - pending
@@ -127,7 +127,7 @@ results of each level.
      - <= 384 cycles a burst
      - 384
      - 384
-     - pending
+     - 384 (390,600 bursts/s)
      - pending
      - pending
      - pending
@@ -136,7 +136,7 @@ results of each level.
      - <= 4 cycles
      - 4, asserted every cycle
      - 4
-     - pending
+     - 4
      - pending
      - pending
      - pending
@@ -145,7 +145,7 @@ results of each level.
      - pass on every level
      - passed
      - passed
-     - pending
+     - passed
      - pending
      - pending
      - pending
@@ -166,7 +166,7 @@ results of each level.
      - ``btr_lp``: <= 46.0 mW
      - 54.5 mW
      - 55.2 mW
-     - pending
+     - 71.2 mW
      - pending
      - pending
      - pending
@@ -176,7 +176,7 @@ results of each level.
        within 0.1 ns of ``btr_fe``
      - 2.178 / 0.917 ns
      - 2.223 / 0.932 ns
-     - pending
+     - 2.593 / 1.098 ns
      - pending
      - pending
      - pending
@@ -185,7 +185,7 @@ results of each level.
      - 3,153,100 to 3,153,300 um2
      - 3,153,228 um2
      - 3,153,228 um2
-     - pending
+     - 3,153,228 um2
      - pending
      - pending
      - pending
@@ -194,7 +194,7 @@ results of each level.
      - 52 %
      - 51.94 % (plan's definition), within 0.5 points
      - unchanged outline
-     - pending
+     - 52.58 %, held to its own 52.43 % within 0.5 points
      - pending
      - unchanged outline
      - unchanged outline
@@ -203,7 +203,7 @@ results of each level.
      - \-
      - 51.9 % (``utilisation_pct``)
      - 51.9 %
-     - pending
+     - 52.8 %
      - pending
      - pending
      - pending
@@ -213,7 +213,7 @@ results of each level.
      - signal pins from the released abstract, 203 of 203 pin shapes
        equal to release 1.4's
      - unchanged
-     - pending
+     - unchanged
      - pending
      - pending
      - pending
@@ -223,7 +223,7 @@ results of each level.
      - <= 3 %
      - 0.060 %
      - 0.063 %
-     - pending
+     - 0.085 %
      - pending
      - pending
      - pending
@@ -232,7 +232,7 @@ results of each level.
      - < 8 % of cell area
      - 0.002 %
      - pending
-     - pending
+     - 0.075 %
      - pending
      - pending
      - pending
@@ -282,7 +282,7 @@ results of each level.
      - 0 after the kit update
      - 73
      - 0
-     - pending
+     - 0
      - pending
      - pending
      - pending
@@ -291,7 +291,7 @@ results of each level.
      - unmoved
      - \-
      - unmoved
-     - pending
+     - unmoved
      - pending
      - pending
      - pending
@@ -300,7 +300,7 @@ results of each level.
      - clean
      - clean
      - clean
-     - pending
+     - clean
      - pending
      - pending
      - pending
@@ -309,19 +309,24 @@ results of each level.
      - ceiling 93,000
      - 46,172
      - 46,172
-     - pending
+     - 47,291
      - pending
      - pending
      - pending
      - sign-off ``size``
 
 Sign-off of ``btr`` passed 30 checks, with ``frozen``, ``levels``,
-``faults`` and ``record`` not applicable, and that of ``btr_eco`` passed 31
-checks. The ``frozen`` check of ``btr_eco`` found no change of ports, pins,
-pin order, outline or logic against run 37's ``btr``. On both levels the
-worst setup slack lies in ``func`` at the slow corner, on the path from
-``dmd_ready`` into the resampler. The ``shift`` setup figures at slow are
-+2.073 ns and +1.922 ns, against +0.374 ns and +0.160 ns in release 1.4.
+``faults`` and ``record`` not applicable, and that of ``btr_eco`` and
+``btr_150`` passed 31 checks each. The ``frozen`` checks of ``btr_eco`` and
+``btr_150`` found no change of ports, pins, pin order or outline against
+run 37's ``btr``, and none of logic in ``btr_eco``. The footprint check
+found the grade's 201 signal pins, nine SRAMs, keep-out and supply pins at
+their released places. On ``btr`` and ``btr_eco`` the worst setup slack
+lies in ``func`` at the slow corner, on the path from ``dmd_ready`` into
+the resampler. Their ``shift`` setup figures at slow are +2.073 ns
+and +1.922 ns, against +0.374 ns and +0.160 ns in release 1.4. The worst path
+of ``btr_150`` runs from the ingest unit's SRAM output into its capture
+register.
 
 The two ingest cases ran as further runs of the bench in sign-off's
 ``coverage`` and ``mutants`` checks and passed there. ``make
