@@ -25,7 +25,17 @@ def fail(text):
 def bench_entry(config, top):
     with open(config, 'rb') as handle:
         entries = tomllib.load(handle).get('extra_bench', [])
-    runs = [args for entry in entries for args in entry.get('plusargs', [])]
+
+    # The monitored top holds the locked bench's cases and its own. Runs of
+    # a bench on a patched copy name cases that only the copy holds.
+    runs = []
+    for entry in entries:
+        copies = [name for name in entry.get('files', []) if not name.startswith('tb/')]
+        if copies:
+            print(f'sram_enables: left out, cases of a patched bench copy ({copies[0]}): '
+                  + ', '.join(entry.get('plusargs', [])))
+            continue
+        runs += entry.get('plusargs', [])
     chosen = [entry for entry in entries if entry.get('top') == top]
     if len(chosen) != 1:
         sys.exit(f'sram_enables: FAIL: {config} has {len(chosen)} extra benches with top {top}')
