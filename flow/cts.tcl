@@ -27,12 +27,10 @@ set tree_options [list \
     -sink_clustering_size 8 \
     -max_skew             0.15]
 
-# The power derivative drives each cluster of eight registers with buf_4
-# and keeps the released trunk. On a placement of the patched RTL, with its
-# clock gates at their registers, this took about 11 % off the tree's
-# estimated power at slow and gave 0.2 ns less insertion delay than the
-# released options. Leaves of buf_2 saved a few points more but made the
-# tree up to 0.37 ns slower, past btr_eco's insertion delay.
+# The power derivative's register tree takes the released options. Leaves
+# of buf_4 took about 11 % off the tree's estimated power, but on the
+# layout of the mended RTL they gave 0.331 ns of skew at slow against
+# btr_eco's 0.133 ns, and the released options 0.203 ns.
 #
 # Its register tree is held to btr_eco's insertion delay, so the advance
 # can only delay the SRAM branch. That branch is built of buf_16 alone with
@@ -41,12 +39,6 @@ set tree_options [list \
 set register_tree_options $tree_options
 set sram_tree_options     $tree_options
 if {$flow_level eq "btr_lp"} {
-    set register_tree_options [list \
-        -root_buf               sg13g2_buf_16 \
-        -buf_list               {sg13g2_buf_8 sg13g2_buf_16} \
-        -sink_clustering_buffer sg13g2_buf_4 \
-        -sink_clustering_size   8 \
-        -max_skew               0.15]
     set sram_tree_options [list \
         -root_buf               sg13g2_buf_16 \
         -buf_list               {sg13g2_buf_16} \
@@ -56,14 +48,14 @@ if {$flow_level eq "btr_lp"} {
 }
 
 # The chip's tree and the views' hold figures rest on btr_eco's insertion
-# delay, 2.159 ns at slow after extraction, so the derivative's register
+# delay, 2.246 ns at slow after extraction, so the derivative's register
 # tree is padded at its root up to the mean core_clk arrival below, in this
-# stage's estimate at slow. The released tree read 2.50 ns here and 2.11 ns
-# after extraction, so the aim is btr_eco's figure scaled alike. Each buf_4
-# ahead of the root adds about 0.12 ns. A tree that comes out above the aim
-# gets no padding; up to 0.12 ns over it stands, which is about 0.1 ns after
-# extraction, the bound that make check-clocks-lp holds the routed layout to.
-set register_latency  2.55
+# stage's estimate at slow. Its tree read 2.65 ns here and 2.28 ns after
+# extraction. Each buf_4 ahead of the root adds about 0.12 ns. A tree that
+# comes out above the aim gets no padding; up to 0.12 ns over it stands,
+# which is about 0.1 ns after extraction, the bound that make
+# check-clocks-lp holds the routed layout to.
+set register_latency  2.60
 set latency_step      0.12
 set latency_tolerance 0.12
 
