@@ -34,10 +34,14 @@ Level         Database                                                    core_c
 ============  ==========================================================  ==========  =======
 
 The views of all six levels come from layouts of the RTL whose ingest unit
-was mended after release 1.4, built in run 35. Their pins, outline and
-keep-out are those of release 1.4.
+was mended after release 1.4. Those of ``btr``, ``btr_eco``, ``btr_150``,
+``btr_fe`` and ``btr_mo`` were written from the layouts of run 36, which
+run 37, ``make signoff`` at commit eeac3ab, rebuilt byte for byte. The
+views of ``btr_lp`` (commit 6734c1e) come from its later layout with the
+released register tree options (Section 12.4), signed off in run 38. The
+pins, outline and keep-out of every level are those of release 1.4.
 
-Sign-off of run 35 gave SIGNOFF PASS on ``btr`` with 30 checks passed, and
+Sign-off of run 37 gave SIGNOFF PASS on ``btr`` with 30 checks passed, and
 on ``btr_eco`` and ``btr_150`` with 31 each.
 
 2 Hand-off views
@@ -69,7 +73,7 @@ Netlist             ``btr.v``                         Verilog of the layout with
                                                       fill cells left out
 Scan chains         ``scan_chains.tsv``               chain, clock, ports and shift position of
                                                       each scan flop
-SPEF                ``spef/btr_CORNER.spef``          sign-off extraction of run 35 with the updated
+SPEF                ``spef/btr_CORNER.spef``          sign-off extraction of run 37 with the updated
                                                       rules, max RC at slow, nominal at typical,
                                                       min RC at fast
 SDC                 ``sdc/btr_func.sdc``,             constraints of the modes ``func`` and
@@ -120,7 +124,7 @@ on TopMetal2.
 The outline, core and keep-out are listed below in the block's coordinates,
 with the origin at the lower-left corner of the die. They are the frozen
 outline of the specification (Oujda-BTR burst timing estimator,
-Section 10.1), which every level of run 35 shares.
+Section 10.1), which every level of runs 37 and 38 shares.
 
 =====================  ======================  ======================  ==================
 Area                   Lower left (um)         Upper right (um)        Size (um)
@@ -167,7 +171,7 @@ The 201 signal pins are listed below by edge, with the external delay of
 each group in ``func`` mode from the constraints. Each pin shape is 0.20 um
 wide and 0.72 um deep. The position is the range of pin centres, in y on the
 west and east edges and in x on the south edge, read from the ECO abstract of
-run 35. The pin shapes of every level equal those of release 1.4. No pin lies
+run 37. The pin shapes of every level equal those of release 1.4. No pin lies
 on the north edge.
 
 =====  ==============  ===  ====  ======================  =====================  =========  ===========
@@ -216,7 +220,7 @@ the other inputs with ``sg13g2_buf_4``, and loaded every port with 15 fF.
 ---------------
 
 The supply pins are the vertical TopMetal1 straps of the block's grid,
-listed below from the ECO abstract of run 35, equal to release 1.4's at every
+listed below from the ECO abstract of run 37, equal to release 1.4's at every
 level. The chip's TopMetal2 grid
 connects to them where it crosses.
 
@@ -237,36 +241,39 @@ block the grid continues on horizontal Metal5 straps and Metal1 rails.
 ========
 
 Each clock drives a tree of its own from its pin. The insertion delay and
-skew at the registers are listed below for run 7. The mean arrival and the
-skew at the port registers come from sign-off. The minimum, maximum and skew
-over all registers come from the project's clock report on the same database
-and sign-off parasitics, without derates.
+skew at the registers of the ECO database are listed below for run 37. The
+mean arrival and the skew at the port registers come from the sign-off of
+``btr_eco``. The minimum, maximum and skew over all registers come from the
+project's clock report on the same database with sign-off's parasitics,
+without derates, which run 37 wrote for the clock check of ``btr_lp``.
+That report reads the mean insertion delay of core_clk 0.013 to 0.023 ns
+above sign-off's (2.246, 1.412 and 0.945 ns).
 
 ==========  ======  ===============  ===============  ==========  ================
 Clock       Corner  Mean (ns),       Min to max (ns)  Skew (ns)   Port registers,
                     sign-off                                      skew (ns)
 ==========  ======  ===============  ===============  ==========  ================
-core_clk    slow    2.159            2.060 to 2.248   0.187       0.077
-core_clk    typ     1.357            1.297 to 1.419   0.122       0.056
-core_clk    fast    0.907            0.873 to 0.949   0.076       0.042
-cfg_clk     slow    0.438            0.437 to 0.450   0.012       0.006
-cfg_clk     typ     0.279            0.280 to 0.288   0.009       0.004
-cfg_clk     fast    0.192            0.193 to 0.199   0.006       0.003
+core_clk    slow    2.223            2.161 to 2.295   0.133       0.079
+core_clk    typ     1.394            1.349 to 1.443   0.095       0.059
+core_clk    fast    0.932            0.900 to 0.966   0.066       0.042
+cfg_clk     slow    0.473            0.474 to 0.483   0.009       0.005
+cfg_clk     typ     0.298            0.299 to 0.304   0.006       0.003
+cfg_clk     fast    0.201            0.202 to 0.206   0.004       0.002
 ==========  ======  ===============  ===============  ==========  ================
 
-The clock slew at the registers is at most 42.5 ps at the typical corner
-(sign-off, run 7). The clock pins of the nine SRAMs hang on an early branch
+The clock slew at the registers is at most 46.2 ps at the typical corner
+(sign-off, run 37). The clock pins of the nine SRAMs hang on an early branch
 of the core_clk tree, so the macros see the clock before the mean register
-arrival by the advance listed below (clock report, run 7). The branch is
+arrival by the advance listed below (clock report, run 37). The branch is
 sized for the slow-corner window of 1.05 to 1.35 ns, which covers the SRAMs'
 input hold (the specification, Section 10.5).
 
 ======  ======================
 Corner  SRAM advance (ns)
 ======  ======================
-slow    1.162 to 1.238
-typ     0.736 to 0.776
-fast    0.491 to 0.512
+slow    1.208 to 1.295
+typ     0.753 to 0.809
+fast    0.499 to 0.535
 ======  ======================
 
 6 Boundary timing
@@ -305,7 +312,7 @@ Other mode                  ``shift`` in ``lib/btr_shift_CORNER.lib``
 
 The port budgets of Section 4.1 count from the mean clock arrival at the
 block's registers, which is the clock edge at the pin plus the mean
-insertion delay of Section 5. Sign-off met them there in run 35. The
+insertion delay of Section 5. Sign-off met them there in run 37. The
 chip's tree must therefore reach the block's clock pins early by that
 insertion delay, so that the block's registers and the chip's registers see
 the same edge. A chip that balances its tree to the block's pins instead
@@ -360,11 +367,11 @@ The views give the figures above only when they are read as follows:
   ``sdf_cond "1'b1"`` holds the early times for hold.
 * The inputs need hold, against the clock at the pin, of up to 1.79 ns at
   slow, 1.11 ns at typical and 0.75 ns at fast (largest hold arc at the
-  smallest slews, views of run 35).
+  smallest slews, views of run 37).
 * The ECO database has its own abstract, which differs from the frozen one
   in the antenna figures of its port pins.
 
-The first two figures were not measured again on the views of run 35.
+The first two figures were not measured again on the views of run 37.
 
 6.5 Shift-mode views
 --------------------
@@ -396,7 +403,7 @@ Other ports                 arcs of Section 6.1           the same arcs and figu
 A view holds no clock period, so the chip times shift at 40 ns from its own
 constraints, with ``sdc/btr_shift.sdc`` as the reference. The figures in
 which the modes differ are listed below from the views of the ECO database
-of run 35.
+of run 37.
 The reset figures are the setup times of the release (the rising edge) at
 the smallest slews.
 
@@ -451,14 +458,14 @@ SRAM contents                 kept through both resets
 ============================  ===============================================
 
 In ``shift`` mode the bound of 8.70 ns applies from the reset pins to every
-register's reset, and the ECO database of run 35 met it with +1.922 ns at
+register's reset, and the ECO database of run 37 met it with +1.922 ns at
 the slow corner, the smallest slack of that mode.
 
 8 Scan
 ======
 
 Nine chains are stitched in placement order, eight on core_clk and one on
-cfg_clk. They are listed below with their lengths in the netlist of run 35.
+cfg_clk. They are listed below with their lengths in the netlist of run 37.
 
 =====  ========  ==============  ===============  ======
 Chain  Clock     Input           Output           Flops
@@ -478,8 +485,8 @@ The chains hold all 7,361 flops. The ECO added buffers and antenna diodes
 and resized buffers, and took no flop, so the chain order is the frozen
 database's. In ``btr_fe`` and ``btr_mo`` chain 6 holds 943 flops (Section
 13.3). The project's scan shift
-simulation of the netlist of run 7 shifted 128 bits through each chain with
-no bit wrong. The shift mode is set as listed below.
+simulation of ``btr``'s netlist of run 37 shifted 128 bits through each
+chain with no bit wrong. The shift mode is set as listed below.
 
 ================  ================================================
 Signal            Value in ``shift``
@@ -498,7 +505,7 @@ follows the last flop of each chain.
 9 Power and IR drop
 ===================
 
-The power of the ECO database is listed below from the sign-off of run 35.
+The power of the ECO database is listed below from the sign-off of run 37.
 The activity comes from the bench run ``workload`` in ``func`` mode at the
 typical corner, with core_clk at 8.70 ns and cfg_clk at 20 ns.
 
@@ -523,7 +530,7 @@ rest to the chip.
 Item                              VDD                          VSS
 ================================  ===========================  ===========================
 Block share (specification)       3 %                          3 %
-Static drop, run 35               0.052 % (0.625 mV)           0.063 % (0.758 mV)
+Static drop, run 37               0.052 % (0.625 mV)           0.063 % (0.758 mV)
 Worst place (um)                  1,522.80, 401.19             513.65, 276.12
 Supply pins held ideal            28 TopMetal1 straps          29 TopMetal1 straps
 Chip share                        the chip's drop down to the  the chip's drop down to the
@@ -538,8 +545,8 @@ covers its grid down to those pins.
 =================
 
 The ECO replaced every cell that the kit update bans and closed setup and
-hold again on the frozen layout of run 35, with RC of 10 % more capacitance
-on Metal2 to Metal5 (the specification, Section 11). The changes of run 35
+hold again on the frozen layout of run 37, with RC of 10 % more capacitance
+on Metal2 to Metal5 (the specification, Section 11). The changes of run 37
 are listed below, each instance once with every kind of change it had.
 
 =================  ========================  ======================  =========
@@ -567,7 +574,7 @@ unmoved. The figures before and after the ECO are listed below, both from
 sign-off.
 
 ==================================  ==================  ==================
-Figure                              Frozen (run 35)     ECO (run 35)
+Figure                              Frozen (run 37)     ECO (run 37)
 ==================================  ==================  ==================
 Setup slack, ``func``, slow         +1.896 ns           +1.855 ns
 Setup slack, ``shift``, slow        +2.073 ns           +1.922 ns
@@ -599,7 +606,7 @@ Metal5. The RTL is that of ``btr`` without change.
 Sign-off's frozen check holds the grade's ports, pin shapes, pin order and
 outline to release 1.0's layout, rebuilt by the same make, and the
 project's footprint check also holds the keep-out, the SRAM places and the
-TopMetal1 supply pins to the released abstract and outline (run 35).
+TopMetal1 supply pins to the released abstract and outline (run 37).
 
 11.2 Views
 ----------
@@ -624,21 +631,21 @@ Target                          Result
 ------------------------------
 
 The figures in which the grade differs from ``btr_eco`` are listed below.
-The grade's clock figures come from the project's clock report on its
-layout of run 35 with the parasitics of its sign-off, and those of
-``btr_eco`` are those of Section 5. View figures are the largest table
-values of the committed Liberty views of both databases of run 35, and the
-power comes from the sign-off of run 35.
+The clock figures of both come from the project's clock report on their
+layouts of run 37 with the parasitics of their own sign-off, those of
+``btr_eco`` being the report of Section 5. View figures are the largest
+table values of the committed Liberty views of both databases of run 37,
+and the power comes from the sign-off of run 37.
 
 ==========================================  ==================  ==================
 Item                                        ``btr_eco``         ``btr_150``
 ==========================================  ==================  ==================
 core_clk period in ``func``                 8.70 ns             6.666 ns
-core_clk mean insertion delay, slow         2.16 ns             2.62 ns
-core_clk mean insertion delay, fast         0.91 ns             1.11 ns
-core_clk skew at the registers, slow        0.19 ns             0.18 ns
-SRAM clock advance, slow                    1.16 to 1.24 ns     1.51 to 1.56 ns
-SRAM clock advance, fast                    0.49 to 0.51 ns     0.62 to 0.66 ns
+core_clk mean insertion delay, slow         2.25 ns             2.62 ns
+core_clk mean insertion delay, fast         0.95 ns             1.11 ns
+core_clk skew at the registers, slow        0.13 ns             0.18 ns
+SRAM clock advance, slow                    1.21 to 1.30 ns     1.51 to 1.56 ns
+SRAM clock advance, fast                    0.50 to 0.54 ns     0.62 to 0.66 ns
 Input hold at ``chn_data``, fast (view)     1.10 ns             1.29 ns
 Input hold at ``chn_data``, slow (view)     2.36 ns             2.71 ns
 Clock to ``dmd_data``, slow (view)          4.77 ns             5.26 ns
@@ -667,7 +674,7 @@ may drive ``core_rst_n`` and ``cfg_rst_n`` as for release 1.0.
 11.4 Power
 ----------
 
-The power of the grade is listed below from its sign-off in run 35, with
+The power of the grade is listed below from its sign-off in run 37, with
 the activity of the bench run ``workload`` in ``func`` mode at the typical
 corner, core_clk at 6.666 ns and cfg_clk at 20 ns. It rises with the clock
 from the 55.22 mW of ``btr_eco``, since the workload does the same work in
@@ -838,7 +845,7 @@ layout of the same logic before commit a294ab0 read 38.07 mW.
 specification, Section 3.3), taken into ``btr_eco``'s routed database as an
 ECO and signed off as ``btr_fe`` with ``btr_eco``'s limits. Every released
 cell keeps its place, and the released clock tree, outline, keep-out, SRAM
-places and pins stay as ``btr_eco`` built them. In run 35, 309 instances
+places and pins stay as ``btr_eco`` built them. In run 37, 309 instances
 were added and none removed, resized or moved, 0.57 % of ``btr_eco``'s
 54,279 against the budget of 2 %. 609 spare cells in 29 clusters came with
 the same ECO,
@@ -888,7 +895,7 @@ The chip takes the new netlist, GDS, SPEF, abstract, timing views and scan
 chain description. The abstract has the released pins and obstructions,
 and differs from ``btr_eco``'s only in the antenna areas of the pins whose
 nets were routed again. The scan chain description is traced from the
-``btr_fe`` netlist. In run 35, chain 6 takes the 33 new flops after
+``btr_fe`` netlist. In run 37, chain 6 takes the 33 new flops after
 ``u_regs.thresh_carrier[1][3]`` and holds 943 flops, against 910 in
 ``btr_eco``, so its ``shift`` patterns grow by 33 bits. The other chains are unchanged.
 The spare flops are in no chain.
@@ -962,7 +969,7 @@ area include the 609 spare cells.
 ``btr_mo`` is ``btr_fe`` with ``BURSTS`` counting detected bursts only and
 the read-only register ``REV`` at 0x03 (interface specification, Section
 3.3), made in metal only on ``btr_fe``'s routed database and signed off as
-``btr_mo`` with ``btr_fe``'s limits. In run 35, seven of ``btr_fe``'s 464
+``btr_mo`` with ``btr_fe``'s limits. In run 37, seven of ``btr_fe``'s 464
 spare logic cells take the change and 21 nets are changed. No cell is
 added, removed, resized or moved, fill and decap included. The method is in the specification, Section 15.
 
@@ -1039,7 +1046,7 @@ Mean SRAM clock advance, fast               0.499 ns            0.499 ns
 14.5 Timing through the change
 ------------------------------
 
-The change of run 35 has two terms. The count enable of ``BURSTS``
+The change of run 37 has two terms. The count enable of ``BURSTS``
 (``u_regs.count_event``) is the resampler's burst event without its miss
 event, on an inverter and a NOR2 spare of cluster 14 beside the resampler.
 The read decode of ``REV`` joins ``hold_addr[0]`` (``net3989``),
@@ -1048,7 +1055,7 @@ The read decode of ``REV`` joins ``hold_addr[0]`` (``net3989``),
 two gates, an A21OI and an inverter, take ``btr_fe``'s read data of bit 0
 (``fe_join_net_1``) and drive the D input of ``u_regs.core_rdata[0]``.
 
-The slacks of the flow's path report on the layouts of run 35 are listed
+The slacks of the flow's path report on the layouts of run 37 are listed
 below, setup at slow and hold at fast, before and after the change.
 
 =================================================  ==========  ==========
@@ -1076,9 +1083,9 @@ What no run checked, or checked only in part, is listed below.
 ====================================  ===========================================================
 Item                                  Extent and reason
 ====================================  ===========================================================
-SRAM internals                        black boxes for DRC and LVS in run 35, checked at their
+SRAM internals                        black boxes for DRC and LVS in runs 37 and 38, checked at their
                                       edges only, because the layouts are the kit's
-Density                               not checked by the DRC of run 35, and the block holds
+Density                               not checked by the DRC of runs 37 and 38, and the block holds
                                       no metal fill, so the chip's fill and density check must
                                       cover the block
 Decoupling                            no level but ``btr_lp`` holds decap cells. Run 19 found the
@@ -1098,7 +1105,7 @@ Crossing data                         structure only in the crossing check, with
 Equivalence                           with ``scan_en`` and ``scan_mode`` at 0 and the scan outputs
                                       left out. Against the RTL, 230 of 23,634 compare points of
                                       ``btr`` and ``btr_eco`` rest on 20,000 random cycles
-                                      (run 35)
+                                      (run 37)
 Glitch power                          left out, since the activity has no cell delays
 Router's own rule check               skips some enclosure rules of the technology LEF. The kit's
                                       DRC deck ran its 862 rules on the layout
