@@ -37,9 +37,9 @@ Where run 37 had not yet built a level, they are read from the work build
 of run 36 and marked "run 36". The netlists and DEFs of run 36 are equal
 to run 37's by sha256 for every level that run 37 had built.
 
-At the time of this version, sign-off of ``btr``, ``btr_eco`` and
-``btr_150`` had finished and that of the other levels was still running.
-Their sign-off figures are marked pending.
+At the time of this version, sign-off of ``btr``, ``btr_eco``,
+``btr_150`` and ``btr_fe`` had finished and that of the other levels was
+still running. Their sign-off figures are marked pending.
 
 2 Targets and results
 =====================
@@ -66,7 +66,7 @@ results of each level.
      - SIGNOFF PASS
      - SIGNOFF PASS
      - pending
-     - pending
+     - SIGNOFF PASS
      - pending
      - sign-off
    * - core_clk period, func
@@ -75,7 +75,7 @@ results of each level.
      - 8.70 ns
      - 6.666 ns
      - pending
-     - pending
+     - 8.70 ns
      - pending
      - sign-off
    * - core_clk setup, slow, 0.26 ns uncertainty, 5 % OCV
@@ -84,7 +84,7 @@ results of each level.
      - +1.855 ns
      - +0.378 ns
      - pending
-     - pending
+     - +1.568 ns
      - pending
      - sign-off
    * - Setup, every mode and corner
@@ -93,7 +93,7 @@ results of each level.
      - +1.855 ns (func, slow)
      - +0.378 ns (func, slow)
      - pending
-     - pending
+     - +0.843 ns (shift, slow, from ``core_rst_n``)
      - pending
      - sign-off
    * - Hold, 50 ps uncertainty, fast
@@ -102,7 +102,7 @@ results of each level.
      - +0.091 ns
      - +0.032 ns
      - pending
-     - pending
+     - +0.091 ns
      - pending
      - sign-off
    * - Port budgets (3.5, 4.3, 3.9, 11 ns)
@@ -111,7 +111,7 @@ results of each level.
      - met
      - met
      - pending
-     - pending
+     - met
      - pending
      - sign-off
    * - Crossings and reset ports, bound
@@ -120,7 +120,7 @@ results of each level.
      - 8.70 ns, met
      - 6.666 ns, met (shift +1.208 ns)
      - pending
-     - pending
+     - 8.70 ns, met (shift +0.843 ns)
      - pending
      - sign-off
    * - Burst rate, sustained workload
@@ -129,7 +129,7 @@ results of each level.
      - 384
      - 384 (390,600 bursts/s)
      - pending
-     - pending
+     - 384
      - pending
      - bench, ``FIGURE burst_cycles``
    * - Broadcast latency
@@ -138,7 +138,7 @@ results of each level.
      - 4
      - 4
      - pending
-     - pending
+     - 4
      - pending
      - RTL assertions in the bench
    * - Ingest cases ``abandon_free`` and ``single_beat_frame``
@@ -147,7 +147,7 @@ results of each level.
      - passed
      - passed
      - pending
-     - pending
+     - passed
      - pending
      - further runs of sign-off's bench, ``make check-ingest-cases``
    * - Ports cycle for cycle as the base
@@ -168,7 +168,7 @@ results of each level.
      - 55.2 mW
      - 71.2 mW
      - pending
-     - pending
+     - 55.5 mW
      - pending
      - sign-off
    * - Mean core_clk insertion delay, slow / fast
@@ -178,7 +178,7 @@ results of each level.
      - 2.223 / 0.932 ns
      - 2.593 / 1.098 ns
      - pending
-     - pending
+     - 2.225 / 0.933 ns
      - pending
      - sign-off ``clocks``
    * - Die area, frozen at RTL freeze
@@ -187,7 +187,7 @@ results of each level.
      - 3,153,228 um2
      - 3,153,228 um2
      - pending
-     - pending
+     - 3,153,228 um2
      - pending
      - sign-off goal ``die_area_um2``
    * - Start utilization, at the floorplan
@@ -205,7 +205,7 @@ results of each level.
      - 51.9 %
      - 52.8 %
      - pending
-     - pending
+     - 52.3 %
      - pending
      - sign-off
    * - Footprint of release 1.0
@@ -215,7 +215,7 @@ results of each level.
      - unchanged
      - unchanged
      - pending
-     - pending
+     - unchanged
      - pending
      - sign-off ``frozen``, ``scripts/check_footprint.py``, abstract
        compared pin by pin
@@ -225,7 +225,7 @@ results of each level.
      - 0.063 %
      - 0.085 %
      - pending
-     - pending
+     - 0.063 %
      - pending
      - sign-off
    * - Hold buffers
@@ -234,7 +234,7 @@ results of each level.
      - pending
      - 0.075 %
      - pending
-     - pending
+     - 0.090 %
      - pending
      - ``scripts/hold_buffers.py``
    * - Instances changed by the ECO
@@ -244,8 +244,7 @@ results of each level.
      - 0.31 % (169 of 54,183: 96 added, 73 resized, none moved)
      - \-
      - \-
-     - 0.57 % (309 of 54,279 added, none removed, resized or moved), run
-       36
+     - 0.57 % (309 of 54,279 added, none removed, resized or moved)
      - pending
      - ``scripts/eco_changes.py``, ``make check-changes-fe``, sign-off
        ``frozen``
@@ -256,7 +255,7 @@ results of each level.
      - \-
      - \-
      - \-
-     - 609 (1.12 %) in 29 clusters, 250 um grid, run 36
+     - 609 (1.12 %) in 29 clusters, 250 um grid
      - 7 of the 464 spare logic cells, 21 nets changed, run 36
      - ``make check-changes-fe``, ``mo_spares_used.txt``, ``mo_nets.txt``
    * - Mask layers changed
@@ -275,7 +274,8 @@ results of each level.
      - \-
      - \-
      - \-
-     - pending
+     - kept, with 67 clock-tree changes on the new leaves, registers and spares
+       excepted by name
      - pending
      - sign-off ``frozen``
    * - Banned cells
@@ -284,7 +284,7 @@ results of each level.
      - 0
      - 0
      - pending
-     - pending
+     - 0
      - pending
      - ``scripts/eco_changes.py``, ``scripts/check_cells.py``
    * - Macros, pins, outline after the ECO
@@ -293,7 +293,7 @@ results of each level.
      - unmoved
      - unmoved
      - pending
-     - pending
+     - unmoved
      - pending
      - sign-off ``frozen``, ``scripts/eco_changes.py``
    * - DRC, LVS
@@ -302,7 +302,7 @@ results of each level.
      - clean
      - clean
      - pending
-     - pending
+     - clean
      - pending
      - sign-off
    * - Cells after synthesis
@@ -311,22 +311,26 @@ results of each level.
      - 46,172
      - 47,291
      - pending
-     - pending
+     - 46,563
      - pending
      - sign-off ``size``
 
 Sign-off of ``btr`` passed 30 checks, with ``frozen``, ``levels``,
-``faults`` and ``record`` not applicable, and that of ``btr_eco`` and
-``btr_150`` passed 31 checks each. The ``frozen`` checks of ``btr_eco`` and
-``btr_150`` found no change of ports, pins, pin order or outline against
-run 37's ``btr``, and none of logic in ``btr_eco``. The footprint check
-found the grade's 201 signal pins, nine SRAMs, keep-out and supply pins at
-their released places. On ``btr`` and ``btr_eco`` the worst setup slack
-lies in ``func`` at the slow corner, on the path from ``dmd_ready`` into
-the resampler. Their ``shift`` setup figures at slow are +2.073 ns
-and +1.922 ns, against +0.374 ns and +0.160 ns in release 1.4. The worst path
-of ``btr_150`` runs from the ingest unit's SRAM output into its capture
-register.
+``faults`` and ``record`` not applicable, and that of ``btr_eco``,
+``btr_150`` and ``btr_fe`` passed 31 checks each. The ``frozen`` checks of
+``btr_eco`` and ``btr_150`` found no change of ports, pins, pin order or
+outline against run 37's ``btr``, and none of logic in ``btr_eco``. The
+``frozen`` check of ``btr_fe`` against run 37's ``btr_eco`` found no change
+of ports, pins, pin order, outline, placement or clock tree outside the new
+leaf buffers, registers and spare cells that it names. The footprint check
+found the 201 signal pins, nine SRAMs, keep-out and supply pins of
+``btr_150`` and ``btr_fe`` at their released places. On ``btr`` and
+``btr_eco`` the worst setup slack lies in ``func`` at the slow corner, on
+the path from ``dmd_ready`` into the resampler. Their ``shift`` setup
+figures at slow are +2.073 ns and +1.922 ns, against +0.374 ns and
++0.160 ns in release 1.4. The worst path of ``btr_150`` runs from the
+ingest unit's SRAM output into its capture register. That of ``btr_fe``
+ends at the register read data (Section 4.1).
 
 The two ingest cases ran as further runs of the bench in sign-off's
 ``coverage`` and ``mutants`` checks and passed there. ``make
@@ -381,16 +385,23 @@ sign-off was still running carry release 1.4's figures and are marked so.
 * CI of eeac3ab ran in a fresh clone with an empty ``HOME`` at the lowest
   priority beside run 37 and passed 25 of 25 steps in 42 minutes. It was
   not timed on an idle machine.
-* The cut of ``REV`` in ``btr_mo`` and the worst paths of ``btr_fe`` and
-  ``btr_mo`` are pending run 37's sign-off of those levels. In release 1.4
-  the cut loaded a net of the ``MISSES`` write decode and the path from
-  ``hold_addr`` to the ``MISSES`` counts was the worst setup path of
-  ``btr_mo`` (+0.401 ns), and the worst ``func`` path of ``btr_fe`` ran
-  from the resampler's descriptor register to a ``MISSES`` count
-  (+0.684 ns). The cut of run 36 takes other spares and nets.
-* Sign-off's mutant draws on ``btr_fe`` and ``btr_mo`` took none of their
-  mutants from the new logic in release 1.4. Run 37's draws on these levels
-  are pending.
+* The worst ``func`` setup path of ``btr_fe`` runs from the request
+  synchronizer ``u_regs.u_request_sync.q`` to the read data register
+  ``u_regs.core_rdata[9]``, whose input the functional ECO joins to the
+  ``MISSES`` read data. It closes at +1.568 ns at slow, against +1.855 ns
+  for the worst path of ``btr_eco``. The path from the resampler's
+  descriptor register to a ``MISSES`` count, the worst of release 1.4 at
+  +0.684 ns, closes at +2.055 ns. The lowest slack of every mode is
+  +0.843 ns in ``shift``, on the path from ``core_rst_n`` to the reset pin
+  of ``u_regs.misses[27]``, which is bound to one core_clk period.
+* The cut of ``REV`` in ``btr_mo`` and its worst path are pending run 37's
+  sign-off of that level. In release 1.4 the cut loaded a net of the
+  ``MISSES`` write decode and the path from ``hold_addr`` to the
+  ``MISSES`` counts was the worst setup path of ``btr_mo`` (+0.401 ns).
+  The cut of run 36 takes other spares and nets.
+* Sign-off's mutant draw on ``btr_fe`` in run 37 took none of its mutants
+  from the lines that the functional ECO adds, as in release 1.4. Run 37's
+  draw on ``btr_mo`` is pending.
 * The core_clk skew of ``btr_lp`` stood 0.07 ns above that of ``btr_eco``
   in release 1.4, because the lane registers sit behind two gates in
   series. Run 37's clock report of ``btr_lp`` is pending.
