@@ -884,9 +884,9 @@ File                 Content
 ``fe_spares.txt``    every spare cell with its cell and place
 ===================  ====================================================================
 
-``make check-handoff-fe`` read the views of run 27 against flat timing of
+``make check-handoff-fe`` read the views of run 37 against flat timing of
 the ECO's netlist with sign-off's parasitics, and the largest difference
-was 37.1 ps (slow corner, input setup), within the 50 ps of Section 6.3.
+was 33.4 ps (slow corner, output setup), within the 50 ps of Section 6.3.
 
 13.3 What the chip changes
 --------------------------
@@ -903,24 +903,27 @@ The spare flops are in no chain.
 13.4 What the chip keeps
 ------------------------
 
-The clock figures below come from the project's clock report on the layout
-of run 27 with sign-off's parasitics, against ``btr_eco``'s layout with the
-parasitics of its sign-off in run 25.
+The clock figures below come from the project's clock check of run 37 on
+the layout of ``btr_fe`` with its sign-off's parasitics, against
+``btr_eco``'s layout with the parasitics of its own sign-off in the same
+run. The check passed.
 
 ==========================================  ==================  ==================
 Item                                        ``btr_eco``         ``btr_fe``
 ==========================================  ==================  ==================
-Mean core_clk insertion delay, slow         2.183 ns            2.184 ns
-Mean core_clk insertion delay, fast         0.921 ns            0.921 ns
-core_clk skew at the registers, slow        0.187 ns            0.187 ns
-Mean SRAM clock advance, slow               1.193 ns            1.193 ns
-Mean SRAM clock advance, fast               0.499 ns            0.499 ns
+Mean core_clk insertion delay, slow         2.246 ns            2.248 ns
+Mean core_clk insertion delay, fast         0.945 ns            0.946 ns
+core_clk skew at the registers, slow        0.133 ns            0.141 ns
+Mean SRAM clock advance, slow               1.251 ns            1.253 ns
+Mean SRAM clock advance, fast               0.520 ns            0.520 ns
 ==========================================  ==================  ==================
 
 The new flops hang on five new leaf buffers of their own on the ungated
 core_clk tree, so no released leaf gained a load. The worst port slack of
 each interface is listed below, read in one timing session of each
 netlist with the ``func`` constraints and sign-off's parasitics at slow.
+These figures come from the databases of runs 25 (``btr_eco``) and 27
+(``btr_fe``) and were not read again on the databases of run 37.
 
 =============================  ============================  ============================
 Ports                          ``btr_eco`` setup, hold (ns)  ``btr_fe`` setup, hold (ns)
@@ -934,31 +937,38 @@ Ports                          ``btr_eco`` setup, hold (ns)  ``btr_fe`` setup, h
 ``reg_*`` outputs              +7.323, +0.537                +7.316, +0.542
 =============================  ============================  ============================
 
-``dmd_ready`` now also feeds the miss event, which takes 46 ps of its
-setup slack. No port moved by more than that.
+``dmd_ready`` now also feeds the miss event, which took 46 ps of its
+setup slack in those runs. No port moved by more than that.
 
 13.5 Sign-off figures
 ---------------------
 
-Sign-off of run 27 gave the figures below against those of ``btr_eco``.
+Sign-off of run 37 gave ``btr_fe`` SIGNOFF PASS with 31 checks passed,
+and the figures below against those of ``btr_eco`` in the same run.
 
 ==================================  ==================  ==================
 Figure                              ``btr_eco``         ``btr_fe``
 ==================================  ==================  ==================
-Setup slack, ``func``, slow         +1.558 ns           +0.684 ns
-Setup slack, ``shift``, slow        +0.160 ns           +0.158 ns
-Hold slack, fast                    +0.094 ns           +0.094 ns
-Cells placed                        54,308              55,228
-Cell area                           958,600 um2         971,764 um2
-Power, workload                     54.49 mW            54.76 mW
-Static IR drop, VDD                 0.066 %             0.066 %
+Setup slack, ``func``, slow         +1.855 ns           +1.568 ns
+Setup slack, ``shift``, slow        +1.922 ns           +0.843 ns
+Hold slack, fast                    +0.091 ns           +0.091 ns
+Cells placed                        54,270              55,188
+Cell area                           958,633 um2         971,753 um2
+Power, workload                     55.22 mW            55.47 mW
+Static IR drop, VDD                 0.052 %             0.053 %
 DRC markers, router violations      0, 0                0, 0
 ==================================  ==================  ==================
 
-The worst ``func`` setup path of ``btr_fe`` runs from the resampler's
-descriptor register across the block to a ``MISSES`` count, the longest
-wire of the change. It closes with 0.684 ns to spare. The cell count and
-area include the 609 spare cells.
+The worst ``func`` setup path of ``btr_fe`` runs from
+``u_regs.u_request_sync.q`` to the read data register
+``u_regs.core_rdata[9]``, which now also takes the ``MISSES`` counts. It
+closes with 1.568 ns to spare. The smallest slack of ``shift`` mode is the
+reset bypass from ``core_rst_n`` to the reset of ``u_regs.misses[27]``,
++0.843 ns at slow against the bound of 8.70 ns (Section 7), where
+``btr_eco``'s smallest is +1.922 ns. The cell count and area include the
+609 spare cells. The project's own checks of run 37 on ``btr_fe`` (change
+list, chains, scan shift, four-state reset, hold buffers, clocks, SRAM and
+reset paths, footprint and banned cells) passed.
 
 14 Metal-only ECO btr_mo
 ========================
@@ -1120,8 +1130,8 @@ Supply grid after the ECO             not compared by a run. Sign-off's frozen c
 Liberty against flat timing           ``func`` mode only, within 50 ps at every corner on run 7's
                                       database
                                       (Section 6.3). Reset and scan ports are not compared
-``--release`` bars                    not run on the databases of run 35, whose sign-off ran
-                                      without them. The bars of earlier releases are listed in
+``--release`` bars                    not run on the databases of runs 37 and 38, whose sign-off
+                                      ran without them. The bars of earlier releases are listed in
                                       Oujda-BTR releases, Section 1. These bars run the kit's DRC
                                       deck without its extra rules
 ``btr_lp`` clock skew                 within the check's 0.1 ns of ``btr_eco``'s on run 23's
