@@ -158,7 +158,7 @@ results of each level.
      - \-
      - \-
      - pending
-     - pending
+     - 34 runs equal outside the allowance, 54,830 allowed samples
      - pending
      - ``make check-lockstep``, ``check-lockstep-fe``,
        ``check-lockstep-mo``
@@ -400,8 +400,10 @@ sign-off was still running carry release 1.4's figures and are marked so.
   ``MISSES`` counts was the worst setup path of ``btr_mo`` (+0.401 ns).
   The cut of run 36 takes other spares and nets.
 * Sign-off's mutant draw on ``btr_fe`` in run 37 took none of its mutants
-  from the lines that the functional ECO adds, as in release 1.4. Run 37's
-  draw on ``btr_mo`` is pending.
+  from the lines that the functional ECO adds, as in release 1.4. Its six
+  survivors are the six cases of ``make check-mutant-proofs-fe``, which
+  proved all six on ``btr_fe``'s RTL in run 37. Run 37's draw on
+  ``btr_mo`` is pending.
 * The core_clk skew of ``btr_lp`` stood 0.07 ns above that of ``btr_eco``
   in release 1.4, because the lane registers sit behind two gates in
   series. Run 37's clock report of ``btr_lp`` is pending.
