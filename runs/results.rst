@@ -38,8 +38,8 @@ of run 36 and marked "run 36". The netlists and DEFs of run 36 are equal
 to run 37's by sha256 for every level that run 37 had built.
 
 At the time of this version, sign-off of ``btr``, ``btr_eco``,
-``btr_150`` and ``btr_fe`` had finished and that of the other levels was
-still running. Their sign-off figures are marked pending.
+``btr_150``, ``btr_fe`` and ``btr_mo`` had finished. Figures that were
+not yet measured are marked pending.
 
 2 Targets and results
 =====================
@@ -67,7 +67,7 @@ results of each level.
      - SIGNOFF PASS
      - pending
      - SIGNOFF PASS
-     - pending
+     - SIGNOFF PASS
      - sign-off
    * - core_clk period, func
      - 8.70 ns; grade 6.666 ns
@@ -76,7 +76,7 @@ results of each level.
      - 6.666 ns
      - pending
      - 8.70 ns
-     - pending
+     - 8.70 ns
      - sign-off
    * - core_clk setup, slow, 0.26 ns uncertainty, 5 % OCV
      - slack >= 0
@@ -85,7 +85,7 @@ results of each level.
      - +0.378 ns
      - pending
      - +1.568 ns
-     - pending
+     - +1.564 ns
      - sign-off
    * - Setup, every mode and corner
      - slack >= 0
@@ -94,7 +94,7 @@ results of each level.
      - +0.378 ns (func, slow)
      - pending
      - +0.843 ns (shift, slow, from ``core_rst_n``)
-     - pending
+     - +0.845 ns (shift, slow, from ``core_rst_n``)
      - sign-off
    * - Hold, 50 ps uncertainty, fast
      - slack >= 0
@@ -103,7 +103,7 @@ results of each level.
      - +0.032 ns
      - pending
      - +0.091 ns
-     - pending
+     - +0.091 ns
      - sign-off
    * - Port budgets (3.5, 4.3, 3.9, 11 ns)
      - as specified
@@ -112,7 +112,7 @@ results of each level.
      - met
      - pending
      - met
-     - pending
+     - met
      - sign-off
    * - Crossings and reset ports, bound
      - one core_clk period
@@ -121,7 +121,7 @@ results of each level.
      - 6.666 ns, met (shift +1.208 ns)
      - pending
      - 8.70 ns, met (shift +0.843 ns)
-     - pending
+     - 8.70 ns, met (shift +0.845 ns)
      - sign-off
    * - Burst rate, sustained workload
      - <= 384 cycles a burst
@@ -130,7 +130,7 @@ results of each level.
      - 384 (390,600 bursts/s)
      - pending
      - 384
-     - pending
+     - 384
      - bench, ``FIGURE burst_cycles``
    * - Broadcast latency
      - <= 4 cycles
@@ -139,7 +139,7 @@ results of each level.
      - 4
      - pending
      - 4
-     - pending
+     - 4
      - RTL assertions in the bench
    * - Ingest cases ``abandon_free`` and ``single_beat_frame``
      - pass on every level
@@ -148,7 +148,7 @@ results of each level.
      - passed
      - pending
      - passed
-     - pending
+     - passed
      - further runs of sign-off's bench, ``make check-ingest-cases``
    * - Ports cycle for cycle as the base
      - ``btr_lp``: every output, every cycle, as ``btr_eco``; ``btr_fe``:
@@ -169,7 +169,7 @@ results of each level.
      - 71.2 mW
      - pending
      - 55.5 mW
-     - pending
+     - 55.4 mW
      - sign-off
    * - Mean core_clk insertion delay, slow / fast
      - ``btr_lp``, ``btr_fe``: within 0.1 ns of ``btr_eco``; ``btr_mo``:
@@ -179,7 +179,7 @@ results of each level.
      - 2.593 / 1.098 ns
      - pending
      - 2.225 / 0.933 ns
-     - pending
+     - 2.225 / 0.933 ns
      - sign-off ``clocks``
    * - Die area, frozen at RTL freeze
      - 3,153,100 to 3,153,300 um2
@@ -188,7 +188,7 @@ results of each level.
      - 3,153,228 um2
      - pending
      - 3,153,228 um2
-     - pending
+     - 3,153,228 um2
      - sign-off goal ``die_area_um2``
    * - Start utilization, at the floorplan
      - 52 %
@@ -206,7 +206,7 @@ results of each level.
      - 52.8 %
      - pending
      - 52.3 %
-     - pending
+     - 52.3 %
      - sign-off
    * - Footprint of release 1.0
      - unchanged
@@ -216,7 +216,7 @@ results of each level.
      - unchanged
      - pending
      - unchanged
-     - pending
+     - unchanged
      - sign-off ``frozen``, ``scripts/check_footprint.py``, abstract
        compared pin by pin
    * - Static IR drop per rail
@@ -226,7 +226,7 @@ results of each level.
      - 0.085 %
      - pending
      - 0.063 %
-     - pending
+     - 0.063 %
      - sign-off
    * - Hold buffers
      - < 8 % of cell area
@@ -245,7 +245,8 @@ results of each level.
      - \-
      - \-
      - 0.57 % (309 of 54,279 added, none removed, resized or moved)
-     - pending
+     - none (0 added, removed, resized or moved), 24 nets rerouted by
+       sign-off's count
      - ``scripts/eco_changes.py``, ``make check-changes-fe``, sign-off
        ``frozen``
    * - Spare cells
@@ -256,7 +257,7 @@ results of each level.
      - \-
      - \-
      - 609 (1.12 %) in 29 clusters, 250 um grid
-     - 7 of the 464 spare logic cells, 21 nets changed, run 36
+     - 7 of the 464 spare logic cells, 21 nets changed
      - ``make check-changes-fe``, ``mo_spares_used.txt``, ``mo_nets.txt``
    * - Mask layers changed
      - ``btr_mo``: metal only
@@ -276,7 +277,7 @@ results of each level.
      - \-
      - kept, with 67 clock-tree changes on the new leaves, registers and spares
        excepted by name
-     - pending
+     - kept, base layers and clock tree with 0 changes
      - sign-off ``frozen``
    * - Banned cells
      - 0 after the kit update
@@ -294,7 +295,7 @@ results of each level.
      - unmoved
      - pending
      - unmoved
-     - pending
+     - unmoved
      - sign-off ``frozen``, ``scripts/eco_changes.py``
    * - DRC, LVS
      - clean
@@ -303,7 +304,7 @@ results of each level.
      - clean
      - pending
      - clean
-     - pending
+     - clean
      - sign-off
    * - Cells after synthesis
      - ceiling 93,000
@@ -312,17 +313,20 @@ results of each level.
      - 47,291
      - pending
      - 46,563
-     - pending
+     - 47,159
      - sign-off ``size``
 
 Sign-off of ``btr`` passed 30 checks, with ``frozen``, ``levels``,
 ``faults`` and ``record`` not applicable, and that of ``btr_eco``,
-``btr_150`` and ``btr_fe`` passed 31 checks each. The ``frozen`` checks of
-``btr_eco`` and ``btr_150`` found no change of ports, pins, pin order or
-outline against run 37's ``btr``, and none of logic in ``btr_eco``. The
-``frozen`` check of ``btr_fe`` against run 37's ``btr_eco`` found no change
+``btr_150``, ``btr_fe`` and ``btr_mo`` passed 31 checks each. The
+``frozen`` checks of ``btr_eco`` and ``btr_150`` found no change of ports,
+pins, pin order or outline against run 37's ``btr``, and none of logic in
+``btr_eco``. The ``frozen`` check of ``btr_fe`` against run 37's ``btr_eco`` found no change
 of ports, pins, pin order, outline, placement or clock tree outside the new
-leaf buffers, registers and spare cells that it names. The footprint check
+leaf buffers, registers and spare cells that it names. That of ``btr_mo``
+against run 37's ``btr_fe`` found no change of base layers, ports, pins,
+pin order, outline, clock tree, TopMetal1 or TopVia1, no cell added,
+removed, resized or moved, and 24 nets rerouted. The footprint check
 found the 201 signal pins, nine SRAMs, keep-out and supply pins of
 ``btr_150`` and ``btr_fe`` at their released places. On ``btr`` and
 ``btr_eco`` the worst setup slack lies in ``func`` at the slow corner, on
@@ -330,7 +334,7 @@ the path from ``dmd_ready`` into the resampler. Their ``shift`` setup
 figures at slow are +2.073 ns and +1.922 ns, against +0.374 ns and
 +0.160 ns in release 1.4. The worst path of ``btr_150`` runs from the
 ingest unit's SRAM output into its capture register. That of ``btr_fe``
-ends at the register read data (Section 4.1).
+and ``btr_mo`` ends at the register read data (Section 4.1).
 
 The two ingest cases ran as further runs of the bench in sign-off's
 ``coverage`` and ``mutants`` checks and passed there. ``make
@@ -394,16 +398,28 @@ sign-off was still running carry release 1.4's figures and are marked so.
   +0.684 ns, closes at +2.055 ns. The lowest slack of every mode is
   +0.843 ns in ``shift``, on the path from ``core_rst_n`` to the reset pin
   of ``u_regs.misses[27]``, which is bound to one core_clk period.
-* The cut of ``REV`` in ``btr_mo`` and its worst path are pending run 37's
-  sign-off of that level. In release 1.4 the cut loaded a net of the
-  ``MISSES`` write decode and the path from ``hold_addr`` to the
-  ``MISSES`` counts was the worst setup path of ``btr_mo`` (+0.401 ns).
-  The cut of run 36 takes other spares and nets.
+* The cut of ``REV`` in ``btr_mo`` still loads ``btr_fe``'s address
+  decode. Its read decode joins ``hold_addr[0]`` (``net3989``),
+  ``hold_addr[1]``, ``net6470`` and two decode nets of ``btr_fe``
+  (``fe__003031_`` and ``fe__004303_``) on five spares of cluster 7, and
+  each of the two decode nets gains one load. At the flow's extraction
+  their paths to the ``MISSES`` counts fall from +2.652 to +2.379 ns
+  (``u_regs.misses[27]``) and from +2.628 to +2.288 ns
+  (``u_regs.misses[5]``). In sign-off of run 37 the path from
+  ``hold_addr`` to the ``MISSES`` counts, the worst setup path of
+  ``btr_mo`` in release 1.4 at +0.401 ns, closes at +2.102 ns against
+  +2.116 ns in ``btr_fe``. The read data of bit 0, which the cut drives,
+  falls from +2.051 to +1.659 ns. The worst ``func`` setup path of
+  ``btr_mo`` is that of ``btr_fe`` into ``u_regs.core_rdata[9]``, at
+  +1.564 ns. The mapping, netlist and DEF of run 37 equal run 36's by
+  sha256.
 * Sign-off's mutant draw on ``btr_fe`` in run 37 took none of its mutants
   from the lines that the functional ECO adds, as in release 1.4. Its six
   survivors are the six cases of ``make check-mutant-proofs-fe``, which
-  proved all six on ``btr_fe``'s RTL in run 37. Run 37's draw on
-  ``btr_mo`` is pending.
+  proved all six on ``btr_fe``'s RTL in run 37. The draw on ``btr_mo``
+  took one mutant from its new logic, the miss term of the ``BURSTS``
+  count enable inverted, and the bench run ``uwlen`` caught it. Its six
+  survivors are those of ``btr_fe``.
 * The core_clk skew of ``btr_lp`` stood 0.07 ns above that of ``btr_eco``
   in release 1.4, because the lane registers sit behind two gates in
   series. Run 37's clock report of ``btr_lp`` is pending.
