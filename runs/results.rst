@@ -321,9 +321,10 @@ Sign-off of ``btr`` passed 30 checks, with ``frozen``, ``levels``,
 ``btr_150``, ``btr_fe`` and ``btr_mo`` passed 31 checks each. The
 ``frozen`` checks of ``btr_eco`` and ``btr_150`` found no change of ports,
 pins, pin order or outline against run 37's ``btr``, and none of logic in
-``btr_eco``. The ``frozen`` check of ``btr_fe`` against run 37's ``btr_eco`` found no change
-of ports, pins, pin order, outline, placement or clock tree outside the new
-leaf buffers, registers and spare cells that it names. That of ``btr_mo``
+``btr_eco``. The ``frozen`` check of ``btr_fe`` against run 37's
+``btr_eco`` found no change of ports, pins, pin order, outline, placement
+or clock tree outside the new leaf buffers, registers and spare cells that
+it names. That of ``btr_mo``
 against run 37's ``btr_fe`` found no change of base layers, ports, pins,
 pin order, outline, clock tree, TopMetal1 or TopVia1, no cell added,
 removed, resized or moved, and 24 nets rerouted. The footprint check
