@@ -18,52 +18,60 @@ of release 1.0.
 
 ## Targets and results
 
-The main targets of the specification are listed below against the measured
-results of release 1.4 (commit b9ddbfd) from run 33, one `make signoff`
-from a clean checkout of it that built and signed off all six levels
-(record `runs/2026-12-25_release_1.4.rst`). Sign-off means the installed
-`signoff` command; the other figures come from the project's own scripts,
-run in the same call. [runs/results.rst](runs/results.rst) holds every
-target.
+The main targets of the specification are listed below against the
+measured results of the layouts of the mended ingest RTL (Status below).
+Five levels come from run 37, one `make signoff` from a clean checkout of
+commit eeac3ab that built and signed off all six levels, and `btr_lp` from
+run 38, its sign-off after the clock-tree change of commit 404b8f5 (record
+`runs/2026-12-26_ingest_mend.rst`). Sign-off means the installed `signoff`
+command; the other figures come from the project's own scripts, run in the
+same calls. [runs/results.rst](runs/results.rst) holds every target.
 
 | Target | Specification | Frozen, `btr` | ECO, `btr_eco` | Grade, `btr_150` | Power derivative, `btr_lp` | Functional ECO, `btr_fe` | Metal-only ECO, `btr_mo` | Measured by |
 |---|---|---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | pending, run 38 | SIGNOFF PASS | SIGNOFF PASS | sign-off |
 | core_clk period, func | 8.70 ns; grade 6.666 ns | 8.70 ns | 8.70 ns | 6.666 ns | 8.70 ns | 8.70 ns | 8.70 ns | sign-off |
-| core_clk setup, slow, 0.26 ns uncertainty, 5 % OCV | slack >= 0 | +1.628 ns | +1.558 ns | +0.371 ns | +1.689 ns | +0.684 ns | +0.401 ns | sign-off |
-| Setup, every mode and corner | slack >= 0 | +0.374 ns (shift, slow) | +0.160 ns (shift, slow) | +0.371 ns (func, slow) | +1.689 ns (func, slow) | +0.158 ns (shift, slow) | +0.158 ns (shift, slow) | sign-off |
-| Hold, 50 ps uncertainty, fast | slack >= 0 | +0.042 ns | +0.094 ns | +0.066 ns | +0.054 ns | +0.094 ns | +0.093 ns | sign-off |
+| core_clk setup, slow, 0.26 ns uncertainty, 5 % OCV | slack >= 0 | +1.896 ns | +1.855 ns | +0.378 ns | run 38 | +1.568 ns | +1.564 ns | sign-off |
+| Setup, every mode and corner | slack >= 0 | +1.896 ns (func, slow) | +1.855 ns (func, slow) | +0.378 ns (func, slow) | run 38 | +0.843 ns (shift, slow) | +0.845 ns (shift, slow) | sign-off |
+| Hold, 50 ps uncertainty, fast | slack >= 0 | +0.057 ns | +0.091 ns | +0.032 ns | run 38 | +0.091 ns | +0.091 ns | sign-off |
 | Port budgets (3.5, 4.3, 3.9, 11 ns) | as specified | met | met | met | met | met | met | sign-off |
 | Burst rate, sustained workload | <= 384 cycles a burst | 384 | 384 | 384 (390,600 bursts/s) | 384 | 384 | 384 | bench, `FIGURE burst_cycles` |
-| Power, workload, typical | `btr_lp`: <= 46.0 mW | 53.8 mW | 54.5 mW | 70.8 mW | 37.8 mW | 54.8 mW | 54.7 mW | sign-off |
-| Static IR drop per rail | <= 3 % | 0.064 % | 0.066 % | 0.104 % | 0.060 % | 0.066 % | 0.066 % | sign-off |
+| Ingest cases `abandon_free`, `single_beat_frame` | pass; fail with each fault put back | pass | pass | pass | pass | pass | pass | sign-off bench runs, `make check-ingest-cases` and its bad inputs |
+| Power, workload, typical | `btr_lp`: <= 46.0 mW | 54.5 mW | 55.2 mW | 71.2 mW | run 38 | 55.5 mW | 55.4 mW | sign-off |
+| Static IR drop per rail | <= 3 % | 0.060 % | 0.063 % | 0.085 % | run 38 | 0.063 % | 0.063 % | sign-off |
 | Die area, frozen at RTL freeze | 3,153,100 to 3,153,300 um2 | 3,153,228 um2 | 3,153,228 um2 | 3,153,228 um2 | 3,153,228 um2 | 3,153,228 um2 | 3,153,228 um2 | sign-off goal `die_area_um2` |
-| DRC, LVS | clean | clean | clean | clean | clean | clean | clean | sign-off |
-| Cells changed against the base | `btr_eco` <= 12 %, `btr_fe` <= 2 %, `btr_mo` none | - | 251 of 54,167 | - | - | 311 of 54,317 added | 0 (no cell added, removed, resized or moved) | sign-off `frozen`, own change count |
-| Spares used, nets changed | `btr_mo`: spare cells only | - | - | - | - | 609 spares placed | 7 of 464 spare logic cells, 23 nets (29 rerouted by sign-off's count) | `mo_spares_used.txt`, sign-off `frozen` |
+| Signal pins | release 1.0's places | 203 of 203 equal | equal | equal | equal | equal | equal | sign-off `frozen`, own footprint check |
+| DRC, LVS | clean | clean | clean | clean | run 38 | clean | clean | sign-off |
+| Cells changed against the base | `btr_eco` <= 12 %, `btr_fe` <= 2 %, `btr_mo` none | - | 169 of 54,183 | - | - | 309 of 54,279 added | 0 (no cell added, removed, resized or moved) | sign-off `frozen`, own change count |
+| Spares used, nets changed | `btr_mo`: spare cells only | - | - | - | - | 609 spares placed | 7 of 464 spare logic cells, 21 nets (24 rerouted by sign-off's count) | `mo_spares_used.txt`, sign-off `frozen` |
 | Mask layers changed | `btr_mo`: metal only | - | - | - | - | - | Metal1 to Metal5, Via1 to Via4 | `scripts/mask_layers.py` |
-| Worst slack through the change | slack >= 0 | - | - | - | - | - | +0.387 ns (flow), worst `func` path +0.401 ns against `btr_fe`'s +0.684 ns | `mo_paths.txt`, sign-off |
-| Mean core_clk insertion delay, slow / fast | `btr_lp`, `btr_fe`, `btr_mo`: within 0.1 ns of the base | - | - | - | +0.066 / +0.026 ns | +0.001 / 0.000 ns | 2.184 / 0.921 ns, equal to `btr_fe`'s | `make check-clocks-mo` |
+| Worst slack through the change | slack >= 0 | - | - | - | - | - | +1.595 ns (flow), worst `func` path +1.564 ns against `btr_fe`'s +1.568 ns | `mo_paths.txt`, sign-off |
+| Mean core_clk insertion delay, slow / fast | `btr_lp`, `btr_fe`, `btr_mo`: within 0.1 ns of the base | - | - | - | run 38 | +0.002 / +0.001 ns | 2.248 / 0.946 ns, equal to `btr_fe`'s | `make check-clocks-*` |
 
 ## Status
 
-Release 1.4, commit b9ddbfd, is the latest release. Run 33, one `make
-signoff` from a clean checkout beside the lock, gave SIGNOFF PASS on all
-six levels with every project check, and the five released levels came out
-equal, file for file, to release 1.3's (record
-`runs/2026-12-25_release_1.4.rst`). `signoff run --release` passed on
-`btr_mo` (32 passed); the five released levels were not run through it
-again. What stays open is listed below.
+Release 1.4, commit b9ddbfd, is the latest release. Since then commit
+278b08f mended two faults of the ingest unit that every level carried: a
+window opening on the beat after an abandon could not take the abandoned
+buffer, and a superframe of one beat left its tracker running. Every level
+was laid out again with release 1.0's pins, outline and keep-out: `btr`,
+`btr_150` and `btr_lp` by new runs, and the three ECOs by their scripts on
+the new bases. The layouts are signed off as the table gives, but the
+release bars (`signoff run --release`) were not run on them, so they are
+not a release. `flow/pins.tcl`, which placed the pins of release 1.0, is
+no longer sourced. It stays in the tree and runs at commit b9ddbfd.
 
-* The `btr_mo` cut of `REV` loads a `MISSES` write decode net, whose path falls from +0.684 to +0.401 ns (integration notes, 14.5).
-* The worst `func` setup path of `btr_fe` crosses the block (measured results, 4.1).
+What stays open is listed below.
+
+* `btr_lp`'s layout with the released register tree options (commit 404b8f5) was built and signed off in the work build (run 38), not from a clean checkout (record, Section 5).
+* The release bars were not run on the layouts of the mended RTL.
+* The locked model takes a beat with both `chn_sob` and `chn_eob` as a restart alone; the patched bench copy of `tests/ingest` holds the mended rule (measured results, 4.1).
+* The SRAM enable check of `btr_lp` leaves out the two ingest cases, which only the patched bench copy holds, and so do the lock-step checks (measured results, 4.2).
 * Sign-off's mutant draws on `btr_fe` and `btr_mo` took none from the new logic; hand mutants and proofs stand in (measured results, 4.1).
-* The core_clk skew of `btr_lp` is 0.07 ns above `btr_eco`'s (measured results, 4.1).
 * `btr_lp` differs from `btr_eco` with `scan_en` at 1 outside shift (measured results, 4.1).
-* Synthesis gives 46,298 cells against 31,000 planned (measured results, 4.1).
-* CI was timed only beside the release run, 24 of 24 steps in 38 minutes (releases, Section 3).
+* Synthesis gives 46,172 cells against 31,000 planned (measured results, 4.1).
+* CI of the mended RTL was timed only beside run 37, 25 of 25 steps in 42 minutes (releases, Section 3).
 * The lock check applies only beside the lock (measured results, 4.2).
-* The release bars ran on `btr_mo` alone; the other five levels, equal to release 1.3's, passed them in run 29 (release 1.4 record, Section 4).
 * Density, SRAM internals, dynamic drop, some arcs and compare points are unchecked (measured results, 4.2).
 
 ## Use
