@@ -42,7 +42,10 @@ released register tree options (Section 12.4), signed off in run 38. The
 pins, outline and keep-out of every level are those of release 1.4.
 
 Sign-off of run 37 gave SIGNOFF PASS on ``btr`` with 30 checks passed, and
-on ``btr_eco`` and ``btr_150`` with 31 each.
+on ``btr_eco``, ``btr_150``, ``btr_fe`` and ``btr_mo`` with 31 each. It also
+passed the layout of ``btr_lp`` built in that run with 31 checks, but the
+project's clock check failed on that layout (Section 12.4), so the
+delivered ``btr_lp`` is the later layout of run 38.
 
 2 Hand-off views
 ================
@@ -1026,8 +1029,8 @@ File                    Content
 14.3 Masks
 ----------
 
-The layer comparison of the GDS against ``btr_fe``'s finds the shapes of
-nine layers changed: Metal1 to Metal5 and Via1 to Via4. Every layer below
+The layer comparison of run 37 of the GDS against ``btr_fe``'s finds the
+shapes of nine of 35 layers changed: Metal1 to Metal5 and Via1 to Via4. Every layer below
 Metal1 (Activ, GatPoly, Cont, the implants, NWell), the pins and texts, and
 TopVia1 and TopMetal1 are the same shape for shape, so the chip reorders
 only those nine masks. Sign-off's ``frozen`` check holds the base layers,
@@ -1040,17 +1043,21 @@ The abstract equals ``btr_fe``'s outside its banner (``make
 mo-abstract-compare``), so the chip's floorplan and pin plan stand. The
 scan chains traced from the final netlist equal ``btr_fe``'s chain
 description line for line (``make mo-chains``), so the chip's test patterns
-stand. The clock tree is untouched, and the project's clock report on the
-layout with sign-off's parasitics gives the figures below.
+stand. Both comparisons were made in run 37. ``make check-handoff-mo`` of
+run 37 read the views against flat timing with sign-off's parasitics, and
+the largest difference was 33.3 ps (slow corner, output setup), within the
+50 ps of Section 6.3. The clock tree is untouched,
+and the project's clock check of run 37 on each layout with the parasitics
+of its own sign-off gives the figures below. It passed.
 
 ==========================================  ==================  ==================
 Item                                        ``btr_fe``          ``btr_mo``
 ==========================================  ==================  ==================
-Mean core_clk insertion delay, slow         2.184 ns            2.184 ns
-Mean core_clk insertion delay, fast         0.921 ns            0.921 ns
-core_clk skew at the registers, slow        0.187 ns            0.187 ns
-Mean SRAM clock advance, slow               1.193 ns            1.193 ns
-Mean SRAM clock advance, fast               0.499 ns            0.499 ns
+Mean core_clk insertion delay, slow         2.248 ns            2.248 ns
+Mean core_clk insertion delay, fast         0.946 ns            0.946 ns
+core_clk skew at the registers, slow        0.141 ns            0.141 ns
+Mean SRAM clock advance, slow               1.253 ns            1.253 ns
+Mean SRAM clock advance, fast               0.520 ns            0.520 ns
 ==========================================  ==================  ==================
 
 14.5 Timing through the change
@@ -1084,6 +1091,35 @@ which ends at ``u_regs.core_rdata[9]``. The lowest setup slack through a
 joined net is that of ``net3989`` and ``net6470`` into
 ``u_regs.core_rdata[14]``. The lowest hold slack after the change is through
 the burst event into ``u_resamp.tag_output[1]``.
+
+14.6 Sign-off figures
+---------------------
+
+Sign-off of run 37 gave ``btr_mo`` SIGNOFF PASS with 31 checks passed, and
+the figures below against those of ``btr_fe`` in the same run.
+
+==================================  ==================  ==================
+Figure                              ``btr_fe``          ``btr_mo``
+==================================  ==================  ==================
+Setup slack, ``func``, slow         +1.568 ns           +1.564 ns
+Setup slack, ``shift``, slow        +0.843 ns           +0.845 ns
+Hold slack, fast                    +0.091 ns           +0.091 ns
+Cells placed                        55,188              55,188
+Cell area                           971,753 um2         971,753 um2
+Power, workload                     55.47 mW            55.43 mW
+Static IR drop, VDD                 0.053 %             0.053 %
+DRC markers, router violations      0, 0                0, 0
+==================================  ==================  ==================
+
+The worst ``func`` setup path is the one of ``btr_fe``, from
+``u_regs.u_request_sync.q`` to ``u_regs.core_rdata[9]``. Sign-off's
+``frozen`` check found no cell added, removed, resized or moved and no
+change to the base layers, ports, pins, pin order, outline, clock tree,
+TopMetal1 or TopVia1. It counts 24 nets rerouted, three more than the 21
+nets of ``mo_nets.txt``. The project's own checks of run 37 on
+``btr_mo`` (chains, scan shift, four-state reset, hold buffers, clocks,
+SRAM and reset paths, mask layers, footprint, banned cells and the paths
+through the change) passed.
 
 15 Checks not run
 =================
