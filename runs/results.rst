@@ -159,7 +159,7 @@ results of each level.
      - \-
      - pending
      - 34 runs equal outside the allowance, 54,830 allowed samples
-     - pending
+     - 34 runs equal outside the allowances, 48,743 allowed samples
      - ``make check-lockstep``, ``check-lockstep-fe``,
        ``check-lockstep-mo``
    * - Power, workload, typical
@@ -235,7 +235,7 @@ results of each level.
      - 0.075 %
      - pending
      - 0.090 %
-     - pending
+     - 0.090 %
      - ``scripts/hold_buffers.py``
    * - Instances changed by the ECO
      - ``btr_eco``: <= 12 %; ``btr_fe``: <= 2 % of ``btr_eco``'s
@@ -266,7 +266,7 @@ results of each level.
      - \-
      - \-
      - \-
-     - pending
+     - Metal1 to Metal5 and Via1 to Via4, 9 of 35 GDS layers
      - ``scripts/mask_layers.py``
    * - Cells and clock tree of the base
      - ``btr_fe``: every cell of ``btr_eco`` in place, its tree kept;
@@ -286,7 +286,7 @@ results of each level.
      - 0
      - pending
      - 0
-     - pending
+     - 0
      - ``scripts/eco_changes.py``, ``scripts/check_cells.py``
    * - Macros, pins, outline after the ECO
      - unmoved
