@@ -739,8 +739,8 @@ Target                          Result
 12.3 Clock gating
 -----------------
 
-In the netlists of run 35, ``btr_eco`` has 11 clock gates and ``btr_lp``
-has 215, each an instance of ``btr_clock_gate`` (``sg13g2_slgcp_1``) with
+In the netlists of run 37 (``btr_eco``) and run 38 (``btr_lp``),
+``btr_eco`` has 11 clock gates and ``btr_lp`` has 215, each an instance of ``btr_clock_gate`` (``sg13g2_slgcp_1``) with
 ``scan_en`` as its test enable, so every gate is open in ``shift`` and every
 chain shifts as before. No gate sits on the SRAM clock branch. The gates by unit are listed
 below.
@@ -769,74 +769,52 @@ would need ``dmd_ready`` in the same cycle.
 12.4 What differs for the chip
 ------------------------------
 
-The clock figures below come from the project's clock report on the layout
-of run 23 (commit a294ab0) with sign-off's parasitics, against
-``btr_eco``'s layout with the parasitics of its sign-off in run 21.
-Sign-off's clock check read the mean core_clk insertion delay as 2.225 ns
-at slow and 0.933 ns at fast, against 2.159 ns and 0.907 ns for
-``btr_eco``.
+The register tree of core_clk in ``btr_lp`` takes the released tree
+options. The layout of run 37 drove each cluster of eight registers with
+``sg13g2_buf_4`` leaves, which took about 11 % off the tree's estimated
+power, but its skew at slow was 0.331 ns against ``btr_eco``'s 0.133 ns, and
+the project's clock check failed on it. The released options bring the skew
+to 0.203 ns at the flow's extraction of the delivered layout (commit
+404b8f5), and ``btr_lp`` draws 38.49 mW on the workload in the sign-off of
+run 38, against 37.75 mW for the layout of run 37.
+
+The clock check of run 37 on its own layout with sign-off's parasitics
+gave the figures below against ``btr_eco``'s clock report (Section 5). It
+failed on the skew, on the mean SRAM advance and on three SRAM clock pins
+1.037 to 1.041 ns ahead, under the window of 1.05 ns. The clock check of
+run 38 on the delivered layout had not ended when these notes were
+written, so its figures are not given here.
 
 ==========================================  ==================  ==================
-Item                                        ``btr_eco``         ``btr_lp``
+Item                                        ``btr_eco``         ``btr_lp``, run 37
 ==========================================  ==================  ==================
-core_clk mean insertion delay, slow         2.183 ns            2.251 ns
-core_clk mean insertion delay, fast         0.921 ns            0.949 ns
-core_clk skew at the registers, slow        0.187 ns            0.259 ns
-core_clk skew at the registers, fast        0.076 ns            0.120 ns
-Mean SRAM clock advance, slow               1.193 ns            1.176 ns
-Mean SRAM clock advance, fast               0.499 ns            0.483 ns
-Decap cells                                 none                6,534
-Static drop, worst rail                     0.066 % (0.788 mV)  0.060 % (0.721 mV)
-Power on the workload                       54.49 mW            37.79 mW
+core_clk mean insertion delay, slow         2.246 ns            2.150 ns
+core_clk mean insertion delay, fast         0.945 ns            0.916 ns
+core_clk skew at the registers, slow        0.133 ns            0.331 ns
+core_clk skew at the registers, fast        0.066 ns            0.119 ns
+Mean SRAM clock advance, slow               1.251 ns            1.071 ns
+Mean SRAM clock advance, fast               0.520 ns            0.454 ns
 ==========================================  ==================  ==================
 
-The insertion delay stays within 0.07 ns of ``btr_eco``'s at both corners,
-so the chip's clock tree and the hold figures of the views stand. The skew
-at the registers rose by 0.07 ns at slow, because the lane registers sit
-behind two gates in series and the ungated registers of the resampler and
-ingest arrive earliest. It is inside the block, where sign-off closed setup
-and hold. The project's clock check holds insertion delay, skew and SRAM
-advance within 0.1 ns of ``btr_eco``'s and passed. On the layout of run 20,
-before the change of commit a294ab0 moved the placement, the skew at slow
-was 0.309 ns and the check failed on it.
-
-The static drop comes from sign-off's ``ir`` check of run 23, with ideal
-supplies at the TopMetal1 pins, as for the other levels (Section 9). The
-decap cells change no figure of the static drop; no dynamic drop was
-analysed (Section 15). The footprint (outline, keep-out, SRAM places,
-signal and supply pins) is that of release 1.0, held by sign-off's
-``frozen`` check and ``scripts/check_footprint.py``.
+At the flow's extraction the delivered layout gives a mean insertion delay
+0.030 ns above ``btr_eco``'s, a mean SRAM advance 0.074 ns short of it and
+every SRAM clock pin inside its window. It holds 49,320 cells, 6,515 of them
+decap cells, and closes setup with +1.580 ns and hold with +0.060 ns in the
+flow. Its footprint (outline, keep-out, SRAM places, signal and supply
+pins) is that of release 1.0, held by sign-off's ``frozen`` check. The
+static drop of run 38 and the project's own checks of run 38 had not ended
+when these notes were written. The decap cells change no figure of the
+static drop, and no dynamic drop was analysed (Section 15).
 
 12.5 Power
 ----------
 
-The power of ``btr_lp`` by unit and class is listed below against
-``btr_eco``'s, in mW, from sign-off's power check on the layout of run 23
-(``make signoff-lp``), split by ``scripts/power_units.py``. Both
-run the bench's ``workload`` in ``func`` at the typical corner with core_clk
-at 8.70 ns.
-
-===================  ============  ============  ============  ============
-Unit                 Sequential    Clock         Total         Total
-                     ``btr_lp``    ``btr_lp``    ``btr_lp``    ``btr_eco``
-===================  ============  ============  ============  ============
-``u_corr``           10.03         4.46          18.42         21.06
-``u_bufbank``        1.51          0.40          5.53          6.51
-``u_resamp``         3.17          0.86          5.01          6.87
-``u_peak``           1.69          0.63          2.76          6.16
-``u_ingest``         1.86          0.47          2.65          3.53
-``u_sched``          0.36          0.12          0.55          2.85
-``u_regs``           0.20          0.08          0.30          1.42
-``u_uw``             0.10          0.09          0.22          1.83
-clock trunk          0             2.07          2.07          4.04
-other                0.01          0             0.29          0.22
-total                18.92         9.18          37.79         54.49
-===================  ============  ============  ============  ============
-
-By class, sequential power fell from 30.07 to 18.92 mW and the clock
-network from 14.78 to 9.18 mW, and combinational power rose from 7.22 to
-7.27 mW with the enable logic. The SRAMs draw 2.43 mW in both. Run 20's
-layout of the same logic before commit a294ab0 read 38.07 mW.
+The sum of the power table of ``btr_lp``'s sign-off in run 38 is 38.49 mW,
+against 55.22 mW for ``btr_eco`` in run 37. Both run the bench's
+``workload`` in ``func`` at the typical corner with core_clk at 8.70 ns.
+The split by class of run 38 had not been written when these notes were
+written, and the split by unit (``make power-report-lp``) was not run on
+the database of run 38.
 
 13 Functional ECO btr_fe
 ========================
@@ -1170,12 +1148,15 @@ Liberty against flat timing           ``func`` mode only, within 50 ps at every 
                                       ran without them. The bars of earlier releases are listed in
                                       Oujda-BTR releases, Section 1. These bars run the kit's DRC
                                       deck without its extra rules
-``btr_lp`` clock skew                 within the check's 0.1 ns of ``btr_eco``'s on run 23's
-                                      layout (0.259 ns against 0.187 ns at slow); on run 20's
-                                      layout it was 0.309 ns and the check failed (Section 12.4)
+``btr_lp`` clock skew                 on run 37's layout 0.331 ns against ``btr_eco``'s 0.133 ns at
+                                      slow, over the check's 0.10 ns, and the check failed. The
+                                      delivered layout reads 0.203 ns at the flow's extraction.
+                                      Run 38's check of it had not ended when these notes were
+                                      written (Section 12.4)
 ``btr_lp`` against ``btr_eco``        compared by the lock-step check with ``scan_en`` at 0 only.
                                       With ``scan_en`` at 1 outside shift the two differ
                                       (Section 12.1)
 ``btr_lp`` decap layout               the kit's DRC ran seven tables on decap layouts of ``btr``
-                                      (run 19) and every rule on ``btr_lp`` in its sign-off
+                                      (run 19). Run 38's DRC of the delivered ``btr_lp`` had not
+                                      ended when these notes were written
 ====================================  ===========================================================
