@@ -37,6 +37,12 @@ Where run 37 had not yet built a level, they are read from the work build
 of run 36 and marked "run 36". The netlists and DEFs of run 36 are equal
 to run 37's by sha256 for every level that run 37 had built.
 
+The figures of ``btr_lp`` are those of run 38, one ``make signoff-lp
+LP_SIGNOFF_ARGS=--record SIGNOFF_CORES=12`` in the work build at commit
+cb6a123, on the layout with the clock tree of commit 404b8f5 and the views
+of commit 6734c1e. It began at 07:56:06 UTC, when run 37's sign-off of
+``btr_mo`` had ended, and shares the machine with the end of run 37.
+
 At the time of this version, sign-off of ``btr``, ``btr_eco``,
 ``btr_150``, ``btr_fe`` and ``btr_mo`` had finished. Figures that were
 not yet measured are marked pending.
@@ -337,6 +343,21 @@ figures at slow are +2.073 ns and +1.922 ns, against +0.374 ns and
 ingest unit's SRAM output into its capture register. That of ``btr_fe``
 and ``btr_mo`` ends at the register read data (Section 4.1).
 
+In run 37 sign-off passed ``btr_lp`` with 31 checks, but the project's
+clock check of that layout failed. Its core_clk skew at slow was 0.331 ns
+against ``btr_eco``'s 0.133 ns, 0.198 ns over the bound of 0.10 ns, its
+mean SRAM clock advance 0.181 ns short of ``btr_eco``'s, and three SRAM
+clock pins 1.037 to 1.041 ns ahead, under the window of 1.05 ns. Its SRAM
+enable check failed as well, since the script ran the ingest cases on a
+bench top that lacks them, and commit acf4c96 leaves those runs out and
+prints them. Commit 404b8f5 gives the register tree of ``btr_lp`` the
+released tree options in place of buf_4 leaves and pads its root to
+2.60 ns. At the flow's extraction the new layout gives 0.203 ns of skew,
++0.030 ns of insertion delay and a mean SRAM advance 0.074 ns short of
+``btr_eco``'s, with every SRAM inside its window, and 49,320 cells. Its
+power on the workload in run 38's sign-off, against the target of
+46.0 mW, is pending. Run 37's layout drew 37.75 mW.
+
 The two ingest cases ran as further runs of the bench in sign-off's
 ``coverage`` and ``mutants`` checks and passed there. ``make
 check-ingest-cases`` runs them on the RTL of every level after the last
@@ -423,7 +444,11 @@ sign-off was still running carry release 1.4's figures and are marked so.
   survivors are those of ``btr_fe``.
 * The core_clk skew of ``btr_lp`` stood 0.07 ns above that of ``btr_eco``
   in release 1.4, because the lane registers sit behind two gates in
-  series. Run 37's clock report of ``btr_lp`` is pending.
+  series. On the layout of run 37 it was 0.331 ns at slow, 0.198 ns above
+  ``btr_eco``'s 0.133 ns, and the project's clock check failed on it. The
+  layout with the clock tree of commit 404b8f5 gives 0.203 ns, +0.070 ns,
+  at the flow's extraction. Run 38's clock check of that layout with
+  sign-off's parasitics is pending.
 * In ``btr_lp``, ``scan_en`` is the test enable of every clock gate. With
   ``scan_en`` at 1 outside shift, a register whose hold multiplexer a gate
   replaced loads in every cycle, where ``btr_eco`` holds it. The
