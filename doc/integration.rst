@@ -354,6 +354,12 @@ view does not carry, and the view reads up to 2.0 ns more slack than flat
 timing there (6.709 against 8.723 ns at slow), so the chip must time the
 resets from the SDC.
 
+The figures above come from the ECO database of run 7. The comparison of
+run 37 on the ECO database had not ended when these notes were written.
+Run 37 compared the views of ``btr_150``, ``btr_fe`` and ``btr_mo`` in the
+same way, and each passed, with largest differences of 48.4, 33.4 and
+33.3 ps, all at the slow corner.
+
 6.4 Reading the views at the chip
 ---------------------------------
 
@@ -488,8 +494,10 @@ The chains hold all 7,361 flops. The ECO added buffers and antenna diodes
 and resized buffers, and took no flop, so the chain order is the frozen
 database's. In ``btr_fe`` and ``btr_mo`` chain 6 holds 943 flops (Section
 13.3). The project's scan shift
-simulation of ``btr``'s netlist of run 37 shifted 128 bits through each
-chain with no bit wrong. The shift mode is set as listed below.
+simulation of run 37 shifted 128 bits through each chain with no bit wrong
+on the netlists of ``btr``, ``btr_150``, ``btr_fe`` and ``btr_mo``, with
+chain 6 at 943 flops in the last two. Its run on the netlist of ``btr_eco``
+had not ended when these notes were written. The shift mode is set as listed below.
 
 ================  ================================================
 Signal            Value in ``shift``
@@ -1119,7 +1127,10 @@ Decoupling                            no level but ``btr_lp`` holds decap cells.
 IR drop and electromigration          static drop only, with ideal supplies at the pins, and no
                                       electromigration check
 Reset clear arcs                      left out of sign-off's timing. The project's path check
-                                      times them into the SRAM pins on the databases of runs 6 and 7
+                                      times them into the SRAM pins with sign-off's parasitics,
+                                      and its lowest slacks of run 37 are listed below this
+                                      table. Its run on ``btr_eco`` and the run 38 check of
+                                      ``btr_lp`` had not ended when these notes were written
 Scan enable and capture               ``scan_en`` and ``scan_mode`` are constant in both modes, so
                                       their switching between shift and capture is not timed
 ``shift`` crossings                   not searched by the crossing check, since the mode only
@@ -1136,14 +1147,16 @@ Router's own rule check               skips some enclosure rules of the technolo
 ``shift`` timing views                not compared with flat timing, and they carry no bound
                                       on the reset ports (Section 6.5)
 Keep-out after routing                the floorplan check covers the floorplan and placement
-                                      stages. On the ECO database, ``make check-handoff`` finds
-                                      the area that the abstract leaves open empty in the GDS
-                                      (database of run 7)
+                                      stages. The hand-off checks of run 37 on ``btr_150``,
+                                      ``btr_fe`` and ``btr_mo`` find the 162,697 um2 that the
+                                      abstract leaves open empty in the GDS. On the ECO
+                                      database this was last found in run 7
 Supply grid after the ECO             not compared by a run. Sign-off's frozen check covers
                                       ports, pins, pin order, outline and logic
-Liberty against flat timing           ``func`` mode only, within 50 ps at every corner on run 7's
-                                      database
-                                      (Section 6.3). Reset and scan ports are not compared
+Liberty against flat timing           ``func`` mode only, within 50 ps at every corner on the
+                                      ECO database of run 7 and on ``btr_150``, ``btr_fe`` and
+                                      ``btr_mo`` of run 37 (Section 6.3). Reset and scan ports
+                                      are not compared
 ``--release`` bars                    not run on the databases of runs 37 and 38, whose sign-off
                                       ran without them. The bars of earlier releases are listed in
                                       Oujda-BTR releases, Section 1. These bars run the kit's DRC
@@ -1160,3 +1173,18 @@ Liberty against flat timing           ``func`` mode only, within 50 ps at every 
                                       (run 19). Run 38's DRC of the delivered ``btr_lp`` had not
                                       ended when these notes were written
 ====================================  ===========================================================
+
+The lowest slacks of the reset clear arcs into the SRAM pins, from the
+project's path check of run 37, are listed below.
+
+============  ======================  =====================
+Level         Setup, slow (ns)        Hold, fast (ns)
+============  ======================  =====================
+``btr``       +2.305                  +1.015
+``btr_150``   +0.390                  +1.372
+``btr_fe``    +2.163                  +1.040
+``btr_mo``    +2.165                  +1.040
+============  ======================  =====================
+
+Each setup figure ends at a write enable (``A_WEN``) and each hold figure
+at a macro enable (``A_MEN``).
