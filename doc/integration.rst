@@ -495,9 +495,8 @@ and resized buffers, and took no flop, so the chain order is the frozen
 database's. In ``btr_fe`` and ``btr_mo`` chain 6 holds 943 flops (Section
 13.3). The project's scan shift
 simulation of run 37 shifted 128 bits through each chain with no bit wrong
-on the netlists of ``btr``, ``btr_150``, ``btr_fe`` and ``btr_mo``, with
-chain 6 at 943 flops in the last two. Its run on the netlist of ``btr_eco``
-had not ended when these notes were written. The shift mode is set as listed below.
+on the netlists of ``btr``, ``btr_eco``, ``btr_150``, ``btr_fe`` and
+``btr_mo``, with chain 6 at 943 flops in the last two. The shift mode is set as listed below.
 
 ================  ================================================
 Signal            Value in ``shift``
@@ -809,10 +808,13 @@ At the flow's extraction the delivered layout gives a mean insertion delay
 every SRAM clock pin inside its window. It holds 49,320 cells, 6,515 of them
 decap cells, and closes setup with +1.580 ns and hold with +0.060 ns in the
 flow. Its footprint (outline, keep-out, SRAM places, signal and supply
-pins) is that of release 1.0, held by sign-off's ``frozen`` check. The
-static drop of run 38 and the project's own checks of run 38 had not ended
-when these notes were written. The decap cells change no figure of the
-static drop, and no dynamic drop was analysed (Section 15).
+pins) is that of release 1.0, held by the ``frozen`` check of run 38's
+sign-off. The static drop of run 38's ``ir`` check is 0.047 % (0.559 mV) on
+VDD and 0.049 % (0.588 mV) on VSS, with ideal supplies at the TopMetal1
+pins as for the other levels (Section 9). The decap cells change no figure
+of the static drop, and no dynamic drop was analysed (Section 15). The
+project's own checks of run 38 had not ended when these notes were
+written.
 
 12.5 Power
 ----------
@@ -1129,8 +1131,8 @@ IR drop and electromigration          static drop only, with ideal supplies at t
 Reset clear arcs                      left out of sign-off's timing. The project's path check
                                       times them into the SRAM pins with sign-off's parasitics,
                                       and its lowest slacks of run 37 are listed below this
-                                      table. Its run on ``btr_eco`` and the run 38 check of
-                                      ``btr_lp`` had not ended when these notes were written
+                                      table. Its run 38 check of ``btr_lp`` had not ended when
+                                      these notes were written
 Scan enable and capture               ``scan_en`` and ``scan_mode`` are constant in both modes, so
                                       their switching between shift and capture is not timed
 ``shift`` crossings                   not searched by the crossing check, since the mode only
@@ -1181,6 +1183,7 @@ project's path check of run 37, are listed below.
 Level         Setup, slow (ns)        Hold, fast (ns)
 ============  ======================  =====================
 ``btr``       +2.305                  +1.015
+``btr_eco``   +2.175                  +1.039
 ``btr_150``   +0.390                  +1.372
 ``btr_fe``    +2.163                  +1.040
 ``btr_mo``    +2.165                  +1.040
