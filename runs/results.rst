@@ -237,7 +237,7 @@ results of each level.
    * - Hold buffers
      - < 8 % of cell area
      - 0.002 %
-     - pending
+     - 0.091 %
      - 0.075 %
      - pending
      - 0.090 %
@@ -441,7 +441,8 @@ sign-off was still running carry release 1.4's figures and are marked so.
   proved all six on ``btr_fe``'s RTL in run 37. The draw on ``btr_mo``
   took one mutant from its new logic, the miss term of the ``BURSTS``
   count enable inverted, and the bench run ``uwlen`` caught it. Its six
-  survivors are those of ``btr_fe``.
+  survivors are those of ``btr_fe``, and ``make check-mutant-proofs-mo``
+  proved all six on ``btr_mo``'s RTL in run 37.
 * The core_clk skew of ``btr_lp`` stood 0.07 ns above that of ``btr_eco``
   in release 1.4, because the lane registers sit behind two gates in
   series. On the layout of run 37 it was 0.331 ns at slow, 0.198 ns above
