@@ -331,33 +331,32 @@ therefore places every budget one insertion delay earlier than sign-off did.
 
 ``make check-handoff`` times the chip's view of the block from the Liberty
 views and compares it with flat timing of the netlist and SPEF of the ECO
-database. Its results are listed below.
+database. Its results of run 37 are listed below.
 
 =======  =====================  ==============  ===============  ======
-Corner   Worst difference (ps)  Port            Tolerance (ps)   Result
+Corner   Worst difference (ps)  Ports           Tolerance (ps)   Result
 =======  =====================  ==============  ===============  ======
-slow     35.7                   ``dmd_ready``   50               pass
-typ      21.7                   ..              50               pass
-fast     14.2                   ..              50               pass
+slow     33.6                   output setup    50               pass
+typ      21.7                   output setup    50               pass
+fast     14.3                   output setup    50               pass
 =======  =====================  ==============  ===============  ======
 
 The difference is taken on each port's worst setup and hold slack in
 ``func`` mode, 117 inputs and 78 outputs, with clocks propagated on both
-sides, on the ECO database of run 7 with its sign-off SPEF. The tolerance covers two measured
-parts: the flow's extraction against sign-off's on the same layout and
-rules (up to 42.7 ps on one port, 5.6 ps on average) and the view's table
-lookup against flat timing on the same SPEF (up to 22.4 ps, 8.6 ps on
-average). It is 0.6 % of the core_clk period and equals the hold
+sides, on the ECO database of run 37 with its sign-off SPEF. The
+tolerance covers two parts, measured on the ECO database of run 7 and not
+again since: the flow's extraction against sign-off's on the same layout
+and rules (up to 42.7 ps on one port, 5.6 ps on average) and the view's
+table lookup against flat timing on the same SPEF (up to 22.4 ps, 8.6 ps
+on average). It is 0.6 % of the core_clk period and equals the hold
 uncertainty. The clock ports, ``scan_en``, ``scan_mode`` and the two reset
 ports are not compared. The reset ports start a path exception that the
-view does not carry, and the view reads up to 2.0 ns more slack than flat
-timing there (6.709 against 8.723 ns at slow), so the chip must time the
+view does not carry, and the view reads up to 2.1 ns more slack than flat
+timing there (9.589 against 7.522 ns at slow), so the chip must time the
 resets from the SDC.
 
-The figures above come from the ECO database of run 7. The comparison of
-run 37 on the ECO database had not ended when these notes were written.
-Run 37 compared the views of ``btr_150``, ``btr_fe`` and ``btr_mo`` in the
-same way, and each passed, with largest differences of 48.4, 33.4 and
+Run 37 also compared the views of ``btr_150``, ``btr_fe`` and ``btr_mo``
+in the same way, and each passed, with largest differences of 48.4, 33.4 and
 33.3 ps, all at the slow corner.
 
 6.4 Reading the views at the chip
@@ -1149,15 +1148,14 @@ Router's own rule check               skips some enclosure rules of the technolo
 ``shift`` timing views                not compared with flat timing, and they carry no bound
                                       on the reset ports (Section 6.5)
 Keep-out after routing                the floorplan check covers the floorplan and placement
-                                      stages. The hand-off checks of run 37 on ``btr_150``,
-                                      ``btr_fe`` and ``btr_mo`` find the 162,697 um2 that the
-                                      abstract leaves open empty in the GDS. On the ECO
-                                      database this was last found in run 7
+                                      stages. The hand-off checks of run 37 on ``btr_eco``,
+                                      ``btr_150``, ``btr_fe`` and ``btr_mo`` find the
+                                      162,697 um2 that the abstract leaves open empty in the GDS
 Supply grid after the ECO             not compared by a run. Sign-off's frozen check covers
                                       ports, pins, pin order, outline and logic
-Liberty against flat timing           ``func`` mode only, within 50 ps at every corner on the
-                                      ECO database of run 7 and on ``btr_150``, ``btr_fe`` and
-                                      ``btr_mo`` of run 37 (Section 6.3). Reset and scan ports
+Liberty against flat timing           ``func`` mode only, within 50 ps at every corner on
+                                      ``btr_eco``, ``btr_150``, ``btr_fe`` and ``btr_mo`` of
+                                      run 37 (Section 6.3). Reset and scan ports
                                       are not compared
 ``--release`` bars                    not run on the databases of runs 37 and 38, whose sign-off
                                       ran without them. The bars of earlier releases are listed in
