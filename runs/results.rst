@@ -163,7 +163,7 @@ results of each level.
      - \-
      - \-
      - \-
-     - pending
+     - 34 runs equal in every output and cycle, run 37 (RTL)
      - 34 runs equal outside the allowance, 54,830 allowed samples
      - 34 runs equal outside the allowances, 48,743 allowed samples
      - ``make check-lockstep``, ``check-lockstep-fe``,
