@@ -362,7 +362,8 @@ The two ingest cases ran as further runs of the bench in sign-off's
 ``coverage`` and ``mutants`` checks and passed there. ``make
 check-ingest-cases`` runs them on the RTL of every level after the last
 sign-off. In run 37 it passed 48 runs of the two cases on the six levels,
-and its 32 runs with a fault put back failed as they must. Cells after synthesis leave out the nine SRAMs.
+and its 32 runs with a fault put back failed as they must. Cells after
+synthesis leave out the nine SRAMs.
 
 3 Layouts
 =========
