@@ -16,6 +16,10 @@ the latest, and every release is listed below with the record of its runs.
 On release 1.4's build the release bars ran on ``btr_mo`` alone (its
 record, Section 4).
 
+The layouts of the mended ingest RTL, which every level now builds, were
+signed off in runs 37 and 38 (Ingest mend and new layouts, runs 35 to 38,
+Sections 4 and 5) without the release bars, so no release holds them yet.
+
 =======  =========  ===========  =========================================  ============================================
 Release  Commit     Runs         Levels                                     Record
 =======  =========  ===========  =========================================  ============================================
@@ -104,6 +108,8 @@ e015e5e     nothing             22 min      15 of 15 steps passed
 3e4f2c2     run 28              26 min      19 of 20 steps passed
 2cc983a     run 29              38 min      20 of 20 steps passed
 b9ddbfd     run 33              38 min      24 of 24 steps passed
+f3fb007     nothing             29 min      passed, as CI ran it on landing
+eeac3ab     run 37              42 min      25 of 25 steps passed
 ==========  ==================  ==========  ==================================
 
 Commit e015e5e is release 1.2 with the first version of its record, which
@@ -116,9 +122,16 @@ The run on b9ddbfd, the commit of release run 33, ran at the lowest
 priority while run 33 used 12 cores, and it gives each step's seconds. The
 longest steps were the mutant proofs of ``btr`` (559 s), its function
 checks (290 s) and the lock-step check of ``btr_mo`` with its bad inputs
-(239 s). The four steps of ``btr_mo`` took 7.1 minutes. CI has not been
-timed on an idle machine since release 1.2, so whether it stays within 30
-minutes there is not measured.
+(239 s). The four steps of ``btr_mo`` took 7.1 minutes.
+
+Commit f3fb007, release 1.4's record, passed CI on landing in 1,751 s, the
+only time since release 1.2 that CI ran alone. The run on eeac3ab, the
+commit of run 37, ran at the lowest priority while run 37 used 12 cores.
+Its new step, the ingest cases on their bad inputs, took 16 s, and the
+function checks of ``btr`` grew to 401 s with the two ingest runs of the
+bench. The longest steps were the mutant proofs of ``btr`` (615 s), the
+function checks and the lock-step check of ``btr_mo`` (268 s). CI of the
+mended RTL has not been timed alone.
 
 4 Run times
 ===========

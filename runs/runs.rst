@@ -15,10 +15,8 @@ the fast corner, both from the stage named. The flow's own figures rest on
 nominal extraction scaled for each corner, so they are estimates against
 sign-off's max and min RC. Area is standard-cell area without fill. The
 file ``signoff.csv`` beside this table is written by the sign-off command's
-``--record`` option: last in run 33 for all six levels, which added the
-rows of ``btr_mo`` and left every other row unchanged (``btr``,
-``btr_eco`` and ``btr_150`` as since run 16, ``btr_lp`` as in run 23,
-``btr_fe`` as in run 28).
+``--record`` option: in run 37 for ``btr``, ``btr_eco``, ``btr_150``,
+``btr_fe`` and ``btr_mo``, and in run 38 for ``btr_lp``.
 
 .. list-table::
    :header-rows: 1
@@ -374,3 +372,43 @@ rows of ``btr_mo`` and left every other row unchanged (``btr``,
      - 0
      - as run 33
      - ``2026-12-25_release_1.4.rst``
+   * - 35
+     - mended RTL of 278b08f, pins placed by the flow, work build
+     - ``btr`` to GDS, sign-off ``--only timing`` of ``btr`` (8 passed), ``btr_150`` and ``btr_mo``: signal pins moved off release 1.4's places, so the layout was replaced
+     - +1.341 (func)
+     - 0
+     - +0.060
+     - 0
+     - not run
+     - not recorded
+     - ``2026-12-26_ingest_mend.rst``
+   * - 36
+     - 5c2454a and eeac3ab, released pins for every level, work build
+     - all six levels to GDS (``btr``, ``btr_150`` and ``btr_lp`` by new runs, the three ECOs on the new bases) and their views; 203 of 203 pin shapes equal to release 1.4's
+     - flow: +1.820, +1.730, +0.380, +1.670, +1.520, +1.510
+     - 0
+     - flow: +0.060, +0.090, +0.020, +0.070, +0.090, +0.090
+     - 0
+     - not run
+     - 958,101 (``btr``)
+     - ``2026-12-26_ingest_mend.rst``
+   * - 37
+     - clean checkout of eeac3ab, ``make signoff`` (all six levels)
+     - whole sign-off: PASS on ``btr``, ``btr_eco``, ``btr_150``, ``btr_lp``, ``btr_fe`` and ``btr_mo``; every project check passed but ``check-clocks-lp`` (skew 0.331 ns, +0.198 ns on ``btr_eco``'s) and ``check-sram-enables-lp`` (ingest cases run on a top without them) of ``btr_lp``
+     - +1.896, +1.855, +0.378, +1.936, +1.568, +1.564 (func)
+     - 0
+     - +0.057, +0.091, +0.032, +0.071, +0.091, +0.091
+     - 0
+     - 0
+     - 958,101 (``btr``)
+     - ``2026-12-26_ingest_mend.rst``
+   * - 38
+     - 6734c1e, work build, ``btr_lp`` with the released register tree options
+     - ``make signoff-lp``: SIGNOFF PASS (31 passed), 38.49 mW; ``check-clocks-lp`` failed for want of ``btr_eco``'s sign-off extraction in the work build, then passed with run 37's (skew 0.203 ns, +0.070 ns on ``btr_eco``'s), every other check that ended passed
+     - +1.930 (func)
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 937,246
+     - ``2026-12-26_ingest_mend.rst``

@@ -29,24 +29,24 @@ same calls. [runs/results.rst](runs/results.rst) holds every target.
 
 | Target | Specification | Frozen, `btr` | ECO, `btr_eco` | Grade, `btr_150` | Power derivative, `btr_lp` | Functional ECO, `btr_fe` | Metal-only ECO, `btr_mo` | Measured by |
 |---|---|---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | pending, run 38 | SIGNOFF PASS | SIGNOFF PASS | sign-off |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off |
 | core_clk period, func | 8.70 ns; grade 6.666 ns | 8.70 ns | 8.70 ns | 6.666 ns | 8.70 ns | 8.70 ns | 8.70 ns | sign-off |
-| core_clk setup, slow, 0.26 ns uncertainty, 5 % OCV | slack >= 0 | +1.896 ns | +1.855 ns | +0.378 ns | run 38 | +1.568 ns | +1.564 ns | sign-off |
-| Setup, every mode and corner | slack >= 0 | +1.896 ns (func, slow) | +1.855 ns (func, slow) | +0.378 ns (func, slow) | run 38 | +0.843 ns (shift, slow) | +0.845 ns (shift, slow) | sign-off |
-| Hold, 50 ps uncertainty, fast | slack >= 0 | +0.057 ns | +0.091 ns | +0.032 ns | run 38 | +0.091 ns | +0.091 ns | sign-off |
+| core_clk setup, slow, 0.26 ns uncertainty, 5 % OCV | slack >= 0 | +1.896 ns | +1.855 ns | +0.378 ns | +1.930 ns | +1.568 ns | +1.564 ns | sign-off |
+| Setup, every mode and corner | slack >= 0 | +1.896 ns (func, slow) | +1.855 ns (func, slow) | +0.378 ns (func, slow) | +1.930 ns (func, slow) | +0.843 ns (shift, slow) | +0.845 ns (shift, slow) | sign-off |
+| Hold, 50 ps uncertainty, fast | slack >= 0 | +0.057 ns | +0.091 ns | +0.032 ns | +0.062 ns | +0.091 ns | +0.091 ns | sign-off |
 | Port budgets (3.5, 4.3, 3.9, 11 ns) | as specified | met | met | met | met | met | met | sign-off |
 | Burst rate, sustained workload | <= 384 cycles a burst | 384 | 384 | 384 (390,600 bursts/s) | 384 | 384 | 384 | bench, `FIGURE burst_cycles` |
 | Ingest cases `abandon_free`, `single_beat_frame` | pass; fail with each fault put back | pass | pass | pass | pass | pass | pass | sign-off bench runs, `make check-ingest-cases` and its bad inputs |
-| Power, workload, typical | `btr_lp`: <= 46.0 mW | 54.5 mW | 55.2 mW | 71.2 mW | run 38 | 55.5 mW | 55.4 mW | sign-off |
-| Static IR drop per rail | <= 3 % | 0.060 % | 0.063 % | 0.085 % | run 38 | 0.063 % | 0.063 % | sign-off |
+| Power, workload, typical | `btr_lp`: <= 46.0 mW | 54.5 mW | 55.2 mW | 71.2 mW | 38.5 mW | 55.5 mW | 55.4 mW | sign-off |
+| Static IR drop per rail | <= 3 % | 0.060 % | 0.063 % | 0.085 % | 0.049 % | 0.063 % | 0.063 % | sign-off |
 | Die area, frozen at RTL freeze | 3,153,100 to 3,153,300 um2 | 3,153,228 um2 | 3,153,228 um2 | 3,153,228 um2 | 3,153,228 um2 | 3,153,228 um2 | 3,153,228 um2 | sign-off goal `die_area_um2` |
 | Signal pins | release 1.0's places | 203 of 203 equal | equal | equal | equal | equal | equal | sign-off `frozen`, own footprint check |
-| DRC, LVS | clean | clean | clean | clean | run 38 | clean | clean | sign-off |
+| DRC, LVS | clean | clean | clean | clean | clean | clean | clean | sign-off |
 | Cells changed against the base | `btr_eco` <= 12 %, `btr_fe` <= 2 %, `btr_mo` none | - | 169 of 54,183 | - | - | 309 of 54,279 added | 0 (no cell added, removed, resized or moved) | sign-off `frozen`, own change count |
 | Spares used, nets changed | `btr_mo`: spare cells only | - | - | - | - | 609 spares placed | 7 of 464 spare logic cells, 21 nets (24 rerouted by sign-off's count) | `mo_spares_used.txt`, sign-off `frozen` |
 | Mask layers changed | `btr_mo`: metal only | - | - | - | - | - | Metal1 to Metal5, Via1 to Via4 | `scripts/mask_layers.py` |
 | Worst slack through the change | slack >= 0 | - | - | - | - | - | +1.595 ns (flow), worst `func` path +1.564 ns against `btr_fe`'s +1.568 ns | `mo_paths.txt`, sign-off |
-| Mean core_clk insertion delay, slow / fast | `btr_lp`, `btr_fe`, `btr_mo`: within 0.1 ns of the base | - | - | - | run 38 | +0.002 / +0.001 ns | 2.248 / 0.946 ns, equal to `btr_fe`'s | `make check-clocks-*` |
+| Mean core_clk insertion delay, slow / fast | `btr_lp`, `btr_fe`, `btr_mo`: within 0.1 ns of the base | - | - | - | +0.026 / +0.025 ns | +0.002 / +0.001 ns | 2.248 / 0.946 ns, equal to `btr_fe`'s | `make check-clocks-*` |
 
 ## Status
 
@@ -58,8 +58,14 @@ was laid out again with release 1.0's pins, outline and keep-out: `btr`,
 `btr_150` and `btr_lp` by new runs, and the three ECOs by their scripts on
 the new bases. The layouts are signed off as the table gives, but the
 release bars (`signoff run --release`) were not run on them, so they are
-not a release. `flow/pins.tcl`, which placed the pins of release 1.0, is
-no longer sourced. It stays in the tree and runs at commit b9ddbfd.
+not a release. Run 37 ended with exit code 2, because two project checks
+of `btr_lp` failed: its clock tree's skew against `btr_eco`, which the
+register tree of commit 404b8f5 mends (run 38), and the SRAM enable
+script, which ran the new cases on a bench without them (commit acf4c96).
+In run 38 the clock check ran only after `btr_eco`'s extraction was taken
+from run 37, and the mutant proofs of `btr_lp` were still running when
+this was written. `flow/pins.tcl`, which placed the pins of release 1.0,
+is no longer sourced. It stays in the tree and runs at commit b9ddbfd.
 
 What stays open is listed below.
 
