@@ -787,20 +787,20 @@ run 38, against 37.75 mW for the layout of run 37.
 The clock check of run 37 on its own layout with sign-off's parasitics
 gave the figures below against ``btr_eco``'s clock report (Section 5). It
 failed on the skew, on the mean SRAM advance and on three SRAM clock pins
-1.037 to 1.041 ns ahead, under the window of 1.05 ns. The clock check of
-run 38 on the delivered layout had not ended when these notes were
-written, so its figures are not given here.
+1.037 to 1.041 ns ahead, under the window of 1.05 ns. The check of the
+delivered layout with run 38's parasitics, against the same report of
+``btr_eco``, passed with the figures of the last column.
 
-==========================================  ==================  ==================
-Item                                        ``btr_eco``         ``btr_lp``, run 37
-==========================================  ==================  ==================
-core_clk mean insertion delay, slow         2.246 ns            2.150 ns
-core_clk mean insertion delay, fast         0.945 ns            0.916 ns
-core_clk skew at the registers, slow        0.133 ns            0.331 ns
-core_clk skew at the registers, fast        0.066 ns            0.119 ns
-Mean SRAM clock advance, slow               1.251 ns            1.071 ns
-Mean SRAM clock advance, fast               0.520 ns            0.454 ns
-==========================================  ==================  ==================
+==========================================  ==================  ==================  ==================
+Item                                        ``btr_eco``         ``btr_lp``, run 37  ``btr_lp``, run 38
+==========================================  ==================  ==================  ==================
+core_clk mean insertion delay, slow         2.246 ns            2.150 ns            2.272 ns
+core_clk mean insertion delay, fast         0.945 ns            0.916 ns            0.970 ns
+core_clk skew at the registers, slow        0.133 ns            0.331 ns            0.203 ns
+core_clk skew at the registers, fast        0.066 ns            0.119 ns            0.108 ns
+Mean SRAM clock advance, slow               1.251 ns            1.071 ns            1.181 ns
+Mean SRAM clock advance, fast               0.520 ns            0.454 ns            0.499 ns
+==========================================  ==================  ==================  ==================
 
 At the flow's extraction the delivered layout gives a mean insertion delay
 0.030 ns above ``btr_eco``'s, a mean SRAM advance 0.074 ns short of it and
@@ -812,18 +812,18 @@ sign-off. The static drop of run 38's ``ir`` check is 0.047 % (0.559 mV) on
 VDD and 0.049 % (0.588 mV) on VSS, with ideal supplies at the TopMetal1
 pins as for the other levels (Section 9). The decap cells change no figure
 of the static drop, and no dynamic drop was analysed (Section 15). The
-project's own checks of run 38 had not ended when these notes were
-written.
+project's floorplan, footprint, banned-cell, scan, reset, hold-buffer,
+path, equivalence and SRAM-enable checks passed in run 38.
 
 12.5 Power
 ----------
 
-The sum of the power table of ``btr_lp``'s sign-off in run 38 is 38.49 mW,
-against 55.22 mW for ``btr_eco`` in run 37. Both run the bench's
-``workload`` in ``func`` at the typical corner with core_clk at 8.70 ns.
-The split by class of run 38 had not been written when these notes were
-written, and the split by unit (``make power-report-lp``) was not run on
-the database of run 38.
+``btr_lp`` draws 38.49 mW in run 38's sign-off, against 55.22 mW for
+``btr_eco`` in run 37. Both run the bench's ``workload`` in ``func`` at the
+typical corner with core_clk at 8.70 ns. Of the 38.49 mW, the clock tree
+takes 9.87 mW, sequential cells 18.79 mW, combinational cells 7.39 mW and
+the SRAMs 2.43 mW. The split by unit (``make power-report-lp``) was not
+run on the database of run 38.
 
 13 Functional ECO btr_fe
 ========================
@@ -1130,8 +1130,8 @@ IR drop and electromigration          static drop only, with ideal supplies at t
 Reset clear arcs                      left out of sign-off's timing. The project's path check
                                       times them into the SRAM pins with sign-off's parasitics,
                                       and its lowest slacks of run 37 are listed below this
-                                      table. Its run 38 check of ``btr_lp`` had not ended when
-                                      these notes were written
+                                      table. In run 38 the lowest of ``btr_lp`` were 3.057 ns
+                                      (setup, slow) and 1.101 ns (hold, fast)
 Scan enable and capture               ``scan_en`` and ``scan_mode`` are constant in both modes, so
                                       their switching between shift and capture is not timed
 ``shift`` crossings                   not searched by the crossing check, since the mode only
