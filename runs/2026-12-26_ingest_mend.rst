@@ -210,12 +210,12 @@ its bad input:
    mean SRAM advance           slow      1.181      1.251   -0.070
    clock_report: PASS
 
-``make signoff-lp`` therefore reports its clock check and that check's
-bad input as failed. Every other check of the call that had ended when
-this record was written passed: floorplan, footprint, banned cells, scan
-shift, four-state reset, hold buffers (0.246 %), paths, the equivalence of
-the placed and final netlists and SRAM enables. Its mutant proofs were
-still running, two of five proved.
+``make signoff-lp`` therefore reported its clock check and that check's
+bad input as failed, and ended at 08:36:57 with exit code 2. Every other
+check of the call passed: floorplan, footprint, banned cells, scan shift,
+four-state reset, hold buffers (0.246 %), paths, the equivalence of the
+placed and final netlists, SRAM enables, the hand-off check and the
+mutant proofs of ``btr_lp`` (5 of 5), each bad input rejected.
 
 6 What was not run
 ==================

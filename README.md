@@ -62,9 +62,9 @@ not a release. Run 37 ended with exit code 2, because two project checks
 of `btr_lp` failed: its clock tree's skew against `btr_eco`, which the
 register tree of commit 404b8f5 mends (run 38), and the SRAM enable
 script, which ran the new cases on a bench without them (commit acf4c96).
-In run 38 the clock check ran only after `btr_eco`'s extraction was taken
-from run 37, and the mutant proofs of `btr_lp` were still running when
-this was written. `flow/pins.tcl`, which placed the pins of release 1.0,
+Run 38 ended with exit code 2 on the clock check and its bad input alone,
+because the work build held no sign-off extraction of `btr_eco`. Both
+passed when given run 37's extraction of the same `btr_eco` database. `flow/pins.tcl`, which placed the pins of release 1.0,
 is no longer sourced. It stays in the tree and runs at commit b9ddbfd.
 
 What stays open is listed below.
