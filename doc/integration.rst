@@ -1163,9 +1163,10 @@ Liberty against flat timing           ``func`` mode only, within 50 ps at every 
                                       deck without its extra rules
 ``btr_lp`` clock skew                 on run 37's layout 0.331 ns against ``btr_eco``'s 0.133 ns at
                                       slow, over the check's 0.10 ns, and the check failed. The
-                                      delivered layout reads 0.203 ns at the flow's extraction.
-                                      Run 38's check of it had not ended when these notes were
-                                      written (Section 12.4)
+                                      delivered layout reads 0.203 ns with run 38's parasitics,
+                                      and the check passed when given run 37's extraction of
+                                      ``btr_eco``, which the work build of run 38 lacked
+                                      (Section 12.4)
 ``btr_lp`` against ``btr_eco``        compared by the lock-step check with ``scan_en`` at 0 only.
                                       With ``scan_en`` at 1 outside shift the two differ
                                       (Section 12.1)
