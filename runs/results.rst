@@ -401,13 +401,6 @@ Picture                    Content
 The items below are open on the layouts of run 37. Items of a level whose
 sign-off was still running carry release 1.4's figures and are marked so.
 
-* The locked model of the bench (``tb/btr_model.sv``) takes a beat with
-  both ``chn_sob`` and ``chn_eob`` as a restart alone, where the mended RTL
-  restarts the tracker and then stops it. The released bench never sends
-  such a beat, so its twelve runs pass on the mended RTL. The patched copy
-  of the bench in ``tests/ingest``, which ``make ingest-bench`` applies,
-  carries the mended rule, and the case ``single_beat_frame`` runs only on
-  that copy.
 * The release bars (``signoff run --release``) were not run on these
   layouts, since they are not a release. They bind at a release, and the
   further bench runs, the two ingest cases among them, do not count there.

@@ -71,7 +71,6 @@ What stays open is listed below.
 
 * `btr_lp`'s layout with the released register tree options (commit 404b8f5) was built and signed off in the work build (run 38), not from a clean checkout (record, Section 5).
 * The release bars were not run on the layouts of the mended RTL.
-* The locked model takes a beat with both `chn_sob` and `chn_eob` as a restart alone; the patched bench copy of `tests/ingest` holds the mended rule (measured results, 4.1).
 * The SRAM enable check of `btr_lp` leaves out the two ingest cases, which only the patched bench copy holds, and so do the lock-step checks (measured results, 4.2).
 * Sign-off's mutant draws on `btr_fe` and `btr_mo` took none from the new logic; hand mutants and proofs stand in (measured results, 4.1).
 * `btr_lp` differs from `btr_eco` with `scan_en` at 1 outside shift (measured results, 4.1).
