@@ -85,16 +85,20 @@ The port is a four-phase handshake on ``cfg_clk``. The master raises
 them until ``reg_ack`` rises. The block executes the access in the core
 domain and raises ``reg_ack``, with ``reg_rdata`` valid for a read, and holds
 both until ``reg_req`` falls. It then lowers ``reg_ack``, and the master may
-raise the next request once ``reg_ack`` is low. An access completes within 12
-cfg_clk cycles from ``reg_req`` rising, plus 16 core_clk cycles of table wait
-(Section 3.4). ``reg_rdata`` is 0 outside a read acknowledge.
+raise the next request once ``reg_ack`` is low. ``reg_ack`` rises within 12
+cfg_clk cycles of ``reg_req`` rising, plus 16 core_clk cycles of table wait
+(Section 3.4), and falls within 3 cfg_clk cycles of ``reg_req`` falling. The
+first request after a cfg reset can wait in addition until the core side is
+idle (Section 3.2). ``reg_rdata`` is 0 outside a read acknowledge.
 
 3.2 Resets and the handshake
 ----------------------------
 
 The outcome of a reset during a transfer is listed below. An access executed
 twice leaves the same state as one, because no register has a side effect on
-access.
+access. ``reg_ack`` is seen once it has risen at the port. A core reset whose
+pin falls within 3 core_clk and 2 cfg_clk cycles before ``reg_ack`` rises can
+give either the outcome before or the outcome after ``reg_ack`` is seen.
 
 ==================================  =========================================================
 Case                                Outcome
@@ -110,9 +114,9 @@ cfg reset at any point              ``reg_ack`` falls and the transfer ends with
                                     An access that had reached the core is executed once
                                     there. The first request after the reset is served
                                     normally, once the core side has returned to idle.
-access in the first cycle after     Served normally. After a cfg reset the request is taken
-either reset ends                   at once; after a core reset it is executed as soon as the
-                                    core leaves reset.
+access in the first cycle after     Served normally. After a cfg reset it is taken once the
+either reset ends                   core side is idle, as above. After a core reset it is
+                                    executed as soon as the core leaves reset.
 ==================================  =========================================================
 
 3.3 Registers
@@ -156,6 +160,12 @@ Addr     Name          Access  Core reset       Bits
 A counter event and a register write to the same counter in one cycle give
 the written value. Unused bits read as 0.
 
+``STATUS`` shows each bit as it is in the cycle in which the read executes in
+the core. Bit ``b`` of [5:0] is set from the allocation of buffer ``b`` until
+it is free again. Bit 8 is set from the start of a burst's first pass until
+its last pass has ended and its peak result has been found, and bit 9 from
+the resampler taking a burst until its last beat has left.
+
 The counters take their events from the descriptor beats of the
 demodulator stream (``dmd_valid`` and ``dmd_ready`` high with ``dmd_sob``
 set). A beat with ``dmd_eob`` clear is a detected burst's descriptor, and a
@@ -188,9 +198,9 @@ read 0 and ignore writes, and software takes a ``REV`` of 0 as revision 0.
 A write to ``TDATA`` writes the table word at ``TADDR``: the time plan takes
 all 32 bits, the unique-word SRAM bits [15:0], and the coefficient SRAM
 ``{TSTAGE, TDATA}``, 64 bits in one SRAM write. A read of ``TDATA`` or
-``TDATA_HI`` reads the word at ``TADDR``; ``TDATA_HI`` is 0 for the time plan
-and unique words. Addresses beyond a table's size wrap within it. With table 3
-a ``TDATA`` access does nothing and reads 0.
+``TDATA_HI`` reads the word at ``TADDR``. ``TDATA_HI`` reads 0 unless ``TADDR``
+selects the coefficients. Addresses beyond a table's size wrap within it. With
+table 3 a ``TDATA`` access does nothing and reads 0.
 
 Each table SRAM is shared with its functional reader: ingest's trackers on the
 time plan, the reference prefetch on the unique words, and the resampler on
@@ -206,6 +216,11 @@ one); a unique word or coefficient phase only while no burst that uses it is
 queued or in flight. A burst whose coefficient phase is written while it is
 queued or in flight takes, whole, one of the words that the phase held from
 the completion of its window to its descriptor.
+
+A burst takes its carrier's ``THRESH`` once, at the start of its first pass,
+and judges each lag against ``EMIN`` as that lag's result is read out. An
+``EMIN`` write during a burst's correlation can therefore apply the old value
+to some of its lags and the new value to the rest.
 
 4 Scan
 ======

@@ -152,9 +152,10 @@ not check them, and the outputs of a window that breaks one are undefined.
 
 * The window holds every sample that correlation and resampling read:
   ``2 (LEN + 1) >= 16 + N + 2 max(W, L)``.
-* Entries of one carrier are in ascending ``START`` order, and each window
-  starts at least 32 samples after the previous window of the carrier ends
-  and at least 32 samples after the carrier's first beat of the superframe.
+* Entries of one carrier are in ascending ``START`` order. ``START`` is at
+  least 32 more than the ``sfc_count`` after the previous window's last sample
+  (the ``sfc_count`` of its opening beat plus ``2 (LEN + 1)``), and at least
+  32 more than the ``sfc_count`` of the carrier's ``chn_sob`` beat.
 
 3.3 Unique word
 ---------------
@@ -206,7 +207,8 @@ each a 12-bit two's complement value sign-extended to 16 bits.
 Ingest accepts one beat a cycle and keeps ``chn_ready`` high except while
 the core is in reset. One window tracker for each carrier walks the carrier's
 time plan entries in order. While ``CTRL.ENABLE`` is 0 every tracker is idle
-and beats are discarded.
+and beats are discarded. Setting ``ENABLE`` leaves every tracker waiting for
+its carrier's next ``chn_sob``.
 
 * A beat of carrier ``c`` with ``chn_sob`` set restarts the tracker at entry 0.
   The beat itself is not captured.
@@ -230,8 +232,8 @@ and beats are discarded.
   then stops it, so nothing of the carrier is captured until its next
   ``chn_sob``.
 
-A buffer of an abandoned window is free again at once, so a window that opens
-on the next beat of any carrier can take it.
+A buffer freed by an abandon, or by the last beat of its burst (Section 4.2),
+takes a window that opens on the next beat of any carrier.
 
 4.2 Scheduling
 --------------
@@ -317,9 +319,11 @@ once a burst. With ``n0 = 4 + floor(epoch / 64)``, output sample ``m``
    acc    = sum over i = 0 .. 7 of  c[ph][i] * x[n - 3 + i]        (I and Q apart)
    y      = (acc + 64) >>> 7                                         (floor)
 
-``acc`` fits 19 bits and ``y`` fits 12 bits, so no saturation is needed. The
-descriptor leaves within 48 cycles after the last lag of the burst has been
-correlated, and the samples follow one a cycle while ``dmd_ready`` is high.
+``acc`` fits 19 bits and ``y`` fits 12 bits, so no saturation is needed.
+``dmd_valid`` rises with the descriptor within 48 cycles after the last lag of
+the burst has been correlated, or after the resampler has finished the burst
+before (Section 6), whichever is later. The samples follow one a cycle while
+``dmd_ready`` is high.
 
 5 Pipeline and timing model
 ===========================
@@ -355,9 +359,10 @@ so no lane has a handshake.
 
 The correlator sets the rate. The reference workload (``W`` = 64, ``N`` =
 128, ``L`` = 256, ``LANES`` = 64) takes ``2 x (128 + 64) = 384`` cycles a
-burst, 299,500 bursts/s at 115 MHz. The resampler needs ``L + 1`` cycles a
-burst and ingest one cycle a beat. The speed grade of Section 12 keeps the
-same cycle count at its own clock.
+burst, 299,500 bursts/s at 115 MHz. The resampler needs ``L + 16`` cycles for
+a detected burst and 3 for an undetected one, which is 272 of the reference
+workload's 384. Ingest needs one cycle a beat. The speed grade of Section 12
+keeps the same cycle count at its own clock.
 
 Six buffers cover four windows filling, one burst in correlation and one in
 resampling, with no room for a queue. The rate therefore holds when window
@@ -403,7 +408,8 @@ runs on ``cfg_clk``. The clocks are asynchronous. Register requests cross
 by a four-phase request/acknowledge handshake with a two-flop synchronizer in
 each direction. Address, write data and read data are held stable in
 registers while the request or acknowledge that qualifies them is high, and
-those registers have no reset.
+those registers have no reset. ``cfg_clk`` may stop while no register access
+is open, and the core runs on.
 
 8.2 Resets
 ----------
