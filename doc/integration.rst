@@ -35,17 +35,17 @@ Level         Database                                                    core_c
 
 The views of all six levels come from layouts of the RTL whose ingest unit
 was mended after release 1.4. Those of ``btr``, ``btr_eco``, ``btr_150``,
-``btr_fe`` and ``btr_mo`` were written from the layouts of run 36, which
-run 37, ``make signoff`` at commit eeac3ab, rebuilt byte for byte. The
-views of ``btr_lp`` (commit 6734c1e) come from its later layout with the
-released register tree options (Section 12.4), signed off in run 38. The
-pins, outline and keep-out of every level are those of release 1.4.
+``btr_fe`` and ``btr_mo`` were written from the layouts of run 36, and
+those of ``btr_lp`` (commit 6734c1e) from its layout with the released
+register tree options (Section 12.4), signed off in run 38. Run 39,
+``make signoff`` from a clean checkout of commit 18993f0, rebuilt all six
+layouts byte for byte. The pins, outline and keep-out of every level are
+those of release 1.4.
 
-Sign-off of run 37 gave SIGNOFF PASS on ``btr`` with 30 checks passed, and
-on ``btr_eco``, ``btr_150``, ``btr_fe`` and ``btr_mo`` with 31 each. It also
-passed the layout of ``btr_lp`` built in that run with 31 checks, but the
-project's clock check failed on that layout (Section 12.4), so the
-delivered ``btr_lp`` is the later layout of run 38.
+Sign-off of run 39 gave SIGNOFF PASS on ``btr`` with 30 checks passed, and
+on ``btr_eco``, ``btr_150``, ``btr_lp``, ``btr_fe`` and ``btr_mo`` with 31
+each, and every project check of the run passed. Figures below that name
+run 37 or run 38 were measured on the same layouts.
 
 2 Hand-off views
 ================
@@ -789,7 +789,8 @@ gave the figures below against ``btr_eco``'s clock report (Section 5). It
 failed on the skew, on the mean SRAM advance and on three SRAM clock pins
 1.037 to 1.041 ns ahead, under the window of 1.05 ns. The check of the
 delivered layout with run 38's parasitics, against the same report of
-``btr_eco``, passed with the figures of the last column.
+``btr_eco``, passed with the figures of the last column, and so did the
+check of run 39 in the flow.
 
 ==========================================  ==================  ==================  ==================
 Item                                        ``btr_eco``         ``btr_lp``, run 37  ``btr_lp``, run 38
@@ -813,7 +814,7 @@ VDD and 0.049 % (0.588 mV) on VSS, with ideal supplies at the TopMetal1
 pins as for the other levels (Section 9). The decap cells change no figure
 of the static drop, and no dynamic drop was analysed (Section 15). The
 project's floorplan, footprint, banned-cell, scan, reset, hold-buffer,
-path, equivalence and SRAM-enable checks passed in run 38.
+path, equivalence and SRAM-enable checks passed in runs 38 and 39.
 
 12.5 Power
 ----------
@@ -822,8 +823,9 @@ path, equivalence and SRAM-enable checks passed in run 38.
 ``btr_eco`` in run 37. Both run the bench's ``workload`` in ``func`` at the
 typical corner with core_clk at 8.70 ns. Of the 38.49 mW, the clock tree
 takes 9.87 mW, sequential cells 18.79 mW, combinational cells 7.39 mW and
-the SRAMs 2.43 mW. The split by unit (``make power-report-lp``) was not
-run on the database of run 38.
+the SRAMs 2.43 mW. In the split by unit of run 39 (``make
+power-report-lp``) the correlator takes 18.74 mW (48.7 %), the buffer bank
+5.50 mW and the resampler 5.05 mW.
 
 13 Functional ECO btr_fe
 ========================
@@ -1118,7 +1120,7 @@ Item                                  Extent and reason
 ====================================  ===========================================================
 SRAM internals                        black boxes for DRC and LVS in runs 37 and 38, checked at their
                                       edges only, because the layouts are the kit's
-Density                               not checked by the DRC of runs 37 and 38, and the block holds
+Density                               not checked by the DRC of runs 37 to 39, and the block holds
                                       no metal fill, so the chip's fill and density check must
                                       cover the block
 Decoupling                            no level but ``btr_lp`` holds decap cells. Run 19 found the
@@ -1157,22 +1159,16 @@ Liberty against flat timing           ``func`` mode only, within 50 ps at every 
                                       ``btr_eco``, ``btr_150``, ``btr_fe`` and ``btr_mo`` of
                                       run 37 (Section 6.3). Reset and scan ports
                                       are not compared
-``--release`` bars                    not run on the databases of runs 37 and 38, whose sign-off
+``--release`` bars                    not run on the databases of runs 37 to 39, whose sign-off
                                       ran without them. The bars of earlier releases are listed in
                                       Oujda-BTR releases, Section 1. These bars run the kit's DRC
                                       deck without its extra rules
-``btr_lp`` clock skew                 on run 37's layout 0.331 ns against ``btr_eco``'s 0.133 ns at
-                                      slow, over the check's 0.10 ns, and the check failed. The
-                                      delivered layout reads 0.203 ns with run 38's parasitics,
-                                      and the check passed when given run 37's extraction of
-                                      ``btr_eco``, which the work build of run 38 lacked
-                                      (Section 12.4)
 ``btr_lp`` against ``btr_eco``        compared by the lock-step check with ``scan_en`` at 0 only.
                                       With ``scan_en`` at 1 outside shift the two differ
                                       (Section 12.1)
 ``btr_lp`` decap layout               the kit's DRC ran seven tables on decap layouts of ``btr``
-                                      (run 19). Run 38's DRC of the delivered ``btr_lp`` had not
-                                      ended when these notes were written
+                                      (run 19). Sign-off's DRC passed the delivered ``btr_lp`` in
+                                      runs 38 and 39
 ====================================  ===========================================================
 
 The lowest slacks of the reset clear arcs into the SRAM pins, from the

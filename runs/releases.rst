@@ -110,6 +110,7 @@ e015e5e     nothing             22 min      15 of 15 steps passed
 b9ddbfd     run 33              38 min      24 of 24 steps passed
 f3fb007     nothing             29 min      passed, as CI ran it on landing
 eeac3ab     run 37              42 min      25 of 25 steps passed
+18993f0     run 39              43 min      25 of 25 steps passed
 ==========  ==================  ==========  ==================================
 
 Commit e015e5e is release 1.2 with the first version of its record, which

@@ -1,16 +1,16 @@
 .. ======================================================================
-.. results.rst : measured results of the layouts of the mended RTL, run 37
+.. results.rst : measured results of the layouts of the mended RTL, run 39
 .. ======================================================================
 
 ==================================================================
-Oujda-BTR measured results of the mended RTL's layouts, run 37
+Oujda-BTR measured results of the mended RTL's layouts, run 39
 ==================================================================
 
 1 Scope
 =======
 
 This document gives the measured results of the layouts of the mended RTL,
-signed off in run 37 at commit eeac3ab. These layouts are not a release.
+signed off in run 39 at commit 18993f0. These layouts are not a release.
 The latest release remains release 1.4 at commit b9ddbfd, and its results
 are given in its record (Release 1.4: run 33).
 
@@ -26,26 +26,18 @@ every signal pin from the released abstract, and the outline, keep-out and
 SRAM places are unchanged. Run 35, a first layout of ``btr`` whose pins
 had moved, was replaced and gives no figure here.
 
-Run 37 was one ``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12``
-from a clean worktree of eeac3ab, the commit that holds the views of these
-layouts. It began at 03:31:55 UTC. Every figure below is run 37's unless
-marked. Sign-off means the installed ``signoff`` command, and the other
-figures come from the project's own checks, run in the same call. Figures
-that only the flow gives, such as the ECO change lists, the spare cells and
-the paths through the metal-only change, are read from run 37's build.
-Where run 37 had not yet built a level, they are read from the work build
-of run 36 and marked "run 36". The netlists and DEFs of run 36 are equal
-to run 37's by sha256 for every level that run 37 had built.
-
-The figures of ``btr_lp`` are those of run 38, one ``make signoff-lp
-LP_SIGNOFF_ARGS=--record SIGNOFF_CORES=12`` in the work build at commit
-cb6a123, on the layout with the clock tree of commit 404b8f5 and the views
-of commit 6734c1e. It began at 07:56:06 UTC, when run 37's sign-off of
-``btr_mo`` had ended, and shares the machine with the end of run 37.
-
-Run 37 signed off ``btr``, ``btr_eco``, ``btr_150``, ``btr_fe`` and
-``btr_mo``, and ended with exit code 2 on two project checks of ``btr_lp``.
-Run 38 signed off ``btr_lp``'s new layout.
+Run 39 was one ``make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12``
+from a clean worktree of 18993f0. It began at 09:33:13 UTC, ended with
+exit code 0 and gave SIGNOFF PASS on all six levels with every project
+check passing. It rebuilt the layouts of run 36 (``btr``, ``btr_eco``,
+``btr_150``, ``btr_fe`` and ``btr_mo``) and run 38 (``btr_lp``, with the
+clock tree of commit 404b8f5) byte for byte, and each sign-off figure
+equals that of run 37 or run 38 but the simulation's run time. Sign-off
+means the installed ``signoff`` command, and the other figures come from
+the project's own checks, run in the same call. Figures that name run 36,
+37 or 38 were measured on the same layouts, and those that only the flow
+gives, such as the ECO change lists, the spare cells and the paths
+through the metal-only change, are read from those runs' builds.
 
 2 Targets and results
 =====================
@@ -71,7 +63,7 @@ results of each level.
      - SIGNOFF PASS
      - SIGNOFF PASS
      - SIGNOFF PASS
-     - SIGNOFF PASS (run 38)
+     - SIGNOFF PASS
      - SIGNOFF PASS
      - SIGNOFF PASS
      - sign-off
@@ -354,15 +346,15 @@ prints them. Commit 404b8f5 gives the register tree of ``btr_lp`` the
 released tree options in place of buf_4 leaves and pads its root to
 2.60 ns. At the flow's extraction the new layout gives 0.203 ns of skew,
 +0.030 ns of insertion delay and a mean SRAM advance 0.074 ns short of
-``btr_eco``'s, with every SRAM inside its window, and 49,320 cells. In run 38
-it drew 38.49 mW on the workload against the target of 46.0 mW, where run
-37's layout drew 37.75 mW, and sign-off's figures of the table come from
-run 38.
+``btr_eco``'s, with every SRAM inside its window, and 49,320 cells. In runs 38
+and 39 it drew 38.49 mW on the workload against the target of 46.0 mW,
+where run 37's layout drew 37.75 mW, and the project's clock check of run
+39 passed at 0.203 ns of skew, +0.070 ns on ``btr_eco``'s.
 
 The two ingest cases ran as further runs of the bench in sign-off's
 ``coverage`` and ``mutants`` checks and passed there. ``make
 check-ingest-cases`` runs them on the RTL of every level after the last
-sign-off. In run 37 it passed 48 runs of the two cases on the six levels,
+sign-off. In run 39 it passed 48 runs of the two cases on the six levels,
 and its 32 runs with a fault put back failed as they must. Cells after
 synthesis leave out the nine SRAMs.
 
@@ -370,7 +362,8 @@ synthesis leave out the nine SRAMs.
 =========
 
 The layouts are pictured in the files below, which stand beside this
-document. They were drawn from the work build of run 36.
+document. They were drawn from the work build of run 36, and that of
+``btr_lp`` from run 39. Run 39 rebuilt every layout byte for byte.
 
 =========================  ==============================================================
 Picture                    Content
@@ -398,8 +391,7 @@ Picture                    Content
 4.1 Open items
 --------------
 
-The items below are open on the layouts of run 37. Items of a level whose
-sign-off was still running carry release 1.4's figures and are marked so.
+The items below are open on the layouts of run 39.
 
 * The release bars (``signoff run --release``) were not run on these
   layouts, since they are not a release. They bind at a release, and the
@@ -439,16 +431,6 @@ sign-off was still running carry release 1.4's figures and are marked so.
   count enable inverted, and the bench run ``uwlen`` caught it. Its six
   survivors are those of ``btr_fe``, and ``make check-mutant-proofs-mo``
   proved all six on ``btr_mo``'s RTL in run 37.
-* The core_clk skew of ``btr_lp`` stood 0.07 ns above that of ``btr_eco``
-  in release 1.4, because the lane registers sit behind two gates in
-  series. On the layout of run 37 it was 0.331 ns at slow, 0.198 ns above
-  ``btr_eco``'s 0.133 ns, and the project's clock check failed on it. The
-  layout with the clock tree of commit 404b8f5 gives 0.203 ns, +0.070 ns,
-  at the flow's extraction. With sign-off's parasitics of run 38 and run
-  37's extraction of ``btr_eco`` the clock check passed at 0.203 ns of
-  skew, +0.070 ns on ``btr_eco``'s, and so did its bad input. In the call
-  of run 38 itself the check failed, because the work build held no
-  sign-off extraction of ``btr_eco``.
 * In ``btr_lp``, ``scan_en`` is the test enable of every clock gate. With
   ``scan_en`` at 1 outside shift, a register whose hold multiplexer a gate
   replaced loads in every cycle, where ``btr_eco`` holds it. The
@@ -461,16 +443,16 @@ sign-off was still running carry release 1.4's figures and are marked so.
 4.2 Checks not run or run in part
 ---------------------------------
 
-The checks below were not run on the layouts of run 37, or ran only in
+The checks below were not run on the layouts of run 39, or ran only in
 part. The full list for the chip is in the integration notes (Oujda-BTR
 integration notes, Section 15).
 
 * The lock-step checks run the twelve bench runs and the rewrite run,
   without the two ingest cases.
-* ``--record`` wrote run 37's figures to ``runs/signoff.csv`` in the run's
-  own worktree. The committed file still holds release 1.4's rows.
+* ``--record`` wrote run 39's figures to ``runs/signoff.csv`` in the run's
+  own worktree, equal to the committed file.
 * Sign-off's lock check applies only to a checkout that stands beside the
-  lock. Run 37's worktree stood there, and its lock check passed.
+  lock. Run 39's worktree stood there, and its lock check passed.
 * The directed run ``rewrite`` and the two ingest cases are further runs of
   the bench, because the bench holds twelve runs at most. Sign-off runs
   them in its ``coverage`` and ``mutants`` checks, and the coverage and

@@ -412,3 +412,13 @@ file ``signoff.csv`` beside this table is written by the sign-off command's
      - 0
      - 937,246
      - ``2026-12-26_ingest_mend.rst``
+   * - 39
+     - clean checkout of 18993f0, ``make signoff`` (all six levels)
+     - whole sign-off: PASS on ``btr``, ``btr_eco``, ``btr_150``, ``btr_lp``, ``btr_fe`` and ``btr_mo``, every project check passed, exit code 0; netlists, DEFs and GDS equal to runs 36 and 38
+     - +1.896, +1.855, +0.378, +1.930, +1.568, +1.564 (func)
+     - 0
+     - +0.057, +0.091, +0.032, +0.062, +0.091, +0.091
+     - 0
+     - 0
+     - 958,101 (``btr``)
+     - ``2026-12-26_clean_signoff.rst``

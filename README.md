@@ -20,12 +20,11 @@ of release 1.0.
 
 The main targets of the specification are listed below against the
 measured results of the layouts of the mended ingest RTL (Status below).
-Five levels come from run 37, one `make signoff` from a clean checkout of
-commit eeac3ab that built and signed off all six levels, and `btr_lp` from
-run 38, its sign-off after the clock-tree change of commit 404b8f5 (record
-`runs/2026-12-26_ingest_mend.rst`). Sign-off means the installed `signoff`
-command; the other figures come from the project's own scripts, run in the
-same calls. [runs/results.rst](runs/results.rst) holds every target.
+They come from run 39, one `make signoff` from a clean checkout of commit
+18993f0 that built and signed off all six levels with every project check
+passing (record `runs/2026-12-26_clean_signoff.rst`). Sign-off means the
+installed `signoff` command; the other figures come from the project's own
+scripts, run in the same call. [runs/results.rst](runs/results.rst) holds every target.
 
 | Target | Specification | Frozen, `btr` | ECO, `btr_eco` | Grade, `btr_150` | Power derivative, `btr_lp` | Functional ECO, `btr_fe` | Metal-only ECO, `btr_mo` | Measured by |
 |---|---|---|---|---|---|---|---|---|
@@ -58,18 +57,13 @@ was laid out again with release 1.0's pins, outline and keep-out: `btr`,
 `btr_150` and `btr_lp` by new runs, and the three ECOs by their scripts on
 the new bases. The layouts are signed off as the table gives, but the
 release bars (`signoff run --release`) were not run on them, so they are
-not a release. Run 37 ended with exit code 2, because two project checks
-of `btr_lp` failed: its clock tree's skew against `btr_eco`, which the
-register tree of commit 404b8f5 mends (run 38), and the SRAM enable
-script, which ran the new cases on a bench without them (commit acf4c96).
-Run 38 ended with exit code 2 on the clock check and its bad input alone,
-because the work build held no sign-off extraction of `btr_eco`. Both
-passed when given run 37's extraction of the same `btr_eco` database. `flow/pins.tcl`, which placed the pins of release 1.0,
-is no longer sourced. It stays in the tree and runs at commit b9ddbfd.
+not a release. Run 39, from a clean checkout, rebuilt the layouts of the
+work build byte for byte and ended with exit code 0. `flow/pins.tcl`, which placed the
+pins of release 1.0, is no longer sourced. It stays in the tree and runs
+at commit b9ddbfd.
 
 What stays open is listed below.
 
-* `btr_lp`'s layout with the released register tree options (commit 404b8f5) was built and signed off in the work build (run 38), not from a clean checkout (record, Section 5).
 * The release bars were not run on the layouts of the mended RTL.
 * The SRAM enable check of `btr_lp` leaves out the two ingest cases, which only the patched bench copy holds, and so do the lock-step checks (measured results, 4.2).
 * Sign-off's mutant draws on `btr_fe` and `btr_mo` took none from the new logic; hand mutants and proofs stand in (measured results, 4.1).
