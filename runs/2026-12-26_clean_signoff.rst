@@ -80,8 +80,9 @@ ran in the flow on ``btr_eco``'s sign-off extraction of the same run:
 ====
 
 CI of 18993f0 ran in a fresh clone with an empty ``HOME`` at the lowest
-priority beside run 39 and passed 25 of 25 steps in 2,565 s. Its timing
-on an idle machine is given in Oujda-BTR releases, Section 3.
+priority beside run 39 and passed 25 of 25 steps in 2,565 s. Run alone on
+the machine after run 39, it passed the same steps in 2,818 s, over the
+aim of 20 minutes (Oujda-BTR releases, Section 3).
 
 4 What was not run
 ==================

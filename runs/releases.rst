@@ -111,6 +111,7 @@ b9ddbfd     run 33              38 min      24 of 24 steps passed
 f3fb007     nothing             29 min      passed, as CI ran it on landing
 eeac3ab     run 37              42 min      25 of 25 steps passed
 18993f0     run 39              43 min      25 of 25 steps passed
+18993f0     nothing             47 min      25 of 25 steps passed
 ==========  ==================  ==========  ==================================
 
 Commit e015e5e is release 1.2 with the first version of its record, which
@@ -131,8 +132,15 @@ commit of run 37, ran at the lowest priority while run 37 used 12 cores.
 Its new step, the ingest cases on their bad inputs, took 16 s, and the
 function checks of ``btr`` grew to 401 s with the two ingest runs of the
 bench. The longest steps were the mutant proofs of ``btr`` (615 s), the
-function checks and the lock-step check of ``btr_mo`` (268 s). CI of the
-mended RTL has not been timed alone.
+function checks and the lock-step check of ``btr_mo`` (268 s).
+
+CI of 18993f0, the commit of run 39, ran once beside run 39 at the lowest
+priority (2,565 s) and once alone on the machine after it (2,818 s). Both
+passed 25 of 25 steps. The steps run one after another, and alone they
+took 2,816 s in all, over the aim of 20 minutes. The longest were the
+mutant proofs of ``btr`` (734 s), the function checks of ``btr`` (296 s),
+the lock-step check of ``btr_mo`` (268 s) and the function checks of
+``btr_fe`` (247 s).
 
 4 Run times
 ===========

@@ -396,9 +396,10 @@ The items below are open on the layouts of run 39.
 * The release bars (``signoff run --release``) were not run on these
   layouts, since they are not a release. They bind at a release, and the
   further bench runs, the two ingest cases among them, do not count there.
-* CI of eeac3ab ran in a fresh clone with an empty ``HOME`` at the lowest
-  priority beside run 37 and passed 25 of 25 steps in 42 minutes. It was
-  not timed on an idle machine.
+* CI of 18993f0 ran in a fresh clone with an empty ``HOME`` alone on the
+  machine and passed 25 of 25 steps in 47 minutes, over the aim of 20
+  minutes. Its steps run one after another, and the mutant proofs of
+  ``btr`` take 734 s of them.
 * The worst ``func`` setup path of ``btr_fe`` runs from the request
   synchronizer ``u_regs.u_request_sync.q`` to the read data register
   ``u_regs.core_rdata[9]``, whose input the functional ECO joins to the
