@@ -126,8 +126,7 @@ longest steps were the mutant proofs of ``btr`` (559 s), its function
 checks (290 s) and the lock-step check of ``btr_mo`` with its bad inputs
 (239 s). The four steps of ``btr_mo`` took 7.1 minutes.
 
-Commit f3fb007, release 1.4's record, passed CI on landing in 1,751 s, the
-only time since release 1.2 that CI ran alone. The run on eeac3ab, the
+Commit f3fb007, release 1.4's record, passed CI on landing in 1,751 s. The run on eeac3ab, the
 commit of run 37, ran at the lowest priority while run 37 used 12 cores.
 Its new step, the ingest cases on their bad inputs, took 16 s, and the
 function checks of ``btr`` grew to 401 s with the two ingest runs of the
