@@ -87,9 +87,11 @@ domain and raises ``reg_ack``, with ``reg_rdata`` valid for a read, and holds
 both until ``reg_req`` falls. It then lowers ``reg_ack``, and the master may
 raise the next request once ``reg_ack`` is low. ``reg_ack`` rises within 12
 cfg_clk cycles of ``reg_req`` rising, plus 16 core_clk cycles of table wait
-(Section 3.4), and falls within 3 cfg_clk cycles of ``reg_req`` falling. The
-first request after a cfg reset can wait in addition until the core side is
-idle (Section 3.2). ``reg_rdata`` is 0 outside a read acknowledge.
+(Section 3.4), and falls within 3 cfg_clk cycles of ``reg_req`` falling. For
+the first request after a cfg reset the 12 cycles count from the later of
+``reg_req`` and ``cfg_rst_n`` rising, and ``reg_ack`` can take up to 24
+core_clk cycles more, in which an access cut short by the reset ends in the
+core (Section 3.2). ``reg_rdata`` is 0 outside a read acknowledge.
 
 3.2 Resets and the handshake
 ----------------------------
@@ -161,8 +163,11 @@ A counter event and a register write to the same counter in one cycle give
 the written value. Unused bits read as 0.
 
 ``STATUS`` shows each bit as it is in the cycle in which the read executes in
-the core. Bit ``b`` of [5:0] is set from the allocation of buffer ``b`` until
-it is free again. Bit 8 is set from the start of a burst's first pass until
+the core. Bit ``b`` of [5:0] follows buffer ``b`` one core_clk cycle late: it
+is set from the cycle after the buffer is allocated to a window until one
+cycle after the buffer is freed, by the last beat of its burst leaving or by
+an abandon of its window. After a burst's last beat it therefore clears a
+cycle after bit 9. Bit 8 is set from the start of a burst's first pass until
 its last pass has ended and its peak result has been found, and bit 9 from
 the resampler taking a burst until its last beat has left.
 
