@@ -87,5 +87,5 @@ aim of 20 minutes (Oujda-BTR releases, Section 3).
 4 What was not run
 ==================
 
-The release bars, ``signoff run --release``, were not run on these
-layouts, so they are not a release.
+The release bars, ``signoff run --release``, were not run in run 39.
+Run 40 ran them on its build (Release 1.5: runs 39 and 40).

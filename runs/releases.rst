@@ -11,18 +11,18 @@ Oujda-BTR releases
 
 A release of the block is a commit from which one ``make signoff`` in a
 clean checkout builds and signs off every level, followed by sign-off's
-release bars on that build. Releases are named by commit. Release 1.4 is
+release bars on that build. Releases are named by commit. Release 1.5 is
 the latest, and every release is listed below with the record of its runs.
-On release 1.4's build the release bars ran on ``btr_mo`` alone (its
-record, Section 4).
-
-The layouts of the mended ingest RTL, which every level now builds, were
-signed off in runs 37 and 38 (Ingest mend and new layouts, runs 35 to 38,
-Sections 4 and 5) without the release bars, so no release holds them yet.
+It holds the layouts of the mended ingest RTL, which every level builds,
+and the release bars passed on all six levels of its build. On release
+1.4's build the release bars ran on ``btr_mo`` alone (its record,
+Section 4).
 
 =======  =========  ===========  =========================================  ============================================
 Release  Commit     Runs         Levels                                     Record
 =======  =========  ===========  =========================================  ============================================
+1.5      18993f0    39 and 40    ``btr``, ``btr_eco``, ``btr_150``,         Release 1.5: runs 39 and 40
+                                 ``btr_lp``, ``btr_fe``, ``btr_mo``
 1.4      b9ddbfd    33           ``btr``, ``btr_eco``, ``btr_150``,         Release 1.4: run 33
                                  ``btr_lp``, ``btr_fe``, ``btr_mo``
 1.3      3e4f2c2    28 and 29    ``btr``, ``btr_eco``, ``btr_150``,         Release 1.3: runs 28 and 29

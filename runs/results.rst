@@ -10,9 +10,9 @@ Oujda-BTR measured results of the mended RTL's layouts, run 39
 =======
 
 This document gives the measured results of the layouts of the mended RTL,
-signed off in run 39 at commit 18993f0. These layouts are not a release.
-The latest release remains release 1.4 at commit b9ddbfd, and its results
-are given in its record (Release 1.4: run 33).
+signed off in run 39 at commit 18993f0. They are release 1.5, whose
+release bars passed on all six levels in run 40 (Release 1.5: runs 39 and
+40).
 
 Commit 278b08f mended two faults of the ingest unit. A buffer abandoned on
 one beat is now offered to a window on the next beat, and a beat with both
@@ -393,9 +393,9 @@ Picture                    Content
 
 The items below are open on the layouts of run 39.
 
-* The release bars (``signoff run --release``) were not run on these
-  layouts, since they are not a release. They bind at a release, and the
-  further bench runs, the two ingest cases among them, do not count there.
+* At the release bars (``signoff run --release``, run 40) the further
+  bench runs, the two ingest cases among them, do not count. They ran and
+  passed in run 39.
 * CI of 18993f0 ran in a fresh clone with an empty ``HOME`` alone on the
   machine and passed 25 of 25 steps in 47 minutes, over the aim of 20
   minutes. Its steps run one after another, and the mutant proofs of

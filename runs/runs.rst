@@ -422,3 +422,13 @@ file ``signoff.csv`` beside this table is written by the sign-off command's
      - 0
      - 958,101 (``btr``)
      - ``2026-12-26_clean_signoff.rst``
+   * - 40
+     - run 39's build of 18993f0, ``signoff run --release`` of each level
+     - release bars: SIGNOFF PASS on ``btr`` (31 passed), ``btr_eco``, ``btr_150``, ``btr_lp``, ``btr_fe`` and ``btr_mo`` (32 each), every figure held to ``runs/signoff.csv``; release 1.5
+     - +1.896, +1.855, +0.378, +1.930, +1.568, +1.564 (func)
+     - 0
+     - +0.057, +0.091, +0.032, +0.062, +0.091, +0.091
+     - 0
+     - 0
+     - 958,101 (``btr``)
+     - ``2026-12-26_release_1.5.rst``

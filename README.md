@@ -49,22 +49,22 @@ scripts, run in the same call. [runs/results.rst](runs/results.rst) holds every 
 
 ## Status
 
-Release 1.4, commit b9ddbfd, is the latest release. Since then commit
-278b08f mended two faults of the ingest unit that every level carried: a
-window opening on the beat after an abandon could not take the abandoned
-buffer, and a superframe of one beat left its tracker running. Every level
-was laid out again with release 1.0's pins, outline and keep-out: `btr`,
+Release 1.5, commit 18993f0, is the latest release (record
+`runs/2026-12-26_release_1.5.rst`). Since release 1.4 commit 278b08f
+mended two faults of the ingest unit that every level carried: a window
+opening on the beat after an abandon could not take the abandoned buffer,
+and a superframe of one beat left its tracker running. Every level was
+laid out again with release 1.0's pins, outline and keep-out: `btr`,
 `btr_150` and `btr_lp` by new runs, and the three ECOs by their scripts on
-the new bases. The layouts are signed off as the table gives, but the
-release bars (`signoff run --release`) were not run on them, so they are
-not a release. Run 39, from a clean checkout, rebuilt the layouts of the
-work build byte for byte and ended with exit code 0. `flow/pins.tcl`, which placed the
+the new bases. Run 39, from a clean checkout, rebuilt the layouts of the
+work build byte for byte and ended with exit code 0, and run 40 passed
+sign-off's release bars (`signoff run --release`) on all six levels of
+that build. `flow/pins.tcl`, which placed the
 pins of release 1.0, is no longer sourced. It stays in the tree and runs
 at commit b9ddbfd.
 
 What stays open is listed below.
 
-* The release bars were not run on the layouts of the mended RTL.
 * The SRAM enable check of `btr_lp` leaves out the two ingest cases, which only the patched bench copy holds, and so do the lock-step checks (measured results, 4.2).
 * Sign-off's mutant draws on `btr_fe` and `btr_mo` took none from the new logic; hand mutants and proofs stand in (measured results, 4.1).
 * `btr_lp` differs from `btr_eco` with `scan_en` at 1 outside shift (measured results, 4.1).
