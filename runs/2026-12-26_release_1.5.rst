@@ -99,10 +99,11 @@ README and in the measured results.
 
 Commits after 18993f0 change the run records, the README, the measured
 results, the integration notes, the releases and one layout picture, and
-commit 7e20cc8 corrects two statements of the interface description: the
+commit e9bef37 corrects two statements of the interface description: the
 ``STATUS`` buffer bits follow the buffers one core_clk cycle late, and the
-first request after a cfg reset has a bound. No file that the build or
-sign-off reads changed.
+first request after a cfg reset has a bound. The lock-step checks read
+that description for its section headings alone, which are unchanged, and
+no other file that the build or sign-off reads changed.
 
 5 What was not run
 ==================
