@@ -18,14 +18,32 @@ define ci_step
 	 echo "$$verdict $(1) $$(( $$(date +%s) - start )) s" >> $(CI_DIR)/results
 endef
 
-.PHONY: ci ci-function ci-layout ci-equivalence ci-early ci-own-checks ci-grade ci-lp ci-fe ci-mo ci-summary
+.PHONY: ci ci-lane-levels ci-lane-proofs ci-lane-ecos ci-function ci-layout ci-equivalence ci-early \
+        ci-own-checks ci-proofs ci-grade ci-lp ci-fe ci-mo ci-summary
 
-# The derivatives' floorplan checks compare with the frozen level's
-# netlist and floorplan, so the levels run in this order.
+# Three lanes run side by side, each one step after another: the frozen
+# level with the grade and the power derivative, the mutant proofs, and the
+# two ECOs. The derivatives' floorplan checks compare with the frozen
+# level's netlist and floorplan, so they follow it in its lane. The lanes
+# write to folders of their own: a target that two lanes call, such as the
+# patched RTL copy, works on a different folder in each, and the patched
+# bench and the sign-off runs of the frozen level and its derivatives stay
+# in one lane. Each lane's output is printed whole when it ends.
+CI_LANES := ci-lane-levels ci-lane-proofs ci-lane-ecos
+
 ci:
 	@rm -rf $(CI_DIR)
-	@$(MAKE) --no-print-directory ci-function ci-layout ci-equivalence ci-early ci-own-checks ci-grade ci-lp ci-fe ci-mo
+	@$(MAKE) --no-print-directory -j$(words $(CI_LANES)) --output-sync=recurse $(CI_LANES)
 	@$(MAKE) --no-print-directory ci-summary
+
+ci-lane-levels:
+	@$(MAKE) --no-print-directory -j1 ci-function ci-layout ci-equivalence ci-early ci-own-checks ci-grade ci-lp
+
+ci-lane-proofs:
+	@$(MAKE) --no-print-directory -j1 ci-proofs
+
+ci-lane-ecos:
+	@$(MAKE) --no-print-directory -j1 ci-fe ci-mo
 
 ci-function:
 	$(call ci_step,function,$(MAKE) --no-print-directory ingest-bench && signoff run signoff/btr.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(CI_DIR)/function)
@@ -42,6 +60,8 @@ ci-early:
 ci-own-checks:
 	$(call ci_step,own-checks,$(MAKE) --no-print-directory check-scripts-fail)
 	$(call ci_step,ingest-cases,$(MAKE) --no-print-directory check-ingest-cases-fail)
+
+ci-proofs:
 	$(call ci_step,mutant-proofs,$(MAKE) --no-print-directory check-mutant-proofs check-mutant-proofs-fail CHECKS_DIR=$(CI_DIR)/checks)
 
 # The 150 MHz grade: its bench at 6.666 ns (sign-off reads the updated
