@@ -16,6 +16,13 @@ functional and the metal-only ECO are left out, because they need the
 routed databases of ``btr_eco`` and ``btr_fe``, which only ``make signoff``
 builds.
 
+The steps run in three lanes side by side, each lane one step after
+another: ``btr`` with the grade and the power derivative, whose floorplan
+checks compare with ``btr``'s netlist and floorplan; the mutant proofs of
+``btr``; and the two ECOs. Each lane's output is printed whole when the
+lane ends, and ``make ci`` then lists every step with its verdict and
+seconds, and fails if any step failed or none ran.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 78

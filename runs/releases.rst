@@ -112,6 +112,8 @@ f3fb007     nothing             29 min      passed, as CI ran it on landing
 eeac3ab     run 37              42 min      25 of 25 steps passed
 18993f0     run 39              43 min      25 of 25 steps passed
 18993f0     nothing             47 min      25 of 25 steps passed
+a058208     nothing             19 min      25 of 25 steps passed, in three
+                                            lanes
 ==========  ==================  ==========  ==================================
 
 Commit e015e5e is release 1.2 with the first version of its record, which
@@ -140,6 +142,14 @@ took 2,816 s in all, over the aim of 20 minutes. The longest were the
 mutant proofs of ``btr`` (734 s), the function checks of ``btr`` (296 s),
 the lock-step check of ``btr_mo`` (268 s) and the function checks of
 ``btr_fe`` (247 s).
+
+Since commit a058208 the steps run in three lanes side by side (Oujda-BTR
+make targets, Section 1). CI of a058208 ran in a fresh clone with an empty
+``HOME``, at the lowest priority with nothing else running, and passed 25
+of 25 steps in 1,131 s, within the aim of 20 minutes. The lane of ``btr``,
+the grade and the power derivative took 1,129 s of steps and sets the
+time, the lane of the two ECOs 945 s and the mutant proofs 699 s. The
+function checks of ``btr`` took 360 s, against 296 s one after another.
 
 4 Run times
 ===========

@@ -396,10 +396,6 @@ The items below are open on the layouts of run 39.
 * At the release bars (``signoff run --release``, run 40) the further
   bench runs, the two ingest cases among them, do not count. They ran and
   passed in run 39.
-* CI of 18993f0 ran in a fresh clone with an empty ``HOME`` alone on the
-  machine and passed 25 of 25 steps in 47 minutes, over the aim of 20
-  minutes. Its steps run one after another, and the mutant proofs of
-  ``btr`` take 734 s of them.
 * The worst ``func`` setup path of ``btr_fe`` runs from the request
   synchronizer ``u_regs.u_request_sync.q`` to the read data register
   ``u_regs.core_rdata[9]``, whose input the functional ECO joins to the

@@ -69,7 +69,6 @@ What stays open is listed below.
 * Sign-off's mutant draws on `btr_fe` and `btr_mo` took none from the new logic; hand mutants and proofs stand in (measured results, 4.1).
 * `btr_lp` differs from `btr_eco` with `scan_en` at 1 outside shift (measured results, 4.1).
 * Synthesis gives 46,172 cells against 31,000 planned (measured results, 4.1).
-* CI passes 25 of 25 steps but takes 47 minutes alone on the machine, over the aim of 20 minutes; the mutant proofs of `btr` take 12 of them (releases, Section 3).
 * The lock check applies only beside the lock (measured results, 4.2).
 * Density, SRAM internals, dynamic drop, some arcs and compare points are unchecked (measured results, 4.2).
 
