@@ -18,7 +18,7 @@ LOCKSTEP_TIMEOUT       ?= 600
 LOCKSTEP_INIT          ?= 0
 LOCKSTEP_DESIGN        ?= design.json
 LOCKSTEP_BENCH_DIR     ?= tb
-LOCKSTEP_CASES_DIR     ?= tests/cases
+LOCKSTEP_CASES_DIR     ?= $(INGEST_BENCH_DIR)
 LOCKSTEP_RANDOM_ARGS   ?=
 LOCKSTEP_ALLOWED_MIN   ?= 0
 LOCKSTEP_DEFINES       ?=
@@ -37,6 +37,12 @@ LOCKSTEP_TB      = $(addprefix $(LOCKSTEP_BENCH_DIR)/,btr_model.sv btr_env.sv bt
 LOCKSTEP_BENCH   = $(LOCKSTEP_TB) $(LOCKSTEP_CASES_DIR)/btr_cases.svh
 LOCKSTEP_OWN    := tb/btr_lockstep.sv tb/btr_lockstep_random_tb.sv
 LOCKSTEP_CELLS   = $(SRAM_MODELS) tb/sg13g2_slgcp_1.sv
+
+# The ingest cases run too, at their first seed. Every cases file that the
+# check is given holds them: the patched bench copy of ingest-bench, which
+# the check makes first when it takes that copy, and the patched benches of
+# btr_fe and btr_mo.
+LOCKSTEP_INGEST_RUNS ?= $(foreach case,$(INGEST_CASES),+test=$(case),+seed=1)
 
 # Every run of the bench list and the coefficient rewrite, spaces as commas
 LOCKSTEP_RUNS := $(shell python3 -c 'import json; runs = json.load(open("$(LOCKSTEP_DESIGN)"))["bench"]["plusargs"]; \
@@ -106,6 +112,9 @@ endef
 # undetected bursts that it counted since BURSTS was last written or reset.
 # Each allowance must then be met LOCKSTEP_ALLOWED_MIN times over the runs.
 check-lockstep:
+	@if [ "$(LOCKSTEP_CASES_DIR)" = "$(INGEST_BENCH_DIR)" ]; then \
+	    $(MAKE) --no-print-directory ingest-bench || { echo "check-lockstep: FAIL: no patched bench"; exit 1; }; \
+	fi
 	@rm -rf $(LOCKSTEP_DIR)/logs && mkdir -p $(LOCKSTEP_DIR)/logs && date +%s > $(LOCKSTEP_DIR)/start
 	@echo "check-lockstep: reference $(LOCKSTEP_REFERENCE_DIR), patches $(or $(LOCKSTEP_PATCHES),none)"
 	@test -n "$(LOCKSTEP_PATCHES)" || { echo "check-lockstep: FAIL: no patch given"; exit 1; }
@@ -172,7 +181,7 @@ check-lockstep:
 	@allow=$$(cat $(LOCKSTEP_DIR)/allowed.txt); \
 	access=$$(cat $(LOCKSTEP_DIR)/allowed_access.txt); \
 	access=$${access:+ +lockstep_allow_access=$$access}; \
-	for run in $(LOCKSTEP_RUNS); do \
+	for run in $(LOCKSTEP_RUNS) $(LOCKSTEP_INGEST_RUNS); do \
 	    name=bench_$$(echo $$run | sed 's/^+test=//; s/,+seed=/_/; s/[^A-Za-z0-9_]/_/g'); \
 	    echo "$$name bench $$(echo $$run | tr , ' ') +lockstep_allow=$$allow$$access"; \
 	done > $(LOCKSTEP_DIR)/runs.txt; \

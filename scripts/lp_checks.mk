@@ -209,6 +209,7 @@ check-mutant-proofs-lp-fail: lp-rtl
 # both, and no SRAM of the derivative may be enabled, read or written in
 # more cycles than the released one in the same run.
 SRAM_ENABLES_DIR   ?= $(LP_CHECKS_DIR)/sram_enables
+SRAM_ENABLES_CASES ?= $(LP_CHECKS_DIR)/sram_enables_cases
 SRAM_ENABLES_BUILD  = $(VERILATE) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
                       -j 2 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0"
 SRAM_ENABLES        = python3 scripts/sram_enables.py --config signoff/btr_lp.toml --design designs/btr_lp.json \
@@ -216,15 +217,22 @@ SRAM_ENABLES        = python3 scripts/sram_enables.py --config signoff/btr_lp.to
 
 .PHONY: check-sram-enables-lp check-sram-enables-lp-fail
 
-check-sram-enables-lp: lp-rtl
-	$(SRAM_ENABLES) --build '$(SRAM_ENABLES_BUILD) --assert' --patched $(LP_RTL_FILES) --work $(SRAM_ENABLES_DIR)
+# The ingest cases run too: the extra bench's cases file is copied beside
+# the patched bench copy's locked cases, which its include reaches.
+check-sram-enables-lp: lp-rtl ingest-bench
+	@rm -rf $(SRAM_ENABLES_CASES) && mkdir -p $(SRAM_ENABLES_CASES)/btr_lp_extra
+	@cp tests/cases/btr_lp_extra/btr_cases.svh $(SRAM_ENABLES_CASES)/btr_lp_extra/
+	@cp $(INGEST_BENCH_DIR)/btr_cases.svh $(SRAM_ENABLES_CASES)/
+	$(SRAM_ENABLES) --build '$(SRAM_ENABLES_BUILD) --assert' --patched $(LP_RTL_FILES) --work $(SRAM_ENABLES_DIR) \
+	    --cases-copy $(SRAM_ENABLES_CASES)/btr_lp_extra
 
 # The two survivors of sign-off's draw that only cost power must fail: the
 # read enable of buffer 5 held high reads on every write to it (workload),
 # and the reference stream held on keeps its gate open while the block is
 # idle (quiet). They are built without the RTL's assertions, as sign-off's
 # mutant runs are, because a_swap_idle would otherwise stop the second one
-# before the bench can.
+# before the bench can. A cases copy that holds the locked cases alone must
+# fail the ingest runs, which shows that they run.
 sram_mutant_rtl = $(addprefix $(SRAM_ENABLES_DIR)_$(1)/rtl/,$(notdir $(RTL_FILES)))
 
 check-sram-enables-lp-fail: CHECKS_DIR = $(LP_CHECKS_DIR)
@@ -243,3 +251,9 @@ check-sram-enables-lp-fail: lp-rtl
 	$(call expect_fail,sram_streaming_held,$(SRAM_ENABLES) --build '$(SRAM_ENABLES_BUILD) --no-assert' --only quiet \
 	    --patched $(call sram_mutant_rtl,lp_streaming_held) --work $(SRAM_ENABLES_DIR)_lp_streaming_held/work,\
 	    quiet: gate u_uw.u_stream_gate passed)
+	@rm -rf $(SRAM_ENABLES_CASES)_locked && mkdir -p $(SRAM_ENABLES_CASES)_locked/btr_lp_extra
+	@cp tests/cases/btr_lp_extra/btr_cases.svh $(SRAM_ENABLES_CASES)_locked/btr_lp_extra/
+	@cp tests/cases/btr_cases.svh $(SRAM_ENABLES_CASES)_locked/
+	$(call expect_fail,sram_cases_locked,$(SRAM_ENABLES) --build '$(SRAM_ENABLES_BUILD) --assert' --only abandon_free \
+	    --patched $(LP_RTL_FILES) --work $(SRAM_ENABLES_DIR)_cases_locked \
+	    --cases-copy $(SRAM_ENABLES_CASES)_locked/btr_lp_extra,released test=abandon_free)

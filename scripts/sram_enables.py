@@ -22,16 +22,18 @@ def fail(text):
     print(f'sram_enables: FAIL: {text}')
 
 
-def bench_entry(config, top):
+def bench_entry(config, top, cases_copy):
     with open(config, 'rb') as handle:
         entries = tomllib.load(handle).get('extra_bench', [])
 
     # The monitored top holds the locked bench's cases and its own. Runs of
-    # a bench on a patched copy name cases that only the copy holds.
+    # a bench on a patched copy name cases that only the copy holds, so they
+    # are taken only when the monitored top's cases come from a folder whose
+    # locked cases are the patched copy's.
     runs = []
     for entry in entries:
         copies = [name for name in entry.get('files', []) if not name.startswith('tb/')]
-        if copies:
+        if copies and not cases_copy:
             print(f'sram_enables: left out, cases of a patched bench copy ({copies[0]}): '
                   + ', '.join(entry.get('plusargs', [])))
             continue
@@ -107,13 +109,20 @@ def main():
     parser.add_argument('--jobs', type=int, default=4)
     parser.add_argument('--seconds', type=int, default=600)
     parser.add_argument('--work', required=True)
+    parser.add_argument('--cases-copy', default='',
+                        help='include folder that takes the place of the monitored top\'s, holding its cases '
+                             'with the patched bench copy\'s locked cases; the copy\'s runs are then taken too')
     options = parser.parse_args()
 
     for path in [options.config, options.design] + options.cells + options.released + options.patched:
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             sys.exit(f'sram_enables: FAIL: {path} is missing')
 
-    entry, extra_runs = bench_entry(options.config, options.top)
+    entry, extra_runs = bench_entry(options.config, options.top, options.cases_copy)
+    if options.cases_copy:
+        if not os.path.isfile(os.path.join(options.cases_copy, 'btr_cases.svh')):
+            sys.exit(f'sram_enables: FAIL: {options.cases_copy} holds no btr_cases.svh')
+        entry = dict(entry, inc=[options.cases_copy])
     with open(options.design) as handle:
         runs = json.load(handle)['bench']['plusargs'] + extra_runs
     if options.only:
