@@ -281,9 +281,9 @@ derivative was eased.
      - Lock-step simulation of the released and patched RTL compares every
        output in every cycle. No difference is allowed
        (``tests/cases/lockstep_allowed.txt`` is empty).
-     - ``make check-lockstep`` in CI on all 13 bench runs and four random
-       seeds, and ``make check-lockstep-fail``, which fails on
-       ``tests/cases/lockstep_drop_load.patch``.
+     - ``make check-lockstep`` in CI on all 13 bench runs, the two ingest
+       cases and four random seeds, and ``make check-lockstep-fail``, which
+       fails on ``tests/cases/lockstep_drop_load.patch``.
 
 4 Functional ECO findings
 =========================

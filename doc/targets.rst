@@ -166,17 +166,18 @@ The targets of the power derivative are listed below.
      - the derivative's committed views in ``views/btr_lp/``, and every
        view in ``build/btr_lp/handoff/``
    * - ``make check-lockstep``, ``make check-lockstep-fail``
-     - released and patched RTL side by side on every bench run and
-       random stimulus, and its bad input
+     - released and patched RTL side by side on every bench run, the two
+       ingest cases and random stimulus, and its bad input
    * - ``make power-report``, ``make power-report-lp``
      - power by unit and class from the sign-off folder of ``btr_eco``
        or ``btr_lp``
    * - ``make check-mutant-proofs-lp``
      - proofs that the listed surviving mutants of ``btr_lp`` change no output
    * - ``make check-sram-enables-lp``, ``make check-sram-enables-lp-fail``
-     - every run of the extra bench on the released and patched RTL, with
-       no SRAM of ``btr_lp`` enabled, read or written in more cycles, and
-       its two mutant bad inputs
+     - every run of the extra bench and the two ingest cases on the
+       released and patched RTL, with no SRAM of ``btr_lp`` enabled, read
+       or written in more cycles, its two mutant bad inputs, and a cases
+       copy without the ingest cases, which must fail
    * - ``make check-clocks-lp``, ``make own-checks-lp``
      - the derivative's clock report against ``btr_eco``, and its own
        checks on the final database

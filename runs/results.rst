@@ -358,6 +358,15 @@ sign-off. In run 39 it passed 48 runs of the two cases on the six levels,
 and its 32 runs with a fault put back failed as they must. Cells after
 synthesis leave out the nine SRAMs.
 
+Since release 1.5 the lock-step checks of ``btr_lp``, ``btr_fe`` and
+``btr_mo`` run the two cases as well, at seed 1 in two and four states, and
+the SRAM enable check of ``btr_lp`` runs them at the seeds of sign-off's
+extra bench. Run on the work build, whose RTL and benches equal run 39's,
+the three lock-step checks passed 38 runs each and the SRAM enable check
+17 runs, with every SRAM count of ``btr_lp`` equal to the released RTL's.
+Their bad inputs failed as they must, among them a cases copy without the
+ingest cases, on which the SRAM enable check failed both ingest runs.
+
 3 Layouts
 =========
 
@@ -444,8 +453,10 @@ The checks below were not run on the layouts of run 39, or ran only in
 part. The full list for the chip is in the integration notes (Oujda-BTR
 integration notes, Section 15).
 
-* The lock-step checks run the twelve bench runs and the rewrite run,
-  without the two ingest cases.
+* In run 39 the lock-step checks ran the twelve bench runs and the
+  rewrite run without the two ingest cases, and the SRAM enable check of
+  ``btr_lp`` left them out. Both take them since release 1.5 (Section
+  2), and have not run in a whole ``make signoff`` since.
 * ``--record`` wrote run 39's figures to ``runs/signoff.csv`` in the run's
   own worktree, equal to the committed file.
 * Sign-off's lock check applies only to a checkout that stands beside the

@@ -65,7 +65,6 @@ at commit b9ddbfd.
 
 What stays open is listed below.
 
-* The SRAM enable check of `btr_lp` leaves out the two ingest cases, which only the patched bench copy holds, and so do the lock-step checks (measured results, 4.2).
 * Sign-off's mutant draws on `btr_fe` and `btr_mo` took none from the new logic; hand mutants and proofs stand in (measured results, 4.1).
 * `btr_lp` differs from `btr_eco` with `scan_en` at 1 outside shift (measured results, 4.1).
 * Synthesis gives 46,172 cells against 31,000 planned (measured results, 4.1).
