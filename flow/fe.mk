@@ -36,25 +36,27 @@ FE_VARS     = SYNTH_DIR=$(FE_SYNTH_DIR) BTR_LEVEL=btr_eco RTL_FILES='$(FE_RTL_FI
 # ------------------------------------------------------------------------------
 # The frozen RTL and the locked bench stay as released. A bench patch
 # applies to the copy of the one file it names, since the bench files lie in
-# two folders. A copied file is rewritten only when its content changes.
+# two folders. A copied file is rewritten only when its content changes,
+# and is patched in a folder of each call's own and moved into place whole,
+# as lp-rtl does, so calls on one copy may overlap.
 fe-rtl:
 	@test -n "$(FE_PATCHES)" || { echo "fe-rtl: no RTL patch in eco/btr_fe"; exit 1; }
 	@$(MAKE) --no-print-directory lp-rtl LP_DIR=$(FE_DIR) LP_PATCHES='$(FE_PATCHES)'
 
 fe-bench:
 	@test -n "$(FE_BENCH_PATCHES)" || { echo "fe-bench: no bench patch in eco/btr_fe"; exit 1; }
-	@rm -rf $(FE_BENCH_DIR).new && mkdir -p $(FE_BENCH_DIR).new $(FE_BENCH_DIR)
-	@cp $(FE_BENCH_FILES) $(FE_BENCH_DIR).new/
-	@for patch in $(FE_BENCH_PATCHES); do \
+	@mkdir -p $(FE_BENCH_DIR) && tmp=$$(mktemp -d $(FE_BENCH_DIR).new.XXXXXX) || exit 1; \
+	trap 'rm -rf $$tmp' EXIT; \
+	cp $(FE_BENCH_FILES) $$tmp/ || exit 1; \
+	for patch in $(FE_BENCH_PATCHES); do \
 	    file=$$(sed -n 's|^+++ b/.*/||p' $$patch | head -1); \
-	    test -s $(FE_BENCH_DIR).new/$$file || { echo "fe-bench: $$patch names no bench file"; exit 1; }; \
-	    patch -s --fuzz=0 --no-backup-if-mismatch $(FE_BENCH_DIR).new/$$file < $$patch \
+	    test -s $$tmp/$$file || { echo "fe-bench: $$patch names no bench file"; exit 1; }; \
+	    patch -s --fuzz=0 --no-backup-if-mismatch $$tmp/$$file < $$patch \
 	        || { echo "fe-bench: $$patch does not apply"; exit 1; }; \
+	done; \
+	for file in $(notdir $(FE_BENCH_FILES)); do \
+	    cmp -s $$tmp/$$file $(FE_BENCH_DIR)/$$file || mv $$tmp/$$file $(FE_BENCH_DIR)/$$file || exit 1; \
 	done
-	@for file in $(notdir $(FE_BENCH_FILES)); do \
-	    cmp -s $(FE_BENCH_DIR).new/$$file $(FE_BENCH_DIR)/$$file || cp $(FE_BENCH_DIR).new/$$file $(FE_BENCH_DIR)/$$file; \
-	done
-	@rm -rf $(FE_BENCH_DIR).new
 	@echo "fe-bench: $(words $(FE_BENCH_PATCHES)) patches applied in $(FE_BENCH_DIR)"
 
 # ------------------------------------------------------------------------------

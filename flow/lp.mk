@@ -38,19 +38,21 @@ LP_VARS     = FLOW_DIR=$(LP_FLOW_DIR) SYNTH_DIR=$(LP_SYNTH_DIR) BTR_LEVEL=btr_lp
 # ------------------------------------------------------------------------------
 # The frozen RTL stays as released. Its copy in LP_RTL_DIR takes every patch
 # of eco/btr_lp, one a unit, with no fuzz; a file is rewritten only when its
-# content changes.
+# content changes. Each call patches in a folder of its own and moves a
+# changed file into place whole, so calls on one copy may overlap, as
+# CI's lanes can make them.
 lp-rtl:
 	@test -n "$(LP_PATCHES)" || { echo "lp-rtl: no patch in eco/btr_lp"; exit 1; }
-	@rm -rf $(LP_RTL_DIR).new && mkdir -p $(LP_RTL_DIR).new $(LP_RTL_DIR)
-	@cp $(RTL_FILES) $(LP_RTL_DIR).new/
-	@for patch in $(LP_PATCHES); do \
-	    patch -s -p2 --fuzz=0 --no-backup-if-mismatch -d $(LP_RTL_DIR).new < $$patch \
+	@mkdir -p $(LP_RTL_DIR) && tmp=$$(mktemp -d $(LP_RTL_DIR).new.XXXXXX) || exit 1; \
+	trap 'rm -rf $$tmp' EXIT; \
+	cp $(RTL_FILES) $$tmp/ || exit 1; \
+	for patch in $(LP_PATCHES); do \
+	    patch -s -p2 --fuzz=0 --no-backup-if-mismatch -d $$tmp < $$patch \
 	        || { echo "lp-rtl: $$patch does not apply"; exit 1; }; \
+	done; \
+	for file in $(notdir $(RTL_FILES)); do \
+	    cmp -s $$tmp/$$file $(LP_RTL_DIR)/$$file || mv $$tmp/$$file $(LP_RTL_DIR)/$$file || exit 1; \
 	done
-	@for file in $(notdir $(RTL_FILES)); do \
-	    cmp -s $(LP_RTL_DIR).new/$$file $(LP_RTL_DIR)/$$file || cp $(LP_RTL_DIR).new/$$file $(LP_RTL_DIR)/$$file; \
-	done
-	@rm -rf $(LP_RTL_DIR).new
 	@echo "lp-rtl: $(words $(LP_PATCHES)) patches applied in $(LP_RTL_DIR)"
 
 # ------------------------------------------------------------------------------

@@ -40,18 +40,18 @@ mo-rtl: fe-rtl
 
 mo-bench: fe-bench
 	@test -n "$(MO_BENCH_PATCHES)" || { echo "mo-bench: no bench patch in eco/btr_mo"; exit 1; }
-	@rm -rf $(MO_BENCH_DIR).new && mkdir -p $(MO_BENCH_DIR).new $(MO_BENCH_DIR)
-	@cp $(addprefix $(FE_BENCH_DIR)/,$(notdir $(FE_BENCH_FILES))) $(MO_BENCH_DIR).new/
-	@for patch in $(MO_BENCH_PATCHES); do \
+	@mkdir -p $(MO_BENCH_DIR) && tmp=$$(mktemp -d $(MO_BENCH_DIR).new.XXXXXX) || exit 1; \
+	trap 'rm -rf $$tmp' EXIT; \
+	cp $(addprefix $(FE_BENCH_DIR)/,$(notdir $(FE_BENCH_FILES))) $$tmp/ || exit 1; \
+	for patch in $(MO_BENCH_PATCHES); do \
 	    file=$$(sed -n 's|^+++ b/.*/||p' $$patch | head -1); \
-	    test -s $(MO_BENCH_DIR).new/$$file || { echo "mo-bench: $$patch names no bench file"; exit 1; }; \
-	    patch -s --fuzz=0 --no-backup-if-mismatch $(MO_BENCH_DIR).new/$$file < $$patch \
+	    test -s $$tmp/$$file || { echo "mo-bench: $$patch names no bench file"; exit 1; }; \
+	    patch -s --fuzz=0 --no-backup-if-mismatch $$tmp/$$file < $$patch \
 	        || { echo "mo-bench: $$patch does not apply"; exit 1; }; \
+	done; \
+	for file in $(notdir $(FE_BENCH_FILES)); do \
+	    cmp -s $$tmp/$$file $(MO_BENCH_DIR)/$$file || mv $$tmp/$$file $(MO_BENCH_DIR)/$$file || exit 1; \
 	done
-	@for file in $(notdir $(FE_BENCH_FILES)); do \
-	    cmp -s $(MO_BENCH_DIR).new/$$file $(MO_BENCH_DIR)/$$file || cp $(MO_BENCH_DIR).new/$$file $(MO_BENCH_DIR)/$$file; \
-	done
-	@rm -rf $(MO_BENCH_DIR).new
 	@echo "mo-bench: $(words $(MO_BENCH_PATCHES)) patches applied in $(MO_BENCH_DIR)"
 
 # ------------------------------------------------------------------------------

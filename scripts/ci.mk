@@ -19,16 +19,17 @@ define ci_step
 endef
 
 .PHONY: ci ci-lane-levels ci-lane-proofs ci-lane-ecos ci-function ci-layout ci-equivalence ci-early \
-        ci-own-checks ci-proofs ci-grade ci-lp ci-fe ci-mo ci-summary
+        ci-own-checks ci-proofs ci-grade ci-lp ci-lp-lockstep ci-fe ci-mo ci-summary
 
 # Three lanes run side by side, each one step after another: the frozen
-# level with the grade and the power derivative, the mutant proofs, and the
-# two ECOs. The derivatives' floorplan checks compare with the frozen
-# level's netlist and floorplan, so they follow it in its lane. The lanes
-# write to folders of their own: a target that two lanes call, such as the
-# patched RTL copy, works on a different folder in each, and the patched
-# bench and the sign-off runs of the frozen level and its derivatives stay
-# in one lane. Each lane's output is printed whole when it ends.
+# level with the grade and the power derivative; the mutant proofs and the
+# derivative's lock-step check; and the two ECOs. The derivatives'
+# floorplan checks compare with the frozen level's netlist and floorplan,
+# so they follow it in its lane. Every step writes to folders of its own
+# but for the patched copies of the RTL and the bench, which two lanes can
+# make at once: each call patches in a folder of its own and moves a
+# changed file into place whole. Each lane's output is printed whole when
+# it ends.
 CI_LANES := ci-lane-levels ci-lane-proofs ci-lane-ecos
 
 ci:
@@ -40,7 +41,7 @@ ci-lane-levels:
 	@$(MAKE) --no-print-directory -j1 ci-function ci-layout ci-equivalence ci-early ci-own-checks ci-grade ci-lp
 
 ci-lane-proofs:
-	@$(MAKE) --no-print-directory -j1 ci-proofs
+	@$(MAKE) --no-print-directory -j1 ci-proofs ci-lp-lockstep
 
 ci-lane-ecos:
 	@$(MAKE) --no-print-directory -j1 ci-fe ci-mo
@@ -79,8 +80,9 @@ ci-grade:
 # The power derivative: its bench on the patched RTL (with the updated kit
 # derived first, as for the grade), its flow through global placement with
 # the floorplan, footprint and growth checks, the equivalence of its placed
-# netlist with the patched RTL, the early sign-off of its placed layout and
-# the lock-step comparison of the patched RTL with the released one
+# netlist with the patched RTL and the early sign-off of its placed layout.
+# The lock-step comparison of its patched RTL with the released one runs in
+# the lane of the mutant proofs.
 ci-lp:
 	$(call ci_step,lp-function,$(MAKE) --no-print-directory lp-rtl lp-kit ingest-bench && \
 	    signoff run signoff/btr_lp.toml --only lock$(comma)design$(comma)bench --out $(CI_DIR)/function_lp)
@@ -88,6 +90,8 @@ ci-lp:
 	    check-clock-branch-fail)
 	$(call ci_step,lp-equivalence,$(MAKE) --no-print-directory lp-equivalence)
 	$(call ci_step,lp-early,signoff run signoff/btr_lp.toml --early $(LP_FLOW_DIR)/place.def --out $(CI_DIR)/early_lp)
+
+ci-lp-lockstep:
 	$(call ci_step,lp-lockstep,$(MAKE) --no-print-directory check-lockstep check-lockstep-fail)
 
 # The functional ECO: its patched bench on the patched RTL, the lock-step

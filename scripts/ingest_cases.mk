@@ -46,22 +46,22 @@ INGEST_ERRORS = MISMATCH|%Error|Assertion failed|^ERROR|^FATAL|: error:
 # ------------------------------------------------------------------------------
 # The locked bench stays as released. A patch applies to the copy of the
 # one file it names, with no fuzz; a copied file is rewritten only when its
-# content changes.
+# content changes. Each call patches in a folder of its own and moves a
+# changed file into place whole, so calls may overlap.
 ingest-bench:
 	@test -n "$(INGEST_BENCH_PATCHES)" || { echo "ingest-bench: no patch in tests/ingest"; exit 1; }
-	@rm -rf $(INGEST_BENCH_DIR).new && mkdir -p $(INGEST_BENCH_DIR).new $(INGEST_BENCH_DIR)
-	@cp $(INGEST_BENCH_FILES) $(INGEST_BENCH_DIR).new/
-	@for patch in $(INGEST_BENCH_PATCHES); do \
+	@mkdir -p $(INGEST_BENCH_DIR) && tmp=$$(mktemp -d $(INGEST_BENCH_DIR).new.XXXXXX) || exit 1; \
+	trap 'rm -rf $$tmp' EXIT; \
+	cp $(INGEST_BENCH_FILES) $$tmp/ || exit 1; \
+	for patch in $(INGEST_BENCH_PATCHES); do \
 	    file=$$(sed -n 's|^+++ b/.*/||p' $$patch | head -1); \
-	    test -s $(INGEST_BENCH_DIR).new/$$file || { echo "ingest-bench: $$patch names no bench file"; exit 1; }; \
-	    patch -s --fuzz=0 --no-backup-if-mismatch $(INGEST_BENCH_DIR).new/$$file < $$patch \
+	    test -s $$tmp/$$file || { echo "ingest-bench: $$patch names no bench file"; exit 1; }; \
+	    patch -s --fuzz=0 --no-backup-if-mismatch $$tmp/$$file < $$patch \
 	        || { echo "ingest-bench: $$patch does not apply"; exit 1; }; \
+	done; \
+	for file in $(notdir $(INGEST_BENCH_FILES)); do \
+	    cmp -s $$tmp/$$file $(INGEST_BENCH_DIR)/$$file || mv $$tmp/$$file $(INGEST_BENCH_DIR)/$$file || exit 1; \
 	done
-	@for file in $(notdir $(INGEST_BENCH_FILES)); do \
-	    cmp -s $(INGEST_BENCH_DIR).new/$$file $(INGEST_BENCH_DIR)/$$file \
-	        || cp $(INGEST_BENCH_DIR).new/$$file $(INGEST_BENCH_DIR)/$$file; \
-	done
-	@rm -rf $(INGEST_BENCH_DIR).new
 	@echo "ingest-bench: $(words $(INGEST_BENCH_PATCHES)) patches applied in $(INGEST_BENCH_DIR)"
 
 # The derived levels' RTL and benches, by their own targets
