@@ -19,9 +19,12 @@ builds.
 The steps run in three lanes side by side, each lane one step after
 another: ``btr`` with the grade and the power derivative, whose floorplan
 checks compare with ``btr``'s netlist and floorplan; the mutant proofs of
-``btr``; and the two ECOs. Each lane's output is printed whole when the
-lane ends, and ``make ci`` then lists every step with its verdict and
-seconds, and fails if any step failed or none ran.
+``btr`` and the lock-step check of the power derivative; and the two ECOs.
+The patched copies of the RTL and the bench can be made by two lanes at
+once, since each call patches in a folder of its own and moves a changed
+file into place whole. Each lane's output is printed whole when the lane
+ends, and ``make ci`` then lists every step with its verdict and seconds,
+and fails if any step failed or none ran.
 
 .. list-table::
    :header-rows: 1

@@ -114,6 +114,8 @@ eeac3ab     run 37              42 min      25 of 25 steps passed
 18993f0     nothing             47 min      25 of 25 steps passed
 a058208     nothing             19 min      25 of 25 steps passed, in three
                                             lanes
+c5b4002     nothing             20 min      25 of 25 steps passed
+0953e4a     nothing             18 min      25 of 25 steps passed
 ==========  ==================  ==========  ==================================
 
 Commit e015e5e is release 1.2 with the first version of its record, which
@@ -150,6 +152,14 @@ of 25 steps in 1,131 s, within the aim of 20 minutes. The lane of ``btr``,
 the grade and the power derivative took 1,129 s of steps and sets the
 time, the lane of the two ECOs 945 s and the mutant proofs 699 s. The
 function checks of ``btr`` took 360 s, against 296 s one after another.
+
+On c5b4002, whose lock-step checks run the two ingest cases too, CI took
+1,216 s, over the aim by 16 s. Commit 0953e4a moved the lock-step check of
+``btr_lp`` to the lane of the mutant proofs, after the patched copies of
+the RTL and the bench were made safe to build from two lanes at once. CI of
+0953e4a, run the same way, passed 25 of 25 steps in 1,080 s: 1,077 s of
+steps in the lane of ``btr`` and its derivatives, 1,019 s in that of the
+ECOs and 938 s in that of the proofs and the lock-step check.
 
 4 Run times
 ===========
