@@ -94,16 +94,24 @@ The figures of release 1.5 are those of run 39, listed in its record
 (Run 39: make signoff of the mended RTL, all levels, Section 2), in the
 README and in the measured results.
 
-4 Documents after the release
-=============================
+4 Changes after the release
+===========================
 
-Commits after 18993f0 change the run records, the README, the measured
-results, the integration notes, the releases and one layout picture, and
-commit e9bef37 corrects two statements of the interface description: the
-``STATUS`` buffer bits follow the buffers one core_clk cycle late, and the
-first request after a cfg reset has a bound. The lock-step checks read
-that description for its section headings alone, which are unchanged, and
-no other file that the build or sign-off reads changed.
+Commits after 18993f0 up to this record change the run records, the
+README, the measured results, the integration notes, the releases and one
+layout picture, and commit e9bef37 corrects two statements of the
+interface description: the ``STATUS`` buffer bits follow the buffers one
+core_clk cycle late, and the first request after a cfg reset has a bound.
+The lock-step checks read that description for its section headings
+alone, which are unchanged.
+
+Later commits, which are not part of release 1.5, change CI, project
+checks and the make recipes of the patched copies, but no RTL, bench,
+constraint, layout script or sign-off configuration: CI
+runs in three lanes (a058208, 0953e4a), the lock-step checks and the SRAM
+enable check of ``btr_lp`` run the two ingest cases (7cbfada), and the
+patched copies of the RTL and the bench are patched in a folder of each
+call's own (0953e4a). The measured results list what ran of them.
 
 5 What was not run
 ==================
