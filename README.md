@@ -59,12 +59,15 @@ laid out again with release 1.0's pins, outline and keep-out: `btr`,
 the new bases. Run 39, from a clean checkout, rebuilt the layouts of the
 work build byte for byte and ended with exit code 0, and run 40 passed
 sign-off's release bars (`signoff run --release`) on all six levels of
-that build. `flow/pins.tcl`, which placed the
-pins of release 1.0, is no longer sourced. It stays in the tree and runs
+that build. Later commits change CI, which now runs in three lanes, and
+project checks only: the lock-step checks and the SRAM enable check of
+`btr_lp` also run the two ingest cases (release 1.5's record, Section 4).
+`flow/pins.tcl`, which placed the pins of release 1.0, is no longer sourced. It stays in the tree and runs
 at commit b9ddbfd.
 
 What stays open is listed below.
 
+* The lock-step and SRAM enable checks with the two ingest cases ran on the work build and in CI, not yet in a whole `make signoff` (measured results, 4.2).
 * Sign-off's mutant draws on `btr_fe` and `btr_mo` took none from the new logic; hand mutants and proofs stand in (measured results, 4.1).
 * `btr_lp` differs from `btr_eco` with `scan_en` at 1 outside shift (measured results, 4.1).
 * Synthesis gives 46,172 cells against 31,000 planned (measured results, 4.1).
