@@ -67,7 +67,7 @@ at commit b9ddbfd.
 
 What stays open is listed below.
 
-* The lock-step and SRAM enable checks with the two ingest cases ran on the work build and in CI, not yet in a whole `make signoff` (measured results, 4.2).
+* The lock-step checks with the two ingest cases ran on the work build and in CI, and the SRAM enable check of `btr_lp` with them on the work build; neither has run in a whole `make signoff` (measured results, 4.2).
 * Sign-off's mutant draws on `btr_fe` and `btr_mo` took none from the new logic; hand mutants and proofs stand in (measured results, 4.1).
 * `btr_lp` differs from `btr_eco` with `scan_en` at 1 outside shift (measured results, 4.1).
 * Synthesis gives 46,172 cells against 31,000 planned (measured results, 4.1).
